@@ -1,0 +1,128 @@
+Muroran-FOA interface
+=====================
+
+This document gives everything that is seen at the block's ports and
+registers. The specification (Muroran-FOA specification) gives the numbers
+behind the results.
+
+Ports
+-----
+
+.. table:: Ports
+
+   ================== ===== ====== ======= ==================================================
+   Port               Dir   Width  Clock   Use
+   ================== ===== ====== ======= ==================================================
+   clk                in    1              main clock, 110.592 MHz
+   rst_n              in    1              main domain reset, active low
+   clk_reg            in    1              register clock, 48 MHz, asynchronous to clk
+   rst_reg_n          in    1              register domain reset, active low
+   smp_valid          in    1      clk     sample valid
+   smp_ready          out   1      clk     sample accepted when valid and ready are high
+   smp_data           in    27     clk     {channel[2:0], sample[23:0]}
+   res_valid          out   1      clk     result word valid
+   res_ready          in    1      clk     result word taken when valid and ready are high
+   res_last           out   1      clk     last word of a record
+   res_data           out   64     clk     record word
+   reg_req            in    1      clk_reg register request, held until acknowledged
+   reg_we             in    1      clk_reg 1 for a write
+   reg_addr           in    8      clk_reg byte address, bits 1:0 ignored
+   reg_wdata          in    32     clk_reg write data
+   reg_ack            out   1      clk_reg one-cycle acknowledge
+   reg_rdata          out   32     clk_reg read data, valid with reg_ack
+   reg_irq            out   1      clk_reg interrupt, level
+   scan_en            in    1      both    scan shift enable
+   test_mode          in    1      both    test mode, bypasses reset synchronisers
+   scan_in            in    8      both    scan chain inputs
+   scan_out           out   8      both    scan chain outputs
+   ================== ===== ====== ======= ==================================================
+
+Sample stream
+-------------
+
+A sample is transferred in a ``clk`` cycle where ``smp_valid`` and
+``smp_ready`` are both high. ``smp_data[26:24]`` is the channel and
+``smp_data[23:0]`` the sample, two's complement. A source must hold
+``smp_data`` steady while ``smp_valid`` is high and ``smp_ready`` is low.
+
+``smp_ready`` is low while the main domain is in reset, and low for a sample
+of a channel that is still being cleared after its enable. A sample of a
+disabled channel is accepted and discarded. The block accepts at most one
+sample in two cycles.
+
+Result stream
+-------------
+
+A record word is transferred in a ``clk`` cycle where ``res_valid`` and
+``res_ready`` are high. ``res_last`` marks the last word of a record. Records
+never interleave. ``res_valid`` is low while the main domain is in reset.
+
+.. table:: Record header (first word)
+
+   ======= ================================================================
+   Bits    Field
+   ======= ================================================================
+   2:0     channel
+   6:4     stage (0 to 4)
+   23:8    record number of this (channel, stage), from 0 after enable, wraps
+   39:24   frames summed in the linear averages (2^m)
+   55:40   frames of this (channel, stage) dropped since its last record,
+           saturating at 65,535
+   59:56   band count nb (8, 6, 6, 6 or 4)
+   others  0
+   ======= ================================================================
+
+The header is followed by nb linear averages and nb exponential averages,
+each a 64-bit unsigned word, lowest band first. A record has 1 + 2 x nb words.
+
+Register port
+-------------
+
+A host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
+and holds them until ``reg_ack`` is high for one cycle, and then lowers
+``reg_req`` for at least one cycle before its next request. ``reg_ack``
+follows two ``clk_reg`` edges after the edge that first sees ``reg_req``
+high. A read's data is valid on ``reg_rdata`` in the ``reg_ack`` cycle. An
+address with no register reads 0 and ignores writes, and is acknowledged.
+``reg_ack`` stays low while the register domain is in reset.
+
+.. table:: Registers
+
+   ======= ============= ====== ============ ==========================================================
+   Address Name          Access Reset        Fields
+   ======= ============= ====== ============ ==========================================================
+   0x00    ID            RO     0x464F01nn   31:16 0x464F, 15:8 version 1, 7:0 ENGINES
+   0x04    CHAN_EN       RW     0            7:0 channel enables
+   0x08    IRQ_EN        RW     0            4:0 drop interrupt enable per stage
+   0x0C    IRQ_STATUS    W1C    0            4:0 sticky drop flag per stage
+   0x10    STAGE0_CFG    RW     0x00000006   3:0 hop_log2, 11:8 lin_log2 m, 19:16 exp_shift k
+   0x14    STAGE1_CFG    RW     0x00000006   as STAGE0_CFG
+   0x18    STAGE2_CFG    RW     0x00000006   as STAGE0_CFG
+   0x1C    STAGE3_CFG    RW     0x00000006   as STAGE0_CFG
+   0x20    STAGE4_CFG    RW     0x00000006   as STAGE0_CFG
+   0x24    STATUS        RO     0            7:0 channels being cleared, 8 main domain running
+   0x28    DROPS0        RO     0            frames dropped in stage 0, 32 bits, wraps
+   0x2C    DROPS1        RO     0            stage 1
+   0x30    DROPS2        RO     0            stage 2
+   0x34    DROPS3        RO     0            stage 3
+   0x38    DROPS4        RO     0            stage 4
+   0x40    FRAMES0       RO     0            frames averaged in stage 0, 32 bits, wraps
+   0x44    FRAMES1       RO     0            stage 1
+   0x48    FRAMES2       RO     0            stage 2
+   0x4C    FRAMES3       RO     0            stage 3
+   0x50    FRAMES4       RO     0            stage 4
+   0x58    ENGINE_CYCLES RO     0            sum over engines of cycles from dispatch to last bin
+   0x5C    ENGINE_FRAMES RO     0            frames whose last bin has left an engine
+   ======= ============= ====== ============ ==========================================================
+
+The ID's low byte nn is ``ENGINES``. hop_log2
+is stored clamped to 2 to 8 (3 to 8 with one engine), so the hop is 4 to 256.
+A write to IRQ_STATUS clears the bits written as 1. ``reg_irq`` is high while
+any bit of IRQ_STATUS & IRQ_EN is set.
+
+The counters DROPS, FRAMES, ENGINE_CYCLES and ENGINE_FRAMES and the STATUS
+bits live in the main domain, are cleared by its reset, and reach the
+registers through the status handshake, so a read shows a value at most a
+few microseconds old. A stage's sticky drop flag is set when a new status
+snapshot shows its DROPS counter changed. STATUS bit 8 is 1 once a status
+snapshot has arrived since the register domain's reset.

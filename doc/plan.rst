@@ -1,0 +1,529 @@
+Muroran-FOA specification
+=========================
+
+Muroran-FOA is the fractional-octave analysis engine of an eight-channel sound
+and vibration analyzer. It takes eight 24-bit channels at 51.2 kS/s and gives
+base-10 third-octave band powers from 25 Hz to 20 kHz, as linear and
+exponential averages, in records on a 64-bit stream to DMA. It is one flat hard
+macro on IHP SG13G2, clocked at 110.592 MHz, with ten SRAMs. The sign-off level
+is called ``foa`` and so is its top module.
+
+This document is the specification that the reference model (``model/``), the
+RTL and the testbench follow. Everything seen at the ports and registers is in
+the interface document (Muroran-FOA interface). Where this document gives an
+integer rule, the model and RTL follow it bit for bit.
+
+Data flow
+---------
+
+A sample enters on the south edge and is written to the stage 0 frame buffer
+of its channel. The zoom decimator filters it down to stages 1 to 4, each at a
+quarter of the rate of the stage before, and writes those samples to their own
+frame buffers. Every stage of every channel keeps its newest 256 samples.
+
+Every hop the scheduler hands a frame (channel, stage) to a free FFT engine.
+The engine windows the 256 samples, runs a 128-point complex FFT on them as
+even and odd halves, splits the result into 129 real-input bins and streams
+the bins to its band unit. The band unit sums weighted bin powers into the
+bands of that stage. The averager scales the band sums by the frame's exponent
+and keeps linear and exponential averages in the history SRAM. When a linear
+average completes it sends a record north through the output FIFO.
+
+.. table:: Stages and bands
+
+   ===== =========== ============ ===== =====================
+   Stage Rate (S/s)  Bin spacing  Bands Band centres (Hz)
+   ===== =========== ============ ===== =====================
+   0     51,200      200 Hz       8     4,000 to 20,000
+   1     12,800      50 Hz        6     1,000 to 3,150
+   2     3,200       12.5 Hz      6     250 to 800
+   3     800         3.125 Hz     6     63 to 200
+   4     200         0.78 Hz      4     25 to 50
+   ===== =========== ============ ===== =====================
+
+Band n (n = -16 to 13) has the centre 1000 x 10^(n/10) Hz and edges at
+1000 x 10^((n - 0.5)/10) and 1000 x 10^((n + 0.5)/10). Stage 0 takes bands 6
+to 13, stage 1 bands 0 to 5, stage 2 bands -6 to -1, stage 3 bands -12 to -7
+and stage 4 bands -16 to -13. Every band's upper edge then lies at or below
+0.28 of its stage's rate, except at stage 0, which has no decimation filter
+in front of it. The 15-tap half-band filters reject the image of that range
+by 57 dB, where bands reaching 0.44 of the rate would see only about 20 dB.
+
+Throughput
+----------
+
+A cycle of ``clk`` is 9.042 ns, and a channel's sample period is 2,160
+cycles. At a hop of H samples a channel makes 51,200/H x (1 + 1/4 + 1/16 +
+1/64 + 1/256) = 68,200/H frames a second, so eight channels at H = 4 (98.4%
+overlap) make 136,400 frames a second.
+
+.. table:: Engine phases
+
+   =================================================== ========
+   Phase                                               Cycles
+   =================================================== ========
+   load, window and stage 1 (64 steps of 2 cycles)     128
+   stages 2 to 7 (6 x 64 butterflies of 2 cycles)      768
+   split with bins out (65 steps of 2 cycles)          130
+   pipeline drain at eight phase boundaries            about 60
+   total                                               about 1,090
+   =================================================== ========
+
+Two engines are then 136,400 x 1,090 / (2 x 110.592 M) = 67% busy. The limit
+on the mean time from a frame's dispatch to its last bin (the figure
+``frame_cycles``) is 1,150 cycles, waits for a frame buffer port included, and
+no frame may be dropped at that load (the figure ``dropped_frames`` is 0).
+
+The parameter ``ENGINES`` (1 to 3, planned 2) sets the number of engines and
+band units. With one engine the smallest hop is 8 (96.9% overlap), and a write
+of a smaller hop is stored as 8.
+
+Scheduler
+---------
+
+Frame counts
+~~~~~~~~~~~~
+
+Each (channel c, stage s) has an 8-bit frame count n(c, s), which is also the
+slot that its next sample is written to. A block-wide period counter P (16
+bits) counts sample periods of 2,160 cycles from the release of the main reset.
+When channel c becomes enabled, n(c, s) is loaded with (P >> 2s) mod 256 for
+every stage s. Channels enabled at different times therefore keep the same
+relative phase as channels enabled together.
+
+A sample written to (c, s) goes into slot n(c, s), and n(c, s) then advances
+by one. A request for (c, s) becomes pending when the advanced count meets
+
+   n(c, s) mod H(s) = floor(c x H(s) / 8)
+
+where H(s) is the stage's hop. At a hop of 4 the phases are 0, 0, 1, 1, 2, 2,
+3, 3, so at most two stage 0 requests fall into one sample period, and at a
+hop of 8 at most one. A request names the 256 samples up to and including the
+one just written: slots n - 256 to n - 1, oldest first.
+
+Dispatch and drops
+~~~~~~~~~~~~~~~~~~
+
+A free engine takes the pending request of the lowest stage first, because
+that stage's next sample comes soonest and overwrites the frame's oldest
+sample. Within a stage it takes the oldest request. At most one load runs on a
+frame buffer at a time, so the scheduler passes over a request whose frame
+buffer is busy with a load. A request is started when it is dispatched.
+
+A sample written to (c, s) while (c, s) has a request that has not started
+drops that request, because the write overwrites the frame's oldest sample.
+The drop is counted for the stage, raises the stage's sticky drop flag, and
+is reported in the next record of (c, s). The same write may then raise a new
+request. Writes to (c, s) are held from the dispatch of its frame until the
+last read of its load, so a started frame is always exactly its 256 samples.
+
+Channel enable and disable
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Enabling a channel clears its frame buffer slots (128 words in each frame
+buffer), its delay lines (64 history words) and its band averages (60 history
+words). The clears of the five frame buffers and of the history SRAM run side
+by side, one word a cycle, about 130 cycles for one channel and 1,024 cycles
+when all eight are enabled at once. A sample for a channel that is still
+being cleared holds ``smp_ready`` low until the clear ends.
+
+Each channel has a one-bit epoch, which toggles whenever the channel becomes
+enabled. A dispatched frame carries its channel's epoch. When a channel is
+disabled its pending requests are cancelled without being counted as drops,
+its decimator jobs are discarded, and a frame in flight whose epoch or enable
+no longer matches is discarded by the averager. A frame started before a
+disable therefore never reaches the averages of a later enable.
+
+Frame buffers
+-------------
+
+There are five frame buffers, one a stage, each an RM_IHPSG13_1P_1024x64
+SRAM. The word address is {channel[2:0], slot[7:1]}. Lane 0 (bits 31:0) holds
+the even slot and lane 1 (bits 63:32) the odd slot, each as a 32-bit
+sign-extended sample. A sample is written into its lane with the bit mask.
+
+Each frame buffer's port serves writes from the input and decimator and load
+reads from the engines. A load read always wins, and a write waits. Read data
+is captured by flops at the SRAM's pins, with nothing between pin and D, and
+registered twice more on its way to the engines. Load data therefore reaches
+an engine in the fourth cycle after its read request.
+
+For a frame that ends at count n the oldest slot is o = n mod 256, the base
+word is o >> 1 and the rotation is r = o mod 2. Frame word k (k = 0 to 127) is
+SRAM word base + k (mod 128). Its lane 0 sample sits at frame position
+2k - r and its lane 1 sample at 2k + 1 - r (both mod 256). With r = 0 frame
+word k is the complex point x[2k] + j x[2k+1]. With r = 1 the lane 0 sample of
+word 0 is x[255], the newest sample. The engine windows each sample by its
+frame position, so a rotated frame is the windowed frame turned by one sample,
+which leaves the ideal bin powers unchanged.
+
+Numbers
+-------
+
+Notation
+~~~~~~~~
+
+Integers are two's complement. ``a >> n`` is an arithmetic shift (floor of
+a / 2^n). ``rne(a, n)`` rounds a / 2^n to the nearest integer, ties to even:
+with q = a >> n and t = a - q x 2^n, the result is q + 1 when t > 2^(n-1), or
+when t = 2^(n-1) and q is odd, and q otherwise. ``sat(a, w)`` clamps a to the
+range of a w-bit signed integer. A complex value has a real and an imaginary
+part, and an operation on it applies to each part.
+
+Decimator
+~~~~~~~~~
+
+Each stage transition t (stage t to stage t + 1) runs two half-band filters in
+series, A and B, each of which halves the rate. Both use the same 15 taps,
+as signed 18-bit integers in units of 2^-17:
+
+   ====================== =======
+   Taps                   Value
+   ====================== =======
+   h[7]                   65,536
+   h[6], h[8]             40,174
+   h[4], h[10]            -9,751
+   h[2], h[12]            2,923
+   h[0], h[14]            -578
+   h[1,3,5,9,11,13]       0
+   ====================== =======
+
+The taps sum to exactly 2^17 (unit gain at DC). The passband reaches 0.14 of
+the filter's input rate with 0.01 dB of ripple, and the stopband starts at
+0.36 with 57 dB of rejection.
+
+Samples of a (channel, stage) are numbered i = 0, 1, 2 ... from the channel's
+enable. Filter A of transition t sees every stage t sample. When it has
+seen sample i with i odd, it makes output m = (i - 1)/2:
+
+   u[m] = sat(rne(sum over k of h[k] x[i - k], 17), 24)
+
+where x[i - k] is 0 for i - k < 0 (the cleared delay line). Filter B treats the
+u stream the same way, and each of its outputs is the next sample of stage
+t + 1. The sums are exact (at most 44 bits).
+
+The delay lines sit in the history SRAM, 8 words (16 samples, 15 used) for
+each (channel, transition, filter), two samples to a word.
+
+Window
+~~~~~~
+
+The window is a periodic Hann window of 256 points in 18-bit signed
+coefficients:
+
+   w[p] = min(2^17 - 1, floor(2^17 x 0.5 x (1 - cos(2 pi p / 256)) + 0.5))
+
+for p = 0 to 255, so w[p] = w[256 - p]. A sample x at frame position p is
+windowed to
+
+   xw = rne(x x w[p], 14)
+
+which fits in 27 bits and is kept in the 28-bit working word. Frame word k
+becomes the complex point zw[k] = xw(lane 0) + j xw(lane 1).
+
+FFT
+~~~
+
+The FFT is a 128-point radix-2 decimation-in-time transform, done in place
+with bit-reversed input. The working array v has 128 complex points of 28-bit
+parts. ``br(i)`` reverses the 7 bits of i.
+
+Stage 1 runs during the load. Step p (p = 0 to 63) reads frame words p and
+p + 64 and writes
+
+   v[br(p)]     = zw[p] + zw[p + 64]
+   v[br(p) + 1] = zw[p] - zw[p + 64]
+
+Stages s = 2 to 7 each run 64 butterflies. With span = 2^(s-1), every i
+whose bit s-1 is 0 pairs with i + span. With j = i mod span and
+e = j x 64 / span:
+
+   a = v[i] >> sh(s)
+   b = v[i + span] >> sh(s)
+   t = b                          when e = 0
+   t = rne(b x W[e], 17)          otherwise
+   v[i]        = a + t
+   v[i + span] = a - t
+
+The complex product b x W is exact before its one rounding: its real part is
+b.re x W.re - b.im x W.im and its imaginary part b.re x W.im + b.im x W.re.
+The twiddles are, for e = 1 to 63,
+
+   W[e].re = floor(2^17 x cos(2 pi e / 128) + 0.5)
+   W[e].im = floor(-2^17 x sin(2 pi e / 128) + 0.5)
+
+After stage 7, v[k] is the transform Z[k] in natural order.
+
+Block floating point
+~~~~~~~~~~~~~~~~~~~~
+
+Each stage notes whether any part that it writes fails to fit in 26 bits
+signed, and whether any fails to fit in 27 bits. The next stage's shift is
+
+* sh = 0 when every part written fits in 26 bits,
+* sh = 1 when every part fits in 27 bits but some do not fit in 26,
+* sh = 2 otherwise.
+
+The shift of stage 2 follows from stage 1's writes, and so on, and the split
+uses the shift that follows from stage 7's writes. Stage 1 has no shift. After
+a shift every part has a magnitude of at most 2^25, so no butterfly or split
+sum can overflow. The frame's exponent E is the sum of the seven shifts (0 to
+14), and the engine passes it to the band unit with the bins.
+
+Real-input split
+~~~~~~~~~~~~~~~~
+
+With U[i] = Z[i] >> sh(split) and, for k = 0 to 64,
+
+   V[k].re = floor(-2^17 x sin(2 pi k / 256) + 0.5)
+   V[k].im = floor(-2^17 x cos(2 pi k / 256) + 0.5)
+
+(so V[0] = (0, -2^17) and V[64] = (-2^17, 0)), split step k computes
+
+   P  = U[k]
+   Q  = conj(U[(128 - k) mod 128])
+   Ev = P + Q
+   Od = P - Q
+   T  = rne(Od x V[k], 17)
+   bin k       = rne(Ev + T, 8)
+   bin 128 - k = conj(rne(Ev - T, 8))
+
+Step 64 gives bin 64 alone, so exactly 129 bins (0 to 128) leave, each with
+21-bit signed parts. The bins leave in step order, bin k before bin 128 - k.
+In exact arithmetic bin k is X[k] / 2^(7+E), where X is the 256-point DFT of
+8 x x[p] x w[p] / 2^17.
+
+Band sums
+~~~~~~~~~
+
+A bin's power is p = re^2 + im^2 (at most 41 bits). A table for each stage
+gives each bin k an upper band b(k) (4 bits) and a weight w(k) (16 bits). The
+bin adds
+
+   c_lo = (p x w(k)) >> 16    to band b(k) - 1
+   c_hi = p - c_lo            to band b(k)
+
+where a band index below 0 or at or above the stage's band count means that
+the share is not counted, and b(k) = 15 means that the bin counts nowhere.
+The shares of a bin therefore add up to its power exactly. Band indices count
+from the stage's lowest band.
+
+The table follows from the bin edges. Bin k covers (k - 0.5) to (k + 0.5)
+bin spacings. If the bin lies wholly inside band j, b = j and w = 0. If it
+crosses the lower edge of band j, b = j and w = min(65535, floor(65536 x f +
+0.5)), where f is the share of the bin's width below that edge. If it lies
+below or above every band, b = 15. The model writes the tables, and the RTL
+takes them from the generated package.
+
+The band sums are 48-bit unsigned and cannot overflow.
+
+Averages
+~~~~~~~~
+
+The averager aligns each band sum A of a frame with exponent E to a 49-bit
+scale:
+
+   X = min(2^49 - 1, (A << 2E) >> 4)
+
+A full-scale sine (amplitude 2^23) centred in a band gives X of about 2^46.6,
+and a -100 dBFS sine about 2^13.4. X saturates only for signals that put
+nearly all of a frame's energy into one band at full scale.
+
+For every (channel, stage, band) the history SRAM holds a 64-bit linear sum L
+and a 64-bit exponential average Y with 15 fraction bits. Each frame of
+(c, s) updates every band of the stage with
+
+   L = L + X
+   D = (X << 15) - Y            (65 bits signed)
+   Y = Y + (D >> k(s))
+
+where k(s) (0 to 15) is the stage's exponential shift. Y stays between 0 and
+2^64 - 1. The averager also counts the frames of (c, s). When the count
+reaches 2^m(s), where m(s) (0 to 15) is the stage's linear length, it sends a
+record with L >> m(s) as each band's linear average and Y as its exponential
+average, then clears L and the count. A 64-bit L holds 2^15 frames of the
+largest X.
+
+A change of m(s) discards the partial linear sums of stage s in every channel,
+so the first record after the change averages exactly 2^m new frames. A change
+of k(s) applies from the next frame, and Y goes on.
+
+A frame whose channel is disabled, or whose epoch no longer matches, is
+discarded without any update.
+
+Records
+~~~~~~~
+
+A record is 1 + 2 x nb words of 64 bits, where nb is the stage's band count:
+a header, nb linear averages and nb exponential averages, lowest band first.
+The interface document gives the header fields.
+
+The averager takes a frame from a band unit only when the output FIFO has room
+for a whole record (17 words). The FIFO holds two records of the longest kind
+(34 words). While the FIFO is full the band units' holding registers stay
+full, and an engine whose band unit still holds a frame waits before its
+split. A stalled result stream therefore stops the engines, frames are then
+dropped only as counted scheduler drops, and the decimator goes on.
+
+Units
+-----
+
+.. table:: Units
+
+   ===================== ============== ==================================================
+   Unit                  Module         Job
+   ===================== ============== ==================================================
+   FFT engine x ENGINES  foa_engine     load and window, 7 FFT stages, split, bins out
+   band unit x ENGINES   foa_band       squares, weights, 8 band accumulators, holding reg
+   decimator             foa_decimator  sample input, filter jobs, frame buffer writes
+   frame buffers         foa_framebuf   five SRAM ports, counts, clears, load reads
+   scheduler             foa_scheduler  period counter, requests, dispatch, drops, epochs
+   history               foa_history    history SRAM port for decimator and averager
+   averager              foa_averager   alignment, averages, record build
+   output                foa_output     record FIFO, result stream
+   registers             foa_regs       register port, configuration and status crossings
+   ===================== ============== ==================================================
+
+Wrappers: ``foa_sram_1024x64``, ``foa_sram_64x64``, ``foa_clock_gate``
+(sg13g2_slgcp_1, test enable on ``scan_en``), ``foa_sync`` (two flops) and
+``foa_reset_sync``. Shared constants and the generated tables are in
+``foa_pkg`` and ``foa_tables_pkg``.
+
+Memories
+--------
+
+.. table:: SRAMs
+
+   ================== ================================ ===== ===========================================
+   Use                Macro                            Count Contents
+   ================== ================================ ===== ===========================================
+   frame buffer       RM_IHPSG13_1P_1024x64_c2_bm_bist 5     8 channels x 128 words, two samples a word
+   history            RM_IHPSG13_1P_1024x64_c2_bm_bist 1     delay lines, band averages
+   engine bank        RM_IHPSG13_1P_64x64_c2_bm_bist   2 x E even and odd halves of the working array
+   ================== ================================ ===== ===========================================
+
+History words 0 to 511 are delay lines, at {channel[2:0], transition[1:0],
+filter, line word[2:0]}. Words 512 to 991 are band averages, at 512 + 2 x
+(30 x channel + g) for L and the next word for Y, where g (0 to 29) is the
+band's position counted from the lowest band of stage 4 upwards. In a delay
+line word, lane 0 holds the even sample and lane 1 the odd one, as 32-bit
+sign-extended samples. Sample i of a filter's input goes to line word
+(i >> 1) mod 8, lane i mod 2.
+
+In an engine bank, point i of the working array lies in bank parity(i) (the
+XOR of its 7 bits) at word i >> 1. The two points of a butterfly differ in one
+bit, so they always lie in different banks. A bank word holds the 28-bit real
+part in bits 27:0 and the 28-bit imaginary part in bits 59:32.
+
+Every macro ties A_DLY to 1 and its BIST inputs inactive. A 1024x64 reads in
+7.3 ns at the slow corner, so its read data is used only in the cycle after
+it is captured at the pins.
+
+Clocks, resets and modes
+------------------------
+
+.. table:: Clocks
+
+   ========= =========================== ============ ======================
+   Clock     Source                      Period       Uncertainty (hold, setup)
+   ========= =========================== ============ ======================
+   clk       ``clk``, chip clock pad     9.042 ns     0.05, 0.26 ns
+   clk_reg   ``clk_reg``, asynchronous   20.833 ns    0.05, 0.6 ns
+   ========= =========================== ============ ======================
+
+``rst_n`` resets the main domain and ``rst_reg_n`` the register domain. Both
+are active low, asserted asynchronously and released through
+``foa_reset_sync`` in their own domain. Each must be held low for at least
+100 ns, which covers four cycles of ``clk_reg`` and eleven of ``clk``, so
+that each side's synchronisers see the other side's handshake fall to idle.
+
+Configuration crosses from the register domain to a shadow in the main domain
+by a four-phase handshake, which the register domain repeats continuously.
+The register domain loads its snapshot only while its request and the
+synchronised acknowledge are both low, and the snapshot flops have no reset,
+so a reset of the register domain in mid-transfer cannot hand the main domain
+a half-reset configuration. The main domain loads its shadow once, on the
+rising synchronised request. Status and counters come back the same way.
+Either domain's reset returns its handshake levels to idle, and the next
+round trip brings the other side up to date.
+
+There are two modes, ``func`` and ``shift``. In ``shift``, ``test_mode`` and
+``scan_en`` are 1, both clock ports carry 25 MHz, and ``test_mode`` bypasses
+the reset synchronisers. Scan is full, in at most eight chains: seven on
+``clk`` and one on ``clk_reg``, none mixing clocks. The scan ports are
+declared in the RTL with ``scan_out`` tied low, and are connected when the
+chains are stitched.
+
+Clock gating
+------------
+
+Every engine, band unit, the decimator and the averager have a unit clock
+gate (``foa_clock_gate``) that is off while the unit is idle. Below it,
+synthesis puts a clock gate on every register group that has an enable, and
+the RTL gives every register group one. Enables and isolation controls are
+registered a cycle ahead of use and replicated for every 32 to 64 flops that
+they drive. A multiplier's operand registers hold whenever its result is not
+used. At least 90% of flops sit behind a gate.
+
+Unit interfaces
+---------------
+
+The top level (``rtl/foa.sv``) joins the units. Every unit runs on ``clk``
+and the synchronised main reset, except the register side of ``foa_regs``.
+All handshakes transfer in a cycle where valid (or req) and ready (or gnt)
+are both high, and valid never waits for ready.
+
+Sample writes (decimator to frame buffers)
+   ``fb_write_*`` carries one sample for (stage, channel). The frame buffers
+   raise ready only when the (channel, stage) is not locked by a load, no
+   load read uses that SRAM in the cycle, and the channel is not being
+   cleared. Each write is followed by one ``fb_event`` pulse with the count
+   after the write, in write order.
+
+Dispatch (scheduler to engines)
+   ``dispatch_valid`` is a one-cycle pulse to an engine whose ``free`` is
+   high. ``free`` is low from the next cycle until the engine's last bin has
+   left, and the scheduler never dispatches to an engine in two cycles running.
+   ``lock`` bit 8 x stage + channel is high from the cycle after dispatch until
+   the cycle after ``load_done``. ``busy`` is high from the cycle after
+   dispatch to the cycle of the last bin, and ``done`` pulses with the last bin.
+
+Load reads (engines to frame buffers)
+   An engine issues at most one ``load_req`` a cycle with ``load_stage`` and
+   ``load_addr`` = {channel, word}. ``load_rvalid`` and ``load_rdata`` follow
+   exactly four cycles later, in order. ``load_done`` pulses with or after the
+   last ``load_req`` of a frame. Only one engine loads from a frame buffer at
+   a time.
+
+Bins (engine to band unit)
+   ``bin_valid`` pulses once for each of the 129 bins, in step order, with
+   ``bin_index``, ``bin_re``, ``bin_im`` and the frame's ``bin_channel``,
+   ``bin_stage``, ``bin_epoch`` and ``bin_exponent``. ``bin_last`` marks bin
+   64, the last. There is no back-pressure, because the engine starts its
+   split only while ``band_hold_full`` is low, so the accumulators are free
+   and the holding register will be free at the frame's end.
+
+Band sums (band units to averager)
+   ``hold_valid`` is high while the holding register holds a frame: eight
+   48-bit sums (band 0 in bits 47:0), exponent, channel, stage and epoch.
+   ``hold_full`` equals ``hold_valid``.
+
+History port (decimator and averager to history)
+   A client holds ``req`` with ``we``, ``addr``, ``wdata`` and ``wmask`` until
+   ``gnt``, which is decided in the same cycle. A granted read returns
+   ``rvalid`` and ``rdata`` exactly three cycles later. The history's own
+   clears come first, then the decimator, then the averager.
+
+Records (averager to output)
+   ``rec_*`` carries record words, with ``rec_last`` on the last.
+   ``rec_room`` is high while the FIFO has at least 17 free words.
+
+Events and status
+   ``drop_valid`` pulses once for each dropped request, with its stage and
+   channel. ``frame_valid`` pulses once for each frame that updates the
+   averages, with its stage. ``clearing`` bit c is high from the cycle after
+   channel c's enable rises until its clears end. ``chan_epoch`` bit c toggles
+   when channel c's enable rises. ``period`` is the counter P.
+
+Each unit sees the rise of a channel enable in ``cfg_chan_en`` itself and
+resets its own state for that channel.
