@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements before the RTL was
+written, by readers who had no part in it and who worked concrete cases
+through it. Each row below is a fault that they showed, with its fix in the
+specification (Muroran-FOA specification) and the test or run that covers it.
+Runs of the top-level testbench are named by their ``+test`` value.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Two engines at a hop of 4 with all channels enabled together: aligned
+       hops put all eight stage 0 requests into one sample period, a stage 1
+       request takes an engine first, and 3 to 4% of stage 0 frames are
+       dropped (half with channels delivered back to back, and half at any
+       load with one engine at a hop of 8).
+     - serious
+     - A fixed hop phase per channel, n mod H = floor(c x H / 8), and at most
+       one load per frame buffer at a time. ``frame_cycles`` includes frame
+       buffer waits.
+     - bench ``workload`` and ``bunched``; the scheduler event model for one
+       engine at hop 8 and two and three engines at hop 4
+   * - The only throughput goal was the mean frame time, which looked fine
+       while 3% of frames were dropped.
+     - serious
+     - A second goal, ``dropped_frames`` at most 0. The cell ceiling stays at
+       twice the estimate, and the estimate is held by the sizing rule for
+       ``ENGINES``.
+     - sign-off goals on both figures from bench ``workload``
+   * - No single 64-bit scale serves both averages: a full-scale linear sum
+       saturates after about 680 frames, and dropping bits leaves a -100 dBFS
+       exponential average stuck at zero.
+     - serious
+     - Band powers are aligned to 49 bits, saturating, the linear sum is 64
+       bits for 2^15 frames, and the exponential average keeps 15 fraction
+       bits.
+     - bench ``extremes``; the model's test of a 2^15-frame sum
+   * - Split step 64 gives bin 64 twice, so a tone at 12.8 kHz reads 2.2 dB
+       high.
+     - minor
+     - Step 64 gives one bin, 129 bins in all.
+     - bench ``extremes`` (tone at bin 64 of stage 0); the engine's unit test
+   * - A 1024x64 read leaves about 0.7 ns at the capture flop, which a mux in
+       front of D would halve.
+     - minor
+     - Nothing between the macro pin and the capture flop, which is enabled
+       through a clock gate.
+     - placed and signed-off timing of the capture paths, in runs/
+   * - Enabling all eight channels clears 1,024 words per memory while about
+       four samples arrive.
+     - minor
+     - The specification states the clear time, and a sample for a channel
+       being cleared holds ``smp_ready`` low.
+     - bench ``workload`` measures the hold-off time
+   * - Resets alone and together in every cycle of a transfer, channel enable
+       and disable, hop and length changes, back-pressure and the change to
+       scan shift.
+     - none shown
+     - No change.
+     - bench ``resets``, ``reset_sweep``, ``config``, ``backpressure``; the
+       scan shift simulation
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Channels enabled at different times start their counts at different
+       moments, so with staggered enables eight stage 0 requests can again
+       fall together and half the stage 0 frames are dropped.
+     - serious
+     - A block-wide period counter P sets every count of a channel at its
+       enable, n(c, s) = (P >> 2s) mod 256, so the phases hold whenever the
+       channel is enabled.
+     - bench ``staggered``; the scheduler event model's staggered case
+   * - Bands that reach 0.44 of a stage's rate leave only 20 to 25 dB of
+       image rejection with 15-tap half-band filters, so a 7.3 kHz tone shows
+       in the 5 kHz band.
+     - serious
+     - Stage 0 takes the eight bands from 4 to 20 kHz, stages 1 to 3 six each
+       and stage 4 the lowest four, so every decimated band ends below 0.28
+       of its rate, where the filters reject 57 dB. The band unit has eight
+       accumulators and records have 1 + 2 x nb words.
+     - the model's decimator response test; bench ``workload`` records
+   * - A frame already in an engine when its channel is disabled and enabled
+       again enters the new averages.
+     - serious
+     - A one-bit epoch per channel toggles at each enable; frames carry it,
+       and the averager discards a frame whose epoch or enable no longer
+       matches. A disable also cancels pending requests and decimator jobs.
+     - bench ``config``
+   * - At hops of 4 and 8 half the channels' frames start in the middle of a
+       memory word, so the oldest and newest samples share word 0 and every
+       sample gets its neighbour's window coefficient.
+     - serious
+     - Frames keep the word order and each sample is windowed by its true
+       frame position, which turns the frame by one sample and leaves the bin
+       powers unchanged. The model does the same.
+     - the engine's unit test with both rotations; the model's rotation test;
+       bench ``workload``
+   * - A register-domain reset in mid-transfer can let the main domain load a
+       mixture of written and reset configuration.
+     - serious
+     - Snapshot flops without reset, loaded only while request and
+       acknowledge are low, a shadow loaded once on the rising request, and a
+       transfer repeated continuously so that either reset is followed by a
+       whole configuration.
+     - bench ``reset_sweep``; the register block's unit test
+   * - Nothing says what happens to finished frames while the result stream
+       is stalled, and readings differ in averages and drop counts.
+     - serious
+     - The averager takes a frame only with room for a whole record, a full
+       holding register stops its engine before the split, and frames are
+       then lost only as counted scheduler drops.
+     - bench ``backpressure``
