@@ -117,6 +117,14 @@ is reported in the next record of (c, s). The same write may then raise a new
 request. Writes to (c, s) are held from the dispatch of its frame until the
 last read of its load, so a started frame is always exactly its 256 samples.
 
+Dispatch takes two cycles so that no write can slip past it. In the first
+the scheduler chooses a request and raises its lock, which holds further
+writes to (c, s). A write accepted before the lock was seen reaches the
+scheduler as an event in that same cycle, and it drops the chosen request as
+any write would, so no dispatch follows. Otherwise the dispatch follows in
+the second cycle. The frame buffers' event therefore follows its write by
+exactly one cycle.
+
 Channel enable and disable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -189,7 +197,7 @@ as signed 18-bit integers in units of 2^-17:
    ====================== =======
 
 The taps sum to exactly 2^17 (unit gain at DC). The passband reaches 0.14 of
-the filter's input rate with 0.01 dB of ripple, and the stopband starts at
+the filter's input rate with 0.013 dB of ripple, and the stopband starts at
 0.36 with 57 dB of rejection.
 
 Samples of a (channel, stage) are numbered i = 0, 1, 2 ... from the channel's
@@ -345,7 +353,10 @@ average, then clears L and the count. A 64-bit L holds 2^15 frames of the
 largest X.
 
 A change of m(s) discards the partial linear sums of stage s in every channel,
-so the first record after the change averages exactly 2^m new frames. A change
+at the first frame of each (channel, stage) that is averaged with the new
+value, so the first record after the change averages exactly 2^m new frames.
+The drop count in a header saturates at 65,535 and the record number wraps at
+16 bits. A change
 of k(s) applies from the next frame, and Y goes on.
 
 A frame whose channel is disabled, or whose epoch no longer matches, is
@@ -475,17 +486,19 @@ are both high, and valid never waits for ready.
 
 Sample writes (decimator to frame buffers)
    ``fb_write_*`` carries one sample for (stage, channel). The frame buffers
-   raise ready only when the (channel, stage) is not locked by a load, no
-   load read uses that SRAM in the cycle, and the channel is not being
-   cleared. Each write is followed by one ``fb_event`` pulse with the count
-   after the write, in write order.
+   raise ready only when the (channel, stage) is not locked, no load read
+   uses that SRAM in the cycle, and the channel is not being cleared. Each
+   write is followed, exactly one cycle later, by one ``fb_event`` pulse with
+   the count after the write.
 
 Dispatch (scheduler to engines)
    ``dispatch_valid`` is a one-cycle pulse to an engine whose ``free`` is
    high. ``free`` is low from the next cycle until the engine's last bin has
    left, and the scheduler never dispatches to an engine in two cycles running.
-   ``lock`` bit 8 x stage + channel is high from the cycle after dispatch until
-   the cycle after ``load_done``. ``busy`` is high from the cycle after
+   ``lock`` bit 8 x stage + channel rises in the cycle before
+   ``dispatch_valid`` (the choosing cycle of Dispatch and drops) and stays
+   high until the cycle after ``load_done``. It falls again without a
+   dispatch when an event drops the chosen request. ``busy`` is high from the cycle after
    dispatch to the cycle of the last bin, and ``done`` pulses with the last bin.
 
 Load reads (engines to frame buffers)

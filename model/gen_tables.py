@@ -1,0 +1,142 @@
+#!/usr/bin/env python3
+"""Write rtl/foa_tables_pkg.sv from the reference model's tables."""
+
+import argparse
+import math
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import foa_model as model
+
+DEFAULT_OUTPUT = os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                              os.pardir, "rtl", "foa_tables_pkg.sv")
+
+
+def literal(value, width):
+    if value == -(1 << (width - 1)):
+        return "%d'sh%X" % (width, 1 << (width - 1))
+    if value < 0:
+        return "-%d'sd%d" % (width, -value)
+    return "%d'sd%d" % (width, value)
+
+
+def check_rounding():
+    """Fail when a table value sits so close to a rounding step that libm could flip it."""
+    near = []
+    for p in range(model.FRAME):
+        near.append(("window", p, 2**17 * 0.5 * (1 - math.cos(2 * math.pi * p / model.FRAME))))
+    for e in range(1, 64):
+        angle = 2 * math.pi * e / model.POINTS
+        near.append(("twiddle re", e, 2**17 * math.cos(angle)))
+        near.append(("twiddle im", e, -2**17 * math.sin(angle)))
+    for k in range(65):
+        angle = 2 * math.pi * k / model.FRAME
+        near.append(("split re", k, -2**17 * math.sin(angle)))
+        near.append(("split im", k, -2**17 * math.cos(angle)))
+    for stage in range(model.STAGES):
+        spacing = model.bin_spacing(stage)
+        for edge in model.band_edges(stage):
+            near.append(("band edge", stage, 65536 * (edge / spacing + 0.5)))
+    bad = [(name, index) for name, index, value in near
+           if abs(value - math.floor(value) - 0.5) < 1e-6]
+    if bad:
+        raise SystemExit("table values at a rounding step: %s" % bad)
+
+
+def function_text(name, result, arguments, key_width, cases, default):
+    lines = ["  function automatic %s %s(%s);" % (result, name, arguments)]
+    lines.append("    case (%s)" % key_width)
+    for key, value in cases:
+        lines.append("      %s: %s = %s;" % (key, name, value))
+    lines.append("      default: %s = %s;" % (name, default))
+    lines.append("    endcase")
+    lines.append("  endfunction")
+    return "\n".join(lines)
+
+
+def package_text():
+    window = model.window_table()
+    twiddle = model.twiddle_table()
+    split = model.split_table()
+
+    parts = []
+
+    # window, symmetric about p = 128
+    cases = [("8'd%d" % p, literal(window[p], 18)) for p in range(129)]
+    parts.append("  // periodic Hann window w[p] for p = 0 to 128, w[256 - p] = w[p]\n"
+                 + function_text("window_coef", "logic signed [17:0]", "input logic [7:0] p",
+                                 "p", cases, "18'sd0"))
+
+    # FFT twiddles; e = 0 is a pass-through in the butterfly, so its real part
+    # is held at 2^17 - 1 to fit 18 bits
+    cases = [("6'd%d" % e, literal(min(twiddle[e][0], 2**17 - 1), 18)) for e in range(64)]
+    parts.append("  // FFT twiddle W[e], real part\n"
+                 + function_text("twiddle_re", "logic signed [17:0]", "input logic [5:0] e",
+                                 "e", cases, "18'sd0"))
+    cases = [("6'd%d" % e, literal(twiddle[e][1], 18)) for e in range(64)]
+    parts.append("  // FFT twiddle W[e], imaginary part\n"
+                 + function_text("twiddle_im", "logic signed [17:0]", "input logic [5:0] e",
+                                 "e", cases, "18'sd0"))
+
+    # split factors
+    cases = [("7'd%d" % k, literal(split[k][0], 18)) for k in range(65)]
+    parts.append("  // real-input split V[k], real part\n"
+                 + function_text("split_re", "logic signed [17:0]", "input logic [6:0] k",
+                                 "k", cases, "18'sd0"))
+    cases = [("7'd%d" % k, literal(split[k][1], 18)) for k in range(65)]
+    parts.append("  // real-input split V[k], imaginary part\n"
+                 + function_text("split_im", "logic signed [17:0]", "input logic [6:0] k",
+                                 "k", cases, "18'sd0"))
+
+    # band tables, bins outside every band take the default
+    upper_cases = []
+    weight_cases = []
+    for stage in range(model.STAGES):
+        for k, (upper, weight) in enumerate(model.band_table(stage)):
+            key = "{3'd%d, 8'd%d}" % (stage, k)
+            if upper != model.NO_BAND:
+                upper_cases.append((key, "4'd%d" % upper))
+            if weight != 0:
+                weight_cases.append((key, "16'd%d" % weight))
+    parts.append("  // upper band of a bin, counted from the stage's lowest band; 15 is none\n"
+                 + function_text("band_upper", "logic [3:0]",
+                                 "input logic [2:0] stage, input logic [7:0] bin",
+                                 "{stage, bin}", upper_cases, "4'd15"))
+    parts.append("  // share of a bin below the upper band's lower edge, in units of 2^-16\n"
+                 + function_text("band_weight", "logic [15:0]",
+                                 "input logic [2:0] stage, input logic [7:0] bin",
+                                 "{stage, bin}", weight_cases, "16'd0"))
+
+    header = ("// Generated by model/gen_tables.py from the reference model; do not edit.\n"
+              "package foa_tables_pkg;\n\n")
+    return header + "\n\n".join(parts) + "\n\nendpackage\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--output", default=DEFAULT_OUTPUT)
+    parser.add_argument("--check", action="store_true",
+                        help="fail if the file differs from what would be written")
+    args = parser.parse_args()
+
+    check_rounding()
+    text = package_text()
+
+    if args.check:
+        with open(args.output) as handle:
+            if handle.read() != text:
+                print("%s is out of date: run model/gen_tables.py" % args.output)
+                return 1
+        print("%s is current" % args.output)
+        return 0
+
+    with open(args.output, "w") as handle:
+        handle.write(text)
+    print("wrote %s" % os.path.normpath(args.output))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,269 @@
+#!/usr/bin/env python3
+"""Cycle-level event model of the frame scheduler and engines."""
+
+import argparse
+import collections
+import sys
+import time
+
+CHANNELS = 8
+STAGES = 5
+FRAME = 256
+PERIOD_CYCLES = 2160
+LOAD_CYCLES = 128
+ENGINE_CYCLES = 1090
+DECIMATOR_JOB_CYCLES = 10
+CLEAR_CYCLES_PER_CHANNEL = 128
+CLEAR_OVERHEAD = 2
+EVENT_LATENCY = 1
+
+
+class Case:
+    def __init__(self, name, engines, hop_log2, arrival, enables, periods):
+        self.name = name
+        self.engines = engines
+        self.hop_log2 = hop_log2
+        self.arrival = arrival
+        self.enables = enables
+        self.periods = periods
+
+
+def arrival_offset(arrival, channel):
+    if arrival == "even":
+        return channel * (PERIOD_CYCLES // CHANNELS)
+    return 2 * channel
+
+
+def run(case, engine_cycles=ENGINE_CYCLES, verbose=False):
+    hop = 1 << case.hop_log2
+    phase = [(c * hop) >> 3 for c in range(CHANNELS)]
+
+    # enables: one write per group, at the start of a sample period
+    enable_time = {}
+    clear_end = [0] * CHANNELS
+    for period, group in case.enables:
+        start = period * PERIOD_CYCLES
+        for c in group:
+            enable_time[c] = start
+            clear_end[c] = start + CLEAR_OVERHEAD + CLEAR_CYCLES_PER_CHANNEL * len(group)
+
+    count = [[0] * STAGES for _ in range(CHANNELS)]
+    for c, start in enable_time.items():
+        p = start // PERIOD_CYCLES
+        for s in range(STAGES):
+            count[c][s] = (p >> (2 * s)) % FRAME
+
+    # stage 0 arrivals, one per channel per sample period
+    first_period = min(p for p, _ in case.enables)
+    end_time = (first_period + case.periods) * PERIOD_CYCLES
+    arrivals = []
+    for c, start in enable_time.items():
+        t = (start // PERIOD_CYCLES) * PERIOD_CYCLES + arrival_offset(case.arrival, c)
+        if t < start:
+            t += PERIOD_CYCLES
+        while t < end_time:
+            arrivals.append((t, c))
+            t += PERIOD_CYCLES
+    arrivals.sort()
+    next_arrival = 0
+
+    # single in-order write stream to the frame buffers
+    writes = collections.deque()
+    samples_seen = [[0] * STAGES for _ in range(CHANNELS)]
+    filter_outputs = [[0] * (STAGES - 1) for _ in range(CHANNELS)]
+
+    # one multiply-accumulate for every half-band job
+    jobs = collections.deque()
+    job_done = None
+    job_running = None
+
+    events = collections.deque()
+    pending = [[None] * STAGES for _ in range(CHANNELS)]
+    lock_from = [[-1] * STAGES for _ in range(CHANNELS)]
+    lock_until = [[-1] * STAGES for _ in range(CHANNELS)]
+    load_from = [-1] * STAGES
+    load_until = [-1] * STAGES
+    engine_free = [0] * case.engines
+
+    frames = [0] * STAGES
+    drops = [0] * STAGES
+    waits = [[] for _ in range(STAGES)]
+    frame_cycles = []
+    busy_cycles = 0
+    clear_hold = 0
+    port_hold = 0
+
+    t = arrivals[0][0] if arrivals else end_time
+    while t < end_time:
+        acted = False
+
+        # samples offered at the input
+        while next_arrival < len(arrivals) and arrivals[next_arrival][0] <= t:
+            arrival, c = arrivals[next_arrival]
+            writes.append((c, 0, arrival))
+            next_arrival += 1
+            acted = True
+
+        # write events reach the scheduler
+        while events and events[0][0] <= t:
+            _, c, s, n = events.popleft()
+            if pending[c][s] is not None:
+                drops[s] += 1
+                if verbose:
+                    print("drop: cycle %d channel %d stage %d" % (t, c, s))
+                pending[c][s] = None
+            if n % hop == phase[c]:
+                pending[c][s] = t
+            acted = True
+
+        # dispatch: lowest stage first, then the oldest request
+        free = [e for e in range(case.engines) if engine_free[e] <= t]
+        if free:
+            best = None
+            for s in range(STAGES):
+                if load_from[s] <= t + 1 <= load_until[s]:
+                    continue
+                for c in range(CHANNELS):
+                    raised = pending[c][s]
+                    if raised is not None and (best is None or raised < best[0]):
+                        best = (raised, c, s)
+                if best is not None:
+                    break
+            if best is not None:
+                raised, c, s = best
+                pending[c][s] = None
+                engine_free[free[0]] = t + engine_cycles + 1
+                load_from[s] = t + 1
+                load_until[s] = t + LOAD_CYCLES
+                # The lock also covers the dispatch cycle, so that a write
+                # landing with the dispatch cannot replace the frame's oldest sample.
+                lock_from[c][s] = t
+                lock_until[c][s] = t + LOAD_CYCLES + 1
+                frames[s] += 1
+                waits[s].append(t - raised)
+                frame_cycles.append(engine_cycles)
+                busy_cycles += min(engine_cycles, end_time - t)
+                acted = True
+
+        # one frame buffer write a cycle, in order
+        if writes:
+            c, s, ready = writes[0]
+            blocked = (t < clear_end[c]
+                       or load_from[s] <= t <= load_until[s]
+                       or lock_from[c][s] <= t <= lock_until[c][s])
+            if not blocked:
+                writes.popleft()
+                if s == 0:
+                    clear_hold = max(clear_hold, min(t, clear_end[c]) - ready)
+                    port_hold = max(port_hold, t - max(ready, clear_end[c]))
+                count[c][s] = (count[c][s] + 1) % FRAME
+                events.append((t + EVENT_LATENCY, c, s, count[c][s]))
+                index = samples_seen[c][s]
+                samples_seen[c][s] += 1
+                if s < STAGES - 1 and index % 2 == 1:
+                    jobs.append((c, s, "A"))
+                acted = True
+
+        # decimator jobs
+        if job_done is not None and job_done <= t:
+            c, transition, stage_filter = job_running
+            if stage_filter == "A":
+                index = filter_outputs[c][transition]
+                filter_outputs[c][transition] += 1
+                if index % 2 == 1:
+                    jobs.append((c, transition, "B"))
+            else:
+                writes.append((c, transition + 1, t))
+            job_done = None
+            acted = True
+        if job_done is None and jobs:
+            job_running = jobs.popleft()
+            job_done = t + DECIMATOR_JOB_CYCLES
+            acted = True
+
+        # next cycle where something can change
+        if acted:
+            t += 1
+            continue
+        candidates = [end_time]
+        if next_arrival < len(arrivals):
+            candidates.append(arrivals[next_arrival][0])
+        if events:
+            candidates.append(events[0][0])
+        if job_done is not None:
+            candidates.append(job_done)
+        later = [engine_free[e] for e in range(case.engines)]
+        later += [x + 1 for x in load_until]
+        later += [x + 1 for row in lock_until for x in row]
+        later += clear_end
+        candidates += [x for x in later if x > t]
+        t = max(t + 1, min(candidates))
+
+    total = sum(frames)
+    cycles = end_time - first_period * PERIOD_CYCLES
+    return {
+        "frames": frames,
+        "drops": drops,
+        "mean_frame_cycles": sum(frame_cycles) / max(1, len(frame_cycles)),
+        "mean_wait": [sum(w) / len(w) if w else 0.0 for w in waits],
+        "max_wait": [max(w) if w else 0 for w in waits],
+        "engine_busy": busy_cycles / (case.engines * cycles),
+        "clear_hold": clear_hold,
+        "port_hold": port_hold,
+        "total_frames": total,
+    }
+
+
+def standard_cases(engines_override=None):
+    together = [(3, list(range(CHANNELS)))]
+    staggered = [(3, [0, 1]), (4, [6, 7]), (5, [4, 5]), (6, [2, 3])]
+    cases = []
+    names = set()
+    for engines, hop_log2 in ((1, 3), (2, 2), (3, 2)):
+        if engines_override is not None:
+            engines = engines_override
+        # two rounds of every channel's stage 4 hop
+        periods = 2 * (1 << hop_log2) * 256
+        for enables, enable_name in ((together, "together"), (staggered, "staggered")):
+            for arrival in ("even", "bunched"):
+                name = "engines %d hop %d %s %s" % (engines, 1 << hop_log2, enable_name, arrival)
+                if name not in names:
+                    names.add(name)
+                    cases.append(Case(name, engines, hop_log2, arrival, enables, periods))
+    return cases
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--engine-cycles", type=int, default=ENGINE_CYCLES)
+    parser.add_argument("--engines", type=int, help="run every case with this many engines")
+    parser.add_argument("--only", help="run the cases whose name contains this text")
+    parser.add_argument("--verbose", action="store_true")
+    args = parser.parse_args()
+
+    failed = 0
+    passed = 0
+    for case in standard_cases(args.engines):
+        if args.only and args.only not in case.name:
+            continue
+        start = time.time()
+        result = run(case, args.engine_cycles, args.verbose)
+        seconds = time.time() - start
+        dropped = sum(result["drops"])
+        status = "ok" if dropped == 0 and result["total_frames"] > 0 else "FAIL"
+        if status == "ok":
+            passed += 1
+        else:
+            failed += 1
+        print("%-38s %-4s frames %5d  dropped %d  frame_cycles %.0f  busy %.0f%%  "
+              "max wait %s  hold %d/%d  (%.1f s)"
+              % (case.name, status, result["total_frames"], dropped,
+                 result["mean_frame_cycles"], 100 * result["engine_busy"],
+                 "/".join(str(w) for w in result["max_wait"]),
+                 result["clear_hold"], result["port_hold"], seconds))
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
