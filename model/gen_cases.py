@@ -1,0 +1,689 @@
+#!/usr/bin/env python3
+"""Write the top-level testbench's stimulus and expected records to tests/cases/bench/."""
+
+import argparse
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import foa_model as model
+
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir)
+DEFAULT_OUTPUT = os.path.join(ROOT, "tests", "cases", "bench")
+
+PERIOD = 2160
+CONFIG_OFFSET = 100
+BLOCK_OFFSET = 600
+ANY_PERIOD = 0xFFFF
+ENGINES = 2
+SAMPLE_RATE = 51200
+FULL_SCALE = (1 << 23) - 1
+
+# case file layout, in 64-bit words
+MAGIC = 0x464F4142454E4348
+PARAM_BASE = 8
+PARAM_COUNT = 24
+CONFIG_BASE = 0x20
+CONFIG_WORDS = 8
+CONFIG_MAX = 32
+BLOCK_BASE = 0x120
+BLOCK_WORDS = 4
+BLOCK_MAX = 48
+SET_BASE = 0x200
+SET_WORDS = 48
+SET_MAX = 160
+DATA_BASE = 0x2000
+CASE_WORDS = 1 << 17
+
+# set modes, as the checker reads them
+STRICT = 1
+PREFIX = 2
+TOLERANT = 3
+PROBE = 4
+IGNORE = 5
+
+# reset kinds of the sweep
+MAIN_RESET = 1
+REG_RESET = 2
+BOTH_RESETS = 3
+
+RESET_STAGE_CFG = (6, 0, 0)
+
+
+def stage_register(hop_log2, m, k):
+    return hop_log2 | m << 8 | k << 16
+
+
+def signal(rng, count, level=1 << 20, noise=1 << 12):
+    """Tones in the bands of every stage plus a little noise, 24-bit."""
+    tones = []
+    for low, high in ((4200, 19000), (1000, 3400), (260, 850), (65, 210), (26, 52)):
+        tones.append((rng.uniform(low, high), rng.uniform(0.3, 1.0) * level / 5,
+                      rng.uniform(0, 2 * math.pi)))
+    values = []
+    for n in range(count):
+        x = rng.uniform(-noise, noise)
+        for frequency, amplitude, phase in tones:
+            x += amplitude * math.cos(2 * math.pi * frequency * n / SAMPLE_RATE + phase)
+        values.append(model.sat(int(round(x)), 24))
+    return values
+
+
+def tone(count, frequency, amplitude, phase=0.4):
+    return [model.sat(int(round(amplitude * math.cos(2 * math.pi * frequency * n / SAMPLE_RATE + phase))), 24)
+            for n in range(count)]
+
+
+def real_time(signals, channels, first, count):
+    """Samples first..first+count-1 of each channel at 51.2 kS/s, channel c in slot 270 x c."""
+    samples = []
+    for j in range(first, first + count):
+        for c in channels:
+            samples.append((PERIOD * (j - first) + 270 * c, c, signals[c][j]))
+    samples.sort(key=lambda sample: sample[0])
+    return samples
+
+
+def frames_by_stage(frames):
+    totals = [0] * model.STAGES
+    for (_, stage), found in frames.items():
+        totals[stage] += len(found)
+    return totals
+
+
+def phase_model(channel, phases, start_period):
+    """Records and frame counts of one channel whose configuration changes between phases.
+
+    phases: [(cfg, samples)], each change made while nothing is in flight, so that
+    a stage s sample takes the configuration in force when the stage 0 sample that
+    completes it was written.
+    """
+    stream0 = []
+    owner = []
+    for index, (_, samples) in enumerate(phases):
+        stream0 += samples
+        owner += [index] * len(samples)
+    streams = model.decimate_stream(stream0)
+    records = {}
+    frame_counts = [0] * model.STAGES
+    for stage in range(model.STAGES):
+        count = (start_period >> (2 * stage)) % model.FRAME
+        slots = [0] * model.FRAME
+        frames = []
+        for j, value in enumerate(streams[stage]):
+            cfg = phases[owner[4 ** stage * (j + 1) - 1]][0]
+            hop = 1 << model.stored_hop_log2(cfg[stage][0], ENGINES)
+            slots[count] = value
+            count = (count + 1) % model.FRAME
+            if count % hop == model.hop_phase(channel, hop):
+                words, rotation = model.frame_words(slots, count)
+                frames.append((cfg, words, rotation))
+        averager = model.Averager(channel, stage)
+        found = []
+        for cfg, words, rotation in frames:
+            sums, exponent = model.frame_sums(stage, words, rotation)
+            xs = [model.align(a, exponent) for a in sums]
+            _, m, k = cfg[stage]
+            record = averager.frame(xs, m, k)
+            if record is not None:
+                found.append(record)
+        records[(channel, stage)] = found
+        frame_counts[stage] = len(frames)
+    return records, frame_counts
+
+
+def partial_frames(channel, phases, start_period, stage):
+    """Frames of (channel, stage) summed in the linear average when the last phase ends."""
+    _, counts = phase_model(channel, phases, start_period)
+    m = phases[-1][0][stage][1]
+    return counts[stage] % (1 << m)
+
+
+class Case:
+    def __init__(self, name, description):
+        self.name = name
+        self.description = description
+        self.configs = []
+        self.blocks = []
+        self.sets = []
+        self.params = [0] * PARAM_COUNT
+        self.tables = []
+        self.watchdog = 0
+
+    def config(self, chan_en, cfg, period=ANY_PERIOD, offset=CONFIG_OFFSET):
+        self.configs.append((chan_en, [stage_register(*c) for c in cfg], period, offset))
+        return len(self.configs) - 1
+
+    def block(self, samples, period=0, offset=BLOCK_OFFSET):
+        for due, channel, value in samples:
+            assert 0 <= channel < 8 and model.fits(value, 24)
+        self.blocks.append((samples, period, offset))
+        return len(self.blocks) - 1
+
+    def add_set(self, mode, mask, cfg, entries):
+        """entries: {(channel, stage): (words of the records or frames, count, frames)}"""
+        self.sets.append((mode, mask, cfg, entries))
+        return len(self.sets) - 1
+
+    def record_set(self, mode, records, frames, cfg, mask):
+        entries = {}
+        for key, found in records.items():
+            words = [w for record in found for w in record]
+            entries[key] = (words, len(found), frames.get(key, 0))
+        return self.add_set(mode, mask, cfg, entries)
+
+    def strict_set(self, signals, cfg, start_period, mode=STRICT):
+        records = model.model_records(signals, cfg, start_period, ENGINES)
+        frames = model.model_frames(signals, cfg, start_period, ENGINES)
+        counts = {key: len(found) for key, found in frames.items()}
+        mask = sum(1 << c for c in signals)
+        return self.record_set(mode, records, counts, cfg, mask), frames_by_stage(frames)
+
+    def tolerant_set(self, signals, cfg, start_period):
+        """Aligned band sums of every frame, for runs where frames may be dropped (m = 0)."""
+        assert all(c[1] == 0 for c in cfg)
+        frames = model.model_frames(signals, cfg, start_period, ENGINES)
+        entries = {}
+        for key, found in frames.items():
+            _, stage = key
+            words = []
+            for _, _, _, frame, rotation in found:
+                sums, exponent = model.frame_sums(stage, frame, rotation)
+                words += [model.align(a, exponent) for a in sums[:model.band_count(stage)]]
+            entries[key] = (words, len(found), len(found))
+        mask = sum(1 << c for c in signals)
+        return self.add_set(TOLERANT, mask, cfg, entries), frames_by_stage(frames)
+
+    def table_param(self, index, words):
+        """A table in the data area whose address goes into parameter index."""
+        self.tables.append((index, list(words)))
+
+    def write(self, directory):
+        assert len(self.configs) <= CONFIG_MAX and len(self.blocks) <= BLOCK_MAX
+        assert len(self.sets) <= SET_MAX
+        sections = []
+
+        config_words = []
+        for chan_en, registers, period, offset in self.configs:
+            config_words += [chan_en] + registers + [period, offset]
+        if config_words:
+            sections.append((CONFIG_BASE, config_words))
+
+        address = DATA_BASE
+        block_words = []
+        data = []
+        for samples, period, offset in self.blocks:
+            block_words += [address, len(samples), period, offset]
+            for due, channel, value in samples:
+                data.append(due << 32 | channel << 24 | (value & 0xFFFFFF))
+            address += len(samples)
+        if block_words:
+            sections.append((BLOCK_BASE, block_words))
+
+        for index, (mode, mask, cfg, entries) in enumerate(self.sets):
+            k_packed = sum(c[2] << (4 * s) for s, c in enumerate(cfg))
+            m_packed = sum(c[1] << (4 * s) for s, c in enumerate(cfg))
+            words = [mode, mask, k_packed, m_packed, 0, 0, 0, 0]
+            for channel in range(model.CHANNELS):
+                for stage in range(model.STAGES):
+                    payload, count, frames = entries.get((channel, stage), ([], 0, 0))
+                    assert count < 1 << 16 and frames < 1 << 16
+                    words.append(frames << 48 | count << 32 | address)
+                    data += payload
+                    address += len(payload)
+            sections.append((SET_BASE + index * SET_WORDS, words))
+
+        for index, words in self.tables:
+            self.params[index] = address
+            data += words
+            address += len(words)
+        sections.append((DATA_BASE, data))
+        assert address <= CASE_WORDS, "%s needs %d words" % (self.name, address)
+
+        header = [MAGIC, len(self.configs), len(self.blocks), len(self.sets),
+                  self.watchdog, ENGINES, 0, 0] + self.params
+        sections.insert(0, (0, header))
+
+        path = os.path.join(directory, self.name + ".hex")
+        with open(path, "w") as out:
+            out.write("// made by model/gen_cases.py: %s\n" % self.description)
+            for base, words in sections:
+                if not words:
+                    continue
+                out.write("@%x\n" % base)
+                for word in words:
+                    assert 0 <= word < 1 << 64
+                    out.write("%016x\n" % word)
+        return path
+
+
+def watchdog_for(end_cycles):
+    return int(end_cycles * 1.3) + 60000
+
+
+def slot(period, offset=0):
+    return period * PERIOD + offset
+
+
+def period_after(cycles, margin):
+    """First period whose start is at least margin cycles after cycles."""
+    return (cycles + margin + PERIOD - 1) // PERIOD
+
+
+# The bench writes CHAN_EN CONFIG_OFFSET cycles into the period that a
+# configuration names, counted from its own view of the main reset's release,
+# and the write lands in the main domain well inside that period. So the
+# period counter P seen at a channel's enable is exactly the configuration's
+# period, which is what the model's start_period takes.
+
+
+def build_workload(rng):
+    case = Case("workload", "eight channels at hop 4, real-time input")
+    cfg = [(2, 1, 3), (2, 1, 2), (2, 0, 1), (2, 0, 0), (2, 0, 0)]
+    count = 48
+    channels = list(range(8))
+    signals = {c: signal(rng, count) for c in channels}
+    samples = []
+    for i in range(count * 8):
+        c = i % 8
+        samples.append((0 if i < 8 else 270 * i, c, signals[c][i // 8]))
+    case.config(0xFF, cfg, period=0)
+    case.block(samples, period=0)
+    _, stage_frames = case.strict_set(signals, cfg, {c: 0 for c in channels})
+    case.params[0:5] = stage_frames
+    case.params[5] = sum(stage_frames)
+    # The last clear can also wait for two frame loads of 128 reads: channels 2 and 3
+    # request a frame at their first sample, and a load read wins over the clear.
+    case.params[6] = 1024
+    case.params[7] = 1024 + 2 * 140 + 100
+    case.params[8] = 1150
+    case.params[9] = 8
+    case.watchdog = watchdog_for(slot(0, BLOCK_OFFSET) + samples[-1][0] + 40000)
+    return case
+
+
+def build_idle(rng):
+    case = Case("idle", "clocks running, no channel enabled")
+    case.params[0] = 1000
+    case.params[1] = 4 * PERIOD
+    case.watchdog = watchdog_for(case.params[0] + case.params[1] + 20000)
+    return case
+
+
+def build_two_channels(rng):
+    case = Case("two_channels", "channels 0 and 1 at hop 64, real-time input")
+    cfg = [(6, 0, 2)] * 5
+    count = 66
+    channels = [0, 1]
+    signals = {c: signal(rng, count) for c in channels}
+    samples = []
+    for j in range(count):
+        samples.append((PERIOD * j, 0, signals[0][j]))
+        samples.append((PERIOD * j + 270, 1, signals[1][j]))
+    case.config(0x03, cfg, period=0)
+    case.block(samples, period=0)
+    _, stage_frames = case.strict_set(signals, cfg, {c: 0 for c in channels})
+    case.params[0:5] = stage_frames
+    case.params[5] = sum(stage_frames)
+    case.params[8] = PERIOD
+    case.params[9] = 64 * PERIOD
+    case.watchdog = watchdog_for(slot(0, BLOCK_OFFSET) + samples[-1][0] + 20000)
+    return case
+
+
+def build_bunched(rng):
+    case = Case("bunched", "eight channels back to back once a sample period, hop 4")
+    cfg = [(2, 2, 4), (2, 0, 1), (2, 0, 0), (2, 0, 0), (2, 0, 0)]
+    count = 32
+    channels = list(range(8))
+    signals = {c: signal(rng, count) for c in channels}
+    samples = []
+    for j in range(count):
+        for c in channels:
+            samples.append((PERIOD * j, c, signals[c][j]))
+    case.config(0xFF, cfg, period=0)
+    case.block(samples, period=0)
+    _, stage_frames = case.strict_set(signals, cfg, {c: 0 for c in channels})
+    case.params[0:5] = stage_frames
+    case.params[5] = sum(stage_frames)
+    case.watchdog = watchdog_for(slot(0, BLOCK_OFFSET) + samples[-1][0] + 20000)
+    return case
+
+
+def build_staggered(rng):
+    case = Case("staggered", "channel pairs enabled one sample period apart, back-to-back arrival")
+    cfg = [(2, 1, 2), (2, 0, 1), (2, 0, 0), (2, 0, 0), (2, 0, 0)]
+    periods = 32
+    groups = [(0, [0, 1]), (1, [6, 7]), (2, [4, 5]), (3, [2, 3])]
+    enable_period = {}
+    mask = 0
+    for period, group in groups:
+        for c in group:
+            enable_period[c] = period
+            mask |= 1 << c
+        case.config(mask, cfg, period=period)
+    signals = {c: signal(rng, periods - enable_period[c]) for c in range(8)}
+    samples = []
+    for p in range(periods):
+        for c in range(8):
+            if enable_period[c] <= p:
+                samples.append((PERIOD * p, c, signals[c][p - enable_period[c]]))
+    case.block(samples, period=0)
+    _, stage_frames = case.strict_set(signals, cfg, enable_period)
+    case.params[0:5] = stage_frames
+    case.params[5] = sum(stage_frames)
+    case.watchdog = watchdog_for(slot(0, BLOCK_OFFSET) + samples[-1][0] + 20000)
+    return case
+
+
+def build_backpressure(rng):
+    case = Case("backpressure", "eight channels at hop 4 with long result stalls and random ready")
+    cfg = [(2, 0, 3), (2, 0, 1), (2, 0, 0), (2, 0, 2), (2, 0, 0)]
+    count = 48
+    channels = list(range(8))
+    signals = {c: signal(rng, count) for c in channels}
+    samples = []
+    for i in range(count * 8):
+        c = i % 8
+        samples.append((0 if i < 8 else 270 * i, c, signals[c][i // 8]))
+    case.config(0xFF, cfg, period=0)
+    case.block(samples, period=0)
+    case.tolerant_set(signals, cfg, {c: 0 for c in channels})
+    case.params[0] = 20000
+    case.params[1] = 14000
+    case.params[2] = 62000
+    case.params[3] = 6000
+    case.watchdog = watchdog_for(slot(0, BLOCK_OFFSET) + samples[-1][0] + 40000)
+    return case
+
+
+def build_fast_input(rng):
+    case = Case("fast_input", "channels 1 and 3 as fast as the block takes them, hop 256")
+    cfg = [(8, 0, 1), (8, 0, 2), (8, 0, 3), (8, 0, 4), (3, 0, 5)]
+    count = 2100
+    channels = [1, 3]
+    signals = {c: signal(rng, count) for c in channels}
+    samples = []
+    for j in range(count):
+        for c in channels:
+            samples.append((0, c, signals[c][j]))
+    case.config(0x0A, cfg, period=0)
+    case.block(samples, period=0)
+    _, stage_frames = case.tolerant_set(signals, cfg, {c: 0 for c in channels})
+    assert all(stage_frames[s] > 0 for s in range(4)), stage_frames
+    case.params[0:5] = stage_frames
+    case.watchdog = watchdog_for(slot(0, BLOCK_OFFSET) + 12 * len(samples) + 40000)
+    return case
+
+
+def build_registers(rng):
+    case = Case("registers", "register reset values, access types, W1C and the interrupt")
+    cfg = [(2, 0, 0), (6, 0, 0), (6, 0, 0), (6, 0, 0), (6, 0, 0)]
+    count = 64
+    signals = {0: signal(rng, count)}
+    case.config(0x01, cfg)
+    case.block([(0, 0, v) for v in signals[0]])
+    case.block([(0, 7, 0x123456)])
+    case.tolerant_set(signals, cfg, {0: 0})
+    case.watchdog = 400000
+    return case
+
+
+def build_config(rng):
+    case = Case("config", "hop, length and shift changes, and a disable with a frame in flight")
+    cfg_a = [(2, 2, 3), (2, 1, 2), (2, 0, 1), (2, 0, 0), (2, 0, 0)]
+    cfg_b = [(3, 1, 3), (2, 1, 6), (4, 0, 1), (2, 0, 0), (2, 0, 0)]
+    cfg_e = [(2, 2, 0), (2, 0, 15), (4, 0, 1), (2, 0, 0), (2, 0, 0)]
+    ch0 = signal(rng, 200)
+    ch5_old = signal(rng, 200)
+    ch5_new = signal(rng, 200)
+
+    def pair_block(first0, first5, count, source5, period):
+        samples = []
+        for j in range(count):
+            samples.append((PERIOD * j, 0, ch0[first0 + j]))
+            samples.append((PERIOD * j + 5 * 270, 5, source5[first5 + j]))
+        case.block(samples, period=period)
+        return samples[-1][0]
+
+    # A: first configuration
+    count_a = 22
+    case.config(0x21, cfg_a, period=0)
+    last = pair_block(0, 0, count_a, ch5_old, 0)
+    end = slot(0, BLOCK_OFFSET) + last
+
+    # B: hop, length and shift change with partial sums held
+    period_b = period_after(end, 4000)
+    count_b = 24
+    case.config(0x21, cfg_b, period=period_b)
+    last = pair_block(count_a, count_a, count_b, ch5_old, period_b)
+    end = slot(period_b, BLOCK_OFFSET) + last
+
+    # C1: channel 5 up to the sample before a stage 0 request. We skip a sample that
+    # completes a stage 1 sample, whose frame would be in flight as well.
+    hop = 1 << cfg_b[0][0]
+    phase = model.hop_phase(5, hop)
+    written = count_a + count_b
+    ahead = 1
+    while (written + ahead) % hop != phase or (written + ahead - 1) % 4 == 3:
+        ahead += 1
+    period_c = period_after(end, 4000)
+    last = pair_block(written, written, ahead - 1, ch5_old, period_c)
+    end = slot(period_c, BLOCK_OFFSET) + last
+    first_d = written + ahead - 1
+
+    # C2: the sample whose frame is in an engine when channel 5 goes off and on again
+    period_d = period_after(end, 3000) + 1
+    designated = ch5_old[written + ahead - 1]
+    case.block([(0, 5, designated)], period=period_d - 1, offset=1900)
+    case.config(0x01, cfg_b, period=period_d, offset=40)
+    case.config(0x21, cfg_b, period=period_d, offset=400)
+
+    # D: channel 5 restarted, channel 0 goes on
+    count_d = 16
+    last = pair_block(first_d, 0, count_d, ch5_new, period_d + 1)
+    end = slot(period_d + 1, BLOCK_OFFSET) + last
+
+    # E: length change back to 2^2 with partial sums held
+    period_e = period_after(end, 4000)
+    count_e = 16
+    case.config(0x21, cfg_e, period=period_e)
+    last = pair_block(first_d + count_d, count_d, count_e, ch5_new, period_e)
+    end = slot(period_e, BLOCK_OFFSET) + last
+
+    # expected records
+    i0 = 0
+    phases0 = []
+    for cfg, count in ((cfg_a, count_a), (cfg_b, count_b), (cfg_b, ahead - 1), (cfg_b, count_d), (cfg_e, count_e)):
+        phases0.append((cfg, ch0[i0:i0 + count]))
+        i0 += count
+    phases5_old = [(cfg_a, ch5_old[:count_a]), (cfg_b, ch5_old[count_a:count_a + count_b]),
+                   (cfg_b, ch5_old[written:written + ahead - 1])]
+    phases5_new = [(cfg_b, ch5_new[:count_d]), (cfg_e, ch5_new[count_d:count_d + count_e])]
+
+    # the first length change must find partial sums to discard
+    assert partial_frames(0, phases0[:1], 0, 0) or partial_frames(5, phases5_old[:1], 0, 0)
+    assert partial_frames(0, phases0[:4], 0, 0) or partial_frames(5, phases5_new[:1], period_d, 0)
+
+    # the composition must agree with the model's own for a single phase
+    check_records = model.model_records({0: ch0[:count_a]}, cfg_a, {0: 0}, ENGINES)
+    alone, _ = phase_model(0, phases0[:1], 0)
+    assert all(alone[key] == check_records[key] for key in alone)
+
+    records0, frames0 = phase_model(0, phases0, 0)
+    records5, frames5 = phase_model(5, phases5_old, 0)
+    records5_new, frames5_new = phase_model(5, phases5_new, period_d)
+    old = dict(records0)
+    old.update(records5)
+    old_frames = {(0, s): frames0[s] for s in range(5)}
+    old_frames.update({(5, s): frames5[s] for s in range(5)})
+    case.record_set(STRICT, old, old_frames, cfg_e, 0x21)
+    case.record_set(STRICT, records5_new, {(5, s): frames5_new[s] for s in range(5)}, cfg_e, 0x20)
+
+    stage_frames = [frames0[s] + frames5[s] + frames5_new[s] for s in range(5)]
+    case.params[0:5] = stage_frames
+    case.params[5] = sum(stage_frames) + 1
+    case.watchdog = watchdog_for(end + 30000)
+    return case
+
+
+def build_extremes(rng):
+    case = Case("extremes", "full-scale and -100 dBFS tones, k = 0 and 15, a tone at bin 64")
+    # Stage 0 sums 2^5 frames in its linear average. 2^15 frames at hop 4 would take
+    # 2^17 sample periods, 2.6 s of simulated time.
+    cfg = [(2, 5, 15), (2, 0, 0), (2, 0, 0), (2, 0, 0), (2, 0, 0)]
+    count = 4 * 32 + 4
+    tiny = round(FULL_SCALE * 10 ** (-100 / 20))
+    signals = {
+        0: tone(count, 10000, FULL_SCALE),
+        1: tone(count, 8000, tiny),
+        2: tone(count, 12800, 1 << 22, 0.0),
+        3: tone(count, 1000, FULL_SCALE, 1.1),
+        4: [FULL_SCALE if rng.random() < 0.5 else -FULL_SCALE - 1 for _ in range(count)],
+    }
+    channels = sorted(signals)
+    samples = real_time(signals, channels, 0, count)
+    case.config(0x1F, cfg, period=0)
+    case.block(samples, period=0)
+    _, stage_frames = case.strict_set(signals, cfg, {c: 0 for c in channels})
+    case.params[0:5] = stage_frames
+    case.params[5] = sum(stage_frames)
+    case.watchdog = watchdog_for(slot(0, BLOCK_OFFSET) + samples[-1][0] + 30000)
+    return case
+
+
+def build_resets(rng):
+    case = Case("resets", "each reset alone in mid-traffic at its minimum length")
+    cfg = [(2, 0, 2), (2, 1, 1), (2, 0, 0), (2, 0, 0), (2, 0, 0)]
+    channels = [0, 1, 2, 3]
+
+    def channel_block(signals, count, period):
+        samples = real_time(signals, channels, 0, count)
+        case.block(samples, period=period)
+        return samples
+
+    # A: traffic cut by the main reset
+    signals_a = {c: signal(rng, 24) for c in channels}
+    case.config(0x0F, cfg, period=0)
+    channel_block(signals_a, 24, 0)
+    case.strict_set(signals_a, cfg, {c: 0 for c in channels}, mode=PREFIX)
+    case.params[0] = 8
+    case.params[1] = 1000
+
+    # B: the configuration returns on its own after the main reset, then the register
+    # reset cuts the traffic; periods count from the main reset's release again
+    signals_b = {c: signal(rng, 24) for c in channels}
+    samples_b = channel_block(signals_b, 24, 1)
+    case.strict_set(signals_b, cfg, {c: 0 for c in channels}, mode=PREFIX)
+    case.params[2] = 10
+    case.params[3] = 1000
+
+    # C: enabled again by software
+    period_c = period_after(slot(1, BLOCK_OFFSET) + samples_b[-1][0], 3000)
+    signals_c = {c: signal(rng, 12) for c in channels}
+    case.config(0x0F, cfg, period=period_c)
+    samples_c = channel_block(signals_c, 12, period_c)
+    case.strict_set(signals_c, cfg, {c: period_c for c in channels})
+
+    # a sample for a disabled channel, offered in the first cycle after the main reset
+    case.block([(0, 7, -0x123456)])
+    case.watchdog = watchdog_for(slot(8, 1000) + slot(period_c, BLOCK_OFFSET) + samples_c[-1][0] + 30000)
+    return case
+
+
+def build_reset_sweep(rng):
+    case = Case("reset_sweep", "resets started in every cycle of a configuration round trip")
+    probe = 6
+    cfg_b = [(2, 1, 5)] + [(rng.randint(2, 8), rng.randint(0, 3), rng.randint(0, 15)) for _ in range(4)]
+    cfg_reset = [RESET_STAGE_CFG] * 5
+    # the probe stops at the request that completes its first record, since input this
+    # fast would drop a third frame
+    hop_b = 1 << cfg_b[0][0]
+    requests = [n for n in range(1, 64) if n % hop_b == model.hop_phase(probe, hop_b)]
+    probe_b = signal(rng, requests[(1 << cfg_b[0][1]) - 1])
+    probe_reset = signal(rng, 72)
+
+    # after a main reset the refresh enables the probe channel in period 0
+    records = model.model_records({probe: probe_b}, cfg_b, {probe: 0}, ENGINES)
+    assert records[(probe, 0)], "the probe gives no stage 0 record"
+    case.record_set(PROBE, {(probe, 0): records[(probe, 0)][:1]}, {}, cfg_b, 1 << probe)
+
+    # after a register reset software enables it again, in any period
+    needed = []
+    hop = 1 << RESET_STAGE_CFG[0]
+    for period in range(hop):
+        records = model.model_records({probe: probe_reset}, cfg_reset, {probe: period}, ENGINES)
+        case.record_set(PROBE, {(probe, 0): records[(probe, 0)][:1]}, {}, cfg_reset, 1 << probe)
+        needed.append(next(ahead for ahead in range(1, hop + 1)
+                           if (period + ahead) % hop == model.hop_phase(probe, hop)))
+    case.block([(0, probe, v) for v in probe_b])
+    case.block([(0, probe, v) for v in probe_reset])
+
+    # each step: reset kind, offset and a random configuration in force before it,
+    # with the probe channel off; stage fields packed 12 bits a stage
+    steps = []
+    sweeps = ((MAIN_RESET, 40), (REG_RESET, 20), (BOTH_RESETS, 40))
+    for kind, width in sweeps:
+        for offset in range(width):
+            chan_en = rng.randint(1, 255) & ~(1 << probe)
+            fields = 0
+            for stage in range(5):
+                fields |= rng.randint(0, 0xFFF) << (12 * stage)
+            steps += [kind | offset << 8 | chan_en << 16, fields]
+    config_b = case.config(1 << probe, cfg_b)
+    config_probe = case.config(1 << probe, cfg_reset)
+    case.params[0] = probe
+    case.params[1] = config_b
+    case.params[2] = config_probe
+    case.params[3] = len(steps) // 2
+    case.params[4] = hop
+    case.table_param(5, steps)
+    case.table_param(6, needed)
+    case.watchdog = 3000 * len(steps) + 100000
+    return case
+
+
+BUILDERS = [
+    ("workload", build_workload),
+    ("idle", build_idle),
+    ("two_channels", build_two_channels),
+    ("bunched", build_bunched),
+    ("staggered", build_staggered),
+    ("backpressure", build_backpressure),
+    ("fast_input", build_fast_input),
+    ("registers", build_registers),
+    ("config", build_config),
+    ("extremes", build_extremes),
+    ("resets", build_resets),
+    ("reset_sweep", build_reset_sweep),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--output", default=DEFAULT_OUTPUT)
+    parser.add_argument("--only", help="write this run's file alone")
+    parser.add_argument("--seed", type=int, default=2160)
+    args = parser.parse_args()
+
+    os.makedirs(args.output, exist_ok=True)
+    total = 0
+    for index, (name, build) in enumerate(BUILDERS):
+        if args.only and args.only != name:
+            continue
+        rng = random.Random(args.seed * 100 + index)
+        case = build(rng)
+        path = case.write(args.output)
+        size = os.path.getsize(path)
+        total += size
+        print("%-14s %7d bytes  %2d configs %2d blocks %3d sets  watchdog %d cycles"
+              % (name, size, len(case.configs), len(case.blocks), len(case.sets), case.watchdog))
+    print("total %d bytes" % total)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
