@@ -80,9 +80,9 @@ Register port
 
 A host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
 and holds them until ``reg_ack`` is high for one cycle, and then lowers
-``reg_req`` for at least one cycle before its next request. ``reg_ack``
-follows two ``clk_reg`` edges after the edge that first sees ``reg_req``
-high. A read's data is valid on ``reg_rdata`` in the ``reg_ack`` cycle. An
+``reg_req`` for at least one cycle before its next request. A host that
+raises ``reg_req`` after one rising edge of ``clk_reg`` sees ``reg_ack`` high
+after the third rising edge that follows. A read's data is valid on ``reg_rdata`` in the ``reg_ack`` cycle. An
 address with no register reads 0 and ignores writes, and is acknowledged.
 ``reg_ack`` stays low while the register domain is in reset.
 
