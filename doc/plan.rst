@@ -118,11 +118,11 @@ request. Writes to (c, s) are held from the dispatch of its frame until the
 last read of its load, so a started frame is always exactly its 256 samples.
 
 Dispatch takes two cycles so that no write can slip past it. In the first
-the scheduler chooses a request and raises its lock, which holds further
-writes to (c, s). A write accepted before the lock was seen reaches the
-scheduler as an event in that same cycle, and it drops the chosen request as
-any write would, so no dispatch follows. Otherwise the dispatch follows in
-the second cycle. The frame buffers' event therefore follows its write by
+the scheduler chooses a request from its registered state. In the second it
+raises the request's lock, which holds further writes to (c, s), and
+dispatches, unless the event of a write accepted in the first cycle arrives
+in the second. That write drops the chosen request as any write would, and
+no dispatch follows. The frame buffers' event therefore follows its write by
 exactly one cycle.
 
 Channel enable and disable
@@ -499,16 +499,20 @@ Dispatch (scheduler to engines)
    ``dispatch_valid`` is a one-cycle pulse to an engine whose ``free`` is
    high. ``free`` is low from the next cycle until the engine's last bin has
    left, and the scheduler never dispatches to an engine in two cycles running.
-   ``lock`` bit 8 x stage + channel rises in the cycle before
-   ``dispatch_valid`` (the choosing cycle of Dispatch and drops) and stays
-   high until the cycle after ``load_done``. It falls again without a
-   dispatch when an event drops the chosen request. ``busy`` is high from the cycle after
+   ``lock`` bit 8 x stage + channel is high from the dispatch cycle until
+   the cycle after ``load_done``, and for one cycle when a write event
+   withdraws the chosen request. ``dispatch_valid`` therefore depends on
+   the frame buffers' event in the same cycle. ``busy`` is high from the cycle after
    dispatch to the cycle of the last bin, and ``done`` pulses with the last bin.
 
 Load reads (engines to frame buffers)
-   An engine issues at most one ``load_req`` a cycle with ``load_stage`` and
-   ``load_addr`` = {channel, word}. ``load_rvalid`` and ``load_rdata`` follow
-   exactly four cycles later, in order. ``load_done`` pulses with or after the
+   An engine issues at most one ``load_req`` a cycle, from a register, with
+   ``load_stage`` and ``load_addr`` = {channel, word}. The SRAM takes the read
+   at the end of that cycle, the data is captured at its pins at the end of
+   the next, and two more registers bring ``load_rvalid`` and ``load_rdata``
+   out exactly four cycles after ``load_req``, in order. The engine selection
+   sits in the first of those two registers. A load read wins the port over a
+   sample write and a clear, and a clear gives way to a sample write. ``load_done`` pulses with or after the
    last ``load_req`` of a frame. Only one engine loads from a frame buffer at
    a time.
 
