@@ -140,7 +140,7 @@ module foa_framebuf_tb;
     cycle++;
   end
 
-  // stimulus helpers
+  // stimulus tasks
   task automatic next_cycle();
     @(negedge clk);
   endtask

@@ -202,7 +202,7 @@ module foa_scheduler_tb;
     cycle++;
   end
 
-  // stimulus helpers
+  // stimulus tasks
   task automatic next_cycle();
     @(negedge clk);
   endtask
