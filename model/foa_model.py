@@ -27,7 +27,7 @@ HALFBAND_TAPS = (-578, 0, 2923, 0, -9751, 0, 40174, 65536,
                  40174, 0, -9751, 0, 2923, 0, -578)
 
 
-# integer helpers
+# integer arithmetic
 
 def rne(a, n):
     """a / 2^n rounded to nearest, ties to even."""
