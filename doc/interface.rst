@@ -46,9 +46,12 @@ A sample is transferred in a ``clk`` cycle where ``smp_valid`` and
 ``smp_data`` steady while ``smp_valid`` is high and ``smp_ready`` is low.
 
 ``smp_ready`` is low while the main domain is in reset, and low for a sample
-of a channel that is still being cleared after its enable. A sample of a
-disabled channel is accepted and discarded. The block accepts at most one
-sample in two cycles.
+of a channel that is still being cleared after its enable, so it depends on
+``smp_data[26:24]`` in the same cycle. A sample of a disabled channel is
+accepted and discarded. A sample offered in the cycle that its channel's
+enable changes is taken under the new setting. The block accepts at most one
+sample in two cycles, and at most about one in 22 cycles over a long run,
+which is twelve times the real-time rate.
 
 Result stream
 -------------

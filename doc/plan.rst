@@ -491,9 +491,13 @@ are both high, and valid never waits for ready.
 Sample writes (decimator to frame buffers)
    ``fb_write_*`` carries one sample for (stage, channel). The frame buffers
    raise ready only when the (channel, stage) is not locked, no load read
-   uses that SRAM in the cycle, and the channel is not being cleared. Each
-   write is followed, exactly one cycle later, by one ``fb_event`` pulse with
-   the count after the write.
+   uses that SRAM in the cycle, and the channel is not being cleared, so
+   ready depends on the offered stage and channel in the same cycle. While an
+   offer waits, the decimator may offer another stage's sample instead, so a
+   locked stage never holds up the others, and it withdraws an offer in the
+   cycle that its channel's enable changes. Each write is followed, exactly
+   one cycle later, by one ``fb_event`` pulse with the count after the
+   write.
 
 Dispatch (scheduler to engines)
    ``dispatch_valid`` is a one-cycle pulse to an engine whose ``free`` is
@@ -531,7 +535,9 @@ Band sums (band units to averager)
 
 History port (decimator and averager to history)
    A client holds ``req`` with ``we``, ``addr``, ``wdata`` and ``wmask`` until
-   ``gnt``, which is decided in the same cycle. A granted read returns
+   ``gnt``, which is decided in the same cycle. The decimator withdraws a
+   request that has not been granted in the cycle after its channel's enable
+   changes, so that no stale write lands after the channel's clear. A granted read returns
    ``rvalid`` and ``rdata`` exactly three cycles later. The history's own
    clears come first, then the decimator, then the averager.
 

@@ -381,6 +381,7 @@ module foa_decimator_tb;
   int     commits_killed;
   int     outputs_flushed;
   int     requests_dropped;
+  int     taken_at_change;
 
   task automatic clear_figures();
     cycles = 0;
@@ -396,6 +397,7 @@ module foa_decimator_tb;
     commits_killed = 0;
     outputs_flushed = 0;
     requests_dropped = 0;
+    taken_at_change = 0;
     writes_checked = 0;
     writes_cut = 0;
   endtask
@@ -442,6 +444,9 @@ module foa_decimator_tb;
       end
       if (smp_valid && smp_ready) begin
         accepted++;
+        if (change[smp_data[26:24]]) begin
+          taken_at_change++;
+        end
       end
     end
   end
@@ -461,6 +466,7 @@ module foa_decimator_tb;
     $display("FIGURE %s unit_clock_on_pct %.1f", name, 100.0 * real'(enabled_cycles) / real'(cycles));
     $display("FIGURE %s flushes jobs %0d commits %0d outputs %0d requests %0d", name, jobs_killed, commits_killed,
              outputs_flushed, requests_dropped);
+    $display("FIGURE %s samples_taken_as_enable_changes %0d", name, taken_at_change);
   endtask
 
   // stimulus
@@ -484,26 +490,40 @@ module foa_decimator_tb;
 
   task automatic offer(input logic [2:0] channel, input logic [23:0] value, input int gap);
     logic took;
+    int waited;
     repeat (gap) @(negedge clk);
     smp_valid = 1'b1;
     smp_data = {channel, value};
     took = 1'b0;
+    waited = 0;
     while (!took) begin
       #1;
       took = smp_ready;
       @(negedge clk);
+      waited++;
+      if (waited == DRAIN_LIMIT) begin
+        fail($sformatf("sample of channel %0d not taken in %0d cycles", channel, DRAIN_LIMIT));
+        finish_bench();
+      end
     end
     smp_valid = 1'b0;
   endtask
 
-  task automatic set_enables(input logic [7:0] mask);
+  // With together set, the next sample is offered in the cycle of the change,
+  // one idle cycle after the last transfer so that smp_ready can be high.
+  task automatic set_enables(input logic [7:0] mask, input logic together);
+    if (together) begin
+      @(negedge clk);
+    end
     for (int c = 0; c < 8; c++) begin
       if (mask[c] && !cfg_chan_en[c]) begin
         epoch[c]++;
       end
     end
     cfg_chan_en = mask;
-    @(negedge clk);
+    if (!together) begin
+      @(negedge clk);
+    end
   endtask
 
   task automatic run_case(input string name);
@@ -575,7 +595,7 @@ module foa_decimator_tb;
           if (word[59]) begin
             wait_drained(cfg_chan_en & ~word[7:0]);
           end
-          set_enables(word[7:0]);
+          set_enables(word[7:0], word[58]);
         end
         OP_RESET: begin
           rst_n = 1'b0;
@@ -623,6 +643,16 @@ module foa_decimator_tb;
     rst_n = 1'b1;
   endtask
 
+  task automatic finish_bench();
+    if (errors == 0 && checked_total > 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+      $fatal(1, "decimator bench failed");
+    end
+  endtask
+
   initial begin
     string only;
     int seed;
@@ -656,13 +686,7 @@ module foa_decimator_tb;
       run_case("epochs");
     end
 
-    if (errors == 0 && checked_total > 0) begin
-      $display("BENCH PASS");
-      $finish;
-    end else begin
-      $display("BENCH FAIL (%0d errors)", errors);
-      $fatal(1, "decimator bench failed");
-    end
+    finish_bench();
   end
 
 endmodule

@@ -33,8 +33,8 @@ def sample_word(channel, value, gap):
     return (OP_SAMPLE << 60) | (gap << 44) | (channel << 40) | (value & 0xFFFFFF)
 
 
-def enable_word(mask, clean):
-    return (OP_ENABLE << 60) | (int(clean) << 59) | mask
+def enable_word(mask, clean, together=False):
+    return (OP_ENABLE << 60) | (int(clean) << 59) | (int(together) << 58) | mask
 
 
 def reset_word(cycles):
@@ -110,7 +110,7 @@ class Case:
                 self.expected.append(expect_word(stage, channel, self.epoch[channel], value))
         self.current[channel] = []
 
-    def enable(self, mask, clean):
+    def enable(self, mask, clean, together=False):
         for channel in range(8):
             now = bool(mask >> channel & 1)
             if self.enabled[channel] and not now:
@@ -118,7 +118,7 @@ class Case:
             if now and not self.enabled[channel]:
                 self.epoch[channel] += 1
             self.enabled[channel] = now
-        self.stimulus.append(enable_word(mask, clean))
+        self.stimulus.append(enable_word(mask, clean, together))
 
     def reset(self, cycles):
         for channel in range(8):
@@ -212,11 +212,17 @@ def epochs():
     case.samples(400, None, gaps, sources)
     case.enable(0xFF, False)
     case.samples(3000, None, 0, sources)
-    # one channel at a time drops out or comes back while the others run flat out
+    # one channel at a time drops out or comes back while the others run flat
+    # out, and every fourth change comes with a sample of that channel offered
+    # in the same cycle, which belongs to the channel's new state
     mask = 0xFF
-    for _ in range(80):
-        mask ^= 1 << int(case.rng.integers(0, 8))
-        case.enable(mask, False)
+    for change in range(80):
+        channel = int(case.rng.integers(0, 8))
+        mask ^= 1 << channel
+        together = change % 4 == 0
+        case.enable(mask, False, together)
+        if together:
+            case.samples(1, [channel], 0, sources)
         case.samples(int(case.rng.integers(5, 60)), None, 0, sources)
     case.end()
     return case

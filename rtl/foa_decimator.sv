@@ -1,0 +1,425 @@
+// Sample input and zoom decimator. Each accepted sample goes to the stage 0
+// frame buffer and into the delay line of filter A of transition 0. Every
+// filter output is written into the delay line of the next filter, and each
+// output of a filter B is also the next stage's sample. One multiply-accumulate
+// serves all 64 lines, and the input register stays on the free clock so that
+// a sample can be taken while the unit clock is off.
+module foa_decimator (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [7:0]  cfg_chan_en,
+  input  logic [7:0]  clearing,
+
+  input  logic        smp_valid,
+  output logic        smp_ready,
+  input  logic [26:0] smp_data,
+
+  output logic        fb_write_valid,
+  input  logic        fb_write_ready,
+  output logic [2:0]  fb_write_stage,
+  output logic [2:0]  fb_write_channel,
+  output logic [23:0] fb_write_sample,
+
+  output logic        hist_req,
+  input  logic        hist_gnt,
+  output logic        hist_we,
+  output logic [9:0]  hist_addr,
+  output logic [63:0] hist_wdata,
+  output logic [63:0] hist_wmask,
+  input  logic        hist_rvalid,
+  input  logic [63:0] hist_rdata
+);
+
+  // channel enable changes
+  // The flush of a channel's state runs a cycle after its enable changes, from
+  // kill, which holds until the unit clock has ticked with it because the
+  // gated state may be asleep. Only the frame buffer write and the input
+  // register look at the change itself.
+  logic [7:0] chan_en_seen;
+  logic [7:0] change;
+  logic [7:0] kill;
+  logic       unit_enable;
+
+  assign change = cfg_chan_en ^ chan_en_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chan_en_seen <= '0;
+    end else if (|change) begin
+      chan_en_seen <= cfg_chan_en;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kill <= '0;
+    end else if ((|change) || (|kill)) begin
+      kill <= change | (kill & {8{~unit_enable}});
+    end
+  end
+
+  // input register, on the free clock
+  // smp_ready looks up the offered sample's channel in clearing, so it is the
+  // one path from smp_data to smp_ready.
+  logic        ready;
+  logic        accept;
+  logic        in_valid;
+  logic        in_valid_next;
+  logic [2:0]  in_channel;
+  logic [23:0] in_sample;
+  logic        take;
+
+  assign smp_ready = ready & ~clearing[smp_data[26:24]];
+  assign accept = smp_valid & smp_ready;
+
+  always_comb begin
+    if (accept) begin
+      in_valid_next = cfg_chan_en[smp_data[26:24]];
+    end else begin
+      in_valid_next = in_valid & ~take & ~change[in_channel];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+      in_valid <= 1'b0;
+      in_channel <= '0;
+    end else begin
+      ready <= ~accept & ~in_valid_next;
+      in_valid <= in_valid_next;
+      if (accept) begin
+        in_channel <= smp_data[26:24];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      in_sample <= smp_data[23:0];
+    end
+  end
+
+  // unit clock gate
+  logic gated_clk;
+
+  foa_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // delay lines and job picker
+  logic [4:0]  out_valid;
+  logic        input_open;
+  logic [3:0]  input_position;
+  logic        filter_write;
+  logic [5:0]  dest_line;
+  logic        job_done;
+  logic [5:0]  job_line;
+  logic        pick_valid;
+  logic [5:0]  pick_line;
+  logic [3:0]  pick_position;
+  logic [3:0]  pick_dest_position;
+  logic [63:0] pending;
+
+  foa_decimator_lines u_lines (
+    .clk                (gated_clk),
+    .rst_n              (rst_n),
+    .kill               (kill),
+    .stage_full         (out_valid[4:1]),
+    .input_write        (take),
+    .input_channel      (in_channel),
+    .input_open         (input_open),
+    .input_position     (input_position),
+    .filter_write       (filter_write),
+    .filter_line        (dest_line),
+    .job_done           (job_done),
+    .job_line           (job_line),
+    .pick_valid         (pick_valid),
+    .pick_line          (pick_line),
+    .pick_position      (pick_position),
+    .pick_dest_position (pick_dest_position),
+    .pending            (pending)
+  );
+
+  // job control
+  typedef enum logic [2:0] {
+    JOB_IDLE,
+    JOB_READ,
+    JOB_WAIT,
+    JOB_COMMIT,
+    JOB_DRAIN
+  } job_state_t;
+
+  job_state_t  job_state;
+  logic        settled;
+  logic [2:0]  job_base;
+  logic [3:0]  dest_position;
+  logic [2:0]  read_count;
+  logic [2:0]  outstanding;
+  logic        job_start;
+  logic        job_kill;
+  logic [2:0]  job_channel;
+  logic [1:0]  job_transition;
+  logic        job_filter;
+  logic        dest_is_line;
+  logic        mac_result_valid;
+  logic [23:0] mac_result;
+  logic        mac_busy;
+  logic        read_loaded;
+  logic        commit_write;
+  logic        commit_loaded;
+
+  assign job_channel = job_line[5:3];
+  assign job_transition = job_line[2:1];
+  assign job_filter = job_line[0];
+  assign dest_is_line = ~(job_filter & job_transition == 2'd3);
+  assign dest_line = job_line + 6'd1;
+  assign job_kill = kill[job_channel];
+
+  // The picker looks at the line state one cycle late, so a job starts only
+  // after a full idle cycle, when the last commit is visible to it.
+  assign job_start = job_state == JOB_IDLE && settled && pick_valid && !kill[pick_line[5:3]];
+
+  assign commit_write = job_state == JOB_COMMIT && !job_kill && dest_is_line;
+  assign job_done = job_state == JOB_COMMIT && !job_kill && (commit_loaded || !dest_is_line);
+  assign filter_write = commit_loaded;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_state <= JOB_IDLE;
+      settled <= 1'b0;
+      job_line <= '0;
+      read_count <= '0;
+    end else begin
+      settled <= job_state == JOB_IDLE;
+      case (job_state)
+        JOB_IDLE: begin
+          if (job_start) begin
+            job_state <= JOB_READ;
+            job_line <= pick_line;
+            read_count <= '0;
+          end
+        end
+        JOB_READ: begin
+          if (job_kill) begin
+            job_state <= JOB_DRAIN;
+          end else if (read_loaded) begin
+            read_count <= read_count + 3'd1;
+            if (read_count == 3'd7) begin
+              job_state <= JOB_WAIT;
+            end
+          end
+        end
+        JOB_WAIT: begin
+          if (job_kill) begin
+            job_state <= JOB_DRAIN;
+          end else if (mac_result_valid) begin
+            job_state <= JOB_COMMIT;
+          end
+        end
+        JOB_COMMIT: begin
+          if (job_kill || job_done) begin
+            job_state <= JOB_IDLE;
+          end
+        end
+        default: begin
+          if (outstanding == 3'd0 && !mac_busy && !hist_rvalid) begin
+            job_state <= JOB_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // the newest odd sample sits in lane 1 of word (position >> 1) - 1
+  always_ff @(posedge gated_clk) begin
+    if (job_start) begin
+      job_base <= pick_position[3:1] - 3'd1;
+      dest_position <= pick_dest_position;
+    end
+  end
+
+  // history request register
+  logic        req_valid;
+  logic        req_we;
+  logic [9:0]  req_addr;
+  logic [23:0] req_sample;
+  logic        req_lane;
+  logic        req_free;
+  logic        input_ready;
+  logic        read_ready;
+  logic [2:0]  read_word;
+
+  assign req_free = ~req_valid | hist_gnt | kill[req_addr[8:6]];
+  assign input_ready = in_valid && unit_enable && !kill[in_channel] && !clearing[in_channel] && !out_valid[0] && input_open;
+  assign read_ready = job_state == JOB_READ && !job_kill;
+
+  assign commit_loaded = req_free & commit_write;
+  assign take = req_free & input_ready & ~commit_write;
+  assign read_loaded = req_free & read_ready & ~input_ready;
+
+  // words 0, 7, 1, 6, 2, 5, 3, 4 back from the newest
+  assign read_word = read_count[0] ? job_base + 3'd1 + {1'b0, read_count[2:1]} : job_base - {1'b0, read_count[2:1]};
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_valid <= 1'b0;
+    end else if (req_free) begin
+      req_valid <= commit_write | input_ready | read_ready;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (commit_loaded) begin
+      req_we <= 1'b1;
+      req_addr <= {1'b0, dest_line, dest_position[3:1]};
+      req_sample <= mac_result;
+      req_lane <= dest_position[0];
+    end else if (take) begin
+      req_we <= 1'b1;
+      req_addr <= {1'b0, in_channel, 3'b000, input_position[3:1]};
+      req_sample <= in_sample;
+      req_lane <= input_position[0];
+    end else if (read_loaded) begin
+      req_we <= 1'b0;
+      req_addr <= {1'b0, job_line, read_word};
+    end
+  end
+
+  assign hist_req = req_valid;
+  assign hist_we = req_we;
+  assign hist_addr = req_addr;
+  assign hist_wdata = {{8{req_sample[23]}}, req_sample, {8{req_sample[23]}}, req_sample};
+  assign hist_wmask = !req_we ? 64'd0 : req_lane ? {32'hFFFF_FFFF, 32'd0} : {32'd0, 32'hFFFF_FFFF};
+
+  // reads granted and not yet returned
+  logic read_granted;
+
+  assign read_granted = hist_gnt & ~req_we;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+    end else if (read_granted != hist_rvalid) begin
+      outstanding <= read_granted ? outstanding + 3'd1 : outstanding - 3'd1;
+    end
+  end
+
+  // multiply-accumulate
+  foa_decimator_mac u_mac (
+    .clk          (gated_clk),
+    .rst_n        (rst_n),
+    .start        (job_start),
+    .drop         (job_state == JOB_DRAIN),
+    .read_valid   (hist_rvalid),
+    .read_data    (hist_rdata),
+    .result_valid (mac_result_valid),
+    .result       (mac_result),
+    .busy         (mac_busy)
+  );
+
+  // frame buffer writes, one register per stage
+  logic [4:0][2:0]  out_channel;
+  logic [4:0][23:0] out_sample;
+  logic [2:0]       out_select;
+  logic [2:0]       out_select_next;
+  logic [2:0]       commit_stage;
+  logic             out_accept;
+
+  logic             offer_valid;
+
+  assign commit_stage = 3'(job_transition) + 3'd1;
+
+  always_comb begin
+    offer_valid = 1'b0;
+    fb_write_channel = '0;
+    fb_write_sample = '0;
+    for (int stage = 0; stage < 5; stage++) begin
+      if (out_select == 3'(stage)) begin
+        offer_valid = out_valid[stage];
+        fb_write_channel = out_channel[stage];
+        fb_write_sample = out_sample[stage];
+      end
+    end
+  end
+
+  assign fb_write_valid = offer_valid & ~kill[fb_write_channel] & ~change[fb_write_channel];
+  assign fb_write_stage = out_select;
+  assign out_accept = fb_write_valid & fb_write_ready;
+
+  for (genvar stage = 0; stage < 5; stage++) begin : g_out
+    logic load;
+
+    if (stage == 0) begin : g_input
+      assign load = take;
+    end else begin : g_filter
+      assign load = job_done && job_filter && commit_stage == 3'(stage);
+    end
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        out_valid[stage] <= 1'b0;
+      end else if (load) begin
+        out_valid[stage] <= 1'b1;
+      end else if (kill[out_channel[stage]] || (out_accept && out_select == 3'(stage))) begin
+        out_valid[stage] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        out_channel[stage] <= '0;
+      end else if (load) begin
+        out_channel[stage] <= stage == 0 ? in_channel : job_channel;
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (load) begin
+        out_sample[stage] <= stage == 0 ? in_sample : mac_result;
+      end
+    end
+  end
+
+  // Offer the next waiting stage after the one offered now, so that a stage
+  // whose frame buffer is locked by a load does not hold up the others.
+  always_comb begin
+    out_select_next = out_select;
+    for (int from = 0; from < 5; from++) begin
+      if (out_select == 3'(from)) begin
+        for (int step = 5; step >= 1; step--) begin
+          if (out_valid[from + step - ((from + step >= 5) ? 5 : 0)]) begin
+            out_select_next = 3'(from + step - ((from + step >= 5) ? 5 : 0));
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_select <= '0;
+    end else if (|out_valid) begin
+      out_select <= out_select_next;
+    end
+  end
+
+  // unit clock enable, a cycle ahead of the work
+  logic activity;
+
+  assign activity = accept | in_valid | (|change) | (|kill) | (|pending) | pick_valid | job_state != JOB_IDLE
+                  | (|outstanding) | mac_busy | (|out_valid) | req_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unit_enable <= 1'b0;
+    end else begin
+      unit_enable <= activity;
+    end
+  end
+
+endmodule
