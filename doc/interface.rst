@@ -58,7 +58,7 @@ Result stream
 
 A record word is transferred in a ``clk`` cycle where ``res_valid`` and
 ``res_ready`` are high. ``res_last`` marks the last word of a record. Records
-never interleave. ``res_valid`` is low while the main domain is in reset.
+never interleave. ``res_valid`` is low while the main domain is in reset. A record word reaches ``res_data`` two cycles after the averager hands it over.
 
 .. table:: Record header (first word)
 
@@ -126,6 +126,8 @@ any bit of IRQ_STATUS & IRQ_EN is set.
 The counters DROPS, FRAMES, ENGINE_CYCLES and ENGINE_FRAMES and the STATUS
 bits live in the main domain, are cleared by its reset, and reach the
 registers through the status handshake, so a read shows a value at most a
-few microseconds old. A stage's sticky drop flag is set when a new status
-snapshot shows its DROPS counter changed. STATUS bit 8 is 1 once a status
+microsecond old. A stage's sticky drop flag is set when a status snapshot
+reports drops counted in that stage since the previous snapshot, so a main
+domain reset that clears the counters sets no flag. A flag set and cleared
+by a write in the same cycle stays set. STATUS bit 8 is 1 once a status
 snapshot has arrived since the register domain's reset.

@@ -452,15 +452,19 @@ are active low, asserted asynchronously and released through
 100 ns, which covers four cycles of ``clk_reg`` and eleven of ``clk``, so
 that each side's synchronisers see the other side's handshake fall to idle.
 
-Configuration crosses from the register domain to a shadow in the main domain
-by a four-phase handshake, which the register domain repeats continuously.
-The register domain loads its snapshot only while its request and the
-synchronised acknowledge are both low, and the snapshot flops have no reset,
-so a reset of the register domain in mid-transfer cannot hand the main domain
-a half-reset configuration. The main domain loads its shadow once, on the
-rising synchronised request. Status and counters come back the same way.
-Either domain's reset returns its handshake levels to idle, and the next
-round trip brings the other side up to date.
+Configuration and status cross in one four-phase handshake, which the
+register domain repeats continuously, about once every 240 ns. The register
+domain loads its configuration snapshot only while its request and the
+synchronised acknowledge are both low, and then raises the request. The
+main domain loads its configuration shadow once, on the rising synchronised
+request, loads its status snapshot on the same edge and raises the
+acknowledge. The register domain loads the status a few cycles after it sees
+the acknowledge, and lowers the request. Each side acts on the other's level
+only after seeing it on two edges in a row, and its load enables are flops
+cleared by its reset. The snapshot flops have no reset, so a reset of the
+register domain in mid-transfer cannot hand the main domain a half-reset
+configuration. Either domain's reset returns its handshake level to idle,
+and the next round trip brings the other side up to date.
 
 There are two modes, ``func`` and ``shift``. In ``shift``, ``test_mode`` and
 ``scan_en`` are 1, both clock ports carry 25 MHz, and ``test_mode`` bypasses

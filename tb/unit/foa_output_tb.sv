@@ -178,7 +178,7 @@ module foa_output_tb;
     end
   end
 
-  // sequence helpers
+  // sequence tasks
   task automatic run_phase(input int valid_pct, input int ready_pct, input bit records, input int cycles);
     valid_percent = valid_pct;
     ready_percent = ready_pct;
@@ -196,11 +196,13 @@ module foa_output_tb;
   initial begin
     int words_before;
 
-    // flops start random, so checks begin once the reset pin has fallen
+    // Flops start random, and a reset that is low from the start only acts at a clock edge in
+    // simulation, so checks begin once the reset has seen a few edges.
     #1.0;
     rst_pin_n = 1'b0;
+    #(RESET_NS);
     powered_up = 1'b1;
-    #(3.0 * RESET_NS);
+    #(2.0 * RESET_NS);
     rst_pin_n = 1'b1;
     repeat (5) @(posedge clk);
 

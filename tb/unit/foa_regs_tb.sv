@@ -323,7 +323,10 @@ module foa_regs_tb;
     return 1'b0;
   endfunction
 
+  // Checks wait 1 ps, because a reset pin that falls on a clock edge can let the shadow load and
+  // reset in one time step.
   always @(shadow_now) begin
+    #0.001;
     if (powered_up) begin
       shadow_changes++;
       if (!main_rst_n) begin
@@ -363,6 +366,7 @@ module foa_regs_tb;
   endfunction
 
   always @(status_now) begin
+    #0.001;
     if (powered_up && reg_rst_n) begin
       status_changes++;
       if (!counters_were_held(status_now)) begin
@@ -599,6 +603,17 @@ module foa_regs_tb;
       end
     end
 
+    // a drop in any cycle around the main domain's exchange raises its flag
+    for (int offset = 0; offset < 40; offset++) begin
+      @(posedge dut.transfer_req);
+      repeat (offset) @(posedge clk);
+      drop_once(offset % STAGES);
+      settle();
+      model_irq_status = 5'(1 << (offset % STAGES));
+      expect_register(ADDR_IRQ_STATUS, 32'(model_irq_status), "drop next to an exchange");
+      write_register(ADDR_IRQ_STATUS, 32'h1F);
+    end
+
     // a masked flag raises no interrupt until it is enabled
     write_register(ADDR_IRQ_EN, 32'h0F);
     drop_once(4);
@@ -632,7 +647,7 @@ module foa_regs_tb;
   localparam int RESET_MAIN = 1;
   localparam int RESET_BOTH = 2;
 
-  bit   reset_active = 1'b0;
+  bit   reset_started = 1'b0;
   real  round_trip_ns = 0.0;
 
   task automatic measure_round_trip();
@@ -649,11 +664,12 @@ module foa_regs_tb;
     write_random_config();
     wait_config_arrives("before a reset trial");
     events_on = 1'b1;
+    reset_started = 1'b0;
     @(posedge dut.transfer_req);
     fork
       begin
         #(offset);
-        reset_active = 1'b1;
+        reset_started = 1'b1;
         if (variant != RESET_MAIN) begin
           rst_reg_pin_n = 1'b0;
         end
@@ -666,10 +682,9 @@ module foa_regs_tb;
         rst_pin_n = 1'b1;
         repeat (4) @(posedge clk);
         events_full = 1'b0;
-        reset_active = 1'b0;
       end
       begin
-        while (!reset_active) begin
+        while (!reset_started) begin
           write_register(ADDR_STAGE_CFG + 8'(4 * $urandom_range(STAGES - 1)), $urandom);
         end
         if (variant != RESET_MAIN) begin
@@ -703,14 +718,16 @@ module foa_regs_tb;
       trials = 160;
     end
 
-    // flops start random, so checks begin once the reset pins have fallen
+    // Flops start random, and a reset that is low from the start only acts at a clock edge in
+    // simulation, so checks begin once both resets have seen a few edges.
     model_reset();
     model_counters_clear();
     #1.0;
     rst_pin_n = 1'b0;
     rst_reg_pin_n = 1'b0;
+    #(RESET_NS);
     powered_up = 1'b1;
-    #(3.0 * RESET_NS);
+    #(2.0 * RESET_NS);
 
     rst_reg_pin_n = 1'b1;
     repeat (4) @(posedge clk_reg);

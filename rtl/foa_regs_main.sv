@@ -1,0 +1,207 @@
+// Main-domain half of the register block: event counters, configuration shadow and status snapshot.
+// It answers each configuration request from the register domain by loading the shadow and, on the
+// same edge, a status snapshot that travels back with the acknowledge. The request must be seen high
+// on two edges running before anything loads, which filters a runt left by a register-domain reset
+// that lands just as the request rises.
+module foa_regs_main
+  import foa_pkg::*;
+#(
+  parameter int ENGINES = 2,
+  parameter logic [3:0] HOP_LOG2_RESET = 4'd6
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  input  logic                    transfer_req,
+  output logic                    transfer_ack,
+  input  logic [7:0]              config_chan_en,
+  input  logic [19:0]             config_hop_log2,
+  input  logic [19:0]             config_lin_log2,
+  input  logic [19:0]             config_exp_shift,
+  output logic [STAGES-1:0][31:0] status_drops,
+  output logic [STAGES-1:0][31:0] status_frames,
+  output logic [31:0]             status_engine_cycles,
+  output logic [31:0]             status_engine_frames,
+  output logic [STAGES-1:0]       status_new_drops,
+  output logic [7:0]              status_clearing,
+
+  output logic [7:0]              cfg_chan_en,
+  output logic [19:0]             cfg_hop_log2,
+  output logic [19:0]             cfg_lin_log2,
+  output logic [19:0]             cfg_exp_shift,
+
+  input  logic [7:0]              clearing,
+  input  logic                    drop_valid,
+  input  logic [2:0]              drop_stage,
+  input  logic                    frame_valid,
+  input  logic [2:0]              frame_stage,
+  input  logic [ENGINES-1:0]      engine_busy,
+  input  logic [ENGINES-1:0]      engine_done
+);
+
+  localparam int ENGINE_COUNT_W = $clog2(ENGINES + 1);
+
+  function automatic logic [ENGINE_COUNT_W-1:0] count_ones(input logic [ENGINES-1:0] bits);
+    count_ones = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      count_ones = count_ones + ENGINE_COUNT_W'(bits[e]);
+    end
+  endfunction
+
+  // request synchroniser and exchange
+  logic req_synced;
+  logic req_seen;
+  logic exchange;
+
+  foa_sync u_req_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (transfer_req),
+    .q     (req_synced)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_seen <= 1'b0;
+      exchange <= 1'b0;
+      transfer_ack <= 1'b0;
+    end else begin
+      req_seen <= req_synced;
+      exchange <= req_synced & req_seen & ~transfer_ack & ~exchange;
+      transfer_ack <= exchange | (transfer_ack & req_synced);
+    end
+  end
+
+  // configuration shadow
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_chan_en <= '0;
+      cfg_hop_log2 <= {STAGES{HOP_LOG2_RESET}};
+      cfg_lin_log2 <= '0;
+      cfg_exp_shift <= '0;
+    end else if (exchange) begin
+      cfg_chan_en <= config_chan_en;
+      cfg_hop_log2 <= config_hop_log2;
+      cfg_lin_log2 <= config_lin_log2;
+      cfg_exp_shift <= config_exp_shift;
+    end
+  end
+
+  // event strobes, one cycle ahead of the counters
+  logic [STAGES-1:0]         drop_hit;
+  logic [STAGES-1:0]         frame_hit;
+  logic [2:0]                drop_select;
+  logic [2:0]                frame_select;
+  logic                      busy_any;
+  logic                      done_any;
+  logic [ENGINE_COUNT_W-1:0] busy_engines;
+  logic [ENGINE_COUNT_W-1:0] done_engines;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_hit <= '0;
+      frame_hit <= '0;
+      busy_any <= 1'b0;
+      done_any <= 1'b0;
+      busy_engines <= '0;
+      done_engines <= '0;
+    end else begin
+      for (int s = 0; s < STAGES; s++) begin
+        drop_hit[s] <= drop_valid & (drop_stage == 3'(s));
+        frame_hit[s] <= frame_valid & (frame_stage == 3'(s));
+      end
+      busy_any <= |engine_busy;
+      done_any <= |engine_done;
+      busy_engines <= count_ones(engine_busy);
+      done_engines <= count_ones(engine_done);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_select <= '0;
+    end else if (drop_valid) begin
+      drop_select <= drop_stage;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_select <= '0;
+    end else if (frame_valid) begin
+      frame_select <= frame_stage;
+    end
+  end
+
+  // counters
+  logic [STAGES-1:0][31:0] drop_count;
+  logic [STAGES-1:0][31:0] frame_count;
+  logic [31:0]             cycle_count;
+  logic [31:0]             done_count;
+  logic [STAGES-1:0]       drop_pending;
+
+  // At most one drop and one frame arrive in a cycle, so each bank of five counters shares one
+  // incrementer. This also keeps every counter a plain enabled group that synthesis can gate.
+  logic [31:0] drop_sum;
+  logic [31:0] frame_sum;
+
+  assign drop_sum = drop_count[drop_select] + 32'd1;
+  assign frame_sum = frame_count[frame_select] + 32'd1;
+
+  for (genvar s = 0; s < STAGES; s++) begin : g_stage
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        drop_count[s] <= '0;
+      end else if (drop_hit[s]) begin
+        drop_count[s] <= drop_sum;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        frame_count[s] <= '0;
+      end else if (frame_hit[s]) begin
+        frame_count[s] <= frame_sum;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_count <= '0;
+    end else if (busy_any) begin
+      cycle_count <= cycle_count + 32'(busy_engines);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_count <= '0;
+    end else if (done_any) begin
+      done_count <= done_count + 32'(done_engines);
+    end
+  end
+
+  // A stage's bit says that it counted a drop since the last snapshot. A drop on the exchange edge
+  // itself is left for the next snapshot, like the count that it adds.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_pending <= '0;
+    end else if (exchange || (|drop_hit)) begin
+      drop_pending <= drop_hit | (drop_pending & {STAGES{~exchange}});
+    end
+  end
+
+  // status snapshot, held from the exchange until the next one
+  always_ff @(posedge clk) begin
+    if (exchange) begin
+      status_drops <= drop_count;
+      status_frames <= frame_count;
+      status_engine_cycles <= cycle_count;
+      status_engine_frames <= done_count;
+      status_new_drops <= drop_pending;
+      status_clearing <= clearing;
+    end
+  end
+
+endmodule
