@@ -539,9 +539,11 @@ Band sums (band units to averager)
 
 History port (decimator and averager to history)
    A client holds ``req`` with ``we``, ``addr``, ``wdata`` and ``wmask`` until
-   ``gnt``, which is decided in the same cycle. The decimator withdraws a
-   request that has not been granted in the cycle after its channel's enable
-   changes, so that no stale write lands after the channel's clear. A granted read returns
+   ``gnt``, which is decided in the same cycle. A client withdraws a request
+   that has not been granted when its channel's enable changes (the
+   decimator in the next cycle, the averager for a frame whose channel is
+   disabled or enabled again), so that no stale write lands after the
+   channel's clear. A granted read returns
    ``rvalid`` and ``rdata`` exactly three cycles later. The history's own
    clears come first, then the decimator, then the averager.
 

@@ -4,7 +4,7 @@ module foa_band_tb;
   import foa_pkg::*;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
 
   always #4.521 clk = ~clk;
 
@@ -77,6 +77,8 @@ module foa_band_tb;
     $fatal(1, "band bench stopped");
   endtask
 
+  // Stimulus changes on the falling edge. Driven on the rising edge, it can
+  // reach flops behind a unit clock gate in the same edge under Verilator.
   initial begin
     string path;
     string line;
@@ -95,6 +97,10 @@ module foa_band_tb;
     int wait_cycles;
     int idle_start;
 
+    if ($value$plusargs("dump=%s", path)) begin
+      $dumpfile(path);
+      $dumpvars(0, foa_band_tb);
+    end
     if (!$value$plusargs("vectors=%s", path)) begin
       fail_now("no +vectors= file given");
     end
@@ -107,9 +113,11 @@ module foa_band_tb;
       fail_now("no frame count");
     end
 
-    repeat (4) @(posedge clk);
-    rst_n <= 1'b1;
-    repeat (2) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
 
     for (int frame = 0; frame < count; frame++) begin
       if ($fscanf(fd, "frame %d %d %d %d %d\n", stage, channel, epoch, exponent, release_delay) != 5) begin
@@ -127,30 +135,37 @@ module foa_band_tb;
       end
 
       // bins, as an engine sends them
-      while (hold_full) @(posedge clk);
+      wait_cycles = 0;
+      while (hold_full) begin
+        @(negedge clk);
+        wait_cycles++;
+        if (wait_cycles > 100) begin
+          fail_now($sformatf("holding register still full before frame %0d", frame));
+        end
+      end
       for (int b = 0; b < 129; b++) begin
         repeat (gap[b]) begin
-          bin_valid <= 1'b0;
-          @(posedge clk);
+          bin_valid = 1'b0;
+          @(negedge clk);
         end
-        bin_valid <= 1'b1;
-        bin_index <= 8'(index[b]);
-        bin_re <= 21'(re[b]);
-        bin_im <= 21'(im[b]);
-        bin_last <= (b == 128);
-        bin_channel <= 3'(channel);
-        bin_stage <= 3'(stage);
-        bin_epoch <= epoch[0];
-        bin_exponent <= 4'(exponent);
-        @(posedge clk);
+        bin_valid = 1'b1;
+        bin_index = 8'(index[b]);
+        bin_re = 21'(re[b]);
+        bin_im = 21'(im[b]);
+        bin_last = (b == 128);
+        bin_channel = 3'(channel);
+        bin_stage = 3'(stage);
+        bin_epoch = epoch[0];
+        bin_exponent = 4'(exponent);
+        @(negedge clk);
       end
-      bin_valid <= 1'b0;
-      bin_last <= 1'b0;
+      bin_valid = 1'b0;
+      bin_last = 1'b0;
 
       // holding register
       wait_cycles = 0;
       while (!hold_valid) begin
-        @(posedge clk);
+        @(negedge clk);
         wait_cycles++;
         if (wait_cycles > 20) begin
           fail_now($sformatf("frame %0d never reached the holding register", frame));
@@ -170,17 +185,17 @@ module foa_band_tb;
       end
 
       // The unit clock must stop while the frame only waits in the holding register.
-      @(posedge clk);
+      @(negedge clk);
       idle_start = gated_edges;
-      repeat (release_delay) @(posedge clk);
+      repeat (release_delay) @(negedge clk);
       if (release_delay > 0 && gated_edges != idle_start) begin
         $display("ERROR frame %0d: unit clock ran %0d edges while idle", frame, gated_edges - idle_start);
         errors++;
       end
-      hold_ready <= 1'b1;
-      @(posedge clk);
-      hold_ready <= 1'b0;
-      @(posedge clk);
+      hold_ready = 1'b1;
+      @(negedge clk);
+      hold_ready = 1'b0;
+      @(negedge clk);
       if (hold_valid) begin
         $display("ERROR frame %0d: holding register not released", frame);
         errors++;
@@ -188,7 +203,7 @@ module foa_band_tb;
     end
 
     $fclose(fd);
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     $display("frames %0d, errors %0d", count, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
