@@ -134,7 +134,7 @@ words). The clears of the five frame buffers and of the history SRAM run side
 by side, one word a cycle, about 130 cycles for one channel and 1,024 cycles
 when all eight are enabled at once. A load takes a frame buffer's port ahead
 of a clear, so frames that start during the clear stretch it, and the workload
-run measured 1,317 cycles from the enable of all eight channels to the first
+run measured 1,316 cycles from the enable of all eight channels to the first
 accepted sample. A sample for a channel that is still being cleared holds
 ``smp_ready`` low until the clear ends, and the upstream must absorb about
 five samples in that time.
@@ -477,7 +477,9 @@ Clock gating
 ------------
 
 Every engine, band unit, the decimator and the averager have a unit clock
-gate (``foa_clock_gate``) that is off while the unit is idle. Below it,
+gate (``foa_clock_gate``) that is off while the unit is idle. A unit gate is
+held open while the main reset is asserted, so that every register behind it
+takes the reset whatever state it powered up in. Below it,
 synthesis puts a clock gate on every register group that has an enable, and
 the RTL gives every register group one. Enables and isolation controls are
 registered a cycle ahead of use and replicated for every 32 to 64 flops that

@@ -79,7 +79,7 @@ module foa_averager
     end
   end
 
-  // unit clock gate
+  // unit clock gate, held open during reset like the decimator's
   logic unit_enable;
   logic gated_clk;
   logic drop_seen;
@@ -89,7 +89,8 @@ module foa_averager
                      | drop_valid
                      | drop_seen
                      | (|(cfg_chan_en ^ enable_seen))
-                     | (|lin_change);
+                     | (|lin_change)
+                     | ~rst_n;
 
   foa_clock_gate u_unit_gate (
     .clk         (clk),

@@ -31,7 +31,7 @@ module foa_band
   output logic         hold_epoch
 );
 
-  // unit clock gate
+  // unit clock gate, held open during reset like the decimator's
   logic unit_enable;
   logic gated_clk;
 
@@ -60,7 +60,8 @@ module foa_band
                      | share_valid
                      | split_valid
                      | finish
-                     | hold_ready;
+                     | hold_ready
+                     | ~rst_n;
 
   foa_clock_gate u_unit_gate (
     .clk         (clk),

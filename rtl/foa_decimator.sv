@@ -102,11 +102,17 @@ module foa_decimator (
   end
 
   // unit clock gate
+  // The gate is held open during reset. In simulation a reset that is low from
+  // the start has no falling edge, and the flops behind a closed gate would
+  // then never take it.
+  logic gate_enable;
   logic gated_clk;
+
+  assign gate_enable = unit_enable | ~rst_n;
 
   foa_clock_gate u_unit_gate (
     .clk         (clk),
-    .enable      (unit_enable),
+    .enable      (gate_enable),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );

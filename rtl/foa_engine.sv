@@ -50,13 +50,16 @@ module foa_engine (
     SEQ_SPLIT
   } seq_state_t;
 
-  // unit clock gate
+  // unit clock gate, held open during reset like the decimator's
+  logic gate_enable;
   logic gated_clk;
   logic busy_q;
 
+  assign gate_enable = dispatch_valid | busy_q | ~rst_n;
+
   foa_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (dispatch_valid | busy_q),
+    .enable      (gate_enable),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
