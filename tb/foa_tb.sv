@@ -51,8 +51,8 @@ module foa_tb;
   end
 
   // design
-  logic        rst_n = 1'b0;
-  logic        rst_reg_n = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        rst_reg_n = 1'b1;
   logic        smp_valid;
   logic        smp_ready;
   logic [26:0] smp_data;
@@ -277,10 +277,13 @@ module foa_tb;
   logic [31:0] shadow_chan_en = '0;
   logic [31:0] shadow_stage [5];
 
+  // The host drives the port and looks at it on the falling edge of clk_reg, half a
+  // cycle away from the rising edge that the design acts on.
   task automatic reg_access(input logic write, input logic [7:0] address, input logic [31:0] data,
                             output logic [31:0] result);
     int edges;
     @(posedge clk_reg);
+    @(negedge clk_reg);
     reg_req <= 1'b1;
     reg_we <= write;
     reg_addr <= address;
@@ -289,6 +292,7 @@ module foa_tb;
     forever begin
       @(posedge clk_reg);
       edges++;
+      @(negedge clk_reg);
       if (reg_ack) begin
         break;
       end
@@ -303,6 +307,7 @@ module foa_tb;
     reg_req <= 1'b0;
     reg_we <= 1'b0;
     @(posedge clk_reg);
+    @(negedge clk_reg);
     if (reg_ack) begin
       fail($sformatf("reg_ack longer than one cycle at address %02h", address));
     end
@@ -495,6 +500,14 @@ module foa_tb;
   endtask
 
   // resets
+  // Both resets start high and fall just after time zero. A reset that is low from
+  // the start gives the design no falling edge to act on.
+  initial begin
+    #1;
+    rst_n = 1'b0;
+    rst_reg_n = 1'b0;
+  end
+
   task automatic main_reset(input real length_ns, input int first_block);
     @(negedge clk);
     checker_flush = 1'b1;

@@ -48,6 +48,7 @@ module foa_tb_checker #(
 
   logic [63:0] words [17];
   int position;
+  logic ready_next;
   int error_count;
   int record_total;
 
@@ -62,6 +63,7 @@ module foa_tb_checker #(
 
   initial begin
     res_ready = 1'b0;
+    ready_next = 1'b0;
     done = '0;
     errors = '0;
     records = '0;
@@ -417,9 +419,14 @@ module foa_tb_checker #(
     for (int c = 0; c < 8; c++) begin
       done[c] <= channel_done(c);
     end
-    res_ready <= !stall && (!ready_random || ($urandom % 2 == 0));
+    ready_next = !stall && (!ready_random || ($urandom % 2 == 0));
     errors <= error_count;
     records <= record_total;
+  end
+
+  // res_ready changes on the falling edge, half a cycle away from the edge that takes a word
+  always @(negedge clk) begin
+    res_ready <= ready_next;
   end
 
 endmodule

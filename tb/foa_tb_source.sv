@@ -90,12 +90,16 @@ module foa_tb_source #(
       end
     end
 
-    smp_valid <= presenting;
-    smp_data <= case_words[base + next][26:0];
     busy <= running;
     accepted <= taken;
     max_lateness <= worst;
     stall_cycles <= stalls;
+  end
+
+  // The stream changes on the falling edge, half a cycle away from the edge that takes it.
+  always @(negedge clk) begin
+    smp_valid <= presenting;
+    smp_data <= case_words[base + next][26:0];
   end
 
 endmodule

@@ -19,7 +19,7 @@ module foa_decimator_tb;
   always #5 clk = ~clk;
 
   // unit ports
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        scan_en = 1'b0;
   logic [7:0]  cfg_chan_en = '0;
   logic [7:0]  clearing;
@@ -674,6 +674,9 @@ module foa_decimator_tb;
       random_state = 32'h2545_F491 ^ seed;
     end
 
+    // reset falls just after time zero, so that the unit sees a falling edge
+    #1;
+    rst_n = 1'b0;
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
     @(negedge clk);
