@@ -1,0 +1,67 @@
+# Clock tree, routing, finishing and hand-off views of foa, included by the Makefile
+
+include flow/route_config.mk
+
+ROUTE_COMMON := flow/load.tcl flow/config.mk flow/route_config.mk $(SDC_FILE) constraints/foa_common.sdc
+REPORTS := $(BUILD_DIR)/reports
+VIEWS := $(BUILD_DIR)/views
+ECO_DIR := $(BUILD_DIR)/eco
+ECO_SCRIPTS ?= $(sort $(wildcard eco/*.tcl))
+
+export ECO_SCRIPTS
+
+.PHONY: cts route finish gds eco views clock-report route-picture
+
+cts: $(BUILD_DIR)/4_1_cts.odb
+route: $(BUILD_DIR)/5_2_detail_route.odb
+finish: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/final.gds
+eco: $(ECO_DIR)/final.gds
+views: $(VIEWS)/foa.lef $(VIEWS)/foa_slow.lib $(VIEWS)/foa_typ.lib $(VIEWS)/foa_fast.lib
+route-picture: $(BUILD_DIR)/route.png
+
+$(BUILD_DIR)/4_1_cts.odb: $(BUILD_DIR)/3_3_detail_place.odb flow/cts.tcl $(ROUTE_COMMON)
+	mkdir -p $(LOGS) $(REPORTS)
+	$(PNR) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
+
+$(BUILD_DIR)/5_1_global_route.odb: $(BUILD_DIR)/4_1_cts.odb flow/global_route.tcl $(ROUTE_COMMON)
+	$(PNR) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_global_route.log
+
+# One detailed route at a time in a build folder, since each takes THREADS cores.
+$(BUILD_DIR)/5_2_detail_route.odb $(BUILD_DIR)/5_2_detail_route.spef &: \
+    $(BUILD_DIR)/5_1_global_route.odb flow/detail_route.tcl $(ROUTE_COMMON)
+	flock $(BUILD_DIR)/detail_route.lock $(PNR) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_detail_route.log
+
+$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.sdc $(BUILD_DIR)/final.spef &: \
+    $(BUILD_DIR)/5_2_detail_route.odb $(BUILD_DIR)/5_2_detail_route.spef flow/finish.tcl $(ROUTE_COMMON)
+	$(PNR) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --out $@ 2>&1 | tee $(LOGS)/6_gds.log
+
+clock-report: $(BUILD_DIR)/6_final.odb
+	python3 scripts/clock_report.py $(REPORTS)/final_clock_sinks.tsv \
+	  --skew $(CLOCK_SKEW_LIMIT) --macro $(CLOCK_MACRO_LIMIT) \
+	  --latency $(CLOCK_LATENCY_LIMIT) --slew $(CLOCK_SLEW_LIMIT)
+
+$(BUILD_DIR)/route.png: $(BUILD_DIR)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl 2>&1 | tee $(LOGS)/route_picture.log
+
+# ECO on the routed database, written beside it so that the frozen build stays
+$(ECO_DIR)/7_eco.odb $(ECO_DIR)/final.def &: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/final.spef flow/eco.tcl $(ECO_SCRIPTS) $(ROUTE_COMMON)
+	mkdir -p $(ECO_DIR)
+	flock $(BUILD_DIR)/detail_route.lock $(PNR) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --out $@ 2>&1 | tee $(LOGS)/7_eco_gds.log
+
+# views, one corner a session
+$(VIEWS)/foa.lef $(VIEWS)/foa_slow.lib &: $(BUILD_DIR)/6_final.odb flow/views.tcl
+	VIEW_CORNER=slow $(PNR) flow/views.tcl 2>&1 | tee $(LOGS)/views_slow.log
+
+$(VIEWS)/foa_typ.lib: $(BUILD_DIR)/6_final.odb flow/views.tcl
+	VIEW_CORNER=typ $(PNR) flow/views.tcl 2>&1 | tee $(LOGS)/views_typ.log
+
+$(VIEWS)/foa_fast.lib: $(BUILD_DIR)/6_final.odb flow/views.tcl
+	VIEW_CORNER=fast $(PNR) flow/views.tcl 2>&1 | tee $(LOGS)/views_fast.log

@@ -1,0 +1,69 @@
+# Clock tree, routing and hand-off settings for foa, by stage of the flow
+
+# clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so no cluster may be
+# larger. Slew and skew are at the slow corner.
+CTS_ROOT_BUFFER      := sg13g2_buf_16
+CTS_BUFFERS          := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_CLUSTER_SIZE     := 8
+CTS_CLUSTER_DIAMETER := 60
+CTS_MAX_SLEW         := 0.15
+CTS_MAX_SKEW         := 0.15
+CTS_SMALL_BUFFER     := sg13g2_buf_4
+
+# repair at both corners
+# The SRAMs' data and mask pins ask up to 1 ns of hold at the slow corner, and
+# their hold needs 0.1 ns in hand on estimated wires. Slew and load keep 10%
+# in hand for what extraction adds to the estimates.
+SETUP_SLACK_MARGIN   := 0.0
+HOLD_SLACK_MARGIN    := 0.1
+SLEW_MARGIN          := 10
+CAP_MARGIN           := 10
+PORT_BUFFER          := sg13g2_buf_4
+
+# global route
+ROUTE_LAYERS         := Metal2-Metal5
+GRT_ADJUST_METAL2    := 0.65
+GRT_ADJUST_METAL3    := 0.5
+GRT_ADJUST_UPPER     := 0.15
+ANTENNA_DIODE        := sg13g2_antennanp
+ANTENNA_MARGIN       := 30
+
+# detailed route, started only above this setup slack at global route (ns)
+ROUTE_SLACK_FLOOR    := -0.3
+ROUTE_SEED           := 0
+
+# finish
+# Repair after routing works on extracted wires, so hold needs no margin for
+# the estimates there.
+ROUTED_HOLD_MARGIN   := 0.0
+FILL_CELLS           := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+RCX_RULES            := $(KIT_VIEWS)/rcx_patterns.rules
+
+# hand-off views, one corner a session
+TYP_LIBS := $(KIT_VIEWS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+            $(KIT_VIEWS)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib \
+            $(KIT_VIEWS)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
+
+# GDS merge, in a Python that has the klayout module
+PYTHON_EXE ?= python3
+KLAYOUT_TECH := $(KIT_VIEWS)/sg13g2.lyt
+CELL_GDS     := $(KIT_VIEWS)/gds/sg13g2_stdcell.gds \
+                $(KIT_VIEWS)/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds \
+                $(KIT_VIEWS)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
+
+# Clock tree limits for the clock report, in ns at each corner. Skew is the
+# spread over all registers. The insertion delay is held to a third of the
+# period, which keeps the 5% derate on the unshared part of two clock paths
+# below 0.15 ns.
+CLOCK_SKEW_LIMIT     := 0.30
+CLOCK_MACRO_LIMIT    := 0.50
+CLOCK_LATENCY_LIMIT  := 3.00
+CLOCK_SLEW_LIMIT     := 0.20
+
+export CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
+export CTS_MAX_SLEW CTS_MAX_SKEW CTS_SMALL_BUFFER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+export SLEW_MARGIN CAP_MARGIN PORT_BUFFER
+export ROUTE_LAYERS GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER
+export ANTENNA_DIODE ANTENNA_MARGIN ROUTE_SLACK_FLOOR ROUTE_SEED
+export ROUTED_HOLD_MARGIN FILL_CELLS RCX_RULES TYP_LIBS KLAYOUT_TECH CELL_GDS
