@@ -1,0 +1,58 @@
+# Layout settings for foa, by stage of the flow
+
+# kit views
+# These are the IHP SG13G2 views as the OpenROAD flow installs them, which
+# sign-off reads too. Their technology LEF names the generated vias unlike
+# the kit's own copy, and a DEF made with one fails to load with the other.
+KIT_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF  := $(KIT_VIEWS)/lef/sg13g2_tech.lef
+CELL_LEF  := $(KIT_VIEWS)/lef/sg13g2_stdcell.lef
+SRAM_LEFS := $(KIT_VIEWS)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
+             $(KIT_VIEWS)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+SLOW_LIBS := $(KIT_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(KIT_VIEWS)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+             $(KIT_VIEWS)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+FAST_LIBS := $(KIT_VIEWS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $(KIT_VIEWS)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib \
+             $(KIT_VIEWS)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
+
+# wire resistance and capacitance fitted for the kit's layer stack
+RC_TCL    := $(KIT_VIEWS)/setRC.tcl
+
+SDC_FILE  := constraints/foa_func.sdc
+
+# Scan flops come in by swap after the floorplan, delay cells are kept for
+# hold repair, and lgcp_1 has no test enable.
+DONT_USE  := sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp \
+             sg13g2_ebufn* sg13g2_einvn* sg13g2_fill* sg13g2_decap* sg13g2_dfrbp_2
+
+# floorplan
+CORE_UTILIZATION := 0.63
+ASPECT_RATIO     := 1.3
+# 30.24 um is a whole number of sites and of tracks on every signal layer,
+# so the cells' pins land on the routing grid
+CORE_MARGIN      := 30.24
+KEEPOUT_SIZE     := 250
+SRAM_CHANNEL     := 100
+SRAM_HALO        := 10
+SOUTH_STRIP_Y    := 280
+CAPTURE_ROW      := 120
+ENGINE_SHARE     := 0.6
+SIGNAL_LAYERS    := Metal1-Metal5
+
+# power grid
+RAIL_WIDTH       := 0.44
+TM1_STRAP_WIDTH  := 2.2
+TM1_STRAP_PITCH  := 37.8
+SRAM_STRAP_WIDTH := 2.0
+SRAM_STRAP_PITCH := 10.0
+
+# placement
+PLACE_DENSITY    := 0.68
+SCAN_CHAINS      := 8
+
+export KIT_VIEWS TECH_LEF CELL_LEF SRAM_LEFS SLOW_LIBS FAST_LIBS RC_TCL SDC_FILE DONT_USE
+export CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN KEEPOUT_SIZE SRAM_CHANNEL SRAM_HALO
+export SOUTH_STRIP_Y CAPTURE_ROW ENGINE_SHARE SIGNAL_LAYERS
+export RAIL_WIDTH TM1_STRAP_WIDTH TM1_STRAP_PITCH
+export SRAM_STRAP_WIDTH SRAM_STRAP_PITCH PLACE_DENSITY SCAN_CHAINS

@@ -1,0 +1,11 @@
+# First global placement, timing-driven, ahead of scan stitching
+
+set design_in $::env(BUILD_DIR)/2_3_pdn.odb
+source [file join [file dirname [info script]] load.tcl]
+
+repair_tie_fanout
+buffer_ports
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+write_db $build/3_1_global_place.odb

@@ -1,0 +1,37 @@
+# Libraries at both corners, one stage's design, constraints and wire model
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+
+if {[file extension $design_in] eq ".v"} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  foreach lef $::env(SRAM_LEFS) {
+    read_lef $lef
+  }
+  read_verilog $design_in
+  link_design foa
+} else {
+  read_db $design_in
+}
+
+read_sdc $::env(SDC_FILE)
+source $::env(RC_TCL)
+set_dont_use $::env(DONT_USE)
+if {[file extension $design_in] eq ".odb"} {
+  set_routing_layers -signal $::env(SIGNAL_LAYERS)
+}
+
+if {[info exists ::env(PNR_SETUP_TCL)]} {
+  source $::env(PNR_SETUP_TCL)
+}
+
+set build $::env(BUILD_DIR)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
