@@ -10,3 +10,11 @@ PNR_SETUP_TCL := tools/pnr_setup.tcl
 export PNR_SETUP_TCL
 
 RUN_SYNTH = $(SYNTH) tools/synth.tcl
+
+# clock tree bounds, passed to the router's tree builder
+CTS_LIMIT_ARGS = -max_slew $(CTS_MAX_SLEW) -max_skew $(CTS_MAX_SKEW)
+export CTS_LIMIT_ARGS
+
+# the hand-off views are written without the sign-off aim's factors
+PNR_VIEWS_TCL := tools/views_setup.tcl
+export PNR_VIEWS_TCL
