@@ -9,6 +9,8 @@ BUILD_DIR ?= build/foa
 
 include flow/config.mk
 include tools/tools.mk
+include flow/route.mk
+include verify.mk
 
 RTL_FILES ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 

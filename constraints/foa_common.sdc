@@ -24,10 +24,11 @@ set_timing_derate -late 1.05 -net_delay
 
 set_max_fanout 8 [current_design]
 
-# rst_n and rst_reg_n are asynchronous inputs. Their wires are bounded to one
-# main clock period, and hold is not checked because the release is
-# synchronised inside each domain.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}] $main_period
+# rst_n and rst_reg_n are asynchronous inputs. Each is bounded to one period
+# of its own domain's clock, budget included, and hold is not checked because
+# the release is synchronised inside each domain.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $main_period
+set_max_delay -ignore_clock_latency -from [get_ports rst_reg_n] $reg_period
 set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
 
 # clk and clk_reg are asynchronous. Every crossing goes through a two-flop

@@ -9,21 +9,25 @@ TECH_LEF  := $(KIT_VIEWS)/lef/sg13g2_tech.lef
 CELL_LEF  := $(KIT_VIEWS)/lef/sg13g2_stdcell.lef
 SRAM_LEFS := $(KIT_VIEWS)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
              $(KIT_VIEWS)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+# The SRAMs' timing comes from the kit itself, because the flow's copy of the
+# 1024x64 view states the read data's load limit as a string that reads as
+# zero, and repair would then put buffers in front of the capture flops.
+SRAM_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 SLOW_LIBS := $(KIT_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-             $(KIT_VIEWS)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
-             $(KIT_VIEWS)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+             $(SRAM_LIB_DIR)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+             $(SRAM_LIB_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 FAST_LIBS := $(KIT_VIEWS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-             $(KIT_VIEWS)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib \
-             $(KIT_VIEWS)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
+             $(SRAM_LIB_DIR)/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib \
+             $(SRAM_LIB_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
 
 # wire resistance and capacitance fitted for the kit's layer stack
 RC_TCL    := $(KIT_VIEWS)/setRC.tcl
 
 SDC_FILE  := constraints/foa_func.sdc
 
-# Scan flops come in by swap after the floorplan, delay cells are kept for
-# hold repair, and lgcp_1 has no test enable.
-DONT_USE  := sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp \
+# Scan flops come in by swap after the floorplan, latches are left out but
+# delay cells are kept for hold repair, and lgcp_1 has no test enable.
+DONT_USE  := sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp \
              sg13g2_ebufn* sg13g2_einvn* sg13g2_fill* sg13g2_decap* sg13g2_dfrbp_2
 
 # floorplan

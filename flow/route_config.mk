@@ -42,8 +42,8 @@ RCX_RULES            := $(KIT_VIEWS)/rcx_patterns.rules
 
 # hand-off views, one corner a session
 TYP_LIBS := $(KIT_VIEWS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-            $(KIT_VIEWS)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib \
-            $(KIT_VIEWS)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
+            $(SRAM_LIB_DIR)/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib \
+            $(SRAM_LIB_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
 
 # GDS merge, in a Python that has the klayout module
 PYTHON_EXE ?= python3
