@@ -4,7 +4,7 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/foa/synth.v"
+synth = "build/foa/1_synth.v"
 def = "build/foa/final.def"
 gds = "build/foa/final.gds"
 
