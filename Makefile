@@ -11,6 +11,7 @@ include flow/config.mk
 include tools/tools.mk
 include flow/route.mk
 include verify.mk
+include ci.mk
 
 RTL_FILES ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 

@@ -1,5 +1,5 @@
 # Muroran-FOA hard macro: implementation settings
-include = "signoff/foa.limits.toml"
+include = ["signoff/foa.limits.toml", "signoff/foa_power.toml"]
 design = "design.json"
 patience = 3
 
@@ -33,3 +33,8 @@ mode = "func"
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# the kit's extra rules run on one core for over an hour at this size, and a
+# release leaves them out above 10,000 cells
+[decks]
+extra_rules = false

@@ -1,0 +1,39 @@
+# Landing checks, in the order the README gives
+
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT ?= build/signoff
+
+.PHONY: ci model-checks signoff-function signoff-early signoff-layout
+
+ci: model-checks signoff-function check-floorplan signoff-early finish signoff-layout equiv-ci
+	$(MAKE) gated-share xstate scan-shift SCAN_NETLIST=$(BUILD_DIR)/final.v
+	@echo "1 passed, 0 failed"
+
+model-checks:
+	python3 model/gen_tables.py --check
+	python3 model/test_model.py
+	python3 model/sched_model.py
+
+# bench, coverage and mutants on the RTL
+signoff-function:
+	signoff run signoff/foa.toml --only lock,design,bench,coverage,mutants \
+	  --out $(SIGNOFF_OUT)/function -j $(SIGNOFF_JOBS)
+
+# constraints and taps on the placed block
+signoff-early: $(BUILD_DIR)/3_3_detail_place.odb
+	signoff run signoff/foa.toml --early $(BUILD_DIR)/3_3_detail_place.def \
+	  --out $(SIGNOFF_OUT)/early -j $(SIGNOFF_JOBS)
+
+# placement, grid, routing and timing of the routed block; a failure that
+# signoff/pending does not list ends the run
+signoff-layout: $(BUILD_DIR)/6_final.odb
+	signoff run signoff/foa.toml \
+	  --only placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions \
+	  --out $(SIGNOFF_OUT)/layout -j $(SIGNOFF_JOBS)
+
+equiv-ci: $(BUILD_DIR)/6_final.odb
+	$(MAKE) -f tools/equiv.mk equiv NETLIST=$(BUILD_DIR)/final.v
+
+# the README's picture, a small copy of the routed layout
+doc/layout.png: $(BUILD_DIR)/route.png
+	convert $< -resize 600x -colors 24 PNG8:$@

@@ -1,0 +1,19 @@
+Runs
+====
+
+One row per layout run that decided something. Setup figures are at the slow
+corner as the router reports them, hold is the worst of both corners, and
+overflow counts the global router's gcell edges short of physical tracks
+(tracks over the adjusted capacity in parentheses). Each run has a record
+beside this file.
+
+.. table:: Runs
+
+   ====== ============================= ================ ======== ======== ======= ================ ===== ====================
+   Run    RTL and flow                  Stage reached    WNS (ns) TNS (ns) Hold    Overflow         DRC   Area (um2, util.)
+   ====== ============================= ================ ======== ======== ======= ================ ===== ====================
+   r01    RTL before its first commit   synthesis        --       --       --      --               --    121,549 cells
+   r02    RTL before gate inference     GDS              -0.791   -164.2   +0.008  0 (not counted)  0     3,987,381 (66%)
+   r03    r02's placement, new settings detailed route   -0.431   -4.01    +0.079  0 (3,076)        0     3,897,579 (68%)
+   r04    commit 72db286                GDS              +0.063   0.000    +0.064  0 (2,760)        0     3,851,656 (67%)
+   ====== ============================= ================ ======== ======== ======= ================ ===== ====================
