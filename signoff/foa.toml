@@ -38,3 +38,41 @@ to_ns = "workload_end_ns"
 # release leaves them out above 10,000 cells
 [decks]
 extra_rules = false
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.transfer_req", "u_regs.u_main.transfer_ack"]
+reason = "the four-phase handshake's request and acknowledge, each through foa_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_main_reset.stage1", "u_main_reset.stage2"]
+modes = ["func"]
+reason = "the main reset, asserted at once and released through foa_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_reset.stage1", "u_reg_reset.stage2"]
+modes = ["func"]
+reason = "the register reset, asserted at once and released through foa_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "test_mode takes the resets straight from the pins in scan shift, where they are held inactive"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.config_chan_en", "u_regs.config_hop_log2", "u_regs.config_lin_log2", "u_regs.config_exp_shift"]
+to = ["u_regs.u_main.cfg_chan_en", "u_regs.u_main.cfg_hop_log2", "u_regs.u_main.cfg_lin_log2", "u_regs.u_main.cfg_exp_shift"]
+reason = "configuration snapshot, steady while the request is high; the shadow loads once on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_main.status_new_drops", "u_regs.u_main.status_frames", "u_regs.u_main.status_engine_frames", "u_regs.u_main.status_engine_cycles", "u_regs.u_main.status_drops", "u_regs.u_main.status_clearing"]
+to = ["u_regs.new_drops", "u_regs.frames", "u_regs.engine_frames", "u_regs.engine_cycles", "u_regs.drops", "u_regs.channels_clearing"]
+reason = "status snapshot, steady while the acknowledge is high; the register side loads it after the synchronised acknowledge"
