@@ -58,8 +58,8 @@ First review
    * - Enabling all eight channels clears 1,024 words per memory while about
        four samples arrive.
      - minor
-     - The specification states the clear time, and a sample for a channel
-       being cleared holds ``smp_ready`` low.
+     - The specification states the clear time, and ``smp_ready`` stays low
+       while any channel is being cleared.
      - bench ``workload`` measures the hold-off time
    * - Resets alone and together in every cycle of a transfer, channel enable
        and disable, hop and length changes, back-pressure and the change to

@@ -45,13 +45,18 @@ A sample is transferred in a ``clk`` cycle where ``smp_valid`` and
 ``smp_data[23:0]`` the sample, two's complement. A source must hold
 ``smp_data`` steady while ``smp_valid`` is high and ``smp_ready`` is low.
 
-``smp_ready`` is low while the main domain is in reset, and low for a sample
-of a channel that is still being cleared after its enable, so it depends on
-``smp_data[26:24]`` in the same cycle. A sample of a disabled channel is
-accepted and discarded. A sample offered in the cycle that its channel's
-enable changes is taken under the new setting. The block accepts at most one
-sample in two cycles, and at most about one in 22 cycles over a long run,
-which is twelve times the real-time rate.
+``smp_ready`` is driven from a register and does not depend on ``smp_data``.
+It is high in a cycle exactly when, in the cycle before, the main domain was
+out of reset, no sample was accepted, no accepted sample was waiting, and no
+channel was being cleared (STATUS bits 7:0 all zero). A sample of a disabled
+channel is accepted and discarded. A sample accepted in the cycle that its
+channel's enable changes, or in the cycle after, is taken under the new
+setting. If its channel is then being cleared, the block holds it, with
+``smp_ready`` low, and writes it as the channel's first sample when the clear
+ends, so no sample is lost or reordered. A held sample whose channel is
+disabled before it enters is discarded. The block accepts at most one sample
+in two cycles, and at most about one in 22 cycles over a long run, which is
+twelve times the real-time rate.
 
 Result stream
 -------------

@@ -132,12 +132,10 @@ Enabling a channel clears its frame buffer slots (128 words in each frame
 buffer), its delay lines (64 history words) and its band averages (60 history
 words). The clears of the five frame buffers and of the history SRAM run side
 by side, one word a cycle, about 130 cycles for one channel and 1,024 cycles
-when all eight are enabled at once. A load takes a frame buffer's port ahead
-of a clear, so frames that start during the clear stretch it, and the workload
-run measured 1,316 cycles from the enable of all eight channels to the first
-accepted sample. A sample for a channel that is still being cleared holds
-``smp_ready`` low until the clear ends, and the upstream must absorb about
-five samples in that time.
+when all eight are enabled at once. The workload run measured 1,195 cycles
+from the write that enables all eight channels to the first accepted sample.
+``smp_ready`` stays low while any channel is being cleared, so the upstream
+must absorb about five samples in that time.
 
 Each channel has a one-bit epoch, which toggles whenever the channel becomes
 enabled. A dispatched frame carries its channel's epoch. When a channel is

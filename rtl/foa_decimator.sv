@@ -60,8 +60,10 @@ module foa_decimator (
   end
 
   // input register, on the free clock
-  // smp_ready looks up the offered sample's channel in clearing, so it is the
-  // one path from smp_data to smp_ready.
+  // smp_ready comes straight from a flop and is low while any channel is being
+  // cleared, so it does not depend on smp_data. A sample taken in the cycle
+  // before ready falls may belong to the channel being cleared. It waits in the
+  // input register until that clear ends, because input_ready checks clearing.
   logic        ready;
   logic        accept;
   logic        in_valid;
@@ -70,8 +72,8 @@ module foa_decimator (
   logic [23:0] in_sample;
   logic        take;
 
-  assign smp_ready = ready & ~clearing[smp_data[26:24]];
-  assign accept = smp_valid & smp_ready;
+  assign smp_ready = ready;
+  assign accept = smp_valid & ready;
 
   always_comb begin
     if (accept) begin
@@ -87,7 +89,7 @@ module foa_decimator (
       in_valid <= 1'b0;
       in_channel <= '0;
     end else begin
-      ready <= ~accept & ~in_valid_next;
+      ready <= ~accept & ~in_valid_next & ~(|clearing);
       in_valid <= in_valid_next;
       if (accept) begin
         in_channel <= smp_data[26:24];

@@ -90,8 +90,6 @@ module foa_regs_main
   // event strobes, one cycle ahead of the counters
   logic [STAGES-1:0]         drop_hit;
   logic [STAGES-1:0]         frame_hit;
-  logic [2:0]                drop_select;
-  logic [2:0]                frame_select;
   logic                      busy_any;
   logic                      done_any;
   logic [ENGINE_COUNT_W-1:0] busy_engines;
@@ -117,22 +115,6 @@ module foa_regs_main
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      drop_select <= '0;
-    end else if (drop_valid) begin
-      drop_select <= drop_stage;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_select <= '0;
-    end else if (frame_valid) begin
-      frame_select <= frame_stage;
-    end
-  end
-
   // counters
   logic [STAGES-1:0][31:0] drop_count;
   logic [STAGES-1:0][31:0] frame_count;
@@ -142,11 +124,23 @@ module foa_regs_main
 
   // At most one drop and one frame arrive in a cycle, so each bank of five counters shares one
   // incrementer. This also keeps every counter a plain enabled group that synthesis can gate.
+  // The one-hot strobes pick the counter, so that no index can reach past the fifth stage.
+  logic [31:0] drop_current;
+  logic [31:0] frame_current;
   logic [31:0] drop_sum;
   logic [31:0] frame_sum;
 
-  assign drop_sum = drop_count[drop_select] + 32'd1;
-  assign frame_sum = frame_count[frame_select] + 32'd1;
+  always_comb begin
+    drop_current = '0;
+    frame_current = '0;
+    for (int s = 0; s < STAGES; s++) begin
+      drop_current = drop_current | (drop_count[s] & {32{drop_hit[s]}});
+      frame_current = frame_current | (frame_count[s] & {32{frame_hit[s]}});
+    end
+  end
+
+  assign drop_sum = drop_current + 32'd1;
+  assign frame_sum = frame_current + 32'd1;
 
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
     always_ff @(posedge clk or negedge rst_n) begin

@@ -310,6 +310,7 @@ module foa_decimator_tb;
 
   // port rules
   logic        last_accept = 1'b0;
+  logic [7:0]  last_clearing = '0;
   logic        held_req = 1'b0;
   logic        held_change;
   logic [74:0] held_fields;
@@ -330,8 +331,9 @@ module foa_decimator_tb;
           || (hist_req && $isunknown({hist_we, hist_addr, hist_wdata, hist_wmask}))) begin
         fail("unknown value on a port");
       end
-      if (smp_valid && smp_ready && clearing[smp_data[26:24]]) begin
-        fail($sformatf("sample of channel %0d taken while it is cleared", smp_data[26:24]));
+      // smp_ready is a flop, low after any cycle in which a channel was cleared
+      if (smp_ready && |last_clearing) begin
+        fail($sformatf("smp_ready high after a cycle that cleared channels %02x", last_clearing));
       end
       if (accept && last_accept) begin
         fail("samples taken in two cycles running");
@@ -362,6 +364,7 @@ module foa_decimator_tb;
       end
     end
     last_accept = accept;
+    last_clearing = rst_n ? clearing : '0;
     held_req = rst_n && hist_req && !hist_gnt;
     held_change = change[hist_addr[8:6]] | change_last[hist_addr[8:6]];
     held_fields = {hist_we, hist_addr, hist_wdata};
@@ -382,6 +385,7 @@ module foa_decimator_tb;
   int     outputs_flushed;
   int     requests_dropped;
   int     taken_at_change;
+  int     taken_in_clear;
 
   task automatic clear_figures();
     cycles = 0;
@@ -398,6 +402,7 @@ module foa_decimator_tb;
     outputs_flushed = 0;
     requests_dropped = 0;
     taken_at_change = 0;
+    taken_in_clear = 0;
     writes_checked = 0;
     writes_cut = 0;
   endtask
@@ -434,7 +439,7 @@ module foa_decimator_tb;
       if ($countones(dut.pending) > most_pending) begin
         most_pending = $countones(dut.pending);
       end
-      if (smp_valid && !smp_ready && !clearing[smp_data[26:24]]) begin
+      if (smp_valid && !smp_ready && !(|clearing) && !(|last_clearing)) begin
         wait_now++;
         if (wait_now > longest_wait) begin
           longest_wait = wait_now;
@@ -446,6 +451,9 @@ module foa_decimator_tb;
         accepted++;
         if (change[smp_data[26:24]]) begin
           taken_at_change++;
+        end
+        if (clearing[smp_data[26:24]]) begin
+          taken_in_clear++;
         end
       end
     end
@@ -467,6 +475,7 @@ module foa_decimator_tb;
     $display("FIGURE %s flushes jobs %0d commits %0d outputs %0d requests %0d", name, jobs_killed, commits_killed,
              outputs_flushed, requests_dropped);
     $display("FIGURE %s samples_taken_as_enable_changes %0d", name, taken_at_change);
+    $display("FIGURE %s samples_taken_as_clear_starts %0d", name, taken_in_clear);
   endtask
 
   // stimulus
