@@ -69,6 +69,7 @@ read_sdc $::env(SDC_FILE)
 
 # repair at both corners, then legal places for the new cells
 estimate_parasitics -placement
+protect_sram_reads $block
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] load.tcl]
 # ideal clocks pads paths into the SRAMs that the tree will change anyway.
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
+protect_sram_reads $block
 repair_design
 detailed_placement
 optimize_mirroring

@@ -33,6 +33,7 @@ foreach script $::env(ECO_SCRIPTS) {
 
 # Pins are not swapped, because a swap changes a net's pins without moving
 # or resizing a cell, and its wires would then stay as they were.
+protect_sram_reads $block
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -skip_pin_swap -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN)
 

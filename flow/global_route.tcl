@@ -26,6 +26,7 @@ report_tns -max -digits 3 >> $reports/global_route_before_repair.rpt
 report_worst_slack -min -digits 3 >> $reports/global_route_before_repair.rpt
 
 global_route -start_incremental
+protect_sram_reads $block
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

@@ -38,15 +38,18 @@ set dbu [$tech getDbUnitsPerMicron]
 
 # SRAM read data goes from the macro pin straight into its capture flop,
 # because a 1024x64 read leaves well under a nanosecond at the slow corner.
-# Repair must not put a cell on these nets.
-foreach inst [$block getInsts] {
-  if {![string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [string match A_DOUT* [[$iterm getMTerm] getName]]} {
-      $net setDoNotTouch 1
+# Each stage that repairs calls this first, so that no cell lands on these
+# nets. The scan swap runs before it, since it reconnects those flops.
+proc protect_sram_reads {block} {
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [string match A_DOUT* [[$iterm getMTerm] getName]]} {
+        $net setDoNotTouch 1
+      }
     }
   }
 }
