@@ -37,3 +37,15 @@ equiv-ci: $(BUILD_DIR)/6_final.odb
 # the README's picture, a small copy of the routed layout
 doc/layout.png: $(BUILD_DIR)/route.png
 	convert $< -resize 600x -colors 24 PNG8:$@
+
+# standard-cell power of the idle and two-channel runs against full load,
+# each from a sign-off power run of its own on the routed block
+POWER_OUT := $(SIGNOFF_OUT)/power
+
+power-ratios: $(BUILD_DIR)/6_final.odb
+	for run in workload idle two_channels; do \
+	  signoff run signoff/foa.toml --only power -D power_run=$$run \
+	    --out $(POWER_OUT)/$$run -j $(SIGNOFF_JOBS) || exit 1; \
+	done
+	python3 scripts/power_ratios.py --full $(POWER_OUT)/workload/report.json \
+	  --idle $(POWER_OUT)/idle/report.json --two-channels $(POWER_OUT)/two_channels/report.json

@@ -28,11 +28,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout flow"
 
+# the bench run whose activity gives power; the power ratios set it to idle
+# and two_channels in runs of their own
+[vars]
+power_run = "workload"
+
 [power]
 mode = "func"
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
+workload = "test=$power_run"
+from_ns = "${power_run}_start_ns"
+to_ns = "${power_run}_end_ns"
 
 # the kit's extra rules run on one core for over an hour at this size, and a
 # release leaves them out above 10,000 cells
