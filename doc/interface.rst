@@ -75,7 +75,7 @@ never interleave. ``res_valid`` is low while the main domain is in reset. A reco
    23:8    record number of this (channel, stage), from 0 after enable, wraps
    39:24   frames summed in the linear averages (2^m)
    55:40   frames of this (channel, stage) dropped since its last record,
-           saturating at 65,535
+           or since the channel's enable, saturating at 65,535
    59:56   band count nb (8, 6, 6, 6 or 4)
    others  0
    ======= ================================================================

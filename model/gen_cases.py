@@ -77,6 +77,38 @@ def tone(count, frequency, amplitude, phase=0.4):
             for n in range(count)]
 
 
+def noise(rng, count, amplitude=FULL_SCALE):
+    """Uniform broadband noise, so that every bin of every stage carries power."""
+    return [rng.randint(-amplitude, amplitude) for _ in range(count)]
+
+
+def rounding_edge(rng, count, amplitude=1 << 20):
+    """Noise whose first half-band sums all land 1 or 2 units above the rounding point.
+
+    Each newest odd sample x[i] enters filter A of transition 0 with the tap h[0],
+    and its value is picked, among those 2^16 apart that give the wanted remainder
+    modulo 2^17, nearest to a noise sample. Any error in the low bits of the
+    filter's products then moves the output by one.
+    """
+    taps = model.HALFBAND_TAPS
+    inverse = pow(-taps[0] // 2, -1, 1 << 16)
+    values = []
+    for i in range(count):
+        wanted = rng.randint(-amplitude, amplitude - 1)
+        if i % 2 == 0:
+            values.append(wanted)
+            continue
+        rest = sum(taps[k] * values[i - k] for k in range(1, 15) if taps[k] and i - k >= 0)
+        target = (1 << 16) + 1 + ((rest + 1) & 1)
+        step = ((target - rest) % (1 << 17)) // 2
+        base = (-step * inverse) % (1 << 16)
+        base += ((wanted - base) >> 16) << 16
+        value = min((base, base + (1 << 16)), key=lambda v: abs(v - wanted))
+        assert (rest + taps[0] * value) % (1 << 17) == target and model.fits(value, 24)
+        values.append(value)
+    return values
+
+
 def real_time(signals, channels, first, count):
     """Samples first..first+count-1 of each channel at 51.2 kS/s, channel c in slot 270 x c."""
     samples = []
@@ -142,6 +174,10 @@ def partial_frames(channel, phases, start_period, stage):
     return counts[stage] % (1 << m)
 
 
+def key_index(channel, stage):
+    return 5 * channel + stage
+
+
 class Case:
     def __init__(self, name, description):
         self.name = name
@@ -163,9 +199,14 @@ class Case:
         self.blocks.append((samples, period, offset))
         return len(self.blocks) - 1
 
-    def add_set(self, mode, mask, cfg, entries):
-        """entries: {(channel, stage): (words of the records or frames, count, frames)}"""
-        self.sets.append((mode, mask, cfg, entries))
+    def add_set(self, mode, mask, cfg, entries, order=()):
+        """entries: {(channel, stage): (words of the records or frames, count, frames)}
+
+        order: up to four ((channel, stage), (channel, stage)) pairs, where the first
+        record of the second key may not arrive before the first record of the first.
+        """
+        assert len(order) <= 4
+        self.sets.append((mode, mask, cfg, entries, tuple(order)))
         return len(self.sets) - 1
 
     def record_set(self, mode, records, frames, cfg, mask):
@@ -182,7 +223,7 @@ class Case:
         mask = sum(1 << c for c in signals)
         return self.record_set(mode, records, counts, cfg, mask), frames_by_stage(frames)
 
-    def tolerant_set(self, signals, cfg, start_period):
+    def tolerant_set(self, signals, cfg, start_period, order=()):
         """Aligned band sums of every frame, for runs where frames may be dropped (m = 0)."""
         assert all(c[1] == 0 for c in cfg)
         frames = model.model_frames(signals, cfg, start_period, ENGINES)
@@ -195,7 +236,7 @@ class Case:
                 words += [model.align(a, exponent) for a in sums[:model.band_count(stage)]]
             entries[key] = (words, len(found), len(found))
         mask = sum(1 << c for c in signals)
-        return self.add_set(TOLERANT, mask, cfg, entries), frames_by_stage(frames)
+        return self.add_set(TOLERANT, mask, cfg, entries, order), frames_by_stage(frames)
 
     def table_param(self, index, words):
         """A table in the data area whose address goes into parameter index."""
@@ -223,10 +264,14 @@ class Case:
         if block_words:
             sections.append((BLOCK_BASE, block_words))
 
-        for index, (mode, mask, cfg, entries) in enumerate(self.sets):
+        for index, (mode, mask, cfg, entries, order) in enumerate(self.sets):
             k_packed = sum(c[2] << (4 * s) for s, c in enumerate(cfg))
             m_packed = sum(c[1] << (4 * s) for s, c in enumerate(cfg))
-            words = [mode, mask, k_packed, m_packed, 0, 0, 0, 0]
+            order_packed = 0
+            for rule, (earlier, later) in enumerate(order):
+                pair = 1 << 15 | key_index(*earlier) << 8 | key_index(*later)
+                order_packed |= pair << (16 * rule)
+            words = [mode, mask, k_packed, m_packed, order_packed, 0, 0, 0]
             for channel in range(model.CHANNELS):
                 for stage in range(model.STAGES):
                     payload, count, frames = entries.get((channel, stage), ([], 0, 0))
@@ -401,21 +446,49 @@ def build_backpressure(rng):
 
 
 def build_fast_input(rng):
-    case = Case("fast_input", "channels 1 and 3 as fast as the block takes them, hop 256")
-    cfg = [(8, 0, 1), (8, 0, 2), (8, 0, 3), (8, 0, 4), (3, 0, 5)]
+    case = Case("fast_input", "channels 6 and 7 as fast as the block takes them, long hops below "
+                "stage 4, then stage 4 requests of channels 5 and 4 waiting together")
+    # Both channels reach their stage 4 requests, at counts 3 and 7, together, and
+    # no other request falls at those samples, so each second frame goes to the
+    # second engine.
+    # A strong 40 Hz tone gives stage 4 samples past the filters' start-up, and
+    # power in every bin of those frames.
+    cfg = [(8, 0, 1), (7, 0, 2), (5, 0, 3), (3, 0, 4), (2, 0, 5)]
     count = 2100
-    channels = [1, 3]
-    signals = {c: signal(rng, count) for c in channels}
+    channels = [6, 7]
+    signals = {c: [model.sat(a + b, 24) for a, b in zip(signal(rng, count), tone(count, 40, 1 << 22, c))]
+               for c in channels}
     samples = []
     for j in range(count):
         for c in channels:
             samples.append((0, c, signals[c][j]))
-    case.config(0x0A, cfg, period=0)
+    case.config(0xC0, cfg, period=0)
     case.block(samples, period=0)
     _, stage_frames = case.tolerant_set(signals, cfg, {c: 0 for c in channels})
-    assert all(stage_frames[s] > 0 for s in range(4)), stage_frames
+    assert all(stage_frames[s] > 0 for s in range(4)) and stage_frames[4] == 4, stage_frames
     case.params[0:5] = stage_frames
-    case.watchdog = watchdog_for(slot(0, BLOCK_OFFSET) + 12 * len(samples) + 40000)
+    end = slot(0, BLOCK_OFFSET) + 22 * len(samples) + 20000
+
+    # Channel 1, then channel 5 and then channel 4 are fed behind a stalled result
+    # stream. Their frames stop the engines after six, and channel 5's stage 4
+    # request, at count 2 after 512 samples, waits until channel 4's joins it.
+    # Channel 1 takes 520 samples, so that each of its delay lines takes four or
+    # more, and its stage 4 count stays below its first request.
+    cfg_order = [(8, 0, 1), (8, 0, 2), (2, 0, 3), (2, 0, 4), (2, 0, 5)]
+    period_order = period_after(end, 4000)
+    order = {c: [model.sat(a + b, 24) for a, b in zip(tone(520, 40, 1 << 22, 0.3 * c), noise(rng, 520, 1 << 22))]
+             for c in (5, 4)}
+    order[1] = noise(rng, 520)
+    samples = [(0, c, v) for c in (1, 5, 4) for v in order[c]]
+    case.config(0x32, cfg_order, period=period_order)
+    case.block(samples, period=period_order)
+    _, stage_frames = case.tolerant_set(order, cfg_order, {c: period_order for c in order},
+                                        order=[((5, 4), (4, 4))])
+    assert stage_frames[4] == 2, stage_frames
+    case.params[10] = 3000
+    case.params[11] = stage_frames[4]
+    end = slot(period_order, BLOCK_OFFSET) + 22 * len(samples) + 20000
+    case.watchdog = watchdog_for(end + 40000)
     return case
 
 
@@ -433,7 +506,8 @@ def build_registers(rng):
 
 
 def build_config(rng):
-    case = Case("config", "hop, length and shift changes, and a disable with a frame in flight")
+    case = Case("config", "hop, length and shift changes, a disable with a frame in flight, "
+                "and a channel off and on again after drops")
     cfg_a = [(2, 2, 3), (2, 1, 2), (2, 0, 1), (2, 0, 0), (2, 0, 0)]
     cfg_b = [(3, 1, 3), (2, 1, 6), (4, 0, 1), (2, 0, 0), (2, 0, 0)]
     cfg_e = [(2, 2, 0), (2, 0, 15), (4, 0, 1), (2, 0, 0), (2, 0, 0)]
@@ -526,12 +600,48 @@ def build_config(rng):
     stage_frames = [frames0[s] + frames5[s] + frames5_new[s] for s in range(5)]
     case.params[0:5] = stage_frames
     case.params[5] = sum(stage_frames) + 1
-    case.watchdog = watchdog_for(end + 30000)
+
+    # F: channel 6 fed as fast as it is taken behind a stalled result stream. It
+    # goes off and on again three times early in the block, with the idle channel
+    # 7, and off for good near its end, each time while the decimator is working
+    # on its samples. Below stage 4 every frame makes a record, so the stall soon
+    # stops the engines. Its stage 4 requests then wait and are dropped by the
+    # next stage 4 sample, and with m = 4 those drops are still unreported when it
+    # goes off. The block runs until stage 3 has written slots 192 to 200, which
+    # the clear at the next enable must reach. Channel 7 is enabled with it each
+    # time and cleared after it, so that channel 6 is never the last channel of a
+    # clear.
+    cfg_f = [(2, 0, 0)] * 4 + [(2, 4, 0)]
+    period_f = period_after(end, 6000)
+    written = 201 - (period_f >> 6)
+    toggles = 3
+    spacing = 200
+    case.params[10] = (toggles + 1) * spacing + 64 * written + 16
+    case.params[12] = toggles
+    case.params[13] = spacing
+    case.config(0xE1, cfg_f, period=period_f)
+    samples = [(0, 6, v) for v in noise(rng, case.params[10] + 60)]
+    case.block(samples, period=period_f)
+    end = slot(period_f, BLOCK_OFFSET) + 22 * len(samples) + 8000
+
+    # G: channel 6 on again, at hop 256 below stage 3, so that its first stage 3
+    # and stage 4 frames are taken at once
+    cfg_g = [(8, 0, 1), (8, 0, 2), (8, 0, 3), (2, 0, 4), (2, 0, 5)]
+    period_g = period_after(end, 4000)
+    ch6_new = noise(rng, 3 * 256 + 40)
+    case.config(0xE1, cfg_g, period=period_g)
+    case.block([(0, 6, v) for v in ch6_new], period=period_g)
+    _, frames6 = case.tolerant_set({6: ch6_new}, cfg_g, {6: period_g})
+    assert frames6[3] >= 1 and frames6[4] == 1, frames6
+    case.params[11] = frames6[3]
+    end = slot(period_g, BLOCK_OFFSET) + 22 * len(ch6_new)
+    case.watchdog = watchdog_for(end + 40000)
     return case
 
 
 def build_extremes(rng):
-    case = Case("extremes", "full-scale and -100 dBFS tones, k = 0 and 15, a tone at bin 64")
+    case = Case("extremes", "full-scale and -100 dBFS tones, k = 0 and 15, a tone at bin 64, "
+                "full-scale noise and sums at the rounding point")
     # Stage 0 sums 2^5 frames in its linear average. 2^15 frames at hop 4 would take
     # 2^17 sample periods, 2.6 s of simulated time.
     cfg = [(2, 5, 15), (2, 0, 0), (2, 0, 0), (2, 0, 0), (2, 0, 0)]
@@ -544,9 +654,14 @@ def build_extremes(rng):
         3: tone(count, 1000, FULL_SCALE, 1.1),
         4: [FULL_SCALE if rng.random() < 0.5 else -FULL_SCALE - 1 for _ in range(count)],
     }
+    # Noise puts power into every weighted bin of every band edge, and channel 5's
+    # filter sums sit one or two units above the rounding point.
+    signals[5] = rounding_edge(rng, count)
+    signals[6] = noise(rng, count)
+    signals[7] = noise(rng, count)
     channels = sorted(signals)
     samples = real_time(signals, channels, 0, count)
-    case.config(0x1F, cfg, period=0)
+    case.config(0xFF, cfg, period=0)
     case.block(samples, period=0)
     _, stage_frames = case.strict_set(signals, cfg, {c: 0 for c in channels})
     case.params[0:5] = stage_frames

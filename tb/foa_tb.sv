@@ -9,6 +9,7 @@ module foa_tb;
   localparam int BLOCK_BASE = 'h120;
   localparam int BLOCK_WORDS = 4;
   localparam longint ANY_PERIOD = 'hFFFF;
+  localparam longint FOREVER = 64'h7FFF_FFFF_FFFF_FFFF;
   localparam logic [63:0] MAGIC = 64'h464F4142454E4348;
 
   localparam longint PERIOD = 2160;
@@ -792,9 +793,11 @@ module foa_tb;
 
   task automatic run_fast_input();
     longint dropped;
+    longint drops_before;
+    longint stage4_before;
     longint taken_cycles;
     apply_config(0);
-    bind_channels(8'h0A, 0);
+    bind_channels(8'hC0, 0);
     start_block(0, -1);
     finish_block();
     taken_cycles = cycle - block_start_cycle;
@@ -810,6 +813,28 @@ module foa_tb;
       if (matched_by_stage[32 * s +: 32] == 0) begin
         fail($sformatf("no record of stage %0d arrived", s));
       end
+    end
+
+    // channels 1, 5 and 4 behind a result stall, so that the stage 4 requests of
+    // channels 5 and 4 wait together
+    stage4_before = longint'(matched_by_stage[32 * 4 +: 32]);
+    drops_before = dropped;
+    apply_config(1);
+    bind_channels(8'h32, 1);
+    stall_windows[0] = cycle;
+    stall_windows[1] = FOREVER;
+    start_block(1, -1);
+    finish_block();
+    wait_cycles(int'(param(10)));
+    stall_windows[1] = cycle;
+    await_quiet(15000, 100000);
+    wait_cycles(600);
+    check_drop_counters("fast_input after the stall", dropped);
+    if (dropped == drops_before) begin
+      fail("no frame was dropped behind the result stall");
+    end
+    if (longint'(matched_by_stage[32 * 4 +: 32]) != stage4_before + param(11)) begin
+      fail("the stage 4 frames of channels 4 and 5 did not both arrive");
     end
   endtask
 
@@ -987,6 +1012,8 @@ module foa_tb;
   task automatic run_config();
     longint engine_cycles;
     longint engine_frames;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
 
     apply_config(0);
     bind_channels(8'h21, 0);
@@ -1016,6 +1043,49 @@ module foa_tb;
 
     await_records(8'h21, 40000, "config");
     check_counters(engine_cycles, engine_frames);
+
+    // channel 6 off and on again while the decimator is busy with it, then it
+    // drops stage 4 frames behind a result stall and goes off in the middle of
+    // its block
+    reg_read(DROPS + 8'd16, drops_before);
+    bind_channels(8'h40, IGNORE_ALL);
+    apply_config(5);
+    stall_windows[0] = cycle;
+    stall_windows[1] = FOREVER;
+    start_block(6, -1);
+    for (int toggle = 1; toggle <= int'(param(12)); toggle++) begin
+      while (source_accepted < toggle * param(13) && source_busy) begin
+        @(posedge clk);
+      end
+      reg_write(CHAN_EN, shadow_chan_en & ~32'hC0);
+      wait_cycles(100);
+      reg_write(CHAN_EN, shadow_chan_en | 32'hC0);
+    end
+    while (source_accepted < param(10) && source_busy) begin
+      @(posedge clk);
+    end
+    reg_write(CHAN_EN, shadow_chan_en & ~32'h40);
+    if (!source_busy) begin
+      fail("channel 6 went off after its block had ended");
+    end
+    finish_block();
+    stall_windows[1] = cycle;
+    await_quiet(6000, 40000);
+    reg_read(DROPS + 8'd16, drops_after);
+    if (drops_after == drops_before) begin
+      fail("channel 6 dropped no stage 4 frame before it went off");
+    end
+
+    // on again, its frames start from cleared state and its headers report no old drop
+    bind_channels(8'h40, 2);
+    apply_config(6);
+    start_block(7, -1);
+    finish_block();
+    await_quiet(15000, 100000);
+    measure_checker();
+    if (matched_by_stage[32 * 3 +: 32] != 32'(param(11)) || matched_by_stage[32 * 4 +: 32] != 1) begin
+      fail("the stage 3 and 4 frames of channel 6 did not all arrive after it was enabled again");
+    end
   endtask
 
   task automatic run_resets();

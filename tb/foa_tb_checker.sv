@@ -208,6 +208,24 @@ module foa_tb_checker #(
     end
   endfunction
 
+  // Set word 4 holds up to four order rules of 16 bits, {valid, 1'b0, earlier key,
+  // 2'b0, later key}: the later key's first record may not arrive before the
+  // earlier key's first record.
+  function automatic void check_order(input int set, input int key);
+    logic [63:0] rules;
+    logic [15:0] rule;
+    int earlier;
+    rules = set_word(set, 4);
+    for (int r = 0; r < 4; r++) begin
+      rule = rules[16 * r +: 16];
+      earlier = int'(rule[13:8]);
+      if (rule[15] && int'(rule[5:0]) == key && received[key] == 0 && received[earlier] == 0) begin
+        fail($sformatf("first record of ch %0d stage %0d came before that of ch %0d stage %0d, whose request was older",
+                       key / 5, key % 5, earlier / 5, earlier % 5));
+      end
+    end
+  endfunction
+
   // A tolerant set holds each frame's aligned band sums rather than records, because
   // with drops we can't know which frames a record follows. With a linear length of 0
   // the linear averages are one frame's sums, and the exponential averages must follow
@@ -312,6 +330,7 @@ module foa_tb_checker #(
     end
     set = bound[channel] - 1;
     mode = set_mode(set);
+    check_order(set, key);
     case (mode)
       STRICT, PREFIX: compare_strict(set, key, length);
       TOLERANT: compare_tolerant(set, key, bands);
