@@ -44,6 +44,12 @@ to_ns = "${power_run}_end_ns"
 [decks]
 extra_rules = false
 
+# register port bits that no register field takes
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "byte address bits 1:0 are ignored and no register has fields in write data bits 15:12 or 31:20"
+
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
