@@ -36,13 +36,15 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
-# SRAM read data goes from the macro pin straight into its capture flop,
-# because a 1024x64 read leaves well under a nanosecond at the slow corner.
-# Each stage that repairs calls this first, so that no cell lands on these
-# nets. The scan swap runs before it, since it reconnects those flops.
+# A 1024x64 SRAM's read data goes from the macro pin straight into its
+# capture flop, because the read leaves well under a nanosecond at the slow
+# corner. Each stage that repairs calls this first, so that no cell lands on
+# these nets. The scan swap runs before it, since it reconnects those flops.
+# The engine banks read in 5.2 ns and are left to repair, which needs to
+# drive their long read nets.
 proc protect_sram_reads {block} {
   foreach inst [$block getInsts] {
-    if {![string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} {
+    if {![string match RM_IHPSG13_1P_1024x64_* [[$inst getMaster] getName]]} {
       continue
     }
     foreach iterm [$inst getITerms] {

@@ -12,11 +12,14 @@ CTS_MAX_SKEW         := 0.15
 CTS_SMALL_BUFFER     := sg13g2_buf_4
 
 # repair at both corners
-# The SRAMs' data and mask pins ask up to 1 ns of hold at the slow corner, and
-# their hold needs 0.1 ns in hand on estimated wires. Slew and load keep 10%
-# in hand for what extraction adds to the estimates.
+# The router's hold slack already allows for switching neighbours, so a hold
+# margin is paid twice. At 0.1 ns nine of ten hold repairs at global route
+# were for the margin alone, and the 2,000 buffers that it added on the band
+# unit's operand nets cost 1.9 ns of setup. The SRAMs' hold is finished on
+# extracted wires after routing. Slew and load keep 10% in hand for what
+# extraction adds to the estimates.
 SETUP_SLACK_MARGIN   := 0.0
-HOLD_SLACK_MARGIN    := 0.1
+HOLD_SLACK_MARGIN    := 0.03
 SLEW_MARGIN          := 10
 CAP_MARGIN           := 10
 PORT_BUFFER          := sg13g2_buf_4
