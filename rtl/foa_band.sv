@@ -40,7 +40,6 @@ module foa_band
   logic square_valid;
   logic power_valid;
   logic weighted_valid;
-  logic pair_valid;
   logic share_valid;
   logic split_valid;
   logic in_last;
@@ -48,7 +47,6 @@ module foa_band
   logic square_last;
   logic power_last;
   logic weighted_last;
-  logic pair_last;
   logic share_last;
   logic split_last;
   logic finish;
@@ -59,7 +57,6 @@ module foa_band
                      | square_valid
                      | power_valid
                      | weighted_valid
-                     | pair_valid
                      | share_valid
                      | split_valid
                      | finish
@@ -81,7 +78,6 @@ module foa_band
       square_valid <= 1'b0;
       power_valid <= 1'b0;
       weighted_valid <= 1'b0;
-      pair_valid <= 1'b0;
       share_valid <= 1'b0;
       split_valid <= 1'b0;
       in_last <= 1'b0;
@@ -89,7 +85,6 @@ module foa_band
       square_last <= 1'b0;
       power_last <= 1'b0;
       weighted_last <= 1'b0;
-      pair_last <= 1'b0;
       share_last <= 1'b0;
       split_last <= 1'b0;
       finish <= 1'b0;
@@ -99,16 +94,14 @@ module foa_band
       square_valid <= part_valid;
       power_valid <= square_valid;
       weighted_valid <= power_valid;
-      pair_valid <= weighted_valid;
-      share_valid <= pair_valid;
+      share_valid <= weighted_valid;
       split_valid <= share_valid;
       in_last <= bin_valid & bin_last;
       part_last <= in_last;
       square_last <= part_last;
       power_last <= square_last;
       weighted_last <= power_last;
-      pair_last <= weighted_last;
-      share_last <= pair_last;
+      share_last <= weighted_last;
       split_last <= share_last;
       finish <= split_valid & split_last;
     end
@@ -145,9 +138,8 @@ module foa_band
   end
 
   // partial squares and table lookup
-  // Each part is split at bit 11: x^2 = h^2 << 22 + (h * l) << 12 + l^2. The
-  // low square is below 2^22, so h^2 and l^2 simply concatenate and the next
-  // stage has one add with the cross term.
+  // Each part is split at bit 11: x^2 = h^2 << 22 + (h * l) << 12 + l^2, which
+  // keeps each product small enough for one cycle and leaves the sum to the next.
   logic signed [9:0]  re_high;
   logic signed [11:0] re_low;
   logic signed [9:0]  im_high;
@@ -160,10 +152,10 @@ module foa_band
 
   logic signed [19:0] re_high_square;
   logic signed [21:0] re_cross;
-  logic [21:0]        re_low_square;
+  logic signed [23:0] re_low_square;
   logic signed [19:0] im_high_square;
   logic signed [21:0] im_cross;
-  logic [21:0]        im_low_square;
+  logic signed [23:0] im_low_square;
   logic [3:0]         part_upper;
   logic [15:0]        part_weight;
   logic [3:0]         part_band_count;
@@ -172,10 +164,10 @@ module foa_band
     if (in_valid) begin
       re_high_square <= re_high * re_high;
       re_cross <= re_high * re_low;
-      re_low_square <= in_re[10:0] * in_re[10:0];
+      re_low_square <= re_low * re_low;
       im_high_square <= im_high * im_high;
       im_cross <= im_high * im_low;
-      im_low_square <= in_im[10:0] * in_im[10:0];
+      im_low_square <= im_low * im_low;
       part_upper <= band_upper(in_stage, in_index);
       part_weight <= band_weight(in_stage, in_index);
       part_band_count <= band_count(in_stage);
@@ -186,8 +178,8 @@ module foa_band
   logic [40:0] re_square_sum;
   logic [40:0] im_square_sum;
 
-  assign re_square_sum = 41'({re_high_square, re_low_square} + (42'(re_cross) << 12));
-  assign im_square_sum = 41'({im_high_square, im_low_square} + (42'(im_cross) << 12));
+  assign re_square_sum = (41'(re_high_square) << 22) + (41'(re_cross) << 12) + 41'(re_low_square);
+  assign im_square_sum = (41'(im_high_square) << 22) + (41'(im_cross) << 12) + 41'(im_low_square);
 
   // b counts to band b and the share below the edge to band b - 1, inside 0..nb-1
   logic [7:0] select_high;
@@ -252,38 +244,25 @@ module foa_band
     end
   end
 
-  // byte pairs
-  // p * w = (pair_high << 21) + low pair, each pair one 37-bit add. Only bits
-  // 36:16 of the low pair reach c_lo, so only those are kept.
-  logic [36:0] pair_high;
-  logic [20:0] pair_low;
-  logic [41:0] pair_power;
-  logic [7:0]  pair_high_select;
-  logic [7:0]  pair_low_select;
-
-  always_ff @(posedge gated_clk) begin
-    if (weighted_valid) begin
-      pair_high <= (37'(weighted_hh) << 8) + 37'(weighted_hl);
-      pair_low <= 21'(((37'(weighted_lh) << 8) + 37'(weighted_ll)) >> 16);
-      pair_power <= weighted_power;
-      pair_high_select <= weighted_high;
-      pair_low_select <= weighted_low;
-    end
-  end
-
   // c_lo = (p * w) >> 16
-  // The low 16 bits of pair_high << 21 are zero, so the shift splits exactly.
+  logic [41:0] product_high;
+
+  assign product_high = 42'(((58'(weighted_hh) << 29)
+                           + (58'(weighted_hl) << 21)
+                           + (58'(weighted_lh) << 8)
+                           + 58'(weighted_ll)) >> 16);
+
   logic [41:0] share_low;
   logic [41:0] share_power;
   logic [7:0]  share_high_select;
   logic [7:0]  share_low_select;
 
   always_ff @(posedge gated_clk) begin
-    if (pair_valid) begin
-      share_low <= (42'(pair_high) << 5) + 42'(pair_low);
-      share_power <= pair_power;
-      share_high_select <= pair_high_select;
-      share_low_select <= pair_low_select;
+    if (weighted_valid) begin
+      share_low <= product_high;
+      share_power <= weighted_power;
+      share_high_select <= weighted_high;
+      share_low_select <= weighted_low;
     end
   end
 

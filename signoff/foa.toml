@@ -4,9 +4,9 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/foa/1_synth.v"
-def = "build/foa/final.def"
-gds = "build/foa/final.gds"
+synth = "$layout/1_synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -31,6 +31,7 @@ reason = "scan flops and chains are added in the layout flow"
 # the bench run whose activity gives power; the power ratios set it to idle
 # and two_channels in runs of their own
 [vars]
+layout = "build/foa"
 power_run = "workload"
 
 [power]
