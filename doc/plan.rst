@@ -69,7 +69,9 @@ overlap) make 136,400 frames a second.
    total                                               about 1,090
    =================================================== ========
 
-Two engines are then 136,400 x 1,090 / (2 x 110.592 M) = 67% busy. The limit
+Two engines are then 136,400 x 1,090 / (2 x 110.592 M) = 67% busy. The
+engine as built takes exactly 1,081 cycles from dispatch to its last bin
+when its band unit is free. The limit
 on the mean time from a frame's dispatch to its last bin (the figure
 ``frame_cycles``) is 1,150 cycles, waits for a frame buffer port included, and
 no frame may be dropped at that load (the figure ``dropped_frames`` is 0).
@@ -560,3 +562,54 @@ Events and status
 
 Each unit sees the rise of a channel enable in ``cfg_chan_en`` itself and
 resets its own state for that channel.
+
+Floorplan
+---------
+
+The outline follows from the synthesized block with two engines. Its
+standard cells, counted as scan flops, take 1,808,447 um2 and the ten SRAMs
+1,785,633 um2. At 63% starting utilization they need 5,704,889 um2, and the
+part of the southwest keep-out that falls inside the core adds 48,294 um2,
+so the core needs 5,753,184 um2. At 1.3:1 with a 30.24 um margin (a whole
+number of sites and routing tracks) the die is 2804.64 x 2158.38 um and the
+core 2744.16 x 2097.90 um. The width is also bounded below by the north
+strip of three 784 um frame buffers with their channels (2,714 um).
+
+.. code-block:: text
+
+    north edge: res_*  reg_*  clk  clk_reg  rst_*  (in the channels between SRAMs)
+    +--------------------------------------------------------------------+
+    |  [ FB1 ]             [ FB0 ]             [ FB4 ]      pins south   |
+    |  [ bank ] engine 0   read paths,         [ bank ] engine 1         |
+    |  band unit 0         scheduler           band unit 1               |
+    |  [ bank ]            output, registers   [ bank ]                  |
+    |  [ FB2 ]             [ history ]         [ FB3 ]                   |
+    |KO|   input, decimator, averager (history pins face south)          |
+    +--------------------------------------------------------------------+
+    south edge:    smp_*      scan_*  test_mode
+
+The north strip (FB1, FB0, FB4) sits on the core's top edge with its pins
+facing the engines, and FB0, which carries three quarters of the frames, is
+in the middle, equally far from both engines. The keep-out pushes the south
+strip up to 280 um. FB2 and FB3 are mirrored so that their pins face north,
+and the history SRAM keeps its pins south, toward the decimator and
+averager. Each engine's two banks sandwich it. Channels between SRAMs are
+100 um wide, and the north pins enter through them.
+
+Every 1024x64 capture flop is placed at its SRAM's read pin, just outside
+the macro's halo, and nothing may be put on the read net. At the slow
+corner the read takes 7.3 ns, so with the 5% derate, 0.26 ns of uncertainty
+and a scan flop's setup only about 0.7 ns remain. A trial layout of the
+committed RTL had 0.57 to 0.69 ns of slack on these paths by the router's
+timing at the slow corner.
+
+Power grid
+----------
+
+The block's grid is VDD and VSS straps on TopMetal1, 2.2 um wide at a pitch
+of 37.8 um, running north to south over the whole core and joined straight
+to the Metal1 rails. Metal5 straps at a 10 um pitch cross the SRAMs' Metal4
+supply pins (VDD!, VDDARRAY! and VSS!) and join TopMetal1. Nothing is drawn
+on TopMetal2. The chip feeds the TopMetal1 straps from its own TopMetal2
+straps at the pitch that the integration notes give, and the IR-drop figure
+of the sign-off run uses exactly those feed points.
