@@ -16,6 +16,7 @@ beside this file.
    r02    RTL before gate inference     GDS              -0.791   -164.2   +0.008  0 (not counted)  0     3,987,381 (66%)
    r03    r02's placement, new settings detailed route   -0.431   -4.01    +0.079  0 (3,076)        0     3,897,579 (68%)
    r04    commit 72db286                GDS              +0.063   0.000    +0.064  0 (2,760)        0     3,851,656 (67%)
-   r05a   commit 5a64eff                GDS              +0.036   0.000    +0.039  0                0     3,851,526 (67%)
-   r05b   5a64eff, earlier band unit    GDS              +0.495   0.000    +0.046  0                0     3,855,436 (67%)
+   r05a   commit 5a64eff                GDS              +0.036   0.000    +0.039  4 (2,194)        0     3,851,526 (67%)
+   r05b   5a64eff, earlier band unit    GDS              +0.495   0.000    +0.046  22 (682)         0     3,855,436 (67%)
+   r06    capture flops at their pins   GDS              +0.421   0.000    +0.055  19 (610)         0     3,851,856 (67%)
    ====== ============================= ================ ======== ======== ======= ================ ===== ====================
