@@ -19,4 +19,5 @@ beside this file.
    r05a   commit 5a64eff                GDS              +0.036   0.000    +0.039  4 (2,194)        0     3,851,526 (67%)
    r05b   5a64eff, earlier band unit    GDS              +0.495   0.000    +0.046  22 (682)         0     3,855,436 (67%)
    r06    capture flops at their pins   GDS              +0.421   0.000    +0.055  19 (610)         0     3,851,856 (67%)
+   r07    sign-off of r06               sign-off         +0.533   0.000    +0.062  --               0     3,851,856 (67%)
    ====== ============================= ================ ======== ======== ======= ================ ===== ====================
