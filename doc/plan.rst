@@ -476,15 +476,76 @@ chains are stitched.
 Clock gating
 ------------
 
-Every engine, band unit, the decimator and the averager have a unit clock
-gate (``foa_clock_gate``) that is off while the unit is idle. A unit gate is
-held open while the main reset is asserted, so that every register behind it
-takes the reset whatever state it powered up in. Below it,
+Every unit has a unit clock gate (``foa_clock_gate``), so that the main
+clock tree below the root reaches only these gates, the SRAM clock pins and a
+few free-running flops. A unit gate is open in every cycle in which a
+register behind it could load a new value. Each unit states that condition
+from its own flops and the valid signals at its inputs, and it always
+includes the cycle in which one of the unit's own registered pulses or valid
+outputs is high, so that the pulse can fall:
+
+.. table:: Unit clock gates
+
+   ============== ==========================================================
+   Unit           Gate open while
+   ============== ==========================================================
+   engine         a frame is dispatched or in progress (``busy``)
+   band unit      a bin arrives or is in the pipeline, a frame finishes or
+                  held sums are taken
+   decimator      a sample is taken or waits, a job is pending or running,
+                  or a channel enable changes (registered a cycle ahead)
+   averager       a band unit offers sums while the output has room, a frame
+                  is being averaged or a record built (any state but idle),
+                  a drop arrives or an enable or length changes
+   frame buffers  a write is offered, a load read is requested or in its
+                  return path, a write event is out, a channel is cleared or
+                  a channel enable has changed
+   scheduler      a write event, pending or picked request, load, drop or
+                  enable change is in hand
+   history        a client asks, a clear is pending or runs, a write or read
+                  is on the macro's pins or returning, or a channel enable
+                  has changed
+   output         a record word is offered, or the FIFO or output register
+                  holds a word
+   register main  an exchange, a drop, a finished frame or a busy engine
+   ============== ==========================================================
+
+Most of these enables are combinational terms of flops in the unit and its
+neighbours, so they are not registered a cycle ahead. Static timing checks
+each one at its gate, whose clock pin is earlier than the registers' by the
+depth of the tree below it.
+
+A unit gate is held open while the main reset is asserted, so that every
+register behind it takes the reset whatever state it powered up in. Below it,
 synthesis puts a clock gate on every register group that has an enable, and
 the RTL gives every register group one. Enables and isolation controls are
 registered a cycle ahead of use and replicated for every 32 to 64 flops that
 they drive. A multiplier's operand registers hold whenever its result is not
-used. At least 90% of flops sit behind a gate.
+used.
+
+The flops that stay on the free clock are those that must move with nothing
+else moving: the reset and crossing synchronisers, the handshake levels, the
+period counter, the event strobes of the register main side, the sample
+input register with ``smp_ready``, and the output FIFO's ready and room
+flags. The SRAM clock
+pins and the capture gates of the frame buffers and the history SRAM are on
+the free clock too, because the capture path is timed from the SRAM clock
+and leaves only about 0.7 ns. The status snapshot of the main side has a gate
+of its own that opens on the exchange alone and is not held open in reset,
+because the register domain may be reading it while the main domain is in
+reset.
+
+The register domain is gated by register group: the host request capture
+opens on the edge that first sees ``reg_req``, the decode on the access, the
+configuration registers on a write, the configuration snapshot on its load,
+the status registers on their load and the read data on a read. The
+interrupt flags, which a status load sets and a host write clears, keep their
+enable on the free clock. Only these, the request samplers, the handshake
+levels, the acknowledge synchroniser and ``reg_ack`` run between accesses.
+
+At idle (clocks running, no channel enabled) only the register handshake,
+the period counter and the free clock tree switch. At least 90% of flops sit
+behind a gate.
 
 Unit interfaces
 ---------------

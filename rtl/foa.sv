@@ -70,6 +70,7 @@ module foa #(
   ) u_regs (
     .clk_reg         (clk_reg),
     .reg_rst_n       (reg_rst_n),
+    .scan_en         (scan_en),
     .reg_req         (reg_req),
     .reg_we          (reg_we),
     .reg_addr        (reg_addr),
@@ -191,6 +192,7 @@ module foa #(
   ) u_scheduler (
     .clk              (clk),
     .rst_n            (main_rst_n),
+    .scan_en          (scan_en),
     .cfg_chan_en      (cfg_chan_en),
     .cfg_hop_log2     (cfg_hop_log2),
     .period           (period),
@@ -300,6 +302,7 @@ module foa #(
   foa_history u_history (
     .clk              (clk),
     .rst_n            (main_rst_n),
+    .scan_en          (scan_en),
     .cfg_chan_en      (cfg_chan_en),
     .clearing         (hist_clearing),
     .dec_req          (hd_req),
@@ -367,6 +370,7 @@ module foa #(
   foa_output u_output (
     .clk              (clk),
     .rst_n            (main_rst_n),
+    .scan_en          (scan_en),
     .rec_valid        (rec_valid),
     .rec_ready        (rec_ready),
     .rec_last         (rec_last),

@@ -3,6 +3,8 @@
 // the count advances, and an event with the new count goes to the scheduler a
 // cycle later. Engine load reads take the port ahead of any write, and the read
 // data comes back through a capture flop at the SRAM and two more registers.
+// The SRAMs and capture gates stay on the free clock, and the rest stops when
+// no write, load, clear or enable change is in hand.
 module foa_framebuf #(
   parameter int ENGINES = 2
 ) (
@@ -36,11 +38,26 @@ module foa_framebuf #(
   localparam int STAGES = foa_pkg::STAGES;
   localparam int CHANNELS = foa_pkg::CHANNELS;
 
+  // unit clock gate, held open during reset
+  logic [7:0]         enable_q;
+  logic [ENGINES-1:0] return_busy;
+  logic               unit_enable;
+  logic               unit_clk;
+
+  assign unit_enable = write_valid | (|return_busy) | (|clearing) | (cfg_chan_en != enable_q)
+                     | event_valid | ~rst_n;
+
+  foa_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // channel enable rise
-  logic [7:0] enable_q;
   logic [7:0] enable_rise;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_q <= 8'd0;
     end else if (cfg_chan_en != enable_q) begin
@@ -105,7 +122,7 @@ module foa_framebuf #(
 
       assign written = write_fire && write_stage == 3'(s) && write_channel == 3'(c);
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
           count[s][c] <= 8'd0;
         end else if (enable_rise[c]) begin
@@ -118,7 +135,7 @@ module foa_framebuf #(
   end
 
   // write events
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       event_valid <= 1'b0;
     end else if (write_fire || event_valid) begin
@@ -126,7 +143,7 @@ module foa_framebuf #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       event_stage <= 3'd0;
       event_channel <= 3'd0;
@@ -156,6 +173,7 @@ module foa_framebuf #(
   for (genvar s = 0; s < STAGES; s++) begin : g_port
     foa_framebuf_port u_port (
       .clk           (clk),
+      .unit_clk      (unit_clk),
       .rst_n         (rst_n),
       .scan_en       (scan_en),
       .clear_start   (enable_rise),
@@ -188,7 +206,9 @@ module foa_framebuf #(
     logic [2:0]  capture_stage;
     logic [63:0] select_data;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign return_busy[e] = load_req[e] | pins_valid | capture_valid | select_valid | load_rvalid[e];
+
+    always_ff @(posedge unit_clk or negedge rst_n) begin
       if (!rst_n) begin
         pins_valid <= 1'b0;
         capture_valid <= 1'b0;
@@ -202,7 +222,7 @@ module foa_framebuf #(
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
       if (!rst_n) begin
         pins_stage <= 3'd0;
       end else if (load_req[e]) begin
@@ -210,7 +230,7 @@ module foa_framebuf #(
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
       if (!rst_n) begin
         capture_stage <= 3'd0;
       end else if (pins_valid) begin
@@ -220,13 +240,13 @@ module foa_framebuf #(
 
     // The engine's select follows the capture flops, which sit at the SRAMs
     // far apart, and this register takes the wire across the die.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (capture_valid) begin
         select_data <= capture[capture_stage];
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (select_valid) begin
         load_rdata[e] <= select_data;
       end

@@ -1,6 +1,7 @@
 // One frame buffer SRAM: port arbitration, channel clears and read capture
 module foa_framebuf_port (
   input  logic        clk,
+  input  logic        unit_clk,
   input  logic        rst_n,
   input  logic        scan_en,
 
@@ -50,7 +51,7 @@ module foa_framebuf_port (
     clear_done[pass_channel] = clear_last;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_word <= 7'd0;
       pass_channel <= 3'd0;
@@ -60,7 +61,7 @@ module foa_framebuf_port (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_pending <= 8'd0;
     end else if (clear_last || (|clear_start)) begin

@@ -1,12 +1,14 @@
 // History SRAM port: clears a newly enabled channel's words, then serves the
 // decimator ahead of the averager. A request granted in cycle t is registered
 // onto the macro's pins in t + 1, read at the end of t + 1, captured at the
-// pins at the end of t + 2 and returned in t + 3.
+// pins at the end of t + 2 and returned in t + 3. The SRAM and its capture
+// gate stay on the free clock, and the rest stops while nothing is asked.
 module foa_history
   import foa_pkg::*;
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [7:0]  cfg_chan_en,
   output logic [7:0]  clearing,
 
@@ -32,11 +34,33 @@ module foa_history
   // 64 delay-line words, then 60 average words
   localparam int CLEAR_WORDS = 124;
 
-  // enable rise
+  // unit clock gate, held open during reset
   logic [7:0] enable_seen;
+  logic [7:0] clear_pending;
+  logic       clear_busy;
+  logic       mem_enable;
+  logic       dec_read_issued;
+  logic       avg_read_issued;
+  logic       dec_read_pins;
+  logic       avg_read_pins;
+  logic       unit_enable;
+  logic       unit_clk;
+
+  assign unit_enable = clear_busy | (|clear_pending) | (cfg_chan_en != enable_seen) | dec_req | avg_req
+                     | mem_enable | dec_read_issued | avg_read_issued | dec_read_pins | avg_read_pins
+                     | dec_rvalid | avg_rvalid | ~rst_n;
+
+  foa_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // enable rise
   logic [7:0] enable_rise;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_seen <= '0;
     end else begin
@@ -47,8 +71,6 @@ module foa_history
   assign enable_rise = cfg_chan_en & ~enable_seen;
 
   // clear queue, lowest channel first
-  logic [7:0] clear_pending;
-  logic       clear_busy;
   logic [2:0] clear_channel;
   logic [6:0] clear_word;
   logic       clear_done;
@@ -69,7 +91,7 @@ module foa_history
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_pending <= '0;
       clear_busy <= 1'b0;
@@ -102,7 +124,6 @@ module foa_history
 
   // macro inputs, registered
   logic        access;
-  logic        mem_enable;
   logic        mem_write;
   logic [9:0]  mem_addr;
   logic [63:0] mem_wdata;
@@ -110,7 +131,7 @@ module foa_history
 
   assign access = clear_busy | dec_req | avg_req;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_enable <= 1'b0;
     end else begin
@@ -118,7 +139,7 @@ module foa_history
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (access) begin
       if (clear_busy) begin
         mem_write <= 1'b1;
@@ -140,13 +161,9 @@ module foa_history
   end
 
   // read return tracking
-  logic dec_read_issued;
-  logic avg_read_issued;
-  logic dec_read_pins;
-  logic avg_read_pins;
   logic capture_enable;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       dec_read_issued <= 1'b0;
       avg_read_issued <= 1'b0;
@@ -179,15 +196,21 @@ module foa_history
     .rdata  (mem_rdata)
   );
 
-  // The capture flops take the macro pins straight into D and rely on a
-  // clock gate for their enable, because the 7.3 ns read leaves no room for a
-  // hold mux in front of them.
+  // The capture flops take the macro pins straight into D through a clock
+  // gate of their own, because the 7.3 ns read leaves no room for a hold mux
+  // in front of them.
   logic [63:0] capture;
+  logic        capture_clk;
 
-  always_ff @(posedge clk) begin
-    if (capture_enable) begin
-      capture <= mem_rdata;
-    end
+  foa_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_enable),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture <= mem_rdata;
   end
 
   assign dec_rdata = capture;

@@ -1,12 +1,14 @@
 // Record FIFO in front of the result stream. Words are written into a ring of 33 entries and moved
 // from there into the res_* output register, so the FIFO holds 34 words in all, two records of the
 // longest kind. The output register takes a new word whenever it is empty or being taken, so a word
-// reaches res_valid two cycles after rec_valid and the stream runs at one word a cycle.
+// reaches res_valid two cycles after rec_valid and the stream runs at one word a cycle. The unit clock
+// stops while the FIFO is empty and no record word is offered.
 module foa_output
   import foa_pkg::*;
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        rec_valid,
   output logic        rec_ready,
@@ -41,9 +43,22 @@ module foa_output
   assign pop = res_valid & res_ready;
   assign move = (stored != '0) & (~res_valid | res_ready);
 
+  // unit clock gate, held open during reset
+  logic unit_enable;
+  logic unit_clk;
+
+  assign unit_enable = rec_valid | (stored != '0) | res_valid | ~rst_n;
+
+  foa_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // ring
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (push && write_slot[i]) begin
         slot_data[i] <= rec_data;
         slot_last[i] <= rec_last;
@@ -51,7 +66,7 @@ module foa_output
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_slot <= SLOTS'(1);
     end else if (push) begin
@@ -59,7 +74,7 @@ module foa_output
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_slot <= SLOTS'(1);
     end else if (move) begin
@@ -81,7 +96,7 @@ module foa_output
   end
 
   // output register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
     end else if (move || pop) begin
@@ -89,7 +104,7 @@ module foa_output
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       res_data <= '0;
       res_last <= 1'b0;
@@ -108,7 +123,7 @@ module foa_output
   assign held_pushed = held + COUNT_W'(push);
   assign held_next = pop ? held_pushed - COUNT_W'(1) : held_pushed;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       stored <= '0;
       held <= '0;
@@ -118,6 +133,8 @@ module foa_output
     end
   end
 
+  // The ready and room flags follow the count on the free clock, because
+  // they must rise after reset with nothing else moving.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_ready <= 1'b0;

@@ -2,6 +2,7 @@
 // on the one after, so reg_ack comes two edges after the edge that first sees reg_req. Configuration
 // and status cross in one four-phase handshake that runs without pause. We offer a snapshot of the
 // configuration with the request and get the main domain's counters back with the acknowledge.
+// Each register group has its own clock gate, so that only the handshake flops run between accesses.
 module foa_regs
   import foa_pkg::*;
 #(
@@ -9,6 +10,7 @@ module foa_regs
 ) (
   input  logic               clk_reg,
   input  logic               reg_rst_n,
+  input  logic               scan_en,
   input  logic               reg_req,
   input  logic               reg_we,
   input  logic [7:0]         reg_addr,
@@ -78,13 +80,26 @@ module foa_regs
     end
   end
 
-  // The host holds these until the acknowledge, so they are taken only while no request is open.
-  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
+  // The host holds these until the acknowledge, so they are taken on the edge that first sees the
+  // request. Their gate is held open during reset, like every gate here but the snapshot's.
+  logic host_enable;
+  logic host_clk;
+
+  assign host_enable = (reg_req & ~req_sampled) | ~reg_rst_n;
+
+  foa_clock_gate u_host_gate (
+    .clk         (clk_reg),
+    .enable      (host_enable),
+    .test_enable (scan_en),
+    .gated_clk   (host_clk)
+  );
+
+  always_ff @(posedge host_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       host_we <= 1'b0;
       host_word <= '0;
       host_wdata <= '0;
-    end else if (!req_sampled) begin
+    end else begin
       host_we <= reg_we;
       host_word <= reg_addr[7:2];
       host_wdata <= reg_wdata[19:0];
@@ -97,10 +112,20 @@ module foa_regs
   logic             read_access;
   logic [WORDS-1:0] read_select;
   logic [WORD_WRITABLE_LAST:WORD_CHAN_EN] write_select;
+  logic             decode_enable;
+  logic             decode_clk;
 
   assign access_start = req_sampled & ~req_prev;
+  assign decode_enable = access_start | access | ~reg_rst_n;
 
-  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
+  foa_clock_gate u_decode_gate (
+    .clk         (clk_reg),
+    .enable      (decode_enable),
+    .test_enable (scan_en),
+    .gated_clk   (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       access <= 1'b0;
       read_access <= 1'b0;
@@ -124,8 +149,19 @@ module foa_regs
   logic [STAGES-1:0][3:0]  hop_log2;
   logic [STAGES-1:0][3:0]  lin_log2;
   logic [STAGES-1:0][3:0]  exp_shift;
+  logic                    config_enable;
+  logic                    config_clk;
 
-  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
+  assign config_enable = (|write_select) | ~reg_rst_n;
+
+  foa_clock_gate u_config_gate (
+    .clk         (clk_reg),
+    .enable      (config_enable),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       chan_en <= '0;
     end else if (write_select[WORD_CHAN_EN]) begin
@@ -133,7 +169,7 @@ module foa_regs
     end
   end
 
-  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
+  always_ff @(posedge config_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       irq_en <= '0;
     end else if (write_select[WORD_IRQ_EN]) begin
@@ -142,7 +178,7 @@ module foa_regs
   end
 
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
-    always_ff @(posedge clk_reg or negedge reg_rst_n) begin
+    always_ff @(posedge config_clk or negedge reg_rst_n) begin
       if (!reg_rst_n) begin
         hop_log2[s] <= HOP_LOG2_RESET;
         lin_log2[s] <= '0;
@@ -194,14 +230,20 @@ module foa_regs
   logic [19:0] config_hop_log2;
   logic [19:0] config_lin_log2;
   logic [19:0] config_exp_shift;
+  logic        snapshot_clk;
 
-  always_ff @(posedge clk_reg) begin
-    if (snapshot_load) begin
-      config_chan_en <= chan_en;
-      config_hop_log2 <= hop_log2;
-      config_lin_log2 <= lin_log2;
-      config_exp_shift <= exp_shift;
-    end
+  foa_clock_gate u_snapshot_gate (
+    .clk         (clk_reg),
+    .enable      (snapshot_load),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    config_chan_en <= chan_en;
+    config_hop_log2 <= hop_log2;
+    config_lin_log2 <= lin_log2;
+    config_exp_shift <= exp_shift;
   end
 
   // main domain
@@ -218,6 +260,7 @@ module foa_regs
   ) u_main (
     .clk                  (clk),
     .rst_n                (main_rst_n),
+    .scan_en              (scan_en),
     .transfer_req         (transfer_req),
     .transfer_ack         (transfer_ack),
     .config_chan_en       (config_chan_en),
@@ -251,8 +294,19 @@ module foa_regs
   logic [STAGES-1:0]       new_drops;
   logic [7:0]              channels_clearing;
   logic                    main_running;
+  logic                    status_enable;
+  logic                    status_clk;
 
-  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
+  assign status_enable = status_load | ~reg_rst_n;
+
+  foa_clock_gate u_status_gate (
+    .clk         (clk_reg),
+    .enable      (status_enable),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       drops <= '0;
       frames <= '0;
@@ -261,7 +315,7 @@ module foa_regs
       new_drops <= '0;
       channels_clearing <= '0;
       main_running <= 1'b0;
-    end else if (status_load) begin
+    end else begin
       drops <= status_drops;
       frames <= status_frames;
       engine_cycles <= status_engine_cycles;
@@ -335,10 +389,22 @@ module foa_regs
     end
   end
 
-  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
+  logic read_enable;
+  logic read_clk;
+
+  assign read_enable = read_access | ~reg_rst_n;
+
+  foa_clock_gate u_read_gate (
+    .clk         (clk_reg),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       reg_rdata <= '0;
-    end else if (read_access) begin
+    end else begin
       reg_rdata <= read_data;
     end
   end

@@ -2,7 +2,8 @@
 // It answers each configuration request from the register domain by loading the shadow and, on the
 // same edge, a status snapshot that travels back with the acknowledge. The request must be seen high
 // on two edges running before anything loads, which filters a runt left by a register-domain reset
-// that lands just as the request rises.
+// that lands just as the request rises. The shadow and counters sit behind a clock gate that opens
+// on an exchange or an event, and the snapshot behind one that opens on the exchange alone.
 module foa_regs_main
   import foa_pkg::*;
 #(
@@ -11,6 +12,7 @@ module foa_regs_main
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   input  logic                    transfer_req,
   output logic                    transfer_ack,
@@ -72,21 +74,6 @@ module foa_regs_main
     end
   end
 
-  // configuration shadow
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg_chan_en <= '0;
-      cfg_hop_log2 <= {STAGES{HOP_LOG2_RESET}};
-      cfg_lin_log2 <= '0;
-      cfg_exp_shift <= '0;
-    end else if (exchange) begin
-      cfg_chan_en <= config_chan_en;
-      cfg_hop_log2 <= config_hop_log2;
-      cfg_lin_log2 <= config_lin_log2;
-      cfg_exp_shift <= config_exp_shift;
-    end
-  end
-
   // event strobes, one cycle ahead of the counters
   logic [STAGES-1:0]         drop_hit;
   logic [STAGES-1:0]         frame_hit;
@@ -112,6 +99,45 @@ module foa_regs_main
       done_any <= |engine_done;
       busy_engines <= count_ones(engine_busy);
       done_engines <= count_ones(engine_done);
+    end
+  end
+
+  // clock gates
+  // The unit gate is held open during reset. The snapshot gate is not,
+  // because the register domain may be loading the snapshot while this domain
+  // is reset, and the snapshot has no reset to need.
+  logic unit_enable;
+  logic unit_clk;
+  logic snapshot_clk;
+
+  assign unit_enable = exchange | (|drop_hit) | (|frame_hit) | busy_any | done_any | ~rst_n;
+
+  foa_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  foa_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (exchange),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  // configuration shadow
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_chan_en <= '0;
+      cfg_hop_log2 <= {STAGES{HOP_LOG2_RESET}};
+      cfg_lin_log2 <= '0;
+      cfg_exp_shift <= '0;
+    end else if (exchange) begin
+      cfg_chan_en <= config_chan_en;
+      cfg_hop_log2 <= config_hop_log2;
+      cfg_lin_log2 <= config_lin_log2;
+      cfg_exp_shift <= config_exp_shift;
     end
   end
 
@@ -143,7 +169,7 @@ module foa_regs_main
   assign frame_sum = frame_current + 32'd1;
 
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
       if (!rst_n) begin
         drop_count[s] <= '0;
       end else if (drop_hit[s]) begin
@@ -151,7 +177,7 @@ module foa_regs_main
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
       if (!rst_n) begin
         frame_count[s] <= '0;
       end else if (frame_hit[s]) begin
@@ -160,7 +186,7 @@ module foa_regs_main
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle_count <= '0;
     end else if (busy_any) begin
@@ -168,7 +194,7 @@ module foa_regs_main
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       done_count <= '0;
     end else if (done_any) begin
@@ -178,7 +204,7 @@ module foa_regs_main
 
   // A stage's bit says that it counted a drop since the last snapshot. A drop on the exchange edge
   // itself is left for the next snapshot, like the count that it adds.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_pending <= '0;
     end else if (exchange || (|drop_hit)) begin
@@ -187,15 +213,13 @@ module foa_regs_main
   end
 
   // status snapshot, held from the exchange until the next one
-  always_ff @(posedge clk) begin
-    if (exchange) begin
-      status_drops <= drop_count;
-      status_frames <= frame_count;
-      status_engine_cycles <= cycle_count;
-      status_engine_frames <= done_count;
-      status_new_drops <= drop_pending;
-      status_clearing <= clearing;
-    end
+  always_ff @(posedge snapshot_clk) begin
+    status_drops <= drop_count;
+    status_frames <= frame_count;
+    status_engine_cycles <= cycle_count;
+    status_engine_frames <= done_count;
+    status_new_drops <= drop_pending;
+    status_clearing <= clearing;
   end
 
 endmodule

@@ -3,11 +3,13 @@
 // hop and raises a pending request, and a write to a pending request drops it.
 // A request is picked a cycle ahead (lowest stage, then oldest), which locks its
 // frame buffer slots, and it is dispatched only if no write reached it meanwhile.
+// Only the period counter runs while no request, load or enable change is in hand.
 module foa_scheduler #(
   parameter int ENGINES = 2
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic [7:0]              cfg_chan_en,
   input  logic [19:0]             cfg_hop_log2,
   output logic [15:0]             period,
@@ -61,11 +63,31 @@ module foa_scheduler #(
     end
   end
 
+  // unit clock gate, held open during reset
+  // Every register below the period counter changes only on a write event, a
+  // pending or picked request, a load in progress, a drop or an enable change.
+  logic [7:0]         enable_q;
+  logic [7:0][7:0]    pending;
+  logic               candidate_valid;
+  logic [ENGINES-1:0] loading;
+  logic [ENGINES-1:0] load_done_q;
+  logic               unit_enable;
+  logic               unit_clk;
+
+  assign unit_enable = event_valid | (|pending) | candidate_valid | (|loading) | (|load_done)
+                     | (|load_done_q) | drop_valid | (cfg_chan_en != enable_q) | ~rst_n;
+
+  foa_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // channel enables and epochs
-  logic [7:0] enable_q;
   logic [7:0] enable_rise;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_q <= 8'd0;
     end else if (cfg_chan_en != enable_q) begin
@@ -75,7 +97,7 @@ module foa_scheduler #(
 
   assign enable_rise = cfg_chan_en & ~enable_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       chan_epoch <= 8'd0;
     end else if (|enable_rise) begin
@@ -86,7 +108,6 @@ module foa_scheduler #(
   // pending requests
   // Tables indexed by a stage field are padded to eight stages with zeros, so
   // that stages 5 to 7 read as defined values.
-  logic [7:0][7:0]             pending;
   logic [STAGES-1:0][7:0]      oldest;
   logic [7:0][7:0][7:0]        request_count;
   logic [STAGES-1:0]           raise;
@@ -126,7 +147,6 @@ module foa_scheduler #(
   end
 
   // candidate, picked a cycle ahead of dispatch
-  logic                candidate_valid;
   logic [2:0]          candidate_stage;
   logic [2:0]          candidate_channel;
   logic [ENGINES-1:0]  candidate_engine;
@@ -161,7 +181,7 @@ module foa_scheduler #(
     end
 
     foa_scheduler_queue u_queue (
-      .clk           (clk),
+      .clk           (unit_clk),
       .rst_n         (rst_n),
       .raise         (raise[s]),
       .raise_channel (event_channel),
@@ -174,12 +194,10 @@ module foa_scheduler #(
   end
 
   // loads in progress
-  logic [ENGINES-1:0]      loading;
   logic [ENGINES-1:0][2:0] loading_stage;
   logic [ENGINES-1:0][2:0] loading_channel;
-  logic [ENGINES-1:0]      load_done_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       load_done_q <= '0;
     end else if ((|load_done) || (|load_done_q)) begin
@@ -188,7 +206,7 @@ module foa_scheduler #(
   end
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_loading
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
       if (!rst_n) begin
         loading[e] <= 1'b0;
       end else if (dispatch_valid[e]) begin
@@ -198,7 +216,7 @@ module foa_scheduler #(
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
       if (!rst_n) begin
         loading_stage[e] <= 3'd0;
         loading_channel[e] <= 3'd0;
@@ -284,7 +302,7 @@ module foa_scheduler #(
 
   assign pick = (|stage_ready) & (|engine_open);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
     end else if (pick || candidate_valid) begin
@@ -292,7 +310,7 @@ module foa_scheduler #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       candidate_stage <= 3'd0;
       candidate_channel <= 3'd0;
@@ -305,7 +323,7 @@ module foa_scheduler #(
   end
 
   // drops
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_valid <= 1'b0;
     end else if (drop || drop_valid) begin
@@ -313,7 +331,7 @@ module foa_scheduler #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_stage <= 3'd0;
       drop_channel <= 3'd0;

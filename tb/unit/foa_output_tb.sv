@@ -34,6 +34,7 @@ module foa_output_tb;
   foa_output dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .rec_valid (rec_valid),
     .rec_ready (rec_ready),
     .rec_last  (rec_last),

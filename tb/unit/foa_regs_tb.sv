@@ -86,6 +86,7 @@ module foa_regs_tb;
   ) dut (
     .clk_reg       (clk_reg),
     .reg_rst_n     (reg_rst_n),
+    .scan_en       (1'b0),
     .reg_req       (reg_req),
     .reg_we        (reg_we),
     .reg_addr      (reg_addr),

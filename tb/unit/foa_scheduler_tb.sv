@@ -38,6 +38,7 @@ module foa_scheduler_tb;
   ) dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .cfg_chan_en      (cfg_chan_en),
     .cfg_hop_log2     (cfg_hop_log2),
     .period           (period),
@@ -73,6 +74,7 @@ module foa_scheduler_tb;
   ) dut_one (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .cfg_chan_en      (cfg_chan_en),
     .cfg_hop_log2     (cfg_hop_log2),
     .period           (),
@@ -99,6 +101,7 @@ module foa_scheduler_tb;
   ) dut_three (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .cfg_chan_en      (cfg_chan_en),
     .cfg_hop_log2     (cfg_hop_log2),
     .period           (),
