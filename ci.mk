@@ -3,7 +3,7 @@
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: ci model-checks signoff-function signoff-early signoff-layout
+.PHONY: ci model-checks signoff-function signoff-early signoff-layout signoff power-ratios
 
 ci: model-checks signoff-function check-floorplan signoff-early finish signoff-layout equiv-ci
 	$(MAKE) gated-share xstate scan-shift SCAN_NETLIST=$(BUILD_DIR)/final.v
@@ -29,7 +29,7 @@ signoff-early: $(BUILD_DIR)/3_3_detail_place.odb
 signoff-layout: $(BUILD_DIR)/6_final.odb
 	signoff run signoff/foa.toml \
 	  --only placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions \
-	  --out $(SIGNOFF_OUT)/layout -j $(SIGNOFF_JOBS)
+	  -D layout=$(BUILD_DIR) --out $(SIGNOFF_OUT)/layout -j $(SIGNOFF_JOBS)
 
 equiv-ci: $(BUILD_DIR)/6_final.odb
 	$(MAKE) -f tools/equiv.mk equiv NETLIST=$(BUILD_DIR)/final.v
@@ -44,8 +44,16 @@ POWER_OUT := $(SIGNOFF_OUT)/power
 
 power-ratios: $(BUILD_DIR)/6_final.odb
 	for run in workload idle two_channels; do \
-	  signoff run signoff/foa.toml --only power -D power_run=$$run \
+	  signoff run signoff/foa.toml --only power -D power_run=$$run -D layout=$(BUILD_DIR) \
 	    --out $(POWER_OUT)/$$run -j $(SIGNOFF_JOBS) || exit 1; \
 	done
 	python3 scripts/power_ratios.py --full $(POWER_OUT)/workload/report.json \
 	  --idle $(POWER_OUT)/idle/report.json --two-channels $(POWER_OUT)/two_channels/report.json
+
+# The whole sign-off, outside CI: the layout to GDS with the ECO stage and the
+# hand-off views, the sign-off command on it, then the project's own checks on
+# the final layout and netlist.
+signoff: $(BUILD_DIR)/final.gds eco views
+	signoff run signoff/foa.toml -D layout=$(BUILD_DIR) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS)
+	$(MAKE) check-floorplan clock-report gated-share xstate xstate-netlist scan-shift power-ratios \
+	  GATED_NETLIST=$(BUILD_DIR)/final.v SCAN_NETLIST=$(BUILD_DIR)/final.v
