@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements before the RTL was
-written, by readers who had no part in it and who worked concrete cases
-through it. Each row below is a fault that they showed, with its fix in the
+written, and its clock gating again when that changed, by readers who had no
+part in it and who worked concrete cases through it. Each row below is a fault that they showed, with its fix in the
 specification (Muroran-FOA specification) and the test or run that covers it.
 Runs of the top-level testbench are named by their ``+test`` value.
 
@@ -128,3 +128,76 @@ Second review
        holding register stops its engine before the split, and frames are
        then lost only as counted scheduler drops.
      - bench ``backpressure``
+
+Review of the clock gating change
+---------------------------------
+
+The power runs of layout r06 missed both power targets, because the frame
+buffers, scheduler, history port, output FIFO, register main side and the
+whole register domain had no unit gate. The section "Clock gating" of the
+specification was rewritten to give every unit a gate, and reviewed with
+only the requirements and the specification in hand. Every fault below was
+in the wording of the gate conditions, and each fix states a condition that
+the RTL already had. The reviewer's estimate of idle power with the new
+structure was 11.3% of full load, and layout r08 measured 9.28%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - At idle the host enables channel 0. The history gate, open only when a
+       client asks, a clear runs or a read is in flight, never sees the
+       enable rise, so the channel's delay lines and averages are never
+       cleared.
+     - serious
+     - The history gate also opens while a channel enable has changed.
+     - bench ``config`` and ``workload`` (every channel enabled from idle)
+   * - A write raises the frame buffers' one-cycle write event, then their
+       gate closes, so the event never falls and the scheduler sees a new
+       write to the same frame every cycle.
+     - serious
+     - Every unit gate is open while one of the unit's own registered pulses
+       or valid outputs is high; the frame buffers name the write event.
+     - the frame buffer and scheduler unit benches; bench ``workload`` (no
+       drops at the rated load)
+   * - An engine's first load read arrives while the frame buffer gate is
+       closed, so the read is made but its return path never starts.
+     - serious
+     - The frame buffer gate opens on a load read request.
+     - bench ``two_channels`` and ``idle`` to ``workload``
+   * - The averager takes a frame that completes no record and its gate
+       closes before the averages are read and written back.
+     - serious
+     - The averager gate is open in any state but idle.
+     - bench ``workload`` and ``extremes``
+   * - ``smp_ready`` behind the decimator gate stays low after reset and
+       after every clear.
+     - serious
+     - ``smp_ready`` is listed with the sample input register on the free
+       clock.
+     - bench ``workload`` (hold-off after enabling all channels); four-state
+       run
+   * - The interrupt flags are set by a status load and cleared by a host
+       write, so neither register group's gate serves them.
+     - minor
+     - The interrupt flags keep their enable on the free clock.
+     - bench ``backpressure`` (drop interrupt); the register block's unit
+       test
+   * - Gate enables that come from another unit in the same cycle are not
+       registered a cycle ahead, so they must be timed.
+     - minor
+     - The specification says so; each is a clock gating check at its gate.
+     - sign-off timing of r11 in both modes and at both corners
+
+The RTL of the changed units was then read register by register against its
+gate. Each gated block, rewritten as an enable on the free clock, was proved
+equal to the RTL before the change by induction (output FIFO, scheduler with
+its queues, frame buffers, history port, register block), and a bounded run
+of the register block's ports against the old RTL with a latch model of the
+gate, two clocks and a free host found no difference in 24 steps. No fault
+was found. Two unused read selects of the register block fail the induction
+step only in unreachable states.
