@@ -20,4 +20,7 @@ beside this file.
    r05b   5a64eff, earlier band unit    GDS              +0.495   0.000    +0.046  22 (682)         0     3,855,436 (67%)
    r06    capture flops at their pins   GDS              +0.421   0.000    +0.055  19 (610)         0     3,851,856 (67%)
    r07    sign-off of r06               sign-off         +0.533   0.000    +0.062  --               0     3,851,856 (67%)
+   r08    commit 71c0464, unit gates    finish           +0.458   0.000    +0.066  0 (3,068)        0     3,825,208 (67%)
+   r09    r08, tree slew aim 0.10 ns    finish           +0.194   0.000    +0.056  0 (402)          0     3,897,738 (68%)
+   r10    r08, 40 um leaf clusters      finish           +0.123   0.000    +0.060  0 (374)          0     3,830,005 (67%)
    ====== ============================= ================ ======== ======== ======= ================ ===== ====================
