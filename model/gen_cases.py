@@ -45,6 +45,9 @@ TOLERANT = 3
 PROBE = 4
 IGNORE = 5
 
+# frames of one (channel, stage) that the checker can match in a tolerant set
+TRACKED_FRAMES = 256
+
 # reset kinds of the sweep
 MAIN_RESET = 1
 REG_RESET = 2
@@ -229,6 +232,8 @@ class Case:
         frames = model.model_frames(signals, cfg, start_period, ENGINES)
         entries = {}
         for key, found in frames.items():
+            assert len(found) <= TRACKED_FRAMES, "%s: %d frames of %s, the checker tracks %d" % (
+                self.name, len(found), key, TRACKED_FRAMES)
             _, stage = key
             words = []
             for _, _, _, frame, rotation in found:

@@ -35,6 +35,7 @@ module foa_tb_checker #(
   localparam int PROBE = 4;
   localparam int IGNORE = 5;
   localparam int PRINT_LIMIT = 30;
+  localparam int TRACKED_FRAMES = 256;
 
   logic [63:0] case_words [CASE_WORDS];
   string test_name;
@@ -57,7 +58,7 @@ module foa_tb_checker #(
   int          received [40];
   int          matched_count [40];
   int          reported [40];
-  bit          matched [40][256];
+  bit          matched [40][TRACKED_FRAMES];
   logic [63:0] previous_y [40][8];
   bit          probe_seen [8];
 
@@ -118,7 +119,7 @@ module foa_tb_checker #(
     received[key] = 0;
     matched_count[key] = 0;
     reported[key] = 0;
-    for (int f = 0; f < 256; f++) begin
+    for (int f = 0; f < TRACKED_FRAMES; f++) begin
       matched[key][f] = 1'b0;
     end
     for (int b = 0; b < 8; b++) begin
@@ -253,6 +254,14 @@ module foa_tb_checker #(
     end
     received[key]++;
     reported[key] += int'(words[0][55:40]);
+
+    // A longer set would index past the matched flags and check a late frame
+    // against the flag of an early one.
+    if (count > TRACKED_FRAMES) begin
+      fail($sformatf("ch %0d stage %0d: the set holds %0d frames, more than the %0d that the checker tracks",
+                     key / 5, key % 5, count, TRACKED_FRAMES));
+      return;
+    end
 
     // the frame whose band sums the linear averages carry
     found = -1;
