@@ -627,13 +627,14 @@ resets its own state for that channel.
 Floorplan
 ---------
 
-The outline follows from the synthesized block with two engines. Its
-standard cells, counted as scan flops, take 1,808,447 um2 and the ten SRAMs
-1,785,633 um2. At 63% starting utilization they need 5,704,889 um2, and the
-part of the southwest keep-out that falls inside the core adds 48,294 um2,
-so the core needs 5,753,184 um2. At 1.3:1 with a 30.24 um margin (a whole
-number of sites and routing tracks) the die is 2804.64 x 2158.38 um and the
-core 2744.16 x 2097.90 um. The width is also bounded below by the north
+The outline follows from the synthesized block with two engines, as frozen
+with the RTL (commit 71c0464). Its standard cells, counted as scan flops,
+take 1,797,566 um2 and the ten SRAMs 1,785,633 um2. At 63% starting
+utilization they need 5,687,618 um2, and the part of the southwest keep-out
+that falls inside the core adds 48,294 um2, so the core needs
+5,735,913 um2. At 1.3:1 with a 30.24 um margin (a whole number of sites and
+routing tracks) the die is 2800.32 x 2154.60 um and the core
+2739.84 x 2094.12 um. The width is also bounded below by the north
 strip of three 784 um frame buffers with their channels (2,714 um).
 
 .. code-block:: text
@@ -674,3 +675,13 @@ supply pins (VDD!, VDDARRAY! and VSS!) and join TopMetal1. Nothing is drawn
 on TopMetal2. The chip feeds the TopMetal1 straps from its own TopMetal2
 straps at the pitch that the integration notes give, and the IR-drop figure
 of the sign-off run uses exactly those feed points.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 71c0464, which added the unit gates that the
+power runs of layout r06 called for. From then on an RTL change needs a
+reason from a report, a review or a failing test, and the layout keeps the
+die derived under Floorplan (2800.32 x 2154.60 um), which the flow settings
+hold as the frozen outline. Coverage of lines and branches runs in every
+landing check with the testbench and mutants.

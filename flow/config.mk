@@ -31,8 +31,11 @@ DONT_USE  := sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_sighold sg
              sg13g2_ebufn* sg13g2_einvn* sg13g2_fill* sg13g2_decap* sg13g2_dfrbp_2
 
 # floorplan
+# The die was derived at RTL freeze from 63% utilization and 1.3:1, and is
+# held from then on.
 CORE_UTILIZATION := 0.63
 ASPECT_RATIO     := 1.3
+FROZEN_DIE       := 2800.32 2154.60
 # 30.24 um is a whole number of sites and of tracks on every signal layer,
 # so the cells' pins land on the routing grid
 CORE_MARGIN      := 30.24
@@ -56,7 +59,7 @@ PLACE_DENSITY    := 0.68
 SCAN_CHAINS      := 8
 
 export KIT_VIEWS TECH_LEF CELL_LEF SRAM_LEFS SLOW_LIBS FAST_LIBS RC_TCL SDC_FILE DONT_USE
-export CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN KEEPOUT_SIZE SRAM_CHANNEL SRAM_HALO
+export CORE_UTILIZATION ASPECT_RATIO FROZEN_DIE CORE_MARGIN KEEPOUT_SIZE SRAM_CHANNEL SRAM_HALO
 export SOUTH_STRIP_Y CAPTURE_ROW ENGINE_SHARE SIGNAL_LAYERS
 export RAIL_WIDTH TM1_STRAP_WIDTH TM1_STRAP_PITCH
 export SRAM_STRAP_WIDTH SRAM_STRAP_PITCH PLACE_DENSITY SCAN_CHAINS

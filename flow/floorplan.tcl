@@ -63,6 +63,15 @@ set core_height [expr {ceil(($die_height - 2 * $margin) / $row_height) * $row_he
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
+# The outline was fixed at RTL freeze from this derivation, and later
+# netlists are placed in it, so that an ECO leaves the die as it was.
+if {[info exists ::env(FROZEN_DIE)] && $::env(FROZEN_DIE) ne ""} {
+  puts [format "  derived die %.2f x %.2f um, frozen die %s um" $die_width $die_height $::env(FROZEN_DIE)]
+  lassign $::env(FROZEN_DIE) die_width die_height
+  set core_width [expr {$die_width - 2 * $margin}]
+  set core_height [expr {$die_height - 2 * $margin}]
+}
+
 puts "Outline derivation"
 puts [format "  standard cells with scan flops  %10.0f um2" $cell_area]
 puts [format "  SRAMs                           %10.0f um2" $macro_area]
