@@ -53,7 +53,10 @@ power-ratios: $(BUILD_DIR)/6_final.odb
 # The whole sign-off, outside CI: the layout to GDS with the ECO stage and the
 # hand-off views, the sign-off command on it, then the project's own checks on
 # the final layout and netlist.
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_RECORD ?=
+
 signoff: $(BUILD_DIR)/final.gds eco views
-	signoff run signoff/foa.toml -D layout=$(BUILD_DIR) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS)
+	signoff run signoff/foa.toml -D layout=$(BUILD_DIR) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 	$(MAKE) check-floorplan clock-report gated-share xstate xstate-netlist scan-shift power-ratios \
 	  GATED_NETLIST=$(BUILD_DIR)/final.v SCAN_NETLIST=$(BUILD_DIR)/final.v
