@@ -23,4 +23,5 @@ beside this file.
    r08    commit 71c0464, unit gates    finish           +0.458   0.000    +0.066  0 (3,068)        0     3,825,208 (67%)
    r09    r08, tree slew aim 0.10 ns    finish           +0.194   0.000    +0.056  0 (402)          0     3,897,738 (68%)
    r10    r08, 40 um leaf clusters      finish           +0.123   0.000    +0.060  0 (374)          0     3,830,005 (67%)
+   r11    sign-off of a5a552b (r08)     sign-off         +0.525   0.000    +0.070  0 (3,068)        0     3,825,208 (67%)
    ====== ============================= ================ ======== ======== ======= ================ ===== ====================
