@@ -61,6 +61,35 @@ so ``signoff/foa_power.toml`` was generated again from the routed DEF. The
 record check failed because the figures had moved from r07's. This run was
 made on unchanged bench files, with the new feed points, and recorded.
 
+Six mutants of the draw survive the bench (27 of 30 and 17 of 20 caught).
+Each was worked through against the specification. Five are argued to
+change nothing at the ports, and none of these arguments was shown by a run
+of the mutant in the state that it needs:
+
+.. table:: Surviving mutants
+
+   ===== ======================================= ==========================================
+   No.   Change                                  Why the bench does not see it
+   ===== ======================================= ==========================================
+   1     averager store ignores ``rec_ready``    a record starts only with room for a whole
+                                                 record, so ``rec_ready`` is never low while
+                                                 a record word is offered
+   7     one delay line closed while its job     needs a stage 4 write held for over 1,000
+         waits                                   cycles; a write waits at most one load
+   28    engine 1 operand swap not held          the register is read only in the cycle
+                                                 after a capture, which loads it
+   91    line 31's pending flag cleared by any   could lose a stage 4 sample if a write were
+         finished job                            held about 168 cycles; the longest hold is
+                                                 about 132, and eight stimuli did not reach
+                                                 it (a test gap, not shown unobservable)
+   94    band count bit 3 stuck at 1             only accumulators above the stage's bands
+                                                 pick up shares, and the averager never
+                                                 reads them
+   108   a disable during a job still ends a     writes one stage 4 sample of a disabled
+         stage 3 to 4 job                        channel, which the scheduler ignores and
+                                                 the next enable clears
+   ===== ======================================= ==========================================
+
 Not run: the kit's extra DRC rules (left out above 10,000 cells) and its
 density rules. Power comes from activity of runs without cell delays, so
 glitch power is left out.
