@@ -76,3 +76,9 @@ max = 1150
 [[goal]]
 figure = "bench_dropped_frames"
 max = 0
+
+# die outline fixed at RTL freeze: 2800.32 x 2154.60 um, the rectangle of
+# about 1.3:1 that 63% starting utilization gives from the placed cells and SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 6040000
