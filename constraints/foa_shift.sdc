@@ -10,8 +10,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 set_clock_uncertainty -setup 0.6 [get_clocks clk_reg]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_reg]
 
-# the tester holds scan_en and test_mode high while it shifts
-set_case_analysis 1 [get_ports scan_en]
+# The tester holds test_mode high. scan_en is timed, because the tester
+# drops it between the last shift and the capture.
 set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] foa_common.sdc]
@@ -37,7 +37,9 @@ set_input_delay {*}$at_reg -min 0.0 $reg_side_inputs
 set_output_delay {*}$at_reg -max $reg_delay $reg_side_outputs
 set_output_delay {*}$at_reg -min 0.0 $reg_side_outputs
 
-# scan_en and test_mode reach both domains but are constant in each mode,
-# so they are timed against clk alone.
+# scan_en reaches the scan flops and clock gates of both domains, so it is
+# timed against each clock. test_mode is constant and takes clk alone.
 set_input_delay {*}$at_clk -max $clk_delay [get_ports {scan_en test_mode}]
 set_input_delay {*}$at_clk -min 0.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$at_reg -add_delay -max $reg_delay [get_ports scan_en]
+set_input_delay {*}$at_reg -add_delay -min 0.0 [get_ports scan_en]
