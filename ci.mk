@@ -5,9 +5,17 @@ SIGNOFF_OUT ?= build/signoff
 
 .PHONY: ci model-checks signoff-function signoff-early signoff-layout signoff power-ratios
 
-ci: model-checks signoff-function check-floorplan signoff-early finish signoff-layout equiv-ci
-	$(MAKE) gated-share xstate scan-shift SCAN_NETLIST=$(BUILD_DIR)/final.v
-	@echo "1 passed, 0 failed"
+# Each step runs in turn, and the first that fails ends the run.
+CI_STEPS := model-checks signoff-function check-floorplan signoff-early eco signoff-layout equiv-ci \
+  gated-share xstate scan-shift
+
+ci:
+	@passed=0; \
+	for step in $(CI_STEPS); do \
+	  $(MAKE) $$step SCAN_NETLIST=$(BUILD_DIR)/final.v || { echo "CI: $$step failed, $$passed of $(words $(CI_STEPS)) steps passed"; exit 1; }; \
+	  passed=$$((passed + 1)); \
+	done; \
+	echo "CI: $$passed of $(words $(CI_STEPS)) steps passed"
 
 model-checks:
 	python3 model/gen_tables.py --check
@@ -26,12 +34,12 @@ signoff-early: $(BUILD_DIR)/3_3_detail_place.odb
 
 # placement, grid, routing and timing of the routed block; a failure that
 # signoff/pending does not list ends the run
-signoff-layout: $(BUILD_DIR)/6_final.odb
+signoff-layout: $(FINAL_ODB)
 	signoff run signoff/foa.toml \
 	  --only placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions \
 	  -D layout=$(BUILD_DIR) --out $(SIGNOFF_OUT)/layout -j $(SIGNOFF_JOBS)
 
-equiv-ci: $(BUILD_DIR)/6_final.odb
+equiv-ci: $(FINAL_ODB)
 	$(MAKE) -f tools/equiv.mk equiv NETLIST=$(BUILD_DIR)/final.v
 
 # the README's picture, a small copy of the routed layout
@@ -42,7 +50,7 @@ doc/layout.png: $(BUILD_DIR)/route.png
 # each from a sign-off power run of its own on the routed block
 POWER_OUT := $(SIGNOFF_OUT)/power
 
-power-ratios: $(BUILD_DIR)/6_final.odb
+power-ratios: $(FINAL_ODB)
 	for run in workload idle two_channels; do \
 	  signoff run signoff/foa.toml --only power -D power_run=$$run -D layout=$(BUILD_DIR) \
 	    --out $(POWER_OUT)/$$run -j $(SIGNOFF_JOBS) || exit 1; \
@@ -56,7 +64,7 @@ power-ratios: $(BUILD_DIR)/6_final.odb
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 
-signoff: $(BUILD_DIR)/final.gds eco views
+signoff: $(BUILD_DIR)/final.gds views
 	signoff run signoff/foa.toml -D layout=$(BUILD_DIR) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 	$(MAKE) check-floorplan clock-report gated-share xstate xstate-netlist scan-shift power-ratios \
 	  GATED_NETLIST=$(BUILD_DIR)/final.v SCAN_NETLIST=$(BUILD_DIR)/final.v

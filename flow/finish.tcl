@@ -79,46 +79,14 @@ check_placement
 drt::check_drc -output_file $reports/final_drc.rpt
 check_antennas -report_file $reports/final_antennas.rpt
 
-# Extraction drops the router's patches from the database, so every layout
-# file is written before it.
+# Extraction drops the router's patches from the database, so the database
+# is written before it. The ECO stage reads both and writes the hand-off files.
 write_db $build/6_final.odb
-write_def $build/final.def
-write_verilog -remove_cells $::env(FILL_CELLS) $build/final.v
-write_sdc -digits 4 $build/final.sdc
-
-# timing on extracted wires
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/final.spef
-read_spef $build/final.spef
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
 
-report_worst_slack -max -digits 3 > $reports/final_slack.rpt
-report_tns -max -digits 3 >> $reports/final_slack.rpt
-report_worst_slack -min -digits 3 >> $reports/final_slack.rpt
-report_tns -min -digits 3 >> $reports/final_slack.rpt
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/final_setup.rpt
-report_checks -path_delay min -sort_by_slack -group_path_count 5 -digits 3 > $reports/final_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
-report_clock_latency -digits 3 > $reports/final_clocks.rpt
-report_clock_skew -digits 3 >> $reports/final_clocks.rpt
-report_design_area > $reports/final_area.rpt
-
-# clock arrival and slew at every register and SRAM clock pin, for the clock report
-set sinks [open $reports/final_clock_sinks.tsv w]
-puts $sinks "clock\tcorner\tkind\tpin\tlatency\tslew"
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set kind [expr {[[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock] ? "macro" : "register"}]
-    foreach scene [sta::scenes] {
-      set corner [$scene name]
-      with_output_to_variable arrival [list report_arrival -scene $corner -digits 4 $pin]
-      with_output_to_variable slew [list report_slews -scene $corner -digits 4 $pin]
-      if {[regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $arrival -> early late]
-          && [regexp {\^ [-0-9.]+:([-0-9.]+)} $slew -> rise_slew]} {
-        puts $sinks [format "%s\t%s\t%s\t%s\t%.4f\t%.4f" $name $corner $kind [get_full_name $pin] \
-          [expr {($early + $late) / 2}] $rise_slew]
-      }
-    }
-  }
-}
-close $sinks
+report_worst_slack -max -digits 3 > $reports/finish_slack.rpt
+report_tns -max -digits 3 >> $reports/finish_slack.rpt
+report_worst_slack -min -digits 3 >> $reports/finish_slack.rpt
+report_tns -min -digits 3 >> $reports/finish_slack.rpt

@@ -5,8 +5,10 @@ include flow/route_config.mk
 ROUTE_COMMON := flow/load.tcl flow/config.mk flow/route_config.mk $(SDC_FILE) constraints/foa_common.sdc
 REPORTS := $(BUILD_DIR)/reports
 VIEWS := $(BUILD_DIR)/views
-ECO_DIR := $(BUILD_DIR)/eco
 ECO_SCRIPTS ?= $(sort $(wildcard eco/*.tcl))
+
+# the database that is signed off and handed over
+FINAL_ODB := $(BUILD_DIR)/7_eco.odb
 
 export ECO_SCRIPTS
 
@@ -16,7 +18,7 @@ cts: $(BUILD_DIR)/4_1_cts.odb
 route: $(BUILD_DIR)/5_2_detail_route.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/final.gds
-eco: $(ECO_DIR)/final.gds
+eco: $(FINAL_ODB)
 views: $(VIEWS)/foa.lef $(VIEWS)/foa_slow.lib $(VIEWS)/foa_typ.lib $(VIEWS)/foa_fast.lib
 route-picture: $(BUILD_DIR)/route.png
 
@@ -32,14 +34,20 @@ $(BUILD_DIR)/5_2_detail_route.odb $(BUILD_DIR)/5_2_detail_route.spef &: \
     $(BUILD_DIR)/5_1_global_route.odb flow/detail_route.tcl $(ROUTE_COMMON)
 	flock $(BUILD_DIR)/detail_route.lock $(PNR) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_detail_route.log
 
-$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.sdc $(BUILD_DIR)/final.spef &: \
+$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef &: \
     $(BUILD_DIR)/5_2_detail_route.odb $(BUILD_DIR)/5_2_detail_route.spef flow/finish.tcl $(ROUTE_COMMON)
 	$(PNR) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
+
+# The ECO stage is the last link: every hand-off file comes from its
+# database, edits or none.
+$(FINAL_ODB) $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.sdc $(BUILD_DIR)/final.spef &: \
+    $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/eco.tcl flow/final_reports.tcl $(ECO_SCRIPTS) $(ROUTE_COMMON)
+	flock $(BUILD_DIR)/detail_route.lock $(PNR) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $< --out $@ 2>&1 | tee $(LOGS)/6_gds.log
 
-clock-report: $(BUILD_DIR)/6_final.odb
+clock-report: $(FINAL_ODB)
 	python3 scripts/clock_report.py $(REPORTS)/final_clock_sinks.tsv \
 	  --skew $(CLOCK_SKEW_LIMIT) --macro $(CLOCK_MACRO_LIMIT) \
 	  --latency $(CLOCK_LATENCY_LIMIT) --slew $(CLOCK_SLEW_LIMIT)
@@ -48,20 +56,12 @@ $(BUILD_DIR)/route.png: $(BUILD_DIR)/final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl 2>&1 | tee $(LOGS)/route_picture.log
 
-# ECO on the routed database, written beside it so that the frozen build stays
-$(ECO_DIR)/7_eco.odb $(ECO_DIR)/final.def &: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/final.spef flow/eco.tcl $(ECO_SCRIPTS) $(ROUTE_COMMON)
-	mkdir -p $(ECO_DIR)
-	flock $(BUILD_DIR)/detail_route.lock $(PNR) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
-
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds.py
-	$(PYTHON_EXE) flow/gds.py --def $< --out $@ 2>&1 | tee $(LOGS)/7_eco_gds.log
-
 # views, one corner a session
-$(VIEWS)/foa.lef $(VIEWS)/foa_slow.lib &: $(BUILD_DIR)/6_final.odb flow/views.tcl
+$(VIEWS)/foa.lef $(VIEWS)/foa_slow.lib &: $(FINAL_ODB) flow/views.tcl
 	VIEW_CORNER=slow $(PNR) flow/views.tcl 2>&1 | tee $(LOGS)/views_slow.log
 
-$(VIEWS)/foa_typ.lib: $(BUILD_DIR)/6_final.odb flow/views.tcl
+$(VIEWS)/foa_typ.lib: $(FINAL_ODB) flow/views.tcl
 	VIEW_CORNER=typ $(PNR) flow/views.tcl 2>&1 | tee $(LOGS)/views_typ.log
 
-$(VIEWS)/foa_fast.lib: $(BUILD_DIR)/6_final.odb flow/views.tcl
+$(VIEWS)/foa_fast.lib: $(FINAL_ODB) flow/views.tcl
 	VIEW_CORNER=fast $(PNR) flow/views.tcl 2>&1 | tee $(LOGS)/views_fast.log
