@@ -247,6 +247,7 @@ module foa_scheduler #(
   logic [STAGES-1:0]  stage_ready;
   logic [ENGINES-1:0] engine_open;
   logic [2:0]         pick_stage;
+  logic [7:0]         pick_oldest;
   logic [2:0]         pick_channel;
   logic [ENGINES-1:0] pick_engine;
   logic               pick;
@@ -272,11 +273,15 @@ module foa_scheduler #(
     end
   end
 
+  // The age row is picked in the same loop as the stage, so that no index
+  // can read past the five rows of oldest.
   always_comb begin
     pick_stage = 3'd0;
+    pick_oldest = oldest[0];
     for (int s = STAGES - 1; s >= 0; s--) begin
       if (stage_ready[s]) begin
         pick_stage = 3'(s);
+        pick_oldest = oldest[s];
       end
     end
   end
@@ -284,7 +289,7 @@ module foa_scheduler #(
   always_comb begin
     pick_channel = 3'd0;
     for (int c = 0; c < 8; c++) begin
-      if (oldest[pick_stage][c]) begin
+      if (pick_oldest[c]) begin
         pick_channel = 3'(c);
       end
     end
