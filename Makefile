@@ -12,6 +12,7 @@ include tools/tools.mk
 include flow/route.mk
 include verify.mk
 include ci.mk
+include tests/checks.mk
 
 RTL_FILES ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 

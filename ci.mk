@@ -3,11 +3,11 @@
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: ci model-checks signoff-function signoff-early signoff-layout signoff power-ratios
+.PHONY: ci model-checks signoff-function signoff-early signoff-layout signoff power-ratios power-sources-check
 
 # Each step runs in turn, and the first that fails ends the run.
 CI_STEPS := model-checks signoff-function check-floorplan signoff-early eco signoff-layout equiv-ci \
-  gated-share xstate scan-shift
+  gated-share xstate scan-shift power-sources-check check-faults-fast
 
 ci:
 	@passed=0; \
@@ -58,6 +58,10 @@ power-ratios: $(FINAL_ODB)
 	python3 scripts/power_ratios.py --full $(POWER_OUT)/workload/report.json \
 	  --idle $(POWER_OUT)/idle/report.json --two-channels $(POWER_OUT)/two_channels/report.json
 
+# the IR check's feed points against the straps of the final layout
+power-sources-check: $(BUILD_DIR)/final.def scripts/power_sources.py
+	python3 scripts/power_sources.py $(BUILD_DIR)/final.def signoff/foa_power.toml --check
+
 # The whole sign-off, outside CI: the layout to GDS with the ECO stage and the
 # hand-off views, the sign-off command on it, then the project's own checks on
 # the final layout and netlist.
@@ -66,5 +70,6 @@ SIGNOFF_RECORD ?=
 
 signoff: $(BUILD_DIR)/final.gds views
 	signoff run signoff/foa.toml -D layout=$(BUILD_DIR) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
-	$(MAKE) check-floorplan clock-report gated-share xstate xstate-netlist scan-shift power-ratios \
+	$(MAKE) check-floorplan clock-report gated-share xstate scan-shift power-sources-check power-ratios \
 	  GATED_NETLIST=$(BUILD_DIR)/final.v SCAN_NETLIST=$(BUILD_DIR)/final.v
+	$(MAKE) xstate-netlist XSTATE_NETLIST=$(BUILD_DIR)/final.v

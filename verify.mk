@@ -47,16 +47,18 @@ $(CHECKS_DIR)/xstate_rtl.f: design.json $(DESIGN_FILES) tb/foa_xstate_tb.sv | $(
 	for model in $(KIT_MODELS); do echo "$(sim_library) $$model"; done > $@
 	for source in $(DESIGN_FILES) tb/foa_xstate_tb.sv; do echo "$$source"; done >> $@
 
-$(CHECKS_DIR)/xstate_netlist.f: $(SYNTH_NETLIST) tb/foa_xstate_tb.sv | $(CHECKS_DIR)
-	for model in $(KIT_MODELS); do echo "$(sim_library) $$model"; done > $@
-	for source in $(SYNTH_NETLIST) tb/foa_xstate_tb.sv; do echo "$$source"; done >> $@
+# The netlist's list is written on every run, since the netlist is chosen on
+# the command line (the synthesized one, or the final one in make signoff).
+XSTATE_NETLIST ?= $(SYNTH_NETLIST)
 
 xstate: $(CHECKS_DIR)/xstate_rtl.f
 	timeout $(CHECK_TIMEOUT) $(call sim_four_state,foa_xstate_tb,$<) > $(CHECKS_DIR)/xstate.log 2>&1; \
 	  $(call bench_verdict,$(CHECKS_DIR)/xstate.log,xstate)
 
-xstate-netlist: $(CHECKS_DIR)/xstate_netlist.f
-	timeout $(CHECK_TIMEOUT) $(call sim_four_state,foa_xstate_tb,$<) > $(CHECKS_DIR)/xstate_netlist.log 2>&1; \
+xstate-netlist: $(XSTATE_NETLIST) tb/foa_xstate_tb.sv | $(CHECKS_DIR)
+	for model in $(KIT_MODELS); do echo "$(sim_library) $$model"; done > $(CHECKS_DIR)/xstate_netlist.f
+	for source in $(XSTATE_NETLIST) tb/foa_xstate_tb.sv; do echo "$$source"; done >> $(CHECKS_DIR)/xstate_netlist.f
+	timeout $(CHECK_TIMEOUT) $(call sim_four_state,foa_xstate_tb,$(CHECKS_DIR)/xstate_netlist.f) > $(CHECKS_DIR)/xstate_netlist.log 2>&1; \
 	  $(call bench_verdict,$(CHECKS_DIR)/xstate_netlist.log,xstate-netlist)
 
 # scan shift through every stitched chain

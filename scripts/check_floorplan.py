@@ -17,6 +17,9 @@ ASPECT_RANGE = (1.2, 1.4)
 START_UTILIZATION_TOLERANCE = 0.02
 PLACED_UTILIZATION_MAX = 0.72
 SRAM_CHANNEL_MIN = 60.0
+# frame buffers of each strip from west to east, as the plan draws them
+STRIPS = {"north": ("g_port[1].", "g_port[0].", "g_port[4]."),
+          "south": ("g_port[2].", "u_history.", "g_port[3].")}
 # a pin's placed point lies half its length inside the die edge
 EDGE_TOLERANCE = 1.0
 
@@ -273,6 +276,23 @@ def check_macros(check, design, sizes):
                 if gap < SRAM_CHANNEL_MIN:
                     narrow.append("%.1f um between %s and %s" % (gap, name, other))
     check.expect(not narrow, "SRAMs side by side leave channels of at least %.0f um (%s)" % (SRAM_CHANNEL_MIN, narrow[:2]))
+
+    # arrangement
+    wrong = []
+    for strip, tags in STRIPS.items():
+        names = [next((name for name in frames if tag in name.replace("\\", "")), None) for tag in tags]
+        if None in names:
+            wrong.append("%s strip incomplete" % strip)
+            continue
+        places = [macros[name][1] for name in names]
+        sides = {(y > die_middle) == (strip == "north") for _, y, _ in places}
+        if sides != {True} or [x for x, _, _ in places] != sorted(x for x, _, _ in places):
+            found = sorted(names, key=lambda name: macros[name][1][0])
+            wrong.append("%s strip holds %s" % (strip, ", ".join(name.replace("\\", "").split(".u_")[0] for name in found)))
+    engines = [[macros[name][1][0] for name in banks if "g_engine[%d]." % engine in name.replace("\\", "")] for engine in (0, 1)]
+    if all(engines) and max(engines[0]) >= min(engines[1]):
+        wrong.append("engine 0 banks not west of engine 1 banks")
+    check.expect(not wrong, "frame buffers and banks in the plan's arrangement (%s)" % "; ".join(wrong))
     return [boxes[name] for name in frames if macros[name][1][1] > die_middle]
 
 

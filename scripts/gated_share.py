@@ -350,6 +350,14 @@ def drivers(netlist):
     return driven
 
 
+def tied_on(netlist, driven, instance):
+    enable = netlist.instances[instance][1].get("GATE", [])
+    if len(enable) != 1:
+        return False
+    net = netlist.net(enable[0])
+    return net == "1'b1" or (net in driven and driven[net][1].startswith("sg13g2_tiehi"))
+
+
 def trace_clock(netlist, driven, net):
     """Follow a clock pin back to its source; gives (source, gated, blocker)."""
     gated = False
@@ -365,7 +373,8 @@ def trace_clock(netlist, driven, net):
         through = pass_pins(cell)
         if not through or pin != through[1]:
             return net, gated, f"{cell} {instance}"
-        if cell in CLOCK_GATES:
+        # a gate whose enable is tied high never stops the clock
+        if cell in CLOCK_GATES and not tied_on(netlist, driven, instance):
             gated = True
         bits = netlist.instances[instance][1].get(through[0], [])
         if len(bits) != 1:
@@ -416,13 +425,15 @@ def main():
     flops = counts["flops"]
     gated = counts["gated"]
     share = 100.0 * gated / flops
-    gate_cells = sum(1 for cell, _ in netlist.instances.values() if cell in CLOCK_GATES)
+    gate_cells = [name for name, (cell, _) in netlist.instances.items() if cell in CLOCK_GATES]
+    tied_gates = [name for name in gate_cells if tied_on(netlist, driven, name)]
     print(f"FIGURE gated_flop_pct {share:.2f}")
     print(f"netlist {args.netlist}")
     print(f"flops {flops}")
     print(f"gated {gated}")
     print(f"ungated {flops - gated}")
-    print(f"clock gate cells {gate_cells}")
+    print(f"clock gate cells {len(gate_cells)}")
+    print(f"clock gates tied on {len(tied_gates)}")
     for key in sorted(k for k in counts if " from " in k):
         print(f"  {key}: {counts[key]}")
     for blocker, number in blockers.most_common():

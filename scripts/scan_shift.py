@@ -179,7 +179,7 @@ module {BENCH_TOP};
       end
       errors++;
       lag = -1;
-      for (int trial = 1; trial < CYCLES - COMPARED && lag < 0; trial++) begin
+      for (int trial = 1; trial <= CYCLES - COMPARED && lag < 0; trial++) begin
         bit match;
         match = 1'b1;
         for (int cycle = trial; cycle < trial + COMPARED && match; cycle++) begin
@@ -196,7 +196,33 @@ module {BENCH_TOP};
         $display("BENCH FAIL: chain %0d returns the pattern after %0d cycles, the report gives %0d flops",
                  chain, lag, LENGTH[chain]);
       end else begin
-        $display("BENCH FAIL: chain %0d returns the pattern at no fixed length", chain);
+        int source;
+        int source_lag;
+        source = -1;
+        source_lag = -1;
+        // another chain's pattern here means crossed scan ports
+        for (int other = 0; other < CHAINS && source < 0; other++) begin
+          if (other == chain) begin
+            continue;
+          end
+          for (int trial = 1; trial <= CYCLES - COMPARED && source < 0; trial++) begin
+            bit match;
+            match = 1'b1;
+            for (int cycle = trial; cycle < trial + COMPARED && match; cycle++) begin
+              match = seen[chain][cycle] === logic'(sent[other][cycle - trial]);
+            end
+            if (match) begin
+              source = other;
+              source_lag = trial;
+            end
+          end
+        end
+        if (source >= 0) begin
+          $display("BENCH FAIL: chain %0d returns the pattern of scan_in[%0d] after %0d cycles", chain, source,
+                   source_lag);
+        end else begin
+          $display("BENCH FAIL: chain %0d returns the pattern at no fixed length", chain);
+        end
       end
     end
 
