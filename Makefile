@@ -10,6 +10,8 @@ BUILD_DIR ?= build/foa
 include flow/config.mk
 include tools/tools.mk
 include flow/route.mk
+include flow/handoff.mk
+include flow/paths.mk
 include verify.mk
 include ci.mk
 include tests/checks.mk

@@ -62,14 +62,14 @@ power-ratios: $(FINAL_ODB)
 power-sources-check: $(BUILD_DIR)/final.def scripts/power_sources.py
 	python3 scripts/power_sources.py $(BUILD_DIR)/final.def signoff/foa_power.toml --check
 
-# The whole sign-off, outside CI: the layout to GDS with the ECO stage and the
-# hand-off views, the sign-off command on it, then the project's own checks on
-# the final layout and netlist.
+# The whole sign-off, outside CI: the layout to GDS through the ECO stage and
+# the hand-off set, the sign-off command on it, then the project's own checks
+# on the final layout, netlist and views.
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 
-signoff: $(BUILD_DIR)/final.gds views
+signoff: $(BUILD_DIR)/final.gds handoff
 	signoff run signoff/foa.toml -D layout=$(BUILD_DIR) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
-	$(MAKE) check-floorplan clock-report gated-share xstate scan-shift power-sources-check power-ratios \
+	$(MAKE) check-floorplan clock-report gated-share xstate scan-shift power-sources-check check-views power-ratios \
 	  GATED_NETLIST=$(BUILD_DIR)/final.v SCAN_NETLIST=$(BUILD_DIR)/final.v
 	$(MAKE) xstate-netlist XSTATE_NETLIST=$(BUILD_DIR)/final.v

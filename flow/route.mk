@@ -1,10 +1,9 @@
-# Clock tree, routing, finishing and hand-off views of foa, included by the Makefile
+# Clock tree, routing, finishing and ECO stage of foa, included by the Makefile
 
 include flow/route_config.mk
 
 ROUTE_COMMON := flow/load.tcl flow/config.mk flow/route_config.mk $(SDC_FILE) constraints/foa_common.sdc
 REPORTS := $(BUILD_DIR)/reports
-VIEWS := $(BUILD_DIR)/views
 ECO_SCRIPTS ?= $(sort $(wildcard eco/*.tcl))
 
 # the database that is signed off and handed over
@@ -12,14 +11,13 @@ FINAL_ODB := $(BUILD_DIR)/7_eco.odb
 
 export ECO_SCRIPTS
 
-.PHONY: cts route finish gds eco views clock-report route-picture
+.PHONY: cts route finish gds eco clock-report route-picture
 
 cts: $(BUILD_DIR)/4_1_cts.odb
 route: $(BUILD_DIR)/5_2_detail_route.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/final.gds
 eco: $(FINAL_ODB)
-views: $(VIEWS)/foa.lef $(VIEWS)/foa_slow.lib $(VIEWS)/foa_typ.lib $(VIEWS)/foa_fast.lib
 route-picture: $(BUILD_DIR)/route.png
 
 $(BUILD_DIR)/4_1_cts.odb: $(BUILD_DIR)/3_3_detail_place.odb flow/cts.tcl $(ROUTE_COMMON)
@@ -55,13 +53,3 @@ clock-report: $(FINAL_ODB)
 $(BUILD_DIR)/route.png: $(BUILD_DIR)/final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl 2>&1 | tee $(LOGS)/route_picture.log
-
-# views, one corner a session
-$(VIEWS)/foa.lef $(VIEWS)/foa_slow.lib &: $(FINAL_ODB) flow/views.tcl
-	VIEW_CORNER=slow $(PNR) flow/views.tcl 2>&1 | tee $(LOGS)/views_slow.log
-
-$(VIEWS)/foa_typ.lib: $(FINAL_ODB) flow/views.tcl
-	VIEW_CORNER=typ $(PNR) flow/views.tcl 2>&1 | tee $(LOGS)/views_typ.log
-
-$(VIEWS)/foa_fast.lib: $(FINAL_ODB) flow/views.tcl
-	VIEW_CORNER=fast $(PNR) flow/views.tcl 2>&1 | tee $(LOGS)/views_fast.log

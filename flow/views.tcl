@@ -1,39 +1,141 @@
-# Abstract and timing view of foa at one corner (VIEW_CORNER)
+# Hand-off views of foa from the final database, one step a session (VIEW_STEP)
 
-set build $::env(BUILD_DIR)
-set views $build/views
+set final $::env(FINAL_ODB)
+set handoff $::env(HANDOFF_DIR)
+set work $handoff/work
+set step $::env(VIEW_STEP)
+file mkdir $work
+
+# Copies a written view without the writer's stamp, so that a view built
+# again equals the committed one whatever wrote it. Driving cells lose the
+# name of the library that was loaded first, so that constraints read at
+# any corner take that corner's cell.
+proc copy_for_handoff {from to} {
+  set in [open $from]
+  set out [open $to w]
+  foreach line [split [string trimright [read $in] "\n"] "\n"] {
+    if {[regexp {^(#|/\*) *generated-by:} $line]} {
+      continue
+    }
+    if {[string match set_driving_cell* $line]} {
+      regsub { -library \S+} $line {} line
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+}
+
+# corner name: libraries and parasitics
+set corners [dict create \
+  slow [list $::env(SLOW_LIBS) $handoff/foa_rcmax.spef] \
+  typ  [list $::env(TYP_LIBS) $work/foa_nominal.spef] \
+  fast [list $::env(FAST_LIBS) $handoff/foa_rcmin.spef]]
+
+if {$step eq "layout"} {
+  read_db $final
+  set block [ord::get_db_block]
+
+  # TopMetal2 belongs to the chip. The keep-out's blockage on it (and on the
+  # via below) is dropped in this session only, since the abstract would
+  # otherwise block the whole die on TopMetal2 and shut out the chip's straps.
+  foreach obstruction [$block getObstructions] {
+    set layer [[$obstruction getBBox] getTechLayer]
+    if {$layer ne "NULL" && [$layer getName] in {TopMetal2 TopVia2}} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+  write_abstract_lef -bloat_occupied_layers $work/foa.lef
+  copy_for_handoff $work/foa.lef $handoff/foa.lef
+
+  write_verilog -remove_cells $::env(FILL_CELLS) $handoff/foa.v
+  write_verilog -include_pwr_gnd -remove_cells $::env(FILL_CELLS) $handoff/foa_pg.v
+
+  # Extraction is last, because it drops the router's patches from the
+  # database. The corner files scale this nominal one.
+  extract_parasitics -ext_model_file $::env(HANDOFF_RCX_RULES)
+  write_spef $work/foa_nominal.spef
+  exit
+}
+
+if {$step eq "constraints"} {
+  # Port budgets are resolved against the mean clock arrival at the slow
+  # corner with maximum RC and the fast corner with minimum RC, as sign-off
+  # reads them, so both are loaded.
+  set mode $::env(VIEW_MODE)
+  define_corners slow fast
+  foreach corner {slow fast} {
+    lassign [dict get $corners $corner] libraries parasitics
+    foreach lib $libraries {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $final
+  if {[info exists ::env(PNR_VIEWS_TCL)]} {
+    source $::env(PNR_VIEWS_TCL)
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner [lindex [dict get $corners $corner] 1]
+  }
+  set ::clock_tree_built 1
+  read_sdc constraints/foa_$mode.sdc
+  write_sdc -digits 4 $work/foa_$mode.sdc
+  copy_for_handoff $work/foa_$mode.sdc $handoff/foa_$mode.sdc
+  exit
+}
+
+# timing model and port timing at one corner, with only its libraries loaded
 set corner $::env(VIEW_CORNER)
-file mkdir $views
-
-# Only this corner's libraries are loaded. With several in one session the
-# fast view takes the slow clock-to-output, which hides hold at the top.
-set libraries [dict get {slow SLOW_LIBS typ TYP_LIBS fast FAST_LIBS} $corner]
-foreach lib $::env($libraries) {
+lassign [dict get $corners $corner] libraries parasitics
+foreach lib $libraries {
   read_liberty $lib
 }
-read_db $build/6_final.odb
+read_db $final
 if {[info exists ::env(PNR_VIEWS_TCL)]} {
   source $::env(PNR_VIEWS_TCL)
 }
+read_spef $parasitics
 
-# The final constraints without their driving cells, which name the slow
-# library and would be counted into every arc of the view.
-set final [open $build/final.sdc]
-set constraints [open $views/foa_$corner.sdc w]
-foreach line [split [read $final] "\n"] {
-  if {![string match set_driving_cell* $line]} {
-    puts $constraints $line
+if {$step eq "model"} {
+  # The functional constraints without their driving cells, which would be
+  # counted into every arc of the model.
+  set full [open $handoff/foa_func.sdc]
+  set constraints [open $work/foa_model_$corner.sdc w]
+  foreach line [split [read $full] "\n"] {
+    if {![string match set_driving_cell* $line]} {
+      puts $constraints $line
+    }
   }
+  close $full
+  close $constraints
+  read_sdc $work/foa_model_$corner.sdc
+
+  report_worst_slack -max -digits 3 > $work/model_$corner.rpt
+  report_worst_slack -min -digits 3 >> $work/model_$corner.rpt
+  write_timing_model -library_name foa_$corner -cell_name foa $work/foa_$corner.lib
+  set model_dir $handoff
+  if {[info exists ::env(MODEL_DIR)]} {
+    set model_dir $::env(MODEL_DIR)
+  }
+  copy_for_handoff $work/foa_$corner.lib $model_dir/foa_$corner.lib
+  exit
 }
-close $final
-close $constraints
-read_sdc $views/foa_$corner.sdc
-read_spef $build/final.spef
 
-report_worst_slack -max -digits 3 > $build/reports/views_$corner.rpt
-report_worst_slack -min -digits 3 >> $build/reports/views_$corner.rpt
-write_timing_model -library_name foa_$corner -cell_name foa $views/foa_$corner.lib
-
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/foa.lef
+# Port timing for the model check, with the board's drivers and loads of the
+# hand-off constraints. The clock paths are expanded so that the check can
+# take the clock driver's own delay out. Each report is headed by its port.
+read_sdc $handoff/foa_func.sdc
+set report $work/ports_$corner.rpt
+close [open $report w]
+foreach direction {input output} {
+  set option [dict get {input -from output -to} $direction]
+  foreach port [get_ports -filter "direction == $direction"] {
+    foreach side {max min} {
+      set head [open $report a]
+      puts $head "Port: [get_full_name $port] $direction $side"
+      close $head
+      report_checks $option $port -path_delay $side -format full_clock_expanded \
+        -fields {slew cap} -digits 4 >> $report
+    }
+  }
 }
