@@ -15,6 +15,7 @@ include flow/paths.mk
 include verify.mk
 include ci.mk
 include tests/checks.mk
+include scripts/power.mk
 
 RTL_FILES ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 

@@ -7,7 +7,7 @@ SIGNOFF_OUT ?= build/signoff
 
 # Each step runs in turn, and the first that fails ends the run.
 CI_STEPS := model-checks signoff-function check-floorplan signoff-early eco signoff-layout equiv-ci \
-  gated-share xstate scan-shift power-sources-check check-faults-fast
+  gated-share xstate scan-shift power-sources-check check-faults-fast power-table-cases
 
 ci:
 	@passed=0; \
@@ -57,6 +57,7 @@ power-ratios: $(FINAL_ODB)
 	done
 	python3 scripts/power_ratios.py --full $(POWER_OUT)/workload/report.json \
 	  --idle $(POWER_OUT)/idle/report.json --two-channels $(POWER_OUT)/two_channels/report.json
+	$(MAKE) power-table POWER_RUNS=$(POWER_OUT)
 
 # the IR check's feed points against the straps of the final layout
 power-sources-check: $(BUILD_DIR)/final.def scripts/power_sources.py
