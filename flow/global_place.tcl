@@ -6,6 +6,10 @@ source [file join [file dirname [info script]] load.tcl]
 repair_tie_fanout
 buffer_ports
 
+# Timing-driven placement buffers nets too, so the SRAM read nets are held
+# from here on.
+protect_sram_reads $block
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 write_db $build/3_1_global_place.odb
