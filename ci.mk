@@ -3,11 +3,11 @@
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: ci model-checks signoff-function signoff-early signoff-layout signoff power-ratios power-sources-check
+.PHONY: ci model-checks signoff-function signoff-early signoff-layout signoff power-ratios power-sources-check sram-reads
 
 # Each step runs in turn, and the first that fails ends the run.
 CI_STEPS := model-checks signoff-function check-floorplan signoff-early eco signoff-layout equiv-ci \
-  gated-share xstate scan-shift power-sources-check check-faults-fast power-table-cases
+  gated-share xstate scan-shift power-sources-check sram-reads check-faults-fast power-table-cases
 
 ci:
 	@passed=0; \
@@ -63,6 +63,10 @@ power-ratios: $(FINAL_ODB)
 power-sources-check: $(BUILD_DIR)/final.def scripts/power_sources.py
 	python3 scripts/power_sources.py $(BUILD_DIR)/final.def signoff/foa_power.toml --check
 
+# nothing between a 1024x64 SRAM's read pin and its capture flop
+sram-reads: $(BUILD_DIR)/final.v scripts/check_sram_reads.py
+	python3 scripts/check_sram_reads.py $(BUILD_DIR)/final.v
+
 # The whole sign-off, outside CI: the layout to GDS through the ECO stage and
 # the hand-off set, the sign-off command on it, then the project's own checks
 # on the final layout, netlist and views.
@@ -71,6 +75,6 @@ SIGNOFF_RECORD ?=
 
 signoff: $(BUILD_DIR)/final.gds handoff
 	signoff run signoff/foa.toml -D layout=$(BUILD_DIR) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
-	$(MAKE) check-floorplan clock-report gated-share xstate scan-shift power-sources-check check-views power-ratios \
+	$(MAKE) check-floorplan clock-report gated-share xstate scan-shift power-sources-check sram-reads check-views power-ratios \
 	  GATED_NETLIST=$(BUILD_DIR)/final.v SCAN_NETLIST=$(BUILD_DIR)/final.v
 	$(MAKE) xstate-netlist XSTATE_NETLIST=$(BUILD_DIR)/final.v

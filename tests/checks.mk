@@ -17,7 +17,7 @@ fault_unplanted = { echo "$@: FAIL (the fault could not be planted, log $(FAULTS
 
 FAULT_CASES := fault-floorplan-pin fault-floorplan-sram fault-floorplan-arrangement \
   fault-clock-skew fault-gated-share fault-gated-tied fault-scan-broken fault-scan-swapped \
-  fault-power-ratios fault-power-sources fault-xstate fault-xstate-netlist
+  fault-power-ratios fault-power-sources fault-xstate fault-xstate-netlist fault-sram-reads
 
 .PHONY: check-faults check-faults-fast $(FAULT_CASES)
 
@@ -140,3 +140,12 @@ fault-xstate-netlist: $(SYNTH_NETLIST) tb/foa_xstate_tb.sv $(FAULT_INPUTS)/xstat
 	@echo "tb/foa_xstate_tb.sv" >> $(FAULTS_DIR)/$@/files.f
 	@timeout $(CHECK_TIMEOUT) $(call sim_four_state,foa_xstate_tb,$(FAULTS_DIR)/$@/files.f) \
 	  > $(FAULTS_DIR)/$@/check.log 2>&1; $(fault_verdict)
+
+# SRAM read pins, with a buffer put on one of them in a copy of the final netlist
+fault-sram-reads: FAULT_MESSAGE = sram_reads: FAIL, 1 of 304 read pins do not go straight
+fault-sram-reads: $(BUILD_DIR)/final.v $(FAULT_INPUTS)/sram_read_buffer.py scripts/check_sram_reads.py
+	@mkdir -p $(FAULTS_DIR)/$@
+	@python3 $(FAULT_INPUTS)/sram_read_buffer.py $(BUILD_DIR)/final.v $(FAULTS_DIR)/$@/netlist.v \
+	  > $(FAULTS_DIR)/$@/check.log 2>&1 || $(fault_unplanted)
+	@python3 scripts/check_sram_reads.py $(FAULTS_DIR)/$@/netlist.v >> $(FAULTS_DIR)/$@/check.log 2>&1; \
+	  $(fault_verdict)
