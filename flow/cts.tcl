@@ -43,16 +43,18 @@ foreach clock [all_clocks] {
 
 # Sign-off wants a buffer between every switching port and the logic. Scan
 # stitching can wire a scan input straight to a flop far away, after the
-# ports were buffered.
+# ports were buffered, and the ports under case analysis in this mode
+# (scan_en, test_mode) were never buffered. A port is bare when any cell on
+# its net is not a buffer, inverter or delay cell.
 foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   set port_net [[$block findBTerm [get_full_name $port]] getNet]
   if {$port_net eq "NULL" || [llength [$port_net getITerms]] == 0} {
     continue
   }
-  set bare 1
+  set bare 0
   foreach iterm [$port_net getITerms] {
-    if {[regexp {^sg13g2_(buf|inv|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
-      set bare 0
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
     }
   }
   if {$bare} {
