@@ -16,6 +16,7 @@ include verify.mk
 include ci.mk
 include tests/checks.mk
 include scripts/power.mk
+include formal.mk
 
 RTL_FILES ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 

@@ -194,10 +194,71 @@ structure was 11.3% of full load, and layout r08 measured 9.28%.
      - sign-off timing of r11 in both modes and at both corners
 
 The RTL of the changed units was then read register by register against its
-gate. Each gated block, rewritten as an enable on the free clock, was proved
-equal to the RTL before the change by induction (output FIFO, scheduler with
-its queues, frame buffers, history port, register block), and a bounded run
-of the register block's ports against the old RTL with a latch model of the
-gate, two clocks and a free host found no difference in 24 steps. No fault
-was found. Two unused read selects of the register block fail the induction
-step only in unreachable states.
+gate, and ``make proofs`` reruns the proofs outside CI. Each gated unit
+(output FIFO, scheduler with its queues, frame buffers with their ports,
+history port, register block, and the register block's main side on its
+own) is read twice, from the last commit before the change and from the
+current RTL. In both copies every flop on a gated clock is moved to the
+gate's input clock with the gate's enable as its register enable, which is
+what a latch gate does with zero delays and ``scan_en`` low. The copies are
+matched by signal name and proved equal by a two-step induction, with a
+three-step run from reset as the base case. The SRAM is a stand-in that
+keeps the inputs of each access, so every SRAM pin is compared. In the
+register block the host word is compared only while a request is open,
+because the old block reloaded it on every idle edge. A bounded run of the
+register block's ports against the old RTL, with latch gates and both clocks
+free, finds no difference in 24 half periods of ``clk``. All seven proofs
+pass and none is open. Two read selects that an earlier setup had left
+undecided (words 15 and 21, which no read uses) had been removed from the
+new copy by flop optimisation and then compared as unknowns; the proofs now
+keep every flop bit and stop on any signal left undriven in one copy. The
+induction steps both register block clocks together, so the crossings are
+covered only by the bounded run, and scan mode is not covered.
+
+Closure after sign-off
+----------------------
+
+After the block was signed off, its hand-off was read for what the verdict
+did not cover. The changes below touch the design, its constraints or the
+layout that is handed over, and each was rerun as the last column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - An ECO that changes the routed database writes its files beside it,
+       while sign-off reads the finish stage's DEF and GDS, so the edited
+       layout is handed over unsigned.
+     - serious
+     - The ECO stage is the last link of the flow. Every hand-off file, the
+       GDS and the views come from its database, which is the finish
+       stage's when no edit is given.
+     - run r12 (a scripted resize, then sign-off's timing, routing and decks
+       on the result); the whole sign-off run r13
+   * - In scan shift the tester drops ``scan_en`` before the capture edge,
+       but both modes held it by case analysis, so its tree to every scan
+       flop and clock gate was never timed.
+     - serious
+     - The shift mode times ``scan_en`` as an input against both clocks with
+       the 40% port budget. ``test_mode`` stays constant.
+     - sign-off slack in the shift mode (r12: setup +12.279 ns, hold
+       +0.176 ns); ``make path-classes``
+   * - ``oldest[pick_stage]`` in the scheduler reads past the five rows of
+       ``oldest`` when ``pick_stage`` is 5 to 7. It never is, but the
+       equivalence job needed an x wildcard, under which an x of the RTL
+       matches any value.
+     - minor
+     - The age row is picked in the same loop as the stage, so no index
+       passes the array, and the wildcard is gone.
+     - equivalence of RTL and netlist without the wildcard; scheduler unit
+       bench; bench, coverage and mutants of r13
+   * - Timing-driven global placement buffers 8 of the 384 read nets of the
+       1024x64 SRAMs, because the flow marks them as not to be touched only
+       later. A buffer there takes from the 0.7 ns that the capture has.
+     - serious
+     - The read nets are marked before global placement.
+     - ``make sram-reads`` on every final netlist, in CI and make signoff
