@@ -12,6 +12,7 @@ include tools/tools.mk
 include flow/route.mk
 include flow/handoff.mk
 include flow/paths.mk
+include flow/density.mk
 include verify.mk
 include ci.mk
 include tests/checks.mk

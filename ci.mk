@@ -3,7 +3,7 @@
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: ci model-checks signoff-function signoff-early signoff-layout signoff power-ratios power-sources-check sram-reads
+.PHONY: ci model-checks signoff-function signoff-early signoff-layout signoff signoff-run power-ratios power-sources-check sram-reads
 
 # Each step runs in turn, and the first that fails ends the run.
 CI_STEPS := model-checks signoff-function check-floorplan signoff-early eco signoff-layout equiv-ci \
@@ -74,7 +74,13 @@ sram-reads: $(BUILD_DIR)/final.v scripts/check_sram_reads.py
 SIGNOFF_RECORD ?=
 
 signoff: $(BUILD_DIR)/final.gds handoff
-	signoff run signoff/foa.toml -D layout=$(BUILD_DIR) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
-	$(MAKE) check-floorplan clock-report gated-share xstate scan-shift power-sources-check sram-reads check-views power-ratios \
+	$(MAKE) -j 2 signoff-run density-check
+	$(MAKE) check-floorplan clock-report gated-share xstate scan-shift power-sources-check sram-reads \
+	  check-views check-topmetal2 check-keepout power-ratios \
 	  GATED_NETLIST=$(BUILD_DIR)/final.v SCAN_NETLIST=$(BUILD_DIR)/final.v
 	$(MAKE) xstate-netlist XSTATE_NETLIST=$(BUILD_DIR)/final.v
+	$(MAKE) check-faults gds-faults check-views-faults power-table-cases
+
+# the sign-off command alone; the kit's density rules run beside it
+signoff-run: $(BUILD_DIR)/final.gds handoff
+	signoff run signoff/foa.toml -D layout=$(BUILD_DIR) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)

@@ -42,8 +42,12 @@ $(FINAL_ODB) $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.sdc 
     $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/eco.tcl flow/final_reports.tcl $(ECO_SCRIPTS) $(ROUTE_COMMON)
 	flock $(BUILD_DIR)/detail_route.lock $(PNR) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/gds.py
+$(BUILD_DIR)/merged.gds: $(BUILD_DIR)/final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $< --out $@ 2>&1 | tee $(LOGS)/6_gds.log
+
+# metal and Activ fill in the top cell, for the kit's density rules
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/merged.gds flow/fill.py
+	$(PYTHON_EXE) flow/fill.py --gds $< --out $@ --keepout $(KEEPOUT_SIZE) --threads $(THREADS) 2>&1 | tee $(LOGS)/6_fill.log
 
 clock-report: $(FINAL_ODB)
 	python3 scripts/clock_report.py $(REPORTS)/final_clock_sinks.tsv \

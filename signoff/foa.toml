@@ -40,8 +40,12 @@ workload = "test=$power_run"
 from_ns = "${power_run}_start_ns"
 to_ns = "${power_run}_end_ns"
 
-# the kit's extra rules run on one core for over an hour at this size, and a
-# release leaves them out above 10,000 cells
+# The kit's extra rules run on one core for over an hour at this size, and a
+# release leaves them out above 10,000 cells. The density rules stay off
+# here: they include TM2.c, a global TopMetal2 density of 25% that only the
+# chip's supply straps can give, since TopMetal2 is the chip's. The filled
+# GDS meets every other density rule, which make density-check holds with
+# the kit's own deck.
 [decks]
 extra_rules = false
 
