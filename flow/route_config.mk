@@ -40,6 +40,12 @@ ROUTE_SEED           := 0
 # Repair after routing works on extracted wires, so hold needs no margin for
 # the estimates there.
 ROUTED_HOLD_MARGIN   := 0.0
+
+# ECO
+# The kit's cells draw NWell up to 0.39 um and pSD up to 0.30 um past their
+# outline, so the rows beside the keep-out must start this far east of it
+# (eco/keepout_wells.tcl).
+KEEPOUT_CELL_MARGIN  := 0.39
 FILL_CELLS           := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 RCX_RULES            := $(KIT_VIEWS)/rcx_patterns.rules
 
@@ -72,5 +78,5 @@ export CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 export CTS_MAX_SLEW CTS_MAX_SKEW CTS_SMALL_BUFFER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 export SLEW_MARGIN CAP_MARGIN PORT_BUFFER
 export ROUTE_LAYERS GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER
-export ANTENNA_DIODE ANTENNA_MARGIN ROUTE_SLACK_FLOOR ROUTE_SEED
+export ANTENNA_DIODE ANTENNA_MARGIN ROUTE_SLACK_FLOOR ROUTE_SEED KEEPOUT_CELL_MARGIN
 export ROUTED_HOLD_MARGIN FILL_CELLS RCX_RULES TYP_LIBS KLAYOUT_TECH CELL_GDS
