@@ -92,3 +92,16 @@ scheme = "qualified"
 from = ["u_regs.u_main.status_new_drops", "u_regs.u_main.status_frames", "u_regs.u_main.status_engine_frames", "u_regs.u_main.status_engine_cycles", "u_regs.u_main.status_drops", "u_regs.u_main.status_clearing"]
 to = ["u_regs.new_drops", "u_regs.frames", "u_regs.engine_frames", "u_regs.engine_cycles", "u_regs.drops", "u_regs.channels_clearing"]
 reason = "status snapshot, steady while the acknowledge is high; the register side loads it after the synchronised acknowledge"
+
+# hand-off views, written by make handoff and copied to views/ by make views-commit
+[[rebuilt]]
+committed = "views/foa.lef"
+built = "$layout/handoff/foa.lef"
+
+[[rebuilt]]
+committed = "views/foa_*.lib"
+built = "$layout/handoff/foa_*.lib"
+
+[[rebuilt]]
+committed = "views/foa_*.sdc"
+built = "$layout/handoff/foa_*.sdc"
