@@ -23,7 +23,8 @@ def run_deck(gds, run_dir, top, threads):
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     with open(os.path.join(run_dir, "run.log"), "w") as log:
         log.write(result.stdout)
-    if result.returncode != 0:
+    # The deck exits with 1 when it finds a marker, and the report says which.
+    if result.returncode not in (0, 1):
         print(result.stdout[-2000:])
         sys.exit(f"density: FAIL, the kit's deck exited with {result.returncode}")
     reports = glob.glob(os.path.join(run_dir, "*density*.lyrdb"))
