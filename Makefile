@@ -18,6 +18,7 @@ include ci.mk
 include tests/checks.mk
 include scripts/power.mk
 include formal.mk
+include formal_mutants.mk
 
 RTL_FILES ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 

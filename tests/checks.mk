@@ -53,7 +53,7 @@ fault-floorplan-arrangement: $(BUILD_DIR)/3_3_detail_place.odb $(FAULT_INPUTS)/f
 	@$(FLOORPLAN_CHECK) >> $(FAULTS_DIR)/$@/check.log 2>&1; $(fault_verdict)
 
 # clock tree limits, on a sink report written by hand
-fault-clock-skew: FAULT_MESSAGE = FAIL clk at slow: skew 0.419 ns over
+fault-clock-skew: FAULT_MESSAGE = FAIL clk at slow: skew 0.600 ns over
 fault-clock-skew: $(FAULT_INPUTS)/clock_skew.tsv scripts/clock_report.py
 	@mkdir -p $(FAULTS_DIR)/$@
 	@python3 scripts/clock_report.py $(FAULT_INPUTS)/clock_skew.tsv \
