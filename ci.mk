@@ -67,6 +67,10 @@ power-sources-check: $(BUILD_DIR)/final.def scripts/power_sources.py
 sram-reads: $(BUILD_DIR)/final.v scripts/check_sram_reads.py
 	python3 scripts/check_sram_reads.py $(BUILD_DIR)/final.v
 
+# The four-state bench runs on both netlists. In the final one scan_out
+# follows each chain's last flop, which may be a datapath register with no
+# reset; with scan_en low it carries nothing, so that run leaves it out.
+#
 # The whole sign-off, outside CI: the layout to GDS through the ECO stage and
 # the hand-off set, the sign-off command on it, then the project's own checks
 # on the final layout, netlist and views.
@@ -78,7 +82,8 @@ signoff: $(BUILD_DIR)/final.gds handoff
 	$(MAKE) check-floorplan clock-report gated-share xstate scan-shift power-sources-check sram-reads \
 	  check-views check-topmetal2 check-keepout power-ratios \
 	  GATED_NETLIST=$(BUILD_DIR)/final.v SCAN_NETLIST=$(BUILD_DIR)/final.v
-	$(MAKE) xstate-netlist XSTATE_NETLIST=$(BUILD_DIR)/final.v
+	$(MAKE) xstate-netlist
+	$(MAKE) xstate-netlist XSTATE_NETLIST=$(BUILD_DIR)/final.v XSTATE_DEFINES=+define+SCAN_OUT_FREE
 	$(MAKE) check-faults gds-faults check-views-faults power-table-cases
 
 # the sign-off command alone; the kit's density rules run beside it

@@ -50,6 +50,7 @@ $(CHECKS_DIR)/xstate_rtl.f: design.json $(DESIGN_FILES) tb/foa_xstate_tb.sv | $(
 # The netlist's list is written on every run, since the netlist is chosen on
 # the command line (the synthesized one, or the final one in make signoff).
 XSTATE_NETLIST ?= $(SYNTH_NETLIST)
+XSTATE_DEFINES ?=
 
 xstate: $(CHECKS_DIR)/xstate_rtl.f
 	timeout $(CHECK_TIMEOUT) $(call sim_four_state,foa_xstate_tb,$<) > $(CHECKS_DIR)/xstate.log 2>&1; \
@@ -57,6 +58,7 @@ xstate: $(CHECKS_DIR)/xstate_rtl.f
 
 xstate-netlist: $(XSTATE_NETLIST) tb/foa_xstate_tb.sv | $(CHECKS_DIR)
 	for model in $(KIT_MODELS); do echo "$(sim_library) $$model"; done > $(CHECKS_DIR)/xstate_netlist.f
+	for define in $(XSTATE_DEFINES); do echo "$$define"; done >> $(CHECKS_DIR)/xstate_netlist.f
 	for source in $(XSTATE_NETLIST) tb/foa_xstate_tb.sv; do echo "$$source"; done >> $(CHECKS_DIR)/xstate_netlist.f
 	timeout $(CHECK_TIMEOUT) $(call sim_four_state,foa_xstate_tb,$(CHECKS_DIR)/xstate_netlist.f) > $(CHECKS_DIR)/xstate_netlist.log 2>&1; \
 	  $(call bench_verdict,$(CHECKS_DIR)/xstate_netlist.log,xstate-netlist)

@@ -103,7 +103,9 @@ module foa_xstate_tb;
       expect_known("res_last", 64'(res_last), "clk");
       expect_known("reg_ack", 64'(reg_ack), "clk");
       expect_known("reg_irq", 64'(reg_irq), "clk");
+`ifndef SCAN_OUT_FREE
       expect_known("scan_out", 64'(scan_out), "clk");
+`endif
       if (res_valid === 1'b1) begin
         expect_known("res_data", res_data, "clk");
       end
@@ -117,7 +119,9 @@ module foa_xstate_tb;
       expect_known("res_last", 64'(res_last), "clk_reg");
       expect_known("reg_ack", 64'(reg_ack), "clk_reg");
       expect_known("reg_irq", 64'(reg_irq), "clk_reg");
+`ifndef SCAN_OUT_FREE
       expect_known("scan_out", 64'(scan_out), "clk_reg");
+`endif
       if (reg_ack === 1'b1) begin
         expect_known("reg_rdata", 64'(reg_rdata), "clk_reg");
       end
