@@ -117,7 +117,7 @@ check-liberty-repeat: $(HANDOFF_DIR)/foa_slow.lib $(HANDOFF_DIR)/foa_typ.lib $(H
 	done
 
 # Every check must fail on a damaged view, with its own message.
-FAULT_CASES := tests/cases/checks/views
+VIEWS_FAULT_CASES := tests/cases/checks/views
 
 expect_failure = if ( $(1) ) > $(VIEWS_FAULTS_DIR)/$(2).log 2>&1; then \
   echo "$(2): the check passed a damaged view"; exit 1; fi; \
@@ -128,15 +128,15 @@ expect_failure = if ( $(1) ) > $(VIEWS_FAULTS_DIR)/$(2).log 2>&1; then \
 check-views-faults: $(HANDOFF_DIR)/foa.lef $(HANDOFF_DIR)/foa_slow.lib $(HANDOFF_WORK)/ports_slow.rpt \
     $(HANDOFF_DIR)/foa.gds $(BUILD_DIR)/final.def
 	mkdir -p $(VIEWS_FAULTS_DIR)
-	python3 $(FAULT_CASES)/lef_moved_pin.py $(HANDOFF_DIR)/foa.lef $(VIEWS_FAULTS_DIR)/moved_pin.lef
+	python3 $(VIEWS_FAULT_CASES)/lef_moved_pin.py $(HANDOFF_DIR)/foa.lef $(VIEWS_FAULTS_DIR)/moved_pin.lef
 	$(call expect_failure,$(PYTHON_EXE) scripts/check_lef.py --lef $(VIEWS_FAULTS_DIR)/moved_pin.lef $(LEF_CHECK_ARGS),lef_moved_pin,smp_valid: LEF shape)
-	python3 $(FAULT_CASES)/lef_chip_layer.py $(HANDOFF_DIR)/foa.lef $(VIEWS_FAULTS_DIR)/chip_layer.lef
+	python3 $(VIEWS_FAULT_CASES)/lef_chip_layer.py $(HANDOFF_DIR)/foa.lef $(VIEWS_FAULTS_DIR)/chip_layer.lef
 	$(call expect_failure,$(PYTHON_EXE) scripts/check_lef.py --lef $(VIEWS_FAULTS_DIR)/chip_layer.lef $(LEF_CHECK_ARGS),lef_chip_layer,TopMetal2 in the LEF)
-	python3 $(FAULT_CASES)/lef_open_keepout.py $(HANDOFF_DIR)/foa.lef $(VIEWS_FAULTS_DIR)/open_keepout.lef
+	python3 $(VIEWS_FAULT_CASES)/lef_open_keepout.py $(HANDOFF_DIR)/foa.lef $(VIEWS_FAULTS_DIR)/open_keepout.lef
 	$(call expect_failure,$(PYTHON_EXE) scripts/check_lef.py --lef $(VIEWS_FAULTS_DIR)/open_keepout.lef $(LEF_CHECK_ARGS),lef_open_keepout,keep-out not covered on Metal3)
-	python3 $(FAULT_CASES)/liberty_late_setup.py $(HANDOFF_DIR)/foa_slow.lib $(VIEWS_FAULTS_DIR)/late_setup.lib
+	python3 $(VIEWS_FAULT_CASES)/liberty_late_setup.py $(HANDOFF_DIR)/foa_slow.lib $(VIEWS_FAULTS_DIR)/late_setup.lib
 	$(call expect_failure,python3 scripts/check_liberty.py --liberty $(VIEWS_FAULTS_DIR)/late_setup.lib $(call liberty_check_args,slow),liberty_late_setup,smp_valid setup)
-	python3 $(FAULT_CASES)/liberty_dropped_arc.py $(HANDOFF_DIR)/foa_slow.lib $(VIEWS_FAULTS_DIR)/dropped_arc.lib
+	python3 $(VIEWS_FAULT_CASES)/liberty_dropped_arc.py $(HANDOFF_DIR)/foa_slow.lib $(VIEWS_FAULTS_DIR)/dropped_arc.lib
 	$(call expect_failure,python3 scripts/check_liberty.py --liberty $(VIEWS_FAULTS_DIR)/dropped_arc.lib $(call liberty_check_args,slow),liberty_dropped_arc,res_valid clock-to-output: no arc)
 	$(call expect_failure,cmp $(HANDOFF_DIR)/foa_slow.lib $(VIEWS_FAULTS_DIR)/late_setup.lib,liberty_repeat_differs,differ)
-	$(call expect_failure,$(call sdc_standalone,$(FAULT_CASES)/sourced.sdc),sdc_sourced,not stand-alone)
+	$(call expect_failure,$(call sdc_standalone,$(VIEWS_FAULT_CASES)/sourced.sdc),sdc_sourced,not stand-alone)
