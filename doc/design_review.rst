@@ -238,7 +238,7 @@ layout that is handed over, and each was rerun as the last column says.
        GDS and the views come from its database, which is the finish
        stage's when no edit is given.
      - run r12 (a scripted resize, then sign-off's timing, routing and decks
-       on the result); the whole sign-off run r13
+       on the result); the release run r14
    * - In scan shift the tester drops ``scan_en`` before the capture edge,
        but both modes held it by case analysis, so its tree to every scan
        flop and clock gate was never timed.
@@ -255,10 +255,25 @@ layout that is handed over, and each was rerun as the last column says.
      - The age row is picked in the same loop as the stage, so no index
        passes the array, and the wildcard is gone.
      - equivalence of RTL and netlist without the wildcard; scheduler unit
-       bench; bench, coverage and mutants of r13
+       bench; ``make proofs``; bench, coverage and mutants of r14
    * - Timing-driven global placement buffers 8 of the 384 read nets of the
        1024x64 SRAMs, because the flow marks them as not to be touched only
        later. A buffer there takes from the 0.7 ns that the capture has.
      - serious
      - The read nets are marked before global placement.
      - ``make sram-reads`` on every final netlist, in CI and make signoff
+   * - The GDS breaks eleven of the kit's density rules (Metal2 at 17%
+       against 35%, 9.6% in its emptiest window), and the chip cannot fill
+       a hard macro below TopMetal2.
+     - serious
+     - Fill in the GDS's top cell on Activ, Metal1 to Metal5 and TopMetal1,
+       clear of drawn metal, cells, SRAMs and the keep-out. TM2.c stays the
+       chip's rule.
+     - ``make density-check`` and sign-off's DRC and LVS on the filled GDS
+       (r14)
+   * - Cells on the first site beside the keep-out draw NWell 0.16 um into
+       it, where the chip puts the fuse bank.
+     - minor
+     - An ECO edit cuts the rows beside the keep-out back by the kit's
+       largest well overhang and moves the cells on the cut sites.
+     - ``make check-keepout`` on the final GDS (r14)

@@ -1,80 +1,291 @@
 Muroran-FOA integration notes
 =============================
 
-Muroran-FOA is delivered as a flat hard macro (``foa``) with its GDS, LEF,
-Liberty at the slow, typical and fast corners, netlist, parasitics and the
-constraints of both modes. This note gives what the chip needs around it. The
-ports and registers are in the interface document (Muroran-FOA interface),
-and the design in the specification (Muroran-FOA specification).
+Muroran-FOA is delivered to the chip as one flat hard macro, ``foa``, with its
+GDS, a LEF abstract, Liberty timing at the slow, typical and fast corners,
+the netlist, its parasitics and the constraints of the functional and scan
+shift modes. The ports and registers are described in the interface document
+(Muroran-FOA interface) and the design in the specification (Muroran-FOA
+specification). Every figure here comes from run r14, the release run of
+commit c03f567, unless a table says otherwise.
 
-Placement and pins
-------------------
+Outline and keep-out
+--------------------
 
-The macro is a rectangle of about 2.81 x 2.16 mm (the LEF gives the exact
-size). Its southwest corner holds a 250 x 250 um keep-out on every layer, in
-which the chip places the fuse bank that trims the ADCs. The chip may route
-over nothing else of the macro below TopMetal2.
+The macro is 2800.32 x 2154.60 um. Its core, where cells and SRAMs are
+placed, is inset by 30.24 um on every side and runs from (30.24, 30.24) to
+(2770.08, 2124.36) um, measured from the macro's southwest corner. All
+coordinates in these notes use that origin with the macro unrotated.
 
-.. table:: Pin sides
+The southwest corner holds a keep-out of 250 x 250 um, from (0, 0) to
+(250, 250) um. The macro draws nothing there on any layer, from the wells up
+to TopMetal2, and places no cell in it; the rows beside it start at
+x = 250.56 um so that no cell's well reaches in (``make check-keepout`` holds
+the GDS to this). The chip puts the fuse bank that trims the ADCs in this
+corner. The abstract LEF obstructs the whole outline on Metal1 to TopMetal1,
+the corner included, so that no chip wire enters it unplanned; the chip's
+floorplan places and wires the fuse bank there, treating that obstruction
+as the macro's keep-out.
 
-   ===================================================== =========================================
-   Pins                                                  Side
-   ===================================================== =========================================
-   ``smp_*``                                             south, east of the keep-out
-   ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` south, east of the sample pins
-   ``res_*``, ``reg_*``                                  north
-   ``clk``, ``clk_reg``, ``rst_n``, ``rst_reg_n``        north
-   ===================================================== =========================================
+Routing over the macro
+----------------------
 
-Signal pins are on Metal2 to Metal4 at the macro's edge. The macro uses
-Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid, and
-draws nothing on TopMetal2, which belongs to the chip.
+The macro routes its signals on Metal1 to Metal5 and builds its grid on
+Metal5 and TopMetal1. TopMetal2 belongs to the chip. Outside the keep-out the
+chip may route over the macro on TopMetal2 only, and it must keep the kit's
+rule TM2.bR there (5 um between TopMetal2 lines where one is wider than 5 um
+and they run side by side for over 50 um).
 
-Power
------
+Pins
+----
 
-``VDD`` and ``VSS`` are the TopMetal1 straps, which run north to south over
-the whole core, 2.2 um wide at a pitch of 37.8 um. The chip feeds them from
-TopMetal2 straps that run east to west across the macro, 10 um wide, with
-``VDD`` straps centred at y = 25 + 100 k um and ``VSS`` straps at y = 75 +
-100 k um from the macro's south edge, joined to every TopMetal1 strap they
-cross by TopMetal2 vias. Straps of 10 um that run side by side must keep
-5 um apart (the kit's rule TM2.bR), which this pitch leaves with 40 um to
-spare. The macro's static IR-drop figure is computed with exactly these feed
-points, and the chip's own drop comes on top of it.
+Signal pins are 0.20 x 0.72 um rectangles on Metal2 or Metal4 that touch the
+north or south edge, on a raster of 0.96 um. They sit in the channels that
+the floorplan leaves between the SRAMs, so the chip reaches them between the
+frame buffers.
 
-Clocks and resets
------------------
+.. table:: Pin groups (r14)
 
-``clk`` comes from the chip's clock pad at 110.592 MHz and ``clk_reg`` at
-48 MHz, asynchronous to it. Both trees are inside the macro, so the chip
-delivers each clock to one pin. ``rst_n`` and ``rst_reg_n`` are asynchronous,
-active low and at least 100 ns long. They are synchronised inside the macro.
+   ======================================================= ===== ===================
+   Pins                                                    Edge  x (um)
+   ======================================================= ===== ===================
+   ``res_*``, ``clk``, ``rst_n``                           north 939.36 to 1002.72
+   ``reg_*``, ``clk_reg``, ``rst_reg_n``                   north 1797.60 to 1886.88
+   ``smp_*``                                               south 576.48 to 589.92
+   ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``   south 650.40 to 949.92
+   ======================================================= ===== ===================
 
-Timing budgets
---------------
+The coordinates of every pin follow. The table is generated from the routed
+layout (``make pin-table``), and will be generated from the hand-off LEF
+once that is built.
 
-The macro is closed with these budgets outside it, counted from the mean
-clock arrival at its registers. Inputs are taken as driven by sg13g2_buf_4
+.. include:: pins.rst
+
+Supply
+------
+
+``VDD`` and ``VSS`` are the macro's only supply pins. The SRAMs' array and
+periphery supplies are joined to ``VDD`` inside the macro. Each net is a set
+of TopMetal1 straps, 2.2 um wide at a pitch of 37.8 um, running south to
+north over the core. The ``VDD`` and ``VSS`` straps alternate 18.9 um apart.
+The straps west of x = 250 um start at y = 251.64 um, just north of the
+keep-out, and the others at the core's south edge.
+
+The chip feeds the straps from its own TopMetal2 straps over the macro,
+15 um wide and running east to west, ``VDD`` centred at y = 125 + 100 k um
+(k = 0 to 19) and ``VSS`` at y = 75 + 100 k um (k = 0 to 20). Each joins
+every TopMetal1 strap of its net that it crosses with a column of seven
+TopVia2 cuts (0.9 um, 1.06 um apart, 0.5 um inside both metals).
+Neighbouring straps are 35 um apart, and any other TopMetal2 line that runs
+beside a strap for over 50 um must keep 5 um from it (TM2.bR). West of
+x = 250 um the straps below y = 250 um cross the keep-out, where the macro
+has no TopMetal1, so the chip may end them there. The straps and cuts were
+drawn over the macro's TopMetal1 as a trial and run through the kit's
+TopMetal1, TopVia2 and TopMetal2 rules with no marker; TM2.bR was also
+measured with a space check of our own, because the kit's rule missed a
+planted fault. The straps cover 28.5% of the macro, which counts toward the
+chip's TopMetal2 density (TM2.c, at least 25%).
+
+The IR-drop figure of r14 takes its supply at these crossings, with the
+chip's straps centred at y = 125 + 100 k um for ``VDD`` (k = 0 to 19, 1,428
+feed points) and y = 75 + 100 k um for ``VSS`` (k = 0 to 20, 1,521 feed
+points). If the chip's straps end up elsewhere, the figure must be computed
+again with the real crossings.
+
+.. table:: Static IR drop at full load, typical corner (r14)
+
+   ====== ========= =============== ====== ==================================
+   Rail   Drop      Share of 1.2 V  Limit  Worst point (um)
+   ====== ========= =============== ====== ==================================
+   VDD    0.308 mV  0.026%          3%     (967.92, 2121.09), the clock root
+   VSS    0.314 mV  0.026%          3%     (1437.49, 997.67), a logic cell
+   ====== ========= =============== ====== ==================================
+
+The drop is computed with ideal supplies at the feed points and the
+full-load power of 30.60 mW. The chip's own drop from its pads to the feed
+points comes on top of it, because the two levels share the 3% limit.
+
+Clocks
+------
+
+``clk`` comes from the chip's clock pad at 110.592 MHz, and ``clk_reg`` runs
+at 48 MHz, asynchronous to it. Both trees are inside the macro, so the chip
+delivers each clock to its one pin. The table gives the insertion delay from
+the clock pin to the registers' clock pins, and the skew between them. The
+Liberty views carry these delays in their arcs, so the chip's timing needs
+no latency set by hand.
+
+.. table:: Clock insertion delay and skew (ns, r14)
+
+   ======= ====== ===== ===== ===== ===== ============== ==========
+   Clock   Corner Min   Mean  Max   Skew  SRAMs to mean  Registers
+   ======= ====== ===== ===== ===== ===== ============== ==========
+   clk     slow   2.042 2.210 2.498 0.457 0.219          14,949
+   clk     fast   0.904 0.989 1.221 0.318 0.116          14,949
+   clk_reg slow   1.016 1.059 1.100 0.084                644
+   clk_reg fast   0.443 0.463 0.478 0.036                644
+   ======= ====== ===== ===== ===== ===== ============== ==========
+
+``make clock-report`` gives these from the arrival at every register and
+SRAM clock pin of the final database, timed with the router's extraction
+at each corner. The typical corner's insertion delays are carried in the
+arcs of the typical Liberty view. The spread of ``clk`` is set by a few
+free-clock registers at the end of long root wires and a few gated groups
+split across the history SRAM (runs r13); sign-off times every path with
+these arrivals.
+
+The Liberty models carry no derate on their arcs. The chip applies its 5%
+early and late derates to the macro's arcs as to any cell, or its
+clock-to-output is 5% optimistic.
+
+Port budgets
+------------
+
+The macro is closed with the budgets below outside it, each way. A budget is
+counted from the mean clock arrival at the macro's registers, not from the
+edge at the clock pin. For example, at the slow corner a sample launched by a
+chip flop whose clock arrives 2.445 ns after the edge at ``clk`` (the macro's
+mean) must reach ``smp_data`` within 3.5 ns of that arrival. The minimum
+delay outside is 0 in every case. Inputs are taken as driven by sg13g2_buf_4
 and outputs as loaded with 10 fF.
 
 .. table:: Port budgets
 
-   ============================ ========= ============================
-   Ports                        Clock     Delay outside, each way
-   ============================ ========= ============================
-   ``smp_*``                    clk       3.5 ns
-   ``res_*``                    clk       4.3 ns
-   ``reg_*``                    clk_reg   9.4 ns
-   scan and test ports, resets  their own 40% of the period
-   ============================ ========= ============================
+   ============================================ ========= =========== ===========
+   Ports                                        Clock     Functional  Scan shift
+   ============================================ ========= =========== ===========
+   ``smp_*``                                    clk       3.5 ns      16 ns
+   ``res_*``                                    clk       4.3 ns      16 ns
+   ``reg_*``                                    clk_reg   9.4 ns      16 ns
+   ``rst_n``                                    clk       3.617 ns    16 ns
+   ``rst_reg_n``                                clk_reg   8.333 ns    16 ns
+   ``scan_en``, ``test_mode``                   clk       3.617 ns    16 ns
+   ``scan_in[6:0]``, ``scan_out[6:0]``          clk       3.617 ns    16 ns
+   ``scan_in[7]``, ``scan_out[7]``              clk_reg   8.333 ns    16 ns
+   ============================================ ========= =========== ===========
 
-Test
+Resets, scan and test ports get 40% of their clock's period. Sign-off holds
+every register on a port close to its clock's mean arrival, and r14 measured
+at most 0.199 ns (``clk``) and 0.033 ns (``clk_reg``) from it in the
+functional mode over all corners.
+
+Resets
+------
+
+``rst_n`` resets the main domain and ``rst_reg_n`` the register domain. Both
+are active low, take effect at once and are released through a two-flop
+synchroniser in their own domain. Each must be held low for at least 100 ns
+with both clocks running, because that covers eleven cycles of ``clk`` and
+four of ``clk_reg`` and lets each side see the other's handshake fall to
+idle.
+
+The chip needs no order between the two. At power-up both can be asserted
+together and released in either order. Either can also be asserted alone at
+any time. While a domain is in reset its ports take no transfer:
+``smp_ready`` and ``res_valid`` stay low during ``rst_n``, and ``reg_ack``
+stays low during ``rst_reg_n``. After a main reset alone the register domain
+sends the whole configuration again, so software need not rewrite it. After
+a register reset the registers are back at their reset values, and STATUS
+bit 8 reads 1 once the main domain has answered the first exchange.
+
+Scan
 ----
 
-In scan shift ``test_mode`` and ``scan_en`` are 1 and both clock pins carry
-25 MHz. ``scan_in[6:0]`` and ``scan_out[6:0]`` are the seven chains on
-``clk`` and ``scan_in[7]`` and ``scan_out[7]`` the chain on ``clk_reg``. The
-chain lengths and order are written by the layout flow
-(``reports/scan_chains.txt``). In the application ``test_mode`` and
-``scan_en`` are tied low.
+Scan is full, in eight chains. Chains 0 to 6 are on ``clk`` and chain 7 on
+``clk_reg``, and no chain mixes clocks. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``.
+
+.. table:: Scan chains (r14)
+
+   ====== ======== ======
+   Chain  Clock    Flops
+   ====== ======== ======
+   0      clk      2,135
+   1      clk      2,136
+   2      clk      2,135
+   3      clk      2,136
+   4      clk      2,135
+   5      clk      2,136
+   6      clk      2,136
+   7      clk_reg  644
+   total           15,593
+   ====== ======== ======
+
+For a test, the tester holds ``test_mode`` at 1 throughout, which takes both
+resets straight from their pins past the synchronisers, and holds ``rst_n``
+and ``rst_reg_n`` high while it shifts. Both clock pins then carry 25 MHz.
+With ``scan_en`` at 1 every clock gate is open and the chains shift, so a
+full load or unload takes 2,136 cycles (85.4 us). The order of the flops in
+each chain is written by the layout flow beside the database. In the
+application ``test_mode`` and ``scan_en`` are tied low.
+
+Power
+-----
+
+The table gives power at the typical corner (1.2 V, 25 C) for three runs of
+the testbench on the final netlist with extracted parasitics. Full load is
+eight channels at a hop of 4 (98.4% overlap), idle has the clocks running and
+no channel enabled, and two channels run at a hop of 64 (75% overlap). The
+clock tree is every clock buffer that the tree builder placed (4,573) and
+every clock gate (2,914), with the nets that they drive. The SRAM figures
+come from the kit's typical Liberty of the SRAMs. ``make power-table`` writes
+the table from the three sign-off power runs and checks that each instance
+list adds up to its run's totals.
+
+.. table:: Power by workload, typical corner (r14)
+
+   ======================================= ============= ============= =========================
+   Figure                                  Full load     Idle          Two channels, 75% overlap
+   ======================================= ============= ============= =========================
+   Standard cells, internal (mW)           14.708        1.228         1.559
+   Standard cells, switching (mW)          7.198         0.753         0.902
+   Standard cells, leakage (mW)            0.027         0.026         0.027
+   Standard cells, total (mW)              21.933        2.008         2.487
+   SRAMs, internal (mW)                    8.645         0.289         0.474
+   SRAMs, switching (mW)                   0.022         0.000         0.001
+   SRAMs, leakage (mW)                     0.005         0.005         0.005
+   SRAMs, total (mW)                       8.671         0.294         0.479
+   Clock tree (mW)                         10.209        1.551         1.762
+   Clock tree, share of standard cells (%) 46.5          77.3          70.8
+   Standard cells against full load (%)    100.00        9.15          11.34
+   Activity window (us)                    25.2 to 940.7 9.3 to 87.4   25.2 to 1275.1
+   ======================================= ============= ============= =========================
+
+The macro draws 30.60 mW at full load. The specification's limits are 15% of
+full-load standard-cell power at idle and 30% with two channels. At idle
+the clock tree down to the unit clock gates takes 77% of the standard-cell
+power, and the flops on the free-running clock take most of the rest.
+
+Fill and density
+----------------
+
+The macro's GDS contains fill in its top cell on Activ, Metal1 to Metal5
+and TopMetal1 (datatype 22). The fill leaves the SRAMs, the keep-out and a
+strip along the edge empty (1 um on metal, 1.2 um on Activ, 3.2 um on
+TopMetal1). The chip must neither route nor fill over the macro below
+TopMetal2. With the fill the macro alone meets every density rule of the
+kit except TM2.c, whose TopMetal2 is the chip's (the specification gives
+the figures under Fill and density). The global rules bind the whole chip,
+and the macro's figures count into it. The fill is in neither the macro's
+parasitics nor its Liberty views; in sampled windows 5 to 13% of the edge
+length of Metal1 to Metal3 wires faces fill within 1 um.
+
+Not checked
+-----------
+
+* The kit's extra DRC rules were not run, because a release leaves them out
+  above 10,000 cells. The kit's density rules were run by
+  ``make density-check`` and not by sign-off, because they include TM2.c,
+  the chip's TopMetal2 density.
+* The fill is in neither the parasitics nor the timing views, so its
+  coupling is not in the macro's timing.
+* Power comes from activity without cell delays, so glitch power is left
+  out. It was computed at the typical corner only, and the idle window is
+  78 us long.
+* The IR drop is static with ideal supplies at the feed points above.
+  Current density in the grid was not checked.
+* Only the scan shift was simulated (through every chain). Capture with
+  ``test_mode`` at 1 and ``scan_en`` at 0 is not timed as a mode of its own,
+  and no test patterns were generated.
+* The kit's TM2.bR rule passed a planted fault (a 6 um line 4 um beside a
+  15 um strap for 60 um), so the chip must measure that spacing itself.

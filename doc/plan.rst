@@ -711,19 +711,22 @@ and 1.2 um from every placed cell on Activ, so no device layer lies over a
 cell, and it leaves the SRAMs, the keep-out and a strip along the edge
 empty. GatPoly needs none (20.9% against 15%).
 
-.. table:: Density of the block's layers in the kit's rules (r11 layout, percent)
+.. table:: Global density of the block's layers in the kit's rules (percent)
 
-   ========== ============= =========== ========= ============ ===========
-   Layer      Global limit  Without     With fill Window limit Windows
-   ========== ============= =========== ========= ============ ===========
-   Activ      35 to 55      32.52       37.51     25 to 65     33.5 to 39.5
-   Metal1     35 to 60      28.58       44.72     25 to 75     41.0 to 45.8
-   Metal2     35 to 60      16.99       40.97     25 to 75     35.8 to 43.9
-   Metal3     35 to 60      19.97       41.43     25 to 75     34.9 to 44.5
-   Metal4     35 to 60      19.49       48.81     25 to 75     37.5 to 53.8
-   Metal5     35 to 60      16.80       47.77     25 to 75     39.1 to 55.2
-   TopMetal1  25 to 70      10.98       27.61
-   ========== ============= =========== ========= ============ ===========
+   ========== ============= ============= ========== ============
+   Layer      Global limit  Without (r11) With (r14) Window limit
+   ========== ============= ============= ========== ============
+   Activ      35 to 55      32.52         37.49      25 to 65
+   Metal1     35 to 60      28.58         44.65      25 to 75
+   Metal2     35 to 60      16.99         40.41      25 to 75
+   Metal3     35 to 60      19.97         41.38      25 to 75
+   Metal4     35 to 60      19.49         49.24      25 to 75
+   Metal5     35 to 60      16.80         47.34      25 to 75
+   TopMetal1  25 to 70      10.98         27.61
+   ========== ============= ============= ========== ============
+
+With fill no window of r14 breaks its limit (the emptiest Metal2 window of
+a trial on r11 had 35.8%).
 
 The one rule that the block cannot meet is TM2.c, a global TopMetal2
 density of at least 25%, because TopMetal2 is the chip's. The chip's supply
