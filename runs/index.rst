@@ -24,4 +24,11 @@ beside this file.
    r09    r08, tree slew aim 0.10 ns    finish           +0.194   0.000    +0.056  0 (402)          0     3,897,738 (68%)
    r10    r08, 40 um leaf clusters      finish           +0.123   0.000    +0.060  0 (374)          0     3,830,005 (67%)
    r11    sign-off of a5a552b (r08)     sign-off         +0.525   0.000    +0.070  0 (3,068)        0     3,825,208 (67%)
+   r12    r11 with a scripted ECO       sign-off checks  +0.447   0.000    +0.066  --               0     3,825,208 (67%)
+   r13a   46ce267, read nets held       finish           +0.034   0.000    +0.065  --               0     --
+   r13b   r13a, scan_en port buffered   finish           +0.159   0.000    +0.066  15 (691)         0     3,831,611 (67%)
+   r13c   r13b, tree skew bound 0.20    finish           +0.047   0.000    +0.045  --               0     --
+   r13d   r13b, tree on extraction      finish           +0.022   0.000    +0.039  --               0     --
+   r13e   r13b, rows moved off keep-out global route     -0.356   --       --      --               --    --
+   r14    release run of c03f567        sign-off         +0.159   0.000    +0.066  15 (691)         0     3,831,611 (67%)
    ====== ============================= ================ ======== ======== ======= ================ ===== ====================
