@@ -4,10 +4,15 @@ POWER_RUNS ?= $(or $(POWER_OUT),build/signoff/power)
 POWER_CASES := tests/cases/checks/power_table
 POWER_TABLE ?= scripts/power_table.py
 
-.PHONY: power-table power-table-cases
+.PHONY: power-table power-table-cases power-breakdown
 
 power-table:
 	python3 $(POWER_TABLE) --full $(POWER_RUNS)/workload \
+	  --idle $(POWER_RUNS)/idle --two-channels $(POWER_RUNS)/two_channels
+
+# where the power goes: clock tree by level, gates, flops, logic by unit
+power-breakdown:
+	python3 scripts/power_breakdown.py --full $(POWER_RUNS)/workload \
 	  --idle $(POWER_RUNS)/idle --two-channels $(POWER_RUNS)/two_channels
 
 # The small copies of the runs must give a table. Each damaged copy must
