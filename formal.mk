@@ -1,4 +1,4 @@
-# Proofs of the unit clock gates against the RTL before them, run outside CI
+# Proofs of the clock gates against the RTL before them, run outside CI
 
 # formal/regs_ports.sby reads the old RTL from this folder by name
 PROOF_DIR := build/proofs
@@ -11,7 +11,8 @@ PROOF_RUNS := $(addprefix proof-,$(PROOF_UNITS)) proof-regs-ports
 
 # One line a proof. Anything but PASS, a missing verdict included, fails.
 proofs: $(PROOF_RUNS)
-	@echo "proof verdicts (RTL $$(git rev-parse --short HEAD) against $(PROOF_BASE)):"
+	@changed=$$(git diff --quiet HEAD -- rtl/ || echo " with uncommitted changes"); \
+	 echo "proof verdicts (RTL $$(git rev-parse --short HEAD)$$changed against $(PROOF_BASE)):"
 	@for run in $(PROOF_UNITS) regs_ports; do \
 	  cat $(PROOF_DIR)/$$run/verdict 2>/dev/null || echo "$$run ERROR (no verdict, see $(PROOF_DIR)/$$run.log)"; \
 	done | tee $(PROOF_DIR)/verdicts
@@ -19,12 +20,14 @@ proofs: $(PROOF_RUNS)
 
 $(PROOF_RUNS): proof-base
 
+# the RTL of PROOF_BASE under the folder $(1)
+proof_base_rtl = rm -rf $(1) && mkdir -p $(1)/rtl && \
+  for file in $$(git ls-tree --name-only $(PROOF_BASE) rtl/); do \
+    git show $(PROOF_BASE):$$file > $(1)/$$file || exit 1; \
+  done
+
 proof-base:
-	@rm -rf $(PROOF_DIR)/base
-	@mkdir -p $(PROOF_DIR)/base/rtl
-	@for file in $$(git ls-tree --name-only $(PROOF_BASE) rtl/); do \
-	  git show $(PROOF_BASE):$$file > $(PROOF_DIR)/base/$$file || exit 1; \
-	done
+	@$(call proof_base_rtl,$(PROOF_DIR)/base)
 
 # induction step and base case of one unit
 $(addprefix proof-,$(PROOF_UNITS)): proof-%: proof-base
@@ -42,3 +45,53 @@ proof-regs-ports:
 	 if [ -f $(PROOF_DIR)/regs_ports/PASS ]; then verdict=PASS; \
 	 elif [ -f $(PROOF_DIR)/regs_ports/FAIL ]; then verdict=FAIL; else verdict=ERROR; fi; \
 	 echo "regs_ports $$verdict $$seconds s (bounded, $$depth half periods of clk)" > $(PROOF_DIR)/regs_ports/verdict
+
+# Planted faults. Each case edits one file of a copy of rtl/ with a sed script
+# and proves one unit of the copy. It passes only when that proof fails with a
+# trace from reset and leaves the broken signal unproven. The base run is five
+# steps long here because the read_taken fault shows later than the three steps
+# that the proofs need.
+PROOF_FAULTS_DIR := build/proofs_fault
+PROOF_FAULT_INPUTS := tests/cases/proofs
+PROOF_FAULT_CASES := proof-fault-sram-gate proof-fault-history-sram-gate proof-fault-read-taken
+
+.PHONY: proof-faults proof-fault-base $(PROOF_FAULT_CASES)
+
+proof-faults:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(PROOF_FAULT_CASES)
+
+proof-fault-base:
+	@$(call proof_base_rtl,$(PROOF_FAULTS_DIR)/base)
+
+proof-fault-sram-gate: PROOF_FAULT_UNIT = foa_framebuf
+proof-fault-sram-gate: PROOF_FAULT_FILE = foa_sram_1024x64.sv
+proof-fault-sram-gate: PROOF_FAULT_SED = $(PROOF_FAULT_INPUTS)/sram_gate_reads_only.sed
+proof-fault-sram-gate: PROOF_FAULT_SIGNAL = .u_sram.u_macro.access_parity_gold
+
+proof-fault-history-sram-gate: PROOF_FAULT_UNIT = foa_history
+proof-fault-history-sram-gate: PROOF_FAULT_FILE = foa_sram_1024x64.sv
+proof-fault-history-sram-gate: PROOF_FAULT_SED = $(PROOF_FAULT_INPUTS)/sram_gate_reads_only.sed
+proof-fault-history-sram-gate: PROOF_FAULT_SIGNAL = u_history_sram.u_macro.access_parity_gold
+
+proof-fault-read-taken: PROOF_FAULT_UNIT = foa_framebuf
+proof-fault-read-taken: PROOF_FAULT_FILE = foa_framebuf_port.sv
+proof-fault-read-taken: PROOF_FAULT_SED = $(PROOF_FAULT_INPUTS)/read_taken_access_clock.sed
+proof-fault-read-taken: PROOF_FAULT_SIGNAL = .u_port.read_taken_gold
+
+$(PROOF_FAULT_CASES): proof-fault-base
+	@rm -rf $(PROOF_FAULTS_DIR)/$@
+	@mkdir -p $(PROOF_FAULTS_DIR)/$@/rtl
+	@cp rtl/*.sv $(PROOF_FAULTS_DIR)/$@/rtl/
+	@sed -f $(PROOF_FAULT_SED) rtl/$(PROOF_FAULT_FILE) > $(PROOF_FAULTS_DIR)/$@/rtl/$(PROOF_FAULT_FILE)
+	@if cmp -s rtl/$(PROOF_FAULT_FILE) $(PROOF_FAULTS_DIR)/$@/rtl/$(PROOF_FAULT_FILE); then \
+	  echo "$@: FAIL (the fault could not be planted in rtl/$(PROOF_FAULT_FILE))"; exit 1; fi
+	-@PROOF_UNIT=$(PROOF_FAULT_UNIT) PROOF_OLD_RTL=$(PROOF_FAULTS_DIR)/base/rtl \
+	  PROOF_NEW_RTL=$(PROOF_FAULTS_DIR)/$@/rtl PROOF_OUT=$(PROOF_FAULTS_DIR)/$@ PROOF_BASE_STEPS=5 \
+	  TMPDIR=/tmp yosys -y formal/gating_equiv.py > $(PROOF_FAULTS_DIR)/$@/proof.log 2>&1
+	@log=$(PROOF_FAULTS_DIR)/$@/proof.log; \
+	 verdict=$$(cat $(PROOF_FAULTS_DIR)/$@/verdict 2>/dev/null || echo "no verdict"); \
+	 case "$$verdict" in "$(PROOF_FAULT_UNIT) FAIL "*) ;; \
+	   *) echo "$@: FAIL (the proof gave \"$$verdict\", log $$log)"; exit 1;; esac; \
+	 if ! grep -qF -- "$(PROOF_FAULT_SIGNAL)" $(PROOF_FAULTS_DIR)/$@/unproven.txt; then \
+	   echo "$@: FAIL ($(PROOF_FAULT_SIGNAL) is not among the unproven signals, log $$log)"; exit 1; fi; \
+	 echo "$@: PASS ($$verdict)"

@@ -8,8 +8,10 @@ FORMAL_DIR = os.path.dirname(os.path.abspath(__file__))
 
 # Steps of equal history that the induction step may assume, and the bounded
 # run from reset that gives the base case for them (reset in the first step).
+# PROOF_BASE_STEPS can lengthen the run, so that a fault that shows only a few
+# cycles after reset gives a trace and not just an unproven signal.
 INDUCTION_STEPS = 2
-BASE_STEPS = INDUCTION_STEPS + 1
+BASE_STEPS = max(INDUCTION_STEPS + 1, int(os.environ.get("PROOF_BASE_STEPS", "0")))
 
 # Each unit lists its resets. A signal that the change made different on
 # purpose is kept out of the matching (blacklist) and compared instead by an
@@ -56,8 +58,10 @@ def sig(module, name):
 
 def rtl_files(folder):
     names = sorted(f for f in os.listdir(folder) if f.endswith(".sv"))
-    # wrappers of kit cells are replaced by the models here
-    names = [f for f in names if f not in ("foa_clock_gate.sv", "foa_sram_1024x64.sv", "foa_sram_64x64.sv")]
+    # The clock gate is a black box and no proved unit has a 64x64 SRAM. The
+    # 1024x64 wrapper is read as it is, with its own clock gate, and only the
+    # macro below it is replaced.
+    names = [f for f in names if f not in ("foa_clock_gate.sv", "foa_sram_64x64.sv")]
     packages = [f for f in names if f.endswith("_pkg.sv")]
     others = [f for f in names if f not in packages]
     return [os.path.join(folder, f) for f in packages + others]
@@ -235,15 +239,15 @@ def add_invariants(module, config, merged):
 
 
 def check_sram_matching(module):
-    """The SRAM stand-in is only sound if its last-access registers are
-    compared, so every one of them must have found its partner."""
+    """The SRAM stand-in is only sound if its access registers are compared,
+    so every one of them must have found its partner."""
     names = {wire.name.str() for wire in module.wires_.values()}
-    kept = (".last_enable", ".last_write", ".last_addr", ".last_mask", ".last_bits")
+    kept = (".access_parity", ".last_write", ".last_read", ".last_mode", ".last_addr", ".last_mask", ".last_bits")
     copies = [name for name in names if name.endswith(tuple(k + s for k in kept for s in ("_gold", "_gate")))]
     lone = sorted(name for name in copies if name[:-5] not in names)
     if lone:
         raise SystemExit(f"PROOF ERROR: SRAM inputs not matched: {lone}")
-    return sum(1 for name in names if name.endswith(".last_enable"))
+    return sum(1 for name in names if name.endswith(".access_parity"))
 
 
 def check_driven(module):
@@ -308,10 +312,14 @@ def main():
     run(design, "equiv_status")
     total = sum(1 for cell in module.cells_.values() if cell.type.str() == "$equiv")
     failed = unproven(module)
-    for cell in failed:
-        gold = ys.log_signal(cell.getPort(ys.IdString("\\A")))
-        gate = ys.log_signal(cell.getPort(ys.IdString("\\B")))
-        print(f"PROOF unproven: {gold} against {gate}")
+    # The list also goes to a file of its own, because this output and the
+    # log of the passes can interleave in the middle of a line.
+    with open(os.path.join(out, "unproven.txt"), "w") as handle:
+        for cell in failed:
+            gold = ys.log_signal(cell.getPort(ys.IdString("\\A")))
+            gate = ys.log_signal(cell.getPort(ys.IdString("\\B")))
+            print(f"PROOF unproven: {gold} against {gate}", flush=True)
+            handle.write(f"{gold} against {gate}\n")
 
     # base case: every matched signal equal for the first steps after reset,
     # from flops that start at zero in both copies

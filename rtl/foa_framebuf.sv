@@ -3,8 +3,8 @@
 // the count advances, and an event with the new count goes to the scheduler a
 // cycle later. Engine load reads take the port ahead of any write, and the read
 // data comes back through a capture flop at the SRAM and two more registers.
-// The SRAMs and capture gates stay on the free clock, and the rest stops when
-// no write, load, clear or enable change is in hand.
+// Everything, the SRAMs and their capture gates included, stops when no
+// write, load, clear or enable change is in hand.
 module foa_framebuf #(
   parameter int ENGINES = 2
 ) (
@@ -172,7 +172,6 @@ module foa_framebuf #(
 
   for (genvar s = 0; s < STAGES; s++) begin : g_port
     foa_framebuf_port u_port (
-      .clk           (clk),
       .unit_clk      (unit_clk),
       .rst_n         (rst_n),
       .scan_en       (scan_en),

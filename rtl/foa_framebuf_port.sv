@@ -1,6 +1,5 @@
 // One frame buffer SRAM: port arbitration, channel clears and read capture
 module foa_framebuf_port (
-  input  logic        clk,
   input  logic        unit_clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -105,20 +104,21 @@ module foa_framebuf_port (
   end
 
   foa_sram_1024x64 u_sram (
-    .clk    (clk),
-    .enable (sram_enable),
-    .write  (sram_write),
-    .addr   (sram_addr),
-    .wdata  (sram_wdata),
-    .wmask  (sram_wmask),
-    .rdata  (sram_rdata)
+    .clk         (unit_clk),
+    .test_enable (scan_en),
+    .enable      (sram_enable),
+    .write       (sram_write),
+    .addr        (sram_addr),
+    .wdata       (sram_wdata),
+    .wmask       (sram_wmask),
+    .rdata       (sram_rdata)
   );
 
   // read capture
   logic read_taken;
   logic capture_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_taken <= 1'b0;
     end else if (read_valid || read_taken) begin
@@ -129,7 +129,7 @@ module foa_framebuf_port (
   // The capture flops take A_DOUT through a clock gate rather than an
   // enable mux, because the 7.3 ns read leaves no room for a gate before D.
   foa_clock_gate u_capture_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (read_taken),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)

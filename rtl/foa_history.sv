@@ -1,8 +1,8 @@
 // History SRAM port: clears a newly enabled channel's words, then serves the
 // decimator ahead of the averager. A request granted in cycle t is registered
 // onto the macro's pins in t + 1, read at the end of t + 1, captured at the
-// pins at the end of t + 2 and returned in t + 3. The SRAM and its capture
-// gate stay on the free clock, and the rest stops while nothing is asked.
+// pins at the end of t + 2 and returned in t + 3. The whole unit, the SRAM
+// and its capture gate included, stops while nothing is asked.
 module foa_history
   import foa_pkg::*;
 (
@@ -187,13 +187,14 @@ module foa_history
   logic [63:0] mem_rdata;
 
   foa_sram_1024x64 u_history_sram (
-    .clk    (clk),
-    .enable (mem_enable),
-    .write  (mem_write),
-    .addr   (mem_addr),
-    .wdata  (mem_wdata),
-    .wmask  (mem_wmask),
-    .rdata  (mem_rdata)
+    .clk         (unit_clk),
+    .test_enable (scan_en),
+    .enable      (mem_enable),
+    .write       (mem_write),
+    .addr        (mem_addr),
+    .wdata       (mem_wdata),
+    .wmask       (mem_wmask),
+    .rdata       (mem_rdata)
   );
 
   // The capture flops take the macro pins straight into D through a clock
@@ -203,7 +204,7 @@ module foa_history
   logic        capture_clk;
 
   foa_clock_gate u_capture_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (capture_enable),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
