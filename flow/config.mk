@@ -44,7 +44,11 @@ SRAM_CHANNEL     := 100
 SRAM_HALO        := 10
 SOUTH_STRIP_Y    := 280
 CAPTURE_ROW      := 120
-ENGINE_SHARE     := 0.6
+# Share of the height between the strips that each engine takes above its
+# lower bank. At 0.6 the band units below had too little room and spread
+# round the south frame buffers, where the accumulate paths and the south
+# channels failed at global route (runs/r15_clock_gates.rst).
+ENGINE_SHARE     := 0.5
 SIGNAL_LAYERS    := Metal1-Metal5
 
 # power grid
@@ -56,10 +60,12 @@ SRAM_STRAP_PITCH := 10.0
 
 # placement
 PLACE_DENSITY    := 0.68
+# clock gates of the free clock, grouped under the clock pin
+CLOCK_GATES_PER_ROW := 8
 SCAN_CHAINS      := 8
 
 export KIT_VIEWS TECH_LEF CELL_LEF SRAM_LEFS SLOW_LIBS FAST_LIBS RC_TCL SDC_FILE DONT_USE
 export CORE_UTILIZATION ASPECT_RATIO FROZEN_DIE CORE_MARGIN KEEPOUT_SIZE SRAM_CHANNEL SRAM_HALO
 export SOUTH_STRIP_Y CAPTURE_ROW ENGINE_SHARE SIGNAL_LAYERS
 export RAIL_WIDTH TM1_STRAP_WIDTH TM1_STRAP_PITCH
-export SRAM_STRAP_WIDTH SRAM_STRAP_PITCH PLACE_DENSITY SCAN_CHAINS
+export SRAM_STRAP_WIDTH SRAM_STRAP_PITCH PLACE_DENSITY CLOCK_GATES_PER_ROW SCAN_CHAINS

@@ -62,18 +62,13 @@ CELL_GDS     := $(KIT_VIEWS)/gds/sg13g2_stdcell.gds \
                 $(KIT_VIEWS)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
 
 # Clock tree limits for the clock report, in ns at each corner. Skew is the
-# spread over all registers. The tree builder balances its branches on wire
-# estimates that price the long root wires 15 to 20% slow, so free-clock
-# registers at the end of long root wires come early, and a few register
-# groups split across the history SRAM get a gated net routed around it and
-# come late. With the scheduler change of commit 46ce267 the routed spread is
-# 0.43 to 0.46 ns at the slow corner, and six trials against those two
-# causes did not bring it under 0.44 ns without losing setup slack (run r13).
-# Sign-off times every path with the real arrivals, so the spread is held to
-# 0.50 ns (5.5% of the period). The insertion delay is held to a third of
+# spread over all registers. With the gates of the free clock grouped under
+# the clock pin, the free tree no longer reaches far registers over long root
+# wires, and the routed spread is 0.345 ns at the slow corner (run r15), so
+# the limit is back at 0.35 ns. The insertion delay is held to a third of
 # the period, which keeps the 5% derate on the unshared part of two clock
 # paths below 0.15 ns.
-CLOCK_SKEW_LIMIT     := 0.50
+CLOCK_SKEW_LIMIT     := 0.35
 CLOCK_MACRO_LIMIT    := 0.50
 CLOCK_LATENCY_LIMIT  := 3.00
 CLOCK_SLEW_LIMIT     := 0.20
