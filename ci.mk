@@ -3,7 +3,7 @@
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: ci model-checks signoff-function signoff-early signoff-layout signoff signoff-run power-ratios power-sources-check sram-reads
+.PHONY: ci model-checks signoff-function signoff-early signoff-layout signoff signoff-run power-ratios power-targets power-sources-check sram-reads
 
 # Each step runs in turn, and the first that fails ends the run.
 CI_STEPS := model-checks signoff-function check-floorplan signoff-early eco signoff-layout equiv-ci \
@@ -57,7 +57,14 @@ power-ratios: $(FINAL_ODB)
 	done
 	python3 scripts/power_ratios.py --full $(POWER_OUT)/workload/report.json \
 	  --idle $(POWER_OUT)/idle/report.json --two-channels $(POWER_OUT)/two_channels/report.json
-	$(MAKE) power-table POWER_RUNS=$(POWER_OUT)
+	$(MAKE) power-table power-breakdown POWER_RUNS=$(POWER_OUT)
+
+# Release 1.1's power targets on the same runs. A miss fails unless
+# signoff/pending lists its figure, and is printed either way.
+power-targets:
+	python3 scripts/power_targets.py --full $(POWER_OUT)/workload/report.json \
+	  --idle $(POWER_OUT)/idle/report.json --two-channels $(POWER_OUT)/two_channels/report.json \
+	  --pending signoff/pending
 
 # the IR check's feed points against the straps of the final layout
 power-sources-check: $(BUILD_DIR)/final.def scripts/power_sources.py
@@ -80,7 +87,7 @@ SIGNOFF_RECORD ?=
 signoff: $(BUILD_DIR)/final.gds handoff
 	$(MAKE) -j 2 signoff-run density-check
 	$(MAKE) check-floorplan clock-report gated-share xstate scan-shift power-sources-check sram-reads \
-	  check-views check-topmetal2 check-keepout power-ratios \
+	  check-views check-topmetal2 check-keepout power-ratios power-targets \
 	  GATED_NETLIST=$(BUILD_DIR)/final.v SCAN_NETLIST=$(BUILD_DIR)/final.v
 	$(MAKE) xstate-netlist
 	$(MAKE) xstate-netlist XSTATE_NETLIST=$(BUILD_DIR)/final.v XSTATE_DEFINES=+define+SCAN_OUT_FREE
