@@ -3,7 +3,8 @@
 // same edge, a status snapshot that travels back with the acknowledge. The request must be seen high
 // on two edges running before anything loads, which filters a runt left by a register-domain reset
 // that lands just as the request rises. The shadow and counters sit behind a clock gate that opens
-// on an exchange or an event, and the snapshot behind one that opens on the exchange alone.
+// on an exchange or an event, the event strobes behind one that opens on an event, and the snapshot
+// behind one that opens on an exchange that finds it stale.
 module foa_regs_main
   import foa_pkg::*;
 #(
@@ -75,14 +76,28 @@ module foa_regs_main
   end
 
   // event strobes, one cycle ahead of the counters
+  // Their gate opens while an event arrives or a strobe is still high, so a
+  // closed gate only holds strobes that would load zero again.
   logic [STAGES-1:0]         drop_hit;
   logic [STAGES-1:0]         frame_hit;
   logic                      busy_any;
   logic                      done_any;
   logic [ENGINE_COUNT_W-1:0] busy_engines;
   logic [ENGINE_COUNT_W-1:0] done_engines;
+  logic                      event_enable;
+  logic                      event_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign event_enable = drop_valid | frame_valid | (|engine_busy) | (|engine_done)
+                      | (|drop_hit) | (|frame_hit) | busy_any | done_any | ~rst_n;
+
+  foa_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (event_enable),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_hit <= '0;
       frame_hit <= '0;
@@ -108,7 +123,9 @@ module foa_regs_main
   // is reset, and the snapshot has no reset to need.
   logic unit_enable;
   logic unit_clk;
+  logic snapshot_enable;
   logic snapshot_clk;
+  logic status_stale;
 
   assign unit_enable = exchange | (|drop_hit) | (|frame_hit) | busy_any | done_any | ~rst_n;
 
@@ -119,9 +136,13 @@ module foa_regs_main
     .gated_clk   (unit_clk)
   );
 
+  // The snapshot loads only on an exchange that finds it stale, because at
+  // idle the same values would load about every 240 ns.
+  assign snapshot_enable = exchange & (status_stale | (clearing != status_clearing));
+
   foa_clock_gate u_snapshot_gate (
     .clk         (clk),
-    .enable      (exchange),
+    .enable      (snapshot_enable),
     .test_enable (scan_en),
     .gated_clk   (snapshot_clk)
   );
@@ -209,6 +230,17 @@ module foa_regs_main
       drop_pending <= '0;
     end else if (exchange || (|drop_hit)) begin
       drop_pending <= drop_hit | (drop_pending & {STAGES{~exchange}});
+    end
+  end
+
+  // The snapshot is stale from reset, and after any edge that moves a
+  // counter or a pending drop, until an exchange that moves none loads it.
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_stale <= 1'b1;
+    end else begin
+      status_stale <= (|drop_hit) | (|frame_hit) | busy_any | done_any
+                    | (exchange & (|drop_pending)) | (status_stale & ~exchange);
     end
   end
 
