@@ -60,12 +60,16 @@ SRAM_STRAP_PITCH := 10.0
 
 # placement
 PLACE_DENSITY    := 0.68
-# clock gates of the free clock, grouped under the clock pin
+# Clock gates of the free clock stand in one group, at the core's centre
+# (centre) or under the clock pin (pin). From the centre the gated branches
+# out to the units are shortest, which saved 0.14 mW at full load against
+# the pin (runs r15 and r16).
 CLOCK_GATES_PER_ROW := 8
+CLOCK_GATE_GROUP    := centre
 SCAN_CHAINS      := 8
 
 export KIT_VIEWS TECH_LEF CELL_LEF SRAM_LEFS SLOW_LIBS FAST_LIBS RC_TCL SDC_FILE DONT_USE
 export CORE_UTILIZATION ASPECT_RATIO FROZEN_DIE CORE_MARGIN KEEPOUT_SIZE SRAM_CHANNEL SRAM_HALO
 export SOUTH_STRIP_Y CAPTURE_ROW ENGINE_SHARE SIGNAL_LAYERS
 export RAIL_WIDTH TM1_STRAP_WIDTH TM1_STRAP_PITCH
-export SRAM_STRAP_WIDTH SRAM_STRAP_PITCH PLACE_DENSITY CLOCK_GATES_PER_ROW SCAN_CHAINS
+export SRAM_STRAP_WIDTH SRAM_STRAP_PITCH PLACE_DENSITY CLOCK_GATES_PER_ROW CLOCK_GATE_GROUP SCAN_CHAINS

@@ -46,11 +46,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Clock gates on the free clock stand together in the channel under the
-# clock pin, so that the long branches out to the units run behind their
-# gates and the free tree is only as long as the way to this group and to
-# the few free-running flops. Placement has settled by now, so the group
-# moves no unit, and the gates stay here in every later stage.
+# Clock gates on the free clock stand together in one group, so that the
+# long branches out to the units run behind their gates and the free tree
+# is only as long as the way to this group and to the few free-running
+# flops. Placement has settled by now, so the group moves no unit, and the
+# gates stay here in every later stage.
 set clock_net [[$block findBTerm clk] getNet]
 set root_gates {}
 set per_row $::env(CLOCK_GATES_PER_ROW)
@@ -62,12 +62,19 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "[llength $root_gates] clock gates on the free clock"
 
-set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set core [$block getCoreArea]
+if {$::env(CLOCK_GATE_GROUP) eq "centre"} {
+  set group_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set group_top [expr {([$core yMin] + [$core yMax]) / 2}]
+} else {
+  set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set group_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set group_top [$core yMax]
+}
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMin] < $pin_x && [$box xMax] > $pin_x} {
+  if {[$box xMin] < $group_x && [$box xMax] > $group_x && [$box yMax] <= $group_top} {
     lappend rows [list [$box yMin] [$row getOrient] [$box xMin] [$box xMax]]
   }
 }
@@ -75,9 +82,9 @@ set rows [lsort -integer -decreasing -index 0 $rows]
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
 set pitch [expr {[[[lindex $root_gates 0] getMaster] getWidth] + $site}]
 set index 0
-foreach inst [expr {$per_row > 0 ? $root_gates : {}}] {
+foreach inst $root_gates {
   lassign [lindex $rows [expr {$index / $per_row}]] row_y row_orient row_left row_right
-  set left [expr {max($row_left, $pin_x - ($per_row * $pitch) / 2)}]
+  set left [expr {max($row_left, $group_x - ($per_row * $pitch) / 2)}]
   set left [expr {$row_left + (($left - $row_left) / $site) * $site}]
   $inst setOrient $row_orient
   $inst setLocation [expr {$left + ($index % $per_row) * $pitch}] $row_y

@@ -32,6 +32,17 @@ repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion.rpt
 
+# The hold buffers are first routed here, and their wires can undo the
+# setup pass: on one netlist the worst setup slack went from +0.44 ns in
+# the repair to -0.49 ns on the rerouted wires, on the engine's multiplier.
+# A setup pass on those wires mends it and leaves hold as it was.
+estimate_parasitics -global_routing
+global_route -start_incremental
+protect_sram_reads $block
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/global_route_congestion.rpt
+
 # antennas
 repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
 global_connect
