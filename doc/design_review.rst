@@ -277,3 +277,66 @@ layout that is handed over, and each was rerun as the last column says.
      - An ECO edit cuts the rows beside the keep-out back by the kit's
        largest well overhang and moves the cells on the cut sites.
      - ``make check-keepout`` on the final GDS (r14)
+
+Partial-load power (release 1.1)
+--------------------------------
+
+Release 1.0 met both power ratios, but the power breakdown of its layout
+(``make power-breakdown``, ``runs/r15_clock_gates.rst``) put 1.205 of the
+2.008 mW of standard-cell power at idle in the free clock tree, and
+0.294 mW in SRAMs that were clocked without an access. Each RTL change below
+names that table as its reason. The changed clock plan was reviewed again
+from the requirements and the specification alone, as the section below the
+table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - At idle the six 1024x64 SRAMs draw 0.294 mW from clock edges
+       without an access, and their clock pins, capture gates and the
+       frame buffers' read flags pull the free tree out to every SRAM.
+     - serious
+     - The SRAM wrapper gates the macro clock with the macro enable, and
+       the SRAM, its capture gate and ``read_taken`` run below the unit gate
+       of the frame buffers or the history port. Every macro enable and
+       capture cycle implies that unit gate's enable.
+     - ``make proofs`` (the wrapper is read with its gate and only the macro
+       is replaced, so a lost, added or moved access fails);
+       ``make proof-faults`` (three planted gate faults); bench, coverage
+       and mutants; ``make sram-reads``; run r16
+   * - Every unit gate sits at its unit, so the long branches from the
+       clock pin out to the units run free, about twelve buffer stages to
+       each of them.
+     - serious
+     - The gates of the free clock stand in one group at the core's centre,
+       placed after placement has settled. The enables are not registered
+       ahead, because the routed paths leave them over 2 ns.
+     - run r16 (setup slack of every gate enable, clock report, power
+       breakdown)
+   * - The register main side's event strobes are clocked on every edge,
+       and the main status snapshot loads on every exchange, about every
+       240 ns, although both take values that they already hold.
+     - minor
+     - The strobes run behind a gate that opens while an event arrives or a
+       strobe is high. The snapshot gate opens only on an exchange that
+       finds the snapshot stale or the clearing flags changed.
+     - ``make proofs`` (``foa_regs_main`` and ``foa_regs``, with the
+       invariant that a snapshot that is not stale holds the counters);
+       ``make proof-faults`` (stale flag without ``busy_any``, event gate
+       without ``frame_valid``); bench, coverage and mutants
+   * - A register-side skip of the status copy, driven by a flag that the
+       main side sent with the acknowledge, kept the counts from before a
+       main reset forever when that reset was shorter than the
+       specification allows and fell just after an exchange (a 36-step
+       trace of the ``foa_regs`` proof and a simulation sweep of reset
+       timings). The flag was also reset by the main reset while the
+       register domain could be sampling it.
+     - serious
+     - Not adopted. The register domain copies the snapshot on every
+       status load, as in release 1.0, which costs about 0.13 mW at idle.
+     - ``make proofs`` on the RTL as committed

@@ -133,6 +133,8 @@ bits live in the main domain, are cleared by its reset, and reach the
 registers through the status handshake, so a read shows a value at most a
 microsecond old. A stage's sticky drop flag is set when a status snapshot
 reports drops counted in that stage since the previous snapshot, so a main
-domain reset that clears the counters sets no flag. A flag set and cleared
+domain reset that clears the counters sets no flag. A drop counted while the
+register domain is held in reset can set no flag either, when the exchange
+that reports it falls in that reset. DROPS still counts it. A flag set and cleared
 by a write in the same cycle stays set. STATUS bit 8 is 1 once a status
 snapshot has arrived since the register domain's reset.

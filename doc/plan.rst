@@ -458,8 +458,9 @@ domain loads its configuration snapshot only while its request and the
 synchronised acknowledge are both low, and then raises the request. The
 main domain loads its configuration shadow once, on the rising synchronised
 request, loads its status snapshot on the same edge and raises the
-acknowledge. The register domain loads the status a few cycles after it sees
-the acknowledge, and lowers the request. Each side acts on the other's level
+acknowledge. The register domain loads the status on the fifth ``clk_reg``
+edge from the one whose synchroniser first takes the acknowledge, and lowers
+the request. Each side acts on the other's level
 only after seeing it on two edges in a row, and its load enables are flops
 cleared by its reset. The snapshot flops have no reset, so a reset of the
 register domain in mid-transfer cannot hand the main domain a half-reset
@@ -477,12 +478,12 @@ Clock gating
 ------------
 
 Every unit has a unit clock gate (``foa_clock_gate``), so that the main
-clock tree below the root reaches only these gates, the SRAM clock pins and a
-few free-running flops. A unit gate is open in every cycle in which a
-register behind it could load a new value. Each unit states that condition
-from its own flops and the valid signals at its inputs, and it always
-includes the cycle in which one of the unit's own registered pulses or valid
-outputs is high, so that the pulse can fall:
+clock tree below the root reaches only these gates and a few free-running
+flops. A unit gate is open in every cycle in which a register behind it
+could load a new value. Each unit states that condition from its own flops
+and the valid signals at its inputs, and it always includes the cycle in
+which one of the unit's own registered pulses or valid outputs is high, so
+that the pulse can fall:
 
 .. table:: Unit clock gates
 
@@ -507,13 +508,28 @@ outputs is high, so that the pulse can fall:
                   has changed
    output         a record word is offered, or the FIFO or output register
                   holds a word
-   register main  an exchange, a drop, a finished frame or a busy engine
+   register main  an exchange, or an event strobe is high (a drop, a
+                  finished frame, a busy or finishing engine)
    ============== ==========================================================
 
-Most of these enables are combinational terms of flops in the unit and its
-neighbours, so they are not registered a cycle ahead. Static timing checks
-each one at its gate, whose clock pin is earlier than the registers' by the
-depth of the tree below it.
+All gates whose clock pin is on the free ``clk`` net stand in one group at
+the core's centre (``flow/detail_place.tcl``): the unit gates, the event and
+snapshot gates of the register main side and the few gates that synthesis
+puts on free-running register groups. The gates of ``clk_reg`` stay with the
+register domain. The branch from the group out to a unit then runs behind
+that unit's gate, and at idle the free tree is only as long as the way from
+the clock pin to the group and to the free-running flops. The centre keeps the gated branches short: the same
+layout with the group under the clock pin spent 0.14 mW more at full load.
+
+A gate in the group gets its clock 0.5 to 1.7 ns before the registers
+behind it, so its enable has that much less time than a register's D.
+These enables, and those of the SRAM, event and snapshot gates below, are
+combinational
+terms of flops in the unit and its neighbours. They are the exceptions to
+the rule that enables are registered a cycle ahead, because the routed
+layout leaves each of them more than 2 ns of setup slack at the slow corner
+(run r16). Sign-off times every one at its gate, in both modes and at every
+corner.
 
 A unit gate is held open while the main reset is asserted, so that every
 register behind it takes the reset whatever state it powered up in. Below it,
@@ -523,17 +539,45 @@ registered a cycle ahead of use and replicated for every 32 to 64 flops that
 they drive. A multiplier's operand registers hold whenever its result is not
 used.
 
+A 1024x64 SRAM draws power on every clock edge, accessed or not, so its
+wrapper has a gate of its own (``foa_clock_gate``, test enable on
+``scan_en``) that opens with the macro enable. The SRAMs have no reset, and
+the gate is not held open in reset. It takes the same-cycle enable rather
+than one registered ahead, because the enable is also the macro's and
+arrives with its address. The frame buffer
+and history SRAMs, their capture gates and the frame buffers' read flags
+(``read_taken``) run below the unit gate of their unit, since every macro
+enable and every capture cycle falls in a cycle in which that unit gate is
+open. The engine banks run on their engine's gated clock. The capture flops
+still take the read pins straight into D through their capture gate, and
+their path is timed from the gated SRAM clock.
+
 The flops that stay on the free clock are those that must move with nothing
 else moving: the reset and crossing synchronisers, the handshake levels, the
-period counter, the event strobes of the register main side, the sample
-input register with ``smp_ready``, and the output FIFO's ready and room
-flags. The SRAM clock
-pins and the capture gates of the frame buffers and the history SRAM are on
-the free clock too, because the capture path is timed from the SRAM clock
-and leaves only about 0.7 ns. The status snapshot of the main side has a gate
-of its own that opens on the exchange alone and is not held open in reset,
-because the register domain may be reading it while the main domain is in
-reset.
+period counter, the sample input register with ``smp_ready``, and the output
+FIFO's ready and room flags. The event strobes of the register main side run
+behind a gate of their own that opens while an event arrives or a strobe is
+still high, and in reset, so a closed gate only holds strobes that would
+load zero again. The tree builder balances the free-running flops with the
+gated registers, so one spread covers both (the clock report).
+The status snapshot of the main side has a gate of its own that is not held
+open in reset, because the register domain may be reading it while the main
+domain is in reset. It opens only on an exchange that finds the snapshot
+stale or the clearing flags different from the snapshot's. A stage's
+pending drop is a flag that a counted drop sets and an exchange clears, the
+set winning. The stale flag is set by the main reset and, on every edge,
+becomes
+
+.. code-block:: text
+
+    stale' = (any event strobe high) | (exchange & any pending drop) | (stale & ~exchange)
+
+so an exchange that moves a counter or clears a pending drop leaves the
+snapshot stale. Otherwise the snapshot already holds the values that the
+exchange would load. The register domain in turn copies the snapshot only
+when it differs from its status registers, or on the first status load
+after its own reset. The snapshot is steady while the acknowledge is high,
+so the compare is as safe to sample as the data.
 
 The register domain is gated by register group: the host request capture
 opens on the edge that first sees ``reg_req``, the decode on the access, the
@@ -543,9 +587,10 @@ interrupt flags, which a status load sets and a host write clears, keep their
 enable on the free clock. Only these, the request samplers, the handshake
 levels, the acknowledge synchroniser and ``reg_ack`` run between accesses.
 
-At idle (clocks running, no channel enabled) only the register handshake,
-the period counter and the free clock tree switch. At least 90% of flops sit
-behind a gate.
+At idle (clocks running, no channel enabled) only the register handshake
+with its configuration shadow and status copy, the period counter and the
+free clock tree to the gate group switch. At least 90% of flops sit behind a
+gate.
 
 Unit interfaces
 ---------------
@@ -655,8 +700,11 @@ facing the engines, and FB0, which carries three quarters of the frames, is
 in the middle, equally far from both engines. The keep-out pushes the south
 strip up to 280 um. FB2 and FB3 are mirrored so that their pins face north,
 and the history SRAM keeps its pins south, toward the decimator and
-averager. Each engine's two banks sandwich it. Channels between SRAMs are
-100 um wide, and the north pins enter through them.
+averager. Each engine's two banks sandwich it, the lower bank halfway up
+the height between the strips that the engine and its band unit share, so
+that the band unit below it has room and does not spread round the south
+frame buffers. Channels between SRAMs are 100 um wide, and the north pins
+enter through them.
 
 The keep-out is empty on every layer, from the wells up. Its routing
 layers carry obstructions, and the ECO stage cuts the rows beside it back to
