@@ -11,7 +11,7 @@ FINAL_ODB := $(BUILD_DIR)/7_eco.odb
 
 export ECO_SCRIPTS
 
-.PHONY: cts route finish gds eco clock-report route-picture
+.PHONY: cts route finish gds eco clock-report clock-typical route-picture
 
 cts: $(BUILD_DIR)/4_1_cts.odb
 route: $(BUILD_DIR)/5_2_detail_route.odb
@@ -51,6 +51,13 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/merged.gds flow/fill.py
 
 clock-report: $(FINAL_ODB)
 	python3 scripts/clock_report.py $(REPORTS)/final_clock_sinks.tsv \
+	  --skew $(CLOCK_SKEW_LIMIT) --macro $(CLOCK_MACRO_LIMIT) \
+	  --latency $(CLOCK_LATENCY_LIMIT) --slew $(CLOCK_SLEW_LIMIT)
+
+# the same report at the typical corner, on the router's extraction
+clock-typical: $(FINAL_ODB) flow/clock_typical.tcl
+	$(PNR) flow/clock_typical.tcl 2>&1 | tee $(LOGS)/clock_typical.log
+	python3 scripts/clock_report.py $(REPORTS)/typ_clock_sinks.tsv \
 	  --skew $(CLOCK_SKEW_LIMIT) --macro $(CLOCK_MACRO_LIMIT) \
 	  --latency $(CLOCK_LATENCY_LIMIT) --slew $(CLOCK_SLEW_LIMIT)
 
