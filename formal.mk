@@ -50,10 +50,13 @@ proof-regs-ports:
 # and proves one unit of the copy. It passes only when that proof fails with a
 # trace from reset and leaves the broken signal unproven. The base run is five
 # steps long here because the read_taken fault shows later than the three steps
-# that the proofs need.
+# that the proofs need. The stale snapshot fault shows only at step 7, once the
+# request synchroniser has let an exchange through, so its run is eight steps.
 PROOF_FAULTS_DIR := build/proofs_fault
 PROOF_FAULT_INPUTS := tests/cases/proofs
-PROOF_FAULT_CASES := proof-fault-sram-gate proof-fault-history-sram-gate proof-fault-read-taken
+PROOF_FAULT_CASES := proof-fault-sram-gate proof-fault-history-sram-gate proof-fault-read-taken \
+  proof-fault-stale-snapshot proof-fault-event-gate
+PROOF_FAULT_STEPS = 5
 
 .PHONY: proof-faults proof-fault-base $(PROOF_FAULT_CASES)
 
@@ -78,6 +81,17 @@ proof-fault-read-taken: PROOF_FAULT_FILE = foa_framebuf_port.sv
 proof-fault-read-taken: PROOF_FAULT_SED = $(PROOF_FAULT_INPUTS)/read_taken_access_clock.sed
 proof-fault-read-taken: PROOF_FAULT_SIGNAL = .u_port.read_taken_gold
 
+proof-fault-stale-snapshot: PROOF_FAULT_UNIT = foa_regs_main
+proof-fault-stale-snapshot: PROOF_FAULT_FILE = foa_regs_main.sv
+proof-fault-stale-snapshot: PROOF_FAULT_SED = $(PROOF_FAULT_INPUTS)/stale_misses_busy.sed
+proof-fault-stale-snapshot: PROOF_FAULT_SIGNAL = proof_snapshot_current.status_engine_cycles
+proof-fault-stale-snapshot: PROOF_FAULT_STEPS = 8
+
+proof-fault-event-gate: PROOF_FAULT_UNIT = foa_regs_main
+proof-fault-event-gate: PROOF_FAULT_FILE = foa_regs_main.sv
+proof-fault-event-gate: PROOF_FAULT_SED = $(PROOF_FAULT_INPUTS)/event_gate_misses_frame.sed
+proof-fault-event-gate: PROOF_FAULT_SIGNAL = frame_hit_gold
+
 $(PROOF_FAULT_CASES): proof-fault-base
 	@rm -rf $(PROOF_FAULTS_DIR)/$@
 	@mkdir -p $(PROOF_FAULTS_DIR)/$@/rtl
@@ -86,7 +100,7 @@ $(PROOF_FAULT_CASES): proof-fault-base
 	@if cmp -s rtl/$(PROOF_FAULT_FILE) $(PROOF_FAULTS_DIR)/$@/rtl/$(PROOF_FAULT_FILE); then \
 	  echo "$@: FAIL (the fault could not be planted in rtl/$(PROOF_FAULT_FILE))"; exit 1; fi
 	-@PROOF_UNIT=$(PROOF_FAULT_UNIT) PROOF_OLD_RTL=$(PROOF_FAULTS_DIR)/base/rtl \
-	  PROOF_NEW_RTL=$(PROOF_FAULTS_DIR)/$@/rtl PROOF_OUT=$(PROOF_FAULTS_DIR)/$@ PROOF_BASE_STEPS=5 \
+	  PROOF_NEW_RTL=$(PROOF_FAULTS_DIR)/$@/rtl PROOF_OUT=$(PROOF_FAULTS_DIR)/$@ PROOF_BASE_STEPS=$(PROOF_FAULT_STEPS) \
 	  TMPDIR=/tmp yosys -y formal/gating_equiv.py > $(PROOF_FAULTS_DIR)/$@/proof.log 2>&1
 	@log=$(PROOF_FAULTS_DIR)/$@/proof.log; \
 	 verdict=$$(cat $(PROOF_FAULTS_DIR)/$@/verdict 2>/dev/null || echo "no verdict"); \

@@ -8,23 +8,44 @@ FORMAL_DIR = os.path.dirname(os.path.abspath(__file__))
 
 # Steps of equal history that the induction step may assume, and the bounded
 # run from reset that gives the base case for them (reset in the first step).
-# PROOF_BASE_STEPS can lengthen the run, so that a fault that shows only a few
-# cycles after reset gives a trace and not just an unproven signal.
+# A unit can ask for more steps (induction_steps). PROOF_BASE_STEPS can
+# lengthen the run, so that a fault that shows only a few cycles after reset
+# gives a trace and not just an unproven signal.
 INDUCTION_STEPS = 2
-BASE_STEPS = max(INDUCTION_STEPS + 1, int(os.environ.get("PROOF_BASE_STEPS", "0")))
+
+
+def snapshot_current(prefix):
+    """The main side's snapshot loads only on an exchange that finds it stale
+    or with another clearing value. It matches the old snapshot, which loaded
+    on every exchange, because it already holds the counters whenever
+    status_stale is low. status_stale exists in the new copy only."""
+    pairs = [("status_drops", "drop_count"), ("status_frames", "frame_count"),
+             ("status_engine_cycles", "cycle_count"), ("status_engine_frames", "done_count"),
+             ("status_new_drops", "drop_pending")]
+    return [("snapshot_current", "!" + prefix + "status_stale",
+             [(prefix + held, prefix + source) for held, source in pairs])]
+
 
 # Each unit lists its resets. A signal that the change made different on
 # purpose is kept out of the matching (blacklist) and compared instead by an
 # invariant (name, condition, signals): the signals are equal in both copies
-# whenever the condition, itself a matched signal, is high.
+# whenever the condition, itself a matched signal, is high. An invariant of
+# the new copy alone (new_invariants: name, condition, pairs) relates its own
+# signals, for a register that the old RTL does not have: each pair is equal
+# in the new copy whenever the condition is true (a leading ! for low). An
+# output that only the new RTL has (new_outputs) becomes an internal signal.
 UNITS = {
     "foa_output": {"resets": ["rst_n"]},
     "foa_scheduler": {"resets": ["rst_n"]},
     "foa_framebuf": {"resets": ["rst_n"]},
     "foa_history": {"resets": ["rst_n"]},
-    "foa_regs_main": {"resets": ["rst_n"]},
+    "foa_regs_main": {
+        "resets": ["rst_n"],
+        "new_invariants": snapshot_current(""),
+    },
     "foa_regs": {
         "resets": ["reg_rst_n", "main_rst_n"],
+        "new_invariants": snapshot_current("u_main."),
         # The flop optimisation splits off the read selects of words 15 and 21,
         # which no read uses, and drops them from the new copy only. Without it
         # every flop bit stays and is compared.
@@ -74,6 +95,15 @@ def tie_scan_enable(module):
     wire.port_input = False
     module.fixup_ports()
     module.connect(ys.SigSpec(wire), ys.SigSpec(ys.State.S0, 1))
+
+
+def drop_outputs(module, names):
+    for name in names:
+        wire = module.wire(ys.IdString("\\" + name))
+        if wire is None or not wire.port_output:
+            raise SystemExit(f"PROOF ERROR: no output {name} in {module.name.str()}")
+        wire.port_output = False
+    module.fixup_ports()
 
 
 _names = iter(range(1, 1 << 30))
@@ -189,6 +219,8 @@ def prepare(design, folder, unit, tag):
     run(design, "opt_clean")
     module = design.module(ys.IdString("\\" + unit))
     tie_scan_enable(module)
+    if tag == "gate":
+        drop_outputs(module, UNITS[unit].get("new_outputs", []))
     gates, moved = ungate(module)
     print(f"PROOF {tag}: {gates} clock gates, {moved} flops moved to an enable")
     if tag == "gate" and moved == 0:
@@ -236,6 +268,37 @@ def add_invariants(module, config, merged):
                 add_equiv(module, f"proof_{name}_{signal}", gold, gate)
             else:
                 add_assert(module, gold, gate)
+
+
+def named(module, name, signal):
+    wire = module.addWire(ys.IdString("\\" + name), signal.size())
+    module.connect(ys.SigSpec(wire), signal)
+    return ys.SigSpec(wire)
+
+
+def add_new_invariants(module, config, merged):
+    """Compare pairs of signals of the new copy while its condition holds, as
+    $equiv cells that the induction assumes and proves like any other, or as
+    assertions in the base run."""
+    for name, condition, pairs in config.get("new_invariants", []):
+        held = sig(module, condition.lstrip("!") + "_gate")
+        for signal, reference in pairs:
+            value = sig(module, signal + "_gate")
+            expected = sig(module, reference + "_gate")
+            zero = ys.SigSpec(ys.State.S0, value.size())
+            if condition.startswith("!"):
+                value = module.Mux(new_name("held"), value, zero, held)
+                expected = module.Mux(new_name("held"), expected, zero, held)
+            else:
+                value = module.Mux(new_name("held"), zero, value, held)
+                expected = module.Mux(new_name("held"), zero, expected, held)
+            if merged:
+                # named, so that an unproven bit reads as the pair that broke
+                expected = named(module, f"proof_{name}.{reference}", expected)
+                value = named(module, f"proof_{name}.{signal}", value)
+                add_equiv(module, f"proof_{name}.{signal}_equal", expected, value)
+            else:
+                add_assert(module, expected, value)
 
 
 def check_sram_matching(module):
@@ -286,6 +349,8 @@ def main():
     unit = os.environ["PROOF_UNIT"]
     out = os.environ["PROOF_OUT"]
     config = UNITS[unit]
+    steps = config.get("induction_steps", INDUCTION_STEPS)
+    base_steps = max(steps + 1, int(os.environ.get("PROOF_BASE_STEPS", "0")))
     os.makedirs(out, exist_ok=True)
     start = time.time()
 
@@ -307,8 +372,9 @@ def main():
     srams = check_sram_matching(module)
     check_driven(module)
     add_invariants(module, config, merged=True)
-    run(design, f"equiv_simple -seq {INDUCTION_STEPS}")
-    run(design, f"equiv_induct -seq {INDUCTION_STEPS}")
+    add_new_invariants(module, config, merged=True)
+    run(design, f"equiv_simple -seq {steps}")
+    run(design, f"equiv_induct -seq {steps}")
     run(design, "equiv_status")
     total = sum(1 for cell in module.cells_.values() if cell.type.str() == "$equiv")
     failed = unproven(module)
@@ -327,9 +393,10 @@ def main():
     run(design, f"equiv_make -make_assert -blacklist {blacklist} gold gate base")
     run(design, "hierarchy -top base")
     add_invariants(design.module(ys.IdString("\\base")), config, merged=False)
+    add_new_invariants(design.module(ys.IdString("\\base")), config, merged=False)
     resets = " ".join(f"-set-at 1 {name} 0" for name in config["resets"])
     report = os.path.join(out, "base_case.txt")
-    run(design, f"tee -o {report} sat -seq {BASE_STEPS} -prove-asserts -set-init-zero {resets} -show-inputs base")
+    run(design, f"tee -o {report} sat -seq {base_steps} -prove-asserts -set-init-zero {resets} -show-inputs base")
     with open(report) as handle:
         base = "PASS" if "no model found: SUCCESS" in handle.read() else "FAIL"
 
@@ -339,7 +406,7 @@ def main():
         verdict = "UNDECIDED"
     else:
         verdict = "PASS"
-    detail = (f"{total - len(failed)}/{total} signals proved, base {BASE_STEPS} steps {base.lower()}, "
+    detail = (f"{total - len(failed)}/{total} signals proved, base {base_steps} steps {base.lower()}, "
               f"{srams} SRAMs compared at their pins")
     with open(os.path.join(out, "verdict"), "w") as handle:
         handle.write(f"{unit} {verdict} {time.time() - start:.0f} s ({detail})\n")
