@@ -13,6 +13,7 @@ include flow/route.mk
 include flow/handoff.mk
 include flow/paths.mk
 include flow/density.mk
+include flow/drc_extra.mk
 include verify.mk
 include ci.mk
 include tests/checks.mk
