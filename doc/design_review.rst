@@ -315,7 +315,7 @@ table says.
      - serious
      - The gates of the free clock stand in one group at the core's centre,
        placed after placement has settled. The enables are not registered
-       ahead, because the routed paths leave them over 2 ns.
+       ahead, because the routed paths leave them at least 1.71 ns.
      - run r16 (setup slack of every gate enable, clock report, power
        breakdown)
    * - The register main side's event strobes are clocked on every edge,

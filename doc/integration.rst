@@ -6,8 +6,8 @@ GDS, a LEF abstract, Liberty timing at the slow, typical and fast corners,
 the netlist, its parasitics and the constraints of the functional and scan
 shift modes. The ports and registers are described in the interface document
 (Muroran-FOA interface) and the design in the specification (Muroran-FOA
-specification). Every figure here comes from run r14, the release run of
-commit c03f567, unless a table says otherwise.
+specification). Every figure here comes from run r16, the release run of
+release 1.1 (commit f1bf130), unless a table says otherwise.
 
 Outline and keep-out
 --------------------
@@ -44,12 +44,12 @@ north or south edge, on a raster of 0.96 um. They sit in the channels that
 the floorplan leaves between the SRAMs, so the chip reaches them between the
 frame buffers.
 
-.. table:: Pin groups (r14)
+.. table:: Pin groups (r16)
 
    ======================================================= ===== ===================
    Pins                                                    Edge  x (um)
    ======================================================= ===== ===================
-   ``res_*``, ``clk``, ``rst_n``                           north 939.36 to 1002.72
+   ``res_*``, ``clk``, ``rst_n``                           north 913.44 to 1002.72
    ``reg_*``, ``clk_reg``, ``rst_reg_n``                   north 1797.60 to 1886.88
    ``smp_*``                                               south 576.48 to 589.92
    ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``   south 650.40 to 949.92
@@ -86,23 +86,23 @@ measured with a space check of our own, because the kit's rule missed a
 planted fault. The straps cover 28.5% of the macro, which counts toward the
 chip's TopMetal2 density (TM2.c, at least 25%).
 
-The IR-drop figure of r14 takes its supply at these crossings, with the
+The IR-drop figure of r16 takes its supply at these crossings, with the
 chip's straps centred at y = 125 + 100 k um for ``VDD`` (k = 0 to 19, 1,428
 feed points) and y = 75 + 100 k um for ``VSS`` (k = 0 to 20, 1,521 feed
 points). If the chip's straps end up elsewhere, the figure must be computed
 again with the real crossings.
 
-.. table:: Static IR drop at full load, typical corner (r14)
+.. table:: Static IR drop at full load, typical corner (r16)
 
-   ====== ========= =============== ====== ==================================
+   ====== ========= =============== ====== ==========================================
    Rail   Drop      Share of 1.2 V  Limit  Worst point (um)
-   ====== ========= =============== ====== ==================================
-   VDD    0.308 mV  0.026%          3%     (967.92, 2121.09), the clock root
-   VSS    0.314 mV  0.026%          3%     (1437.49, 997.67), a logic cell
-   ====== ========= =============== ====== ==================================
+   ====== ========= =============== ====== ==========================================
+   VDD    0.432 mV  0.036%          3%     (1393.90, 1077.79), a buffer of the gate group
+   VSS    0.485 mV  0.040%          3%     (111.41, 1595.49), a logic cell
+   ====== ========= =============== ====== ==========================================
 
 The drop is computed with ideal supplies at the feed points and the
-full-load power of 30.60 mW. The chip's own drop from its pads to the feed
+full-load power of 28.58 mW. The chip's own drop from its pads to the feed
 points comes on top of it, because the two levels share the 3% limit.
 
 Clocks
@@ -115,24 +115,32 @@ the clock pin to the registers' clock pins, and the skew between them. The
 Liberty views carry these delays in their arcs, so the chip's timing needs
 no latency set by hand.
 
-.. table:: Clock insertion delay and skew (ns, r14)
+.. table:: Clock insertion delay and skew (ns, r16)
 
    ======= ====== ===== ===== ===== ===== ============== ==========
    Clock   Corner Min   Mean  Max   Skew  SRAMs to mean  Registers
    ======= ====== ===== ===== ===== ===== ============== ==========
-   clk     slow   2.042 2.210 2.498 0.457 0.219          14,949
-   clk     fast   0.904 0.989 1.221 0.318 0.116          14,949
-   clk_reg slow   1.016 1.059 1.100 0.084                644
-   clk_reg fast   0.443 0.463 0.478 0.036                644
+   clk     slow   2.018 2.188 2.334 0.316 0.119          14,950
+   clk     typ    1.321 1.419 1.553 0.233 0.094          14,950
+   clk     fast   0.904 0.972 1.098 0.194 0.077          14,950
+   clk_reg slow   1.432 1.451 1.485 0.053                644
+   clk_reg typ    0.911 0.930 0.945 0.034                644
+   clk_reg fast   0.616 0.627 0.638 0.023                644
    ======= ====== ===== ===== ===== ===== ============== ==========
 
-``make clock-report`` gives these from the arrival at every register and
-SRAM clock pin of the final database, timed with the router's extraction
-at each corner. The typical corner's insertion delays are carried in the
-arcs of the typical Liberty view. The spread of ``clk`` is set by a few
-free-clock registers at the end of long root wires and a few gated groups
-split across the history SRAM (runs r13); sign-off times every path with
-these arrivals.
+``make clock-report`` gives the slow and fast rows from the arrival at every
+register and SRAM clock pin of the final database, timed with the router's
+extraction, and ``make clock-typical`` the typical rows. The typical
+corner's insertion delays are carried in the arcs of the typical Liberty
+view.
+
+Inside the macro ``clk`` first reaches a group of 27 clock gates at the
+core's centre, about 0.5 to 1.7 ns after the pin at the slow corner, and
+each unit's branch runs from there behind its gate. Only the branches to a
+few free-running flops (reset and handshake synchronisers, the period
+counter, the sample input and the output FIFO's flags) run whenever the
+clock runs. The gate enables are timed at the gates, with at least 1.71 ns
+of setup slack at the slow corner.
 
 The Liberty models carry no derate on their arcs. The chip applies its 5%
 early and late derates to the macro's arcs as to any cell, or its
@@ -165,8 +173,8 @@ and outputs as loaded with 10 fF.
    ============================================ ========= =========== ===========
 
 Resets, scan and test ports get 40% of their clock's period. Sign-off holds
-every register on a port close to its clock's mean arrival, and r14 measured
-at most 0.199 ns (``clk``) and 0.033 ns (``clk_reg``) from it in the
+every register on a port close to its clock's mean arrival, and r16 measured
+at most 0.208 ns (``clk``) and 0.028 ns (``clk_reg``) from it in the
 functional mode over all corners.
 
 Resets
@@ -195,20 +203,20 @@ Scan is full, in eight chains. Chains 0 to 6 are on ``clk`` and chain 7 on
 ``clk_reg``, and no chain mixes clocks. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``.
 
-.. table:: Scan chains (r14)
+.. table:: Scan chains (r16)
 
    ====== ======== ======
    Chain  Clock    Flops
    ====== ======== ======
    0      clk      2,135
    1      clk      2,136
-   2      clk      2,135
-   3      clk      2,136
-   4      clk      2,135
+   2      clk      2,136
+   3      clk      2,135
+   4      clk      2,136
    5      clk      2,136
    6      clk      2,136
    7      clk_reg  644
-   total           15,593
+   total           15,594
    ====== ======== ======
 
 For a test, the tester holds ``test_mode`` at 1 throughout, which takes both
@@ -226,35 +234,49 @@ The table gives power at the typical corner (1.2 V, 25 C) for three runs of
 the testbench on the final netlist with extracted parasitics. Full load is
 eight channels at a hop of 4 (98.4% overlap), idle has the clocks running and
 no channel enabled, and two channels run at a hop of 64 (75% overlap). The
-clock tree is every clock buffer that the tree builder placed (4,573) and
-every clock gate (2,914), with the nets that they drive. The SRAM figures
-come from the kit's typical Liberty of the SRAMs. ``make power-table`` writes
-the table from the three sign-off power runs and checks that each instance
-list adds up to its run's totals.
+clock tree is every clock buffer that the tree builder placed and every
+clock gate, with the nets that they drive. The SRAM figures come from the
+kit's typical Liberty of the SRAMs. ``make power-table`` writes the table
+from the three sign-off power runs and checks that each instance list adds
+up to its run's totals.
 
-.. table:: Power by workload, typical corner (r14)
+.. table:: Power by workload, typical corner (r16, release 1.1; r14, release 1.0, in parentheses)
 
-   ======================================= ============= ============= =========================
-   Figure                                  Full load     Idle          Two channels, 75% overlap
-   ======================================= ============= ============= =========================
-   Standard cells, internal (mW)           14.708        1.228         1.559
-   Standard cells, switching (mW)          7.198         0.753         0.902
-   Standard cells, leakage (mW)            0.027         0.026         0.027
-   Standard cells, total (mW)              21.933        2.008         2.487
-   SRAMs, internal (mW)                    8.645         0.289         0.474
-   SRAMs, switching (mW)                   0.022         0.000         0.001
-   SRAMs, leakage (mW)                     0.005         0.005         0.005
-   SRAMs, total (mW)                       8.671         0.294         0.479
-   Clock tree (mW)                         10.209        1.551         1.762
-   Clock tree, share of standard cells (%) 46.5          77.3          70.8
-   Standard cells against full load (%)    100.00        9.15          11.34
-   Activity window (us)                    25.2 to 940.7 9.3 to 87.4   25.2 to 1275.1
-   ======================================= ============= ============= =========================
+   ======================================= ================= ================= =========================
+   Figure                                  Full load         Idle              Two channels, 75% overlap
+   ======================================= ================= ================= =========================
+   Standard cells, internal (mW)           14.839 (14.708)   0.799 (1.228)     1.152 (1.559)
+   Standard cells, switching (mW)          7.479 (7.198)     0.251 (0.753)     0.420 (0.902)
+   Standard cells, leakage (mW)            0.027 (0.027)     0.026 (0.026)     0.027 (0.027)
+   Standard cells, total (mW)              22.345 (21.933)   1.077 (2.008)     1.598 (2.487)
+   SRAMs, internal (mW)                    6.208 (8.645)     0.000 (0.289)     0.020 (0.474)
+   SRAMs, switching (mW)                   0.025 (0.022)     0.000 (0.000)     0.001 (0.001)
+   SRAMs, leakage (mW)                     0.005 (0.005)     0.005 (0.005)     0.005 (0.005)
+   SRAMs, total (mW)                       6.237 (8.671)     0.005 (0.294)     0.025 (0.479)
+   Clock tree (mW)                         10.268 (10.209)   0.793 (1.551)     1.031 (1.762)
+   Clock tree, share of standard cells (%) 46.0 (46.5)       73.7 (77.3)       64.5 (70.8)
+   Standard cells against full load (%)    100.00            4.82 (9.15)       7.15 (11.34)
+   ======================================= ================= ================= =========================
 
-The macro draws 30.60 mW at full load. The specification's limits are 15% of
-full-load standard-cell power at idle and 30% with two channels. At idle
-the clock tree down to the unit clock gates takes 77% of the standard-cell
-power, and the flops on the free-running clock take most of the rest.
+The activity windows are 25.2 to 940.7 us (full load), 9.3 to 87.4 us
+(idle) and 25.2 to 1275.1 us (two channels) of the bench runs, the same in
+both releases. The macro draws 28.58 mW at full load (30.60 mW in release
+1.0). The specification's limits are 15% of full-load standard-cell power at
+idle and 30% with two channels.
+
+The next table splits the same runs by where the power is spent: the
+clock tree from the pin to the gate group, below the group and below the
+leaf gates, the gates themselves, flops behind gates and on the free clock,
+the register clock, and the logic by unit. ``make power-breakdown`` writes
+it (``runs/power_breakdown_r16.rst``, and ``runs/power_breakdown_r14.rst``
+for release 1.0).
+
+.. include:: ../runs/power_breakdown_r16.rst
+
+At idle the free ``clk`` tree from the pin to the gate group and to the
+free-running flops takes 0.44 mW, the register domain's clock and its copy
+of the status snapshot, loaded on every exchange, 0.26 mW, and the
+free-running flops 0.16 mW.
 
 Fill and density
 ----------------
@@ -273,10 +295,13 @@ length of Metal1 to Metal3 wires faces fill within 1 um.
 Not checked
 -----------
 
-* The kit's extra DRC rules were not run, because a release leaves them out
-  above 10,000 cells. The kit's density rules were run by
-  ``make density-check`` and not by sign-off, because they include TM2.c,
-  the chip's TopMetal2 density.
+* The kit's extra DRC rules have not finished on the macro's GDS (see the
+  run records r16 and the README): its extra deck runs on one core for
+  more than two and a half hours at this size. Placed once each, the kit's
+  cells and SRAMs that the macro uses break only pSD.k, in a lone
+  sg13g2_fill_1, which the neighbouring cells' pSD covers in the macro. The kit's density rules
+  were run by ``make density-check`` and not by sign-off, because they
+  include TM2.c, the chip's TopMetal2 density.
 * The fill is in neither the parasitics nor the timing views, so its
   coupling is not in the macro's timing.
 * Power comes from activity without cell delays, so glitch power is left

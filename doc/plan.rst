@@ -527,7 +527,9 @@ These enables, and those of the SRAM, event and snapshot gates below, are
 combinational
 terms of flops in the unit and its neighbours. They are the exceptions to
 the rule that enables are registered a cycle ahead, because the routed
-layout leaves each of them more than 2 ns of setup slack at the slow corner
+layout leaves them ample setup slack at the slow corner: more than 2.2 ns at
+every unit, SRAM, event and snapshot gate, and 1.71 ns at the worst gate of
+the group, one that synthesis put on the decimator's channel-enable flags
 (run r16). Sign-off times every one at its gate, in both modes and at every
 corner.
 

@@ -31,4 +31,14 @@ beside this file.
    r13d   r13b, tree on extraction      finish           +0.022   0.000    +0.039  --               0     --
    r13e   r13b, rows moved off keep-out global route     -0.356   --       --      --               --    --
    r14    release run of c03f567        sign-off         +0.159   0.000    +0.066  15 (691)         0     3,831,611 (67%)
+   r15a   SRAM gates, group at the pin  global route     -6.485   -320.0   -0.234  71 (12,747)      --    3,856,348 (67%)
+   r15c   SRAM gates alone              global route     -0.297   -0.747   +0.025  22 (5,256)       --    3,856,871 (67%)
+   r15d   r15c, group after placement   global route     -3.589   -50.31   +0.073  7 (4,668)        --    3,853,688 (67%)
+   r15e   r15c, ENGINE_SHARE 0.5        global route     +0.122   0.000    -0.103  9 (1,756)        --    3,858,979 (67%)
+   r15f   r15e, group at the pin        finish           +0.098   0.000    +0.064  11 (1,816)       0     3,849,798 (67%)
+   r15g   r15f, group at the centre     finish           +0.476   0.000    +0.072  --               0     --
+   r15h   r15g, strobes, stale, flag    finish           +0.338   0.000    +0.060  6 (2,310)        0     3,828,310 (67%)
+   r15i   r15h, compare for the flag    global route     -1.408   -33.74   +0.055  19 (4,680)       --    3,861,726 (67%)
+   r15j   r16, tree slew aim 0.20 ns    global route     -0.895   -3.064   +0.036  10 (2,805)       --    --
+   r16    release run of f1bf130        sign-off         +0.351   0.000    +0.067  8 (2,570)        0     3,841,510 (67%)
    ====== ============================= ================ ======== ======== ======= ================ ===== ====================
