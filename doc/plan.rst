@@ -594,6 +594,34 @@ with its configuration shadow and status copy, the period counter and the
 free clock tree to the gate group switch. At least 90% of flops sit behind a
 gate.
 
+Partial-load power
+~~~~~~~~~~~~~~~~~~
+
+Release 1.1 aims at 1.00 mW of standard-cell power at idle, 0.05 mW of SRAM
+power at idle, 1.75 mW of standard-cell power with two channels and at most
+22.37 mW at full load, all at the typical corner on the bench windows of
+the sign-off power runs. Release 1.0 drew 2.008, 0.294, 2.487 and 21.933 mW.
+A breakdown of its power by where it is spent (``make power-breakdown``)
+found these causes, and the clock gating above is their fix:
+
+.. table:: Causes of idle power and their fixes (mW, release 1.0 to 1.1)
+
+   ================================================= ============== =============
+   Cause                                             Release 1.0    Release 1.1
+   ================================================= ============== =============
+   free clock tree out to unit gates at their units  1.205          0.443
+   SRAM clock edges without an access                0.294          0.005
+   free-running flops (event strobes among them)     0.254          0.156
+   main snapshot loaded on every exchange            in 0.182       in 0.109
+   register domain's clock and status copy           0.213          0.264
+   ================================================= ============== =============
+
+The register domain still copies the main side's snapshot on every exchange,
+and that copy and its tree keep the idle target open at 1.077 mW. With two
+channels the block draws 1.598 mW and at full load 22.345 mW, where the
+gated branches from the group out to the units cost 0.8 mW more than the
+branches below the unit gates of release 1.0, and the SRAMs 2.4 mW less.
+
 Unit interfaces
 ---------------
 
