@@ -295,13 +295,11 @@ length of Metal1 to Metal3 wires faces fill within 1 um.
 Not checked
 -----------
 
-* The kit's extra DRC rules have not finished on the macro's GDS (see the
-  run records r16 and the README): its extra deck runs on one core for
-  more than two and a half hours at this size. Placed once each, the kit's
-  cells and SRAMs that the macro uses break only pSD.k, in a lone
-  sg13g2_fill_1, which the neighbouring cells' pSD covers in the macro. The kit's density rules
-  were run by ``make density-check`` and not by sign-off, because they
-  include TM2.c, the chip's TopMetal2 density.
+* The kit's extra DRC rules ran once on the macro's GDS (run r16) and found
+  no marker; the main tables marked only off-grid Metal1 pin shapes inside
+  the kit's SRAMs. The kit's density rules were run by ``make
+  density-check`` and not by sign-off, because they include TM2.c, the
+  chip's TopMetal2 density.
 * The fill is in neither the parasitics nor the timing views, so its
   coupling is not in the macro's timing.
 * Power comes from activity without cell delays, so glitch power is left

@@ -87,18 +87,24 @@ deck (``sg13g2_maximal``, 272 rules, none of them in the main tables) on a
 core of its own.
 
 On r16's GDS (the working tree's build of the same DEF), started at 04:22
-beside the release run with two workers, the 37 main tables ended at 06:58
-(156 minutes) with no marker of the block's own. This run did not leave the
-off-grid check out, and its table marked the 10,240 off-grid Metal1 pin
-shapes inside the SRAM macros, as on release 1.0. The extra deck prints its
-results only when it ends, and at 07:10, after 168 minutes, it had not
-ended; it was left running, and its result is not part of this release. Its
-rules that can fire on this block are those of NWell,
-Activ, GatPoly, pSD, Cont, Metal1 to Metal5, Via1 to Via4, the fillers and
-latch-up, since the GDS has no thick oxide, buried layer, salicide block,
-MIM, pads, seal ring, TopMetal2 or slits.
+beside the release run with two workers, the whole run took 10,612 s (2 h
+57 min, 9.2 GB), the extra deck alone 10,606 s on its core. The extra deck
+found no marker. The 37 main tables found none of the block's own; this run
+did not leave the off-grid check out, and its table marked 10,240 off-grid
+Metal1 pin shapes, every one inside the bounding box of an SRAM macro (as on
+release 1.0), which the block cannot change and sign-off reads as black
+boxes. ``make drc-extra`` leaves that check out. Of the extra deck, the
+rules that can fire on this block are those of NWell, Activ, GatPoly, pSD,
+Cont, Metal1 to Metal5, Via1 to Via4, the fillers and latch-up, since the
+GDS has no thick oxide, buried layer, salicide block, MIM, pads, seal ring,
+TopMetal2 or slits.
 
-Two partial checks stand in so far. The extra deck on one placed copy of
+::
+
+   Total DRC Run time: 10612.53 seconds (including execution, analysis, and reporting)
+   drc_extra: FAIL, 10240 markers of 1 rule: metal1_pin_Offgrid
+
+Before this run, the extra deck on one placed copy of
 every kit cell and SRAM that the block uses (516 s) broke only pSD.k, on a
 lone sg13g2_fill_1 (0.22 um2 of pSD against 0.25), and pSD.k alone on the
 release 1.0 GDS found nothing, because the neighbouring cells' pSD covers
