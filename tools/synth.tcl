@@ -26,6 +26,12 @@ set_design_rules -same_polarity
 # fine-grained clock gates on every enabled register group
 set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
 
+# Each unit is built as a module of its own and written flat with its path
+# in every cell's name, so that the layout can hold it to its area and a
+# change inside one unit leaves the others' logic as it was.
+set_keep_hierarchy foa_engine foa_band foa_decimator foa_history foa_framebuf foa_scheduler \
+  foa_averager foa_output foa_regs foa_regs_main foa_reset_sync
+
 read_rtl -top foa {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
@@ -44,4 +50,4 @@ report_results > $out/synth_results.rpt
 report_cell_usage > $out/synth_cells.rpt
 report_estimate > $out/synth_estimate.rpt
 report_checks -path_count 20 > $out/synth_paths.rpt
-write_netlist $::env(BUILD_DIR)/1_synth.v
+write_netlist -flat -paths $::env(BUILD_DIR)/1_synth.v
