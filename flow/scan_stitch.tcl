@@ -118,23 +118,36 @@ foreach {clock order} $stitched {
     puts $listing "$chain [$flop getName]"
   }
 
-  # the tie cell that held scan_out low goes with its net
+  # The tie cell that held scan_out low goes with its net, and so does the
+  # port buffer between them, back to the first net that still has a load.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set tied [$scan_out getNet]
+  set unloaded [list [$scan_out getNet]]
   $scan_out disconnect
-  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+  while {[llength $unloaded] > 0} {
+    set tied [lindex $unloaded 0]
+    set unloaded [lrange $unloaded 1 end]
+    if {$tied eq "NULL" || [llength [$tied getBTerms]] > 0} {
+      continue
+    }
     set loads 0
     foreach iterm [$tied getITerms] {
       if {[$iterm isInputSignal]} {
         incr loads
       }
     }
-    if {$loads == 0} {
-      foreach iterm [$tied getITerms] {
-        odb::dbInst_destroy [$iterm getInst]
-      }
-      odb::dbNet_destroy $tied
+    if {$loads > 0} {
+      continue
     }
+    foreach iterm [$tied getITerms] {
+      set driver [$iterm getInst]
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend unloaded [$input getNet]
+        }
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $tied
   }
   $scan_out connect $previous
 
