@@ -17,6 +17,7 @@ include flow/drc_extra.mk
 include verify.mk
 include ci.mk
 include tests/checks.mk
+include status_reset.mk
 include scripts/power.mk
 include formal.mk
 include formal_mutants.mk

@@ -7,7 +7,7 @@ SIGNOFF_OUT ?= build/signoff
 
 # Each step runs in turn, and the first that fails ends the run.
 CI_STEPS := model-checks signoff-function check-floorplan signoff-early eco signoff-layout equiv-ci \
-  gated-share xstate scan-shift power-sources-check sram-reads check-faults-fast power-table-cases
+  gated-share xstate status-reset scan-shift power-sources-check sram-reads check-faults-fast power-table-cases
 
 ci:
 	@passed=0; \

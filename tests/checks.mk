@@ -17,7 +17,8 @@ fault_unplanted = { echo "$@: FAIL (the fault could not be planted, log $(FAULTS
 
 FAULT_CASES := fault-floorplan-pin fault-floorplan-sram fault-floorplan-arrangement \
   fault-clock-skew fault-gated-share fault-gated-tied fault-scan-broken fault-scan-swapped \
-  fault-power-ratios fault-power-sources fault-xstate fault-xstate-netlist fault-sram-reads
+  fault-power-ratios fault-power-sources fault-xstate fault-xstate-netlist fault-sram-reads \
+  fault-status-reset
 
 .PHONY: check-faults check-faults-fast $(FAULT_CASES)
 
