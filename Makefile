@@ -27,7 +27,7 @@ RTL_FILES ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)
 export THREADS BUILD_DIR RTL_FILES
 
 LOGS := $(BUILD_DIR)/logs
-FLOW_COMMON := flow/load.tcl flow/config.mk $(SDC_FILE) constraints/foa_common.sdc $(PNR_SETUP_TCL)
+FLOW_COMMON := flow/load.tcl flow/unit_areas.tcl flow/config.mk $(SDC_FILE) constraints/foa_common.sdc $(PNR_SETUP_TCL)
 
 .PHONY: synth floorplan place picture check-floorplan clean-foa
 

@@ -44,11 +44,8 @@ SRAM_CHANNEL     := 100
 SRAM_HALO        := 10
 SOUTH_STRIP_Y    := 280
 CAPTURE_ROW      := 120
-# Share of the height between the strips that each engine takes above its
-# lower bank. At 0.6 the band units below had too little room and spread
-# round the south frame buffers, where the accumulate paths and the south
-# channels failed at global route (runs/r15_clock_gates.rst).
-ENGINE_SHARE     := 0.5
+# height of the capture flops' strip along a frame buffer's pins
+CAPTURE_STRIP    := 30
 SIGNAL_LAYERS    := Metal1-Metal5
 
 # power grid
@@ -67,9 +64,11 @@ PLACE_DENSITY    := 0.68
 CLOCK_GATES_PER_ROW := 8
 CLOCK_GATE_GROUP    := centre
 SCAN_CHAINS      := 8
+# least share of a unit's cell area that placement must keep in its area
+UNIT_MIN_SHARE   := 0.85
 
 export KIT_VIEWS TECH_LEF CELL_LEF SRAM_LEFS SLOW_LIBS FAST_LIBS RC_TCL SDC_FILE DONT_USE
 export CORE_UTILIZATION ASPECT_RATIO FROZEN_DIE CORE_MARGIN KEEPOUT_SIZE SRAM_CHANNEL SRAM_HALO
-export SOUTH_STRIP_Y CAPTURE_ROW ENGINE_SHARE SIGNAL_LAYERS
+export SOUTH_STRIP_Y CAPTURE_ROW CAPTURE_STRIP SIGNAL_LAYERS
 export RAIL_WIDTH TM1_STRAP_WIDTH TM1_STRAP_PITCH
-export SRAM_STRAP_WIDTH SRAM_STRAP_PITCH PLACE_DENSITY CLOCK_GATES_PER_ROW CLOCK_GATE_GROUP SCAN_CHAINS
+export SRAM_STRAP_WIDTH SRAM_STRAP_PITCH PLACE_DENSITY CLOCK_GATES_PER_ROW CLOCK_GATE_GROUP SCAN_CHAINS UNIT_MIN_SHARE

@@ -7,6 +7,8 @@ source [file join [file dirname [info script]] load.tcl]
 # Timing is repaired only once the clock tree stands, because hold repair on
 # ideal clocks pads paths into the SRAMs that the tree will change anyway.
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+source [file join [file dirname [info script]] unit_areas.tcl]
+release_units $block
 estimate_parasitics -placement
 protect_sram_reads $block
 repair_design

@@ -153,9 +153,14 @@ set east_x [expr {$fb0_x + $fb_width + $channel}]
 
 # Each engine's banks sandwich it with their pins facing each other. The upper
 # bank sits a capture row below the north strip, and the lower one leaves the
-# rest of the middle to the band unit.
+# rest of the middle to the band unit. The height between them is shared in
+# proportion to the two units' cell areas, so that each gets its area.
+source [file join [file dirname [info script]] unit_areas.tcl]
+set unit_areas [unit_cell_areas $block]
+set engine_share [expr {[dict get $unit_areas engine0] / ([dict get $unit_areas engine0] + [dict get $unit_areas band0])}]
+puts [format "  engine share of the middle height %.3f" $engine_share]
 set upper_bank_y [expr {$north_y - $capture_row - $bank_height}]
-set engine_span [expr {$::env(ENGINE_SHARE) * ($upper_bank_y - $south_top - $capture_row - $bank_height)}]
+set engine_span [expr {$engine_share * ($upper_bank_y - $south_top - $capture_row - $bank_height)}]
 set lower_bank_y [expr {$upper_bank_y - $engine_span - $bank_height}]
 
 set placements [list \
@@ -181,6 +186,8 @@ foreach {name x y orient} $placements {
 
 set halo $::env(SRAM_HALO)
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+write_unit_areas $block $unit_areas $build/unit_areas.json
 
 # The placer would fill the channels between SRAMs with logic, which then
 # crowds the routes into the north pins and the frame buffers. Soft

@@ -10,6 +10,11 @@ buffer_ports
 # from here on.
 protect_sram_reads $block
 
+# every unit in its area of the floorplan
+source [file join [file dirname [info script]] unit_areas.tcl]
+source $build/unit_areas.tcl
+hold_units $block $unit_boxes
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 write_db $build/3_1_global_place.odb

@@ -1,0 +1,308 @@
+# Unit areas of the core, sourced by the floorplan
+
+# units and the cell name prefixes that synthesis gives them, longest first
+set unit_prefixes {
+  engine0    {g_engine[0].u_engine.}
+  band0      {g_engine[0].u_band.}
+  engine1    {g_engine[1].u_engine.}
+  band1      {g_engine[1].u_band.}
+  regs_main  {u_regs.u_main.}
+  regs_clock {u_regs. u_reg_reset.}
+  decimator  {u_decimator. u_history.}
+  framebuf   {u_framebuf.}
+  scheduler  {u_scheduler. u_main_reset.}
+  averager   {u_averager.}
+  output     {u_output.}
+}
+
+proc unit_of_name {name} {
+  set name [string map {\\ ""} $name]
+  set best ""
+  set best_length 0
+  foreach {unit prefixes} $::unit_prefixes {
+    foreach prefix $prefixes {
+      set length [string length $prefix]
+      if {$length > $best_length && [string equal -length $length $prefix $name]} {
+        set best $unit
+        set best_length $length
+      }
+    }
+  }
+  return $best
+}
+
+# Cell area of each unit, with every flop counted as the scan flop that
+# replaces it, and the free clock's gates counted apart because they are
+# placed as a group of their own.
+proc unit_cell_areas {block} {
+  set db [ord::get_db]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set areas [dict create gates 0.0 gate_count 0 gate_width 0.0]
+  foreach {unit prefixes} $::unit_prefixes {
+    dict set areas $unit 0.0
+  }
+  set clock_net [[$block findBTerm clk] getNet]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set unit [unit_of_name [$inst getName]]
+    if {$unit eq ""} {
+      continue
+    }
+    if {[regexp {^sg13g2_s?lgcp_} [$master getName]] && [[$inst findITerm CLK] getNet] eq $clock_net} {
+      set unit gates
+      dict incr areas gate_count
+      dict set areas gate_width [expr {double([$master getWidth]) / $dbu}]
+    }
+    set scan_master [$db findMaster [regsub {^sg13g2_(dfrbp)} [$master getName] {sg13g2_s\1}]]
+    if {$scan_master ne "NULL"} {
+      set master $scan_master
+    }
+    dict set areas $unit [expr {[dict get $areas $unit] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return $areas
+}
+
+# Boxes of each unit, in microns, from the SRAMs that it serves, each sized
+# from the unit's cell area at the placement density. Every box edge is an
+# SRAM edge, a channel's centre line or the edge of a box sized before it.
+proc write_unit_areas {block areas path} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set density $::env(PLACE_DENSITY)
+  set halo $::env(SRAM_HALO)
+  set strip $::env(CAPTURE_STRIP)
+  set keepout $::env(KEEPOUT_SIZE)
+  set core [$block getCoreArea]
+  set core_x1 [expr {[$core xMin] / double($dbu)}]
+  set core_y1 [expr {[$core yMin] / double($dbu)}]
+  set core_x2 [expr {[$core xMax] / double($dbu)}]
+
+  foreach {key name} {
+    fb0 {u_framebuf.g_port[0].u_port.u_sram.u_macro}
+    fb1 {u_framebuf.g_port[1].u_port.u_sram.u_macro}
+    fb2 {u_framebuf.g_port[2].u_port.u_sram.u_macro}
+    fb3 {u_framebuf.g_port[3].u_port.u_sram.u_macro}
+    fb4 {u_framebuf.g_port[4].u_port.u_sram.u_macro}
+    history {u_history.u_history_sram.u_macro}
+    upper0 {g_engine[0].u_engine.u_bank0.u_macro}
+    lower0 {g_engine[0].u_engine.u_bank1.u_macro}
+    upper1 {g_engine[1].u_engine.u_bank0.u_macro}
+    lower1 {g_engine[1].u_engine.u_bank1.u_macro}
+  } {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "unit areas: no SRAM $name"
+    }
+    set box [$inst getBBox]
+    set sram($key) [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+  }
+  lassign $sram(fb1) - - west_edge
+  lassign $sram(fb0) centre_left north_y centre_right
+  lassign $sram(fb4) east_edge
+  set west_x [expr {($west_edge + $centre_left) / 2.0}]
+  set east_x [expr {($centre_right + $east_edge) / 2.0}]
+  lassign $sram(history) - south_y - south_top
+
+  # Engines between their banks, across the whole column. Each band unit
+  # takes the width that its cell area needs at the height under its lower
+  # bank, from the core's edge, and the averager fills the middle between
+  # the two band units.
+  set boxes [dict create]
+  set band_y1 [expr {[lindex $sram(fb2) 3] + $halo + $strip}]
+  set band_y2 [expr {[lindex $sram(lower0) 1] - $halo}]
+  set band_width [expr {max([dict get $areas band0], [dict get $areas band1]) / $density / ($band_y2 - $band_y1)}]
+  foreach engine {0 1} {
+    set upper_y [lindex $sram(upper$engine) 1]
+    set lower_top [lindex $sram(lower$engine) 3]
+    if {$engine == 0} {
+      dict set boxes engine0 [list [list $core_x1 [expr {$lower_top + $halo}] $west_x [expr {$upper_y - $halo}]]]
+      dict set boxes band0 [list [list $core_x1 $band_y1 [expr {$core_x1 + $band_width}] $band_y2]]
+    } else {
+      dict set boxes engine1 [list [list $east_x [expr {$lower_top + $halo}] $core_x2 [expr {$upper_y - $halo}]]]
+      dict set boxes band1 [list [list [expr {$core_x2 - $band_width}] $band_y1 $core_x2 $band_y2]]
+    }
+  }
+  set averager_x1 [expr {$core_x1 + $band_width}]
+  set averager_x2 [expr {$core_x2 - $band_width}]
+  set averager_y2 [expr {$band_y1 + [dict get $areas averager] / $density / ($averager_x2 - $averager_x1)}]
+  dict set boxes averager [list [list $averager_x1 $band_y1 $averager_x2 $averager_y2]]
+
+  # frame buffer capture strips on each frame buffer's pin side
+  set framebuf_boxes {}
+  foreach key {fb0 fb1 fb4} {
+    lassign $sram($key) x1 y1 x2
+    lappend framebuf_boxes [list $x1 [expr {$y1 - $halo - $strip}] $x2 [expr {$y1 - $halo}]]
+  }
+  foreach key {fb2 fb3} {
+    lassign $sram($key) x1 - x2 y2
+    lappend framebuf_boxes [list $x1 [expr {$y2 + $halo}] $x2 [expr {$y2 + $halo + $strip}]]
+  }
+
+  # Centre column above the averager. The result stream stands in the west
+  # part under the channel that its pins come down, and the register block,
+  # the frame buffers' counters and return paths and the scheduler stack in
+  # the east part under the register pins.
+  set top [expr {$north_y - $halo - $strip}]
+  set stack_area 0.0
+  foreach unit {regs_clock regs_main framebuf scheduler} {
+    set stack_area [expr {$stack_area + [dict get $areas $unit] / $density}]
+  }
+  set middle [expr {$east_x - $stack_area / ($top - $averager_y2)}]
+  set height [expr {[dict get $areas output] / $density / ($middle - $west_x)}]
+  dict set boxes output [list [list $west_x [expr {$top - $height}] $middle $top]]
+  set width [expr {$east_x - $middle}]
+  foreach unit {regs_clock regs_main framebuf scheduler} {
+    set height [expr {[dict get $areas $unit] / $density / $width}]
+    set box [list $middle [expr {$top - $height}] $east_x $top]
+    if {$unit eq "framebuf"} {
+      lappend framebuf_boxes $box
+      dict set boxes framebuf $framebuf_boxes
+    } else {
+      dict set boxes $unit [list $box]
+    }
+    set top [expr {$top - $height}]
+  }
+
+  # free clock gates, as detailed placement stacks them at the core's centre
+  set gate_rows [expr {int(ceil([dict get $areas gate_count] / double($::env(CLOCK_GATES_PER_ROW))))}]
+  set centre_x [expr {($core_x1 + $core_x2) / 2.0}]
+  set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+  set half [expr {$::env(CLOCK_GATES_PER_ROW) * ([dict get $areas gate_width] + 0.48) / 2.0 + 2.0}]
+  dict set boxes gates [list [list [expr {$centre_x - $half}] [expr {$centre_y - $gate_rows * 3.78 - 2.0}] \
+    [expr {$centre_x + $half}] [expr {$centre_y + 2.0}]]]
+
+  # South band. The decimator stands east of the keep-out, next to the sample
+  # pins, and its history port takes a strip along the history SRAM's pins.
+  # The rest of the band is left free.
+  set band_top [expr {$south_y - $halo}]
+  lassign $sram(history) history_x1 - history_x2
+  set port_y [expr {$band_top - $strip}]
+  set port_area [expr {($history_x2 - $history_x1) * $strip}]
+  set split [expr {$keepout + ([dict get $areas decimator] / $density - $port_area) / ($band_top - $core_y1)}]
+  dict set boxes decimator [list [list $keepout $core_y1 $split $band_top] [list $history_x1 $port_y $history_x2 $band_top]]
+
+  # the file that placement and the placement check read
+  set units {}
+  foreach {unit prefixes} [concat $::unit_prefixes {gates {}}] {
+    set box_list [lmap box [dict get $boxes $unit] {
+      format {[%.2f, %.2f, %.2f, %.2f]} {*}$box
+    }]
+    set prefix_list [lmap prefix $prefixes {format {"%s"} $prefix}]
+    set entry [format {{"name": "%s", "prefixes": [%s], "boxes": [%s], "cell_area": %.0f, "min_share": %s}} \
+      $unit [join $prefix_list ", "] [join $box_list ", "] [dict get $areas $unit] $::env(UNIT_MIN_SHARE)]
+    if {$unit eq "gates"} {
+      set entry [string map {{"prefixes": [], } {"clock_net": "clk", }} $entry]
+    }
+    lappend units "    $entry"
+    set area 0.0
+    foreach box [dict get $boxes $unit] {
+      lassign $box x1 y1 x2 y2
+      set area [expr {$area + ($x2 - $x1) * ($y2 - $y1)}]
+    }
+    puts [format "  unit %-10s cells %9.0f um2, area %9.0f um2 (%.2f)" $unit [dict get $areas $unit] $area \
+      [expr {[dict get $areas $unit] / max($area, 1.0)}]]
+  }
+  set file [open $path w]
+  puts $file "{\"units\": \[\n[join $units ",\n"]\n\]}"
+  close $file
+
+  # the same boxes for the placement stages
+  set file [open [file rootname $path].tcl w]
+  puts $file "set unit_boxes [list $boxes]"
+  close $file
+}
+
+# Unit of every placeable cell: by name, the free clock's gates by their
+# clock, and the rest (the top's few cells and the cells that the layout
+# adds) by the unit of the cells that they drive or, failing that, of their
+# drivers.
+proc cell_units {block} {
+  set clock_net [[$block findBTerm clk] getNet]
+  set units [dict create]
+  set open {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set unit [unit_of_name [$inst getName]]
+    set clock [$inst findITerm CLK]
+    if {[regexp {^sg13g2_s?lgcp_} [$master getName]] && $clock ne "NULL" && [$clock getNet] eq $clock_net} {
+      set unit gates
+    }
+    if {$unit eq ""} {
+      lappend open $inst
+    } else {
+      dict set units [$inst getName] $unit
+    }
+  }
+  foreach direction {loads drivers loads drivers} {
+    set still_open {}
+    foreach inst $open {
+      set votes [dict create]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {($direction eq "loads") != [$iterm isOutputSignal]} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          if {[$other getInst] eq $inst || ($direction eq "loads") != [$other isInputSignal]} {
+            continue
+          }
+          set name [[$other getInst] getName]
+          if {[dict exists $units $name]} {
+            dict incr votes [dict get $units $name]
+          }
+        }
+      }
+      if {[dict size $votes] == 0} {
+        lappend still_open $inst
+        continue
+      }
+      set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+      dict set units [$inst getName] $best
+    }
+    set open $still_open
+  }
+  return [list $units $open]
+}
+
+# Placement holds each unit to its boxes through a region of its own, for
+# the global placements only, and the regions go before repair and
+# legalisation so that new cells may stand anywhere.
+proc hold_units {block unit_boxes} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set groups [dict create]
+  foreach {unit boxes} $unit_boxes {
+    set region [odb::dbRegion_create $block $unit]
+    $region setRegionType EXCLUSIVE
+    foreach box $boxes {
+      lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+      odb::dbBox_create $region $x1 $y1 $x2 $y2
+    }
+    dict set groups $unit [odb::dbGroup_create $region $unit]
+  }
+  lassign [cell_units $block] units open
+  dict for {name unit} $units {
+    [dict get $groups $unit] addInst [$block findInst $name]
+  }
+  puts "[dict size $units] cells held to their units' areas, [llength $open] without a unit"
+}
+
+proc release_units {block} {
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} {
+      odb::dbRegion_destroy $region
+    }
+  }
+}
