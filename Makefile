@@ -19,6 +19,7 @@ include ci.mk
 include tests/checks.mk
 include status_reset.mk
 include scripts/power.mk
+include scripts/units.mk
 include formal.mk
 include formal_mutants.mk
 
