@@ -20,6 +20,7 @@ include tests/checks.mk
 include status_reset.mk
 include scripts/power.mk
 include scripts/units.mk
+include scripts/stability.mk
 include formal.mk
 include formal_mutants.mk
 
