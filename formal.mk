@@ -10,15 +10,22 @@ PROOF_RUNS := $(addprefix proof-,$(PROOF_UNITS)) proof-regs-ports
 .PHONY: proofs proof-base $(PROOF_RUNS)
 
 # One line a proof. Anything but PASS, a missing verdict included, fails.
+# The RTL is named as proof-base found it, because a commit may land while
+# the proofs run. A change of rtl/ since the start fails the run.
 proofs: $(PROOF_RUNS)
-	@changed=$$(git diff --quiet HEAD -- rtl/ || echo " with uncommitted changes"); \
-	 echo "proof verdicts (RTL $$(git rev-parse --short HEAD)$$changed against $(PROOF_BASE)):"
+	@echo "proof verdicts ($$(cat $(PROOF_DIR)/rtl_start 2>/dev/null || echo 'RTL not recorded') against $(PROOF_BASE)):"
 	@for run in $(PROOF_UNITS) regs_ports; do \
 	  cat $(PROOF_DIR)/$$run/verdict 2>/dev/null || echo "$$run ERROR (no verdict, see $(PROOF_DIR)/$$run.log)"; \
 	done | tee $(PROOF_DIR)/verdicts
+	@head=$$(git rev-parse --short HEAD); grep -q "^RTL $$head" $(PROOF_DIR)/rtl_start || \
+	  echo "note: HEAD has moved to $$head since the proofs started"
+	@$(rtl_contents) | cmp -s - $(PROOF_DIR)/rtl_start.sum || \
+	  { echo "rtl/ has changed since the proofs started, so they may have read different RTL"; exit 1; }
 	@! grep -v " PASS " $(PROOF_DIR)/verdicts > /dev/null
 
 $(PROOF_RUNS): proof-base
+
+rtl_contents = cat rtl/*.sv | git hash-object --stdin
 
 # the RTL of PROOF_BASE under the folder $(1)
 proof_base_rtl = rm -rf $(1) && mkdir -p $(1)/rtl && \
@@ -28,6 +35,9 @@ proof_base_rtl = rm -rf $(1) && mkdir -p $(1)/rtl && \
 
 proof-base:
 	@$(call proof_base_rtl,$(PROOF_DIR)/base)
+	@changed=$$(test -z "$$(git status --porcelain -- rtl/)" || echo " with uncommitted changes"); \
+	 echo "RTL $$(git rev-parse --short HEAD)$$changed" > $(PROOF_DIR)/rtl_start
+	@$(rtl_contents) > $(PROOF_DIR)/rtl_start.sum
 
 # induction step and base case of one unit
 $(addprefix proof-,$(PROOF_UNITS)): proof-%: proof-base
@@ -52,10 +62,12 @@ proof-regs-ports:
 # steps long here because the read_taken fault shows later than the three steps
 # that the proofs need. The stale snapshot fault shows only at step 7, once the
 # request synchroniser has let an exchange through, so its run is eight steps.
+# The status compare fault needs a second status load after reset and shows
+# only after step 24, so its run is 28 steps.
 PROOF_FAULTS_DIR := build/proofs_fault
 PROOF_FAULT_INPUTS := tests/cases/proofs
 PROOF_FAULT_CASES := proof-fault-sram-gate proof-fault-history-sram-gate proof-fault-read-taken \
-  proof-fault-stale-snapshot proof-fault-event-gate
+  proof-fault-stale-snapshot proof-fault-event-gate proof-fault-status-compare
 PROOF_FAULT_STEPS = 5
 
 .PHONY: proof-faults proof-fault-base $(PROOF_FAULT_CASES)
@@ -91,6 +103,12 @@ proof-fault-event-gate: PROOF_FAULT_UNIT = foa_regs_main
 proof-fault-event-gate: PROOF_FAULT_FILE = foa_regs_main.sv
 proof-fault-event-gate: PROOF_FAULT_SED = $(PROOF_FAULT_INPUTS)/event_gate_misses_frame.sed
 proof-fault-event-gate: PROOF_FAULT_SIGNAL = frame_hit_gold
+
+proof-fault-status-compare: PROOF_FAULT_UNIT = foa_regs
+proof-fault-status-compare: PROOF_FAULT_FILE = foa_regs.sv
+proof-fault-status-compare: PROOF_FAULT_SED = $(PROOF_FAULT_INPUTS)/status_compare_misses_clearing.sed
+proof-fault-status-compare: PROOF_FAULT_SIGNAL = proof_skip_finds_equal.channels_clearing
+proof-fault-status-compare: PROOF_FAULT_STEPS = 28
 
 $(PROOF_FAULT_CASES): proof-fault-base
 	@rm -rf $(PROOF_FAULTS_DIR)/$@

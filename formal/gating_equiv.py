@@ -26,14 +26,34 @@ def snapshot_current(prefix):
              [(prefix + held, prefix + source) for held, source in pairs])]
 
 
+def status_skip():
+    """The register side loads its status registers only when the snapshot
+    differs from them or main_running is low (status_copy, new copy only). A
+    skipped load must find them equal already, and the snapshot must not move
+    between the compare and the load. It does not, because the main side
+    starts no exchange while the request is up and the acknowledge has been
+    seen on two edges."""
+    fields = [("status_drops", "drops"), ("status_frames", "frames"),
+              ("status_engine_cycles", "engine_cycles"), ("status_engine_frames", "engine_frames"),
+              ("status_new_drops", "new_drops"), ("status_clearing", "channels_clearing")]
+    return [
+        ("copy_within_load", "status_copy", [("status_load", 1)]),
+        ("snapshot_steady", "transfer_req & ack_synced & ack_seen", [("u_main.exchange", 0)]),
+        ("skip_finds_equal", "status_load & !status_copy",
+         [(register, snapshot) for snapshot, register in fields] + [("main_running", 1)]),
+    ]
+
+
 # Each unit lists its resets. A signal that the change made different on
 # purpose is kept out of the matching (blacklist) and compared instead by an
 # invariant (name, condition, signals): the signals are equal in both copies
 # whenever the condition, itself a matched signal, is high. An invariant of
 # the new copy alone (new_invariants: name, condition, pairs) relates its own
-# signals, for a register that the old RTL does not have: each pair is equal
-# in the new copy whenever the condition is true (a leading ! for low). An
-# output that only the new RTL has (new_outputs) becomes an internal signal.
+# signals, for a register that the old RTL does not have: each pair (signal,
+# signal or constant) is equal in the new copy whenever the condition is
+# true. A condition is one signal or several joined by &, each with a
+# leading ! for low. An output that only the new RTL has (new_outputs)
+# becomes an internal signal.
 UNITS = {
     "foa_output": {"resets": ["rst_n"]},
     "foa_scheduler": {"resets": ["rst_n"]},
@@ -45,7 +65,9 @@ UNITS = {
     },
     "foa_regs": {
         "resets": ["reg_rst_n", "main_rst_n"],
-        "new_invariants": snapshot_current("u_main."),
+        # status_copy and status_differs have no old twin, so they are never
+        # matched and enter only through these invariants.
+        "new_invariants": snapshot_current("u_main.") + status_skip(),
         # The flop optimisation splits off the read selects of words 15 and 21,
         # which no read uses, and drops them from the new copy only. Without it
         # every flop bit stays and is compared.
@@ -276,22 +298,33 @@ def named(module, name, signal):
     return ys.SigSpec(wire)
 
 
+def new_condition(module, condition):
+    held = None
+    for term in condition.split("&"):
+        term = term.strip()
+        bit = sig(module, term.lstrip("!") + "_gate")
+        if term.startswith("!"):
+            bit = module.Not(new_name("held_not"), bit)
+        held = bit if held is None else module.And(new_name("held_and"), held, bit)
+    return held
+
+
 def add_new_invariants(module, config, merged):
     """Compare pairs of signals of the new copy while its condition holds, as
     $equiv cells that the induction assumes and proves like any other, or as
     assertions in the base run."""
     for name, condition, pairs in config.get("new_invariants", []):
-        held = sig(module, condition.lstrip("!") + "_gate")
+        held = new_condition(module, condition)
         for signal, reference in pairs:
             value = sig(module, signal + "_gate")
-            expected = sig(module, reference + "_gate")
-            zero = ys.SigSpec(ys.State.S0, value.size())
-            if condition.startswith("!"):
-                value = module.Mux(new_name("held"), value, zero, held)
-                expected = module.Mux(new_name("held"), expected, zero, held)
+            if isinstance(reference, int):
+                expected = ys.SigSpec(ys.Const(reference, value.size()))
+                reference = f"{signal}_expected"
             else:
-                value = module.Mux(new_name("held"), zero, value, held)
-                expected = module.Mux(new_name("held"), zero, expected, held)
+                expected = sig(module, reference + "_gate")
+            zero = ys.SigSpec(ys.State.S0, value.size())
+            value = module.Mux(new_name("held"), zero, value, held)
+            expected = module.Mux(new_name("held"), zero, expected, held)
             if merged:
                 # named, so that an unproven bit reads as the pair that broke
                 expected = named(module, f"proof_{name}.{reference}", expected)
@@ -371,9 +404,12 @@ def main():
     module = design.module(ys.IdString("\\equiv"))
     srams = check_sram_matching(module)
     check_driven(module)
+    run(design, f"equiv_simple -seq {steps}")
+    # The invariants are added only now, because the induction assumes only
+    # the cells still unproven, and a lemma that equiv_simple proved would
+    # drop out of it.
     add_invariants(module, config, merged=True)
     add_new_invariants(module, config, merged=True)
-    run(design, f"equiv_simple -seq {steps}")
     run(design, f"equiv_induct -seq {steps}")
     run(design, "equiv_status")
     total = sum(1 for cell in module.cells_.values() if cell.type.str() == "$equiv")

@@ -294,10 +294,31 @@ module foa_regs
   logic [STAGES-1:0]       new_drops;
   logic [7:0]              channels_clearing;
   logic                    main_running;
+  logic                    status_differs;
+  logic                    status_copy;
   logic                    status_enable;
   logic                    status_clk;
 
-  assign status_enable = status_load | ~reg_rst_n;
+  // Most exchanges bring back the counts that the registers already hold, so
+  // they are clocked only when the snapshot differs. The snapshot is steady
+  // from the acknowledge on, so the compare on the edge that raises
+  // status_load sees exactly what the registers would take on the next one.
+  assign status_differs = (status_drops != drops)
+                        | (status_frames != frames)
+                        | (status_engine_cycles != engine_cycles)
+                        | (status_engine_frames != engine_frames)
+                        | (status_new_drops != new_drops)
+                        | (status_clearing != channels_clearing);
+
+  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      status_copy <= 1'b0;
+    end else begin
+      status_copy <= transfer_req & ack_synced & ack_seen & ~status_load & (status_differs | ~main_running);
+    end
+  end
+
+  assign status_enable = status_copy | ~reg_rst_n;
 
   foa_clock_gate u_status_gate (
     .clk         (clk_reg),

@@ -90,8 +90,8 @@ reason = "configuration snapshot, steady while the request is high; the shadow l
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_main.status_new_drops", "u_regs.u_main.status_frames", "u_regs.u_main.status_engine_frames", "u_regs.u_main.status_engine_cycles", "u_regs.u_main.status_drops", "u_regs.u_main.status_clearing"]
-to = ["u_regs.new_drops", "u_regs.frames", "u_regs.engine_frames", "u_regs.engine_cycles", "u_regs.drops", "u_regs.channels_clearing"]
-reason = "status snapshot, steady while the acknowledge is high; the register side loads it after the synchronised acknowledge"
+to = ["u_regs.new_drops", "u_regs.frames", "u_regs.engine_frames", "u_regs.engine_cycles", "u_regs.drops", "u_regs.channels_clearing", "u_regs.status_copy"]
+reason = "status snapshot, steady while the acknowledge is high; the register side compares it with its registers on the edge that raises the status load and loads it on the next, both after the synchronised acknowledge"
 
 # hand-off views, written by make handoff and copied to views/ by make views-commit
 [[rebuilt]]

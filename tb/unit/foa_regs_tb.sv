@@ -376,6 +376,21 @@ module foa_regs_tb;
     end
   end
 
+  // The register side copies a status load only when the snapshot differs from its registers, so
+  // the bench must see loads that copy and loads that skip.
+  int status_copies = 0;
+  int status_skips = 0;
+
+  always @(negedge clk_reg) begin
+    if (powered_up && reg_rst_n && dut.status_load) begin
+      if (dut.status_copy) begin
+        status_copies++;
+      end else begin
+        status_skips++;
+      end
+    end
+  end
+
   // main-domain events and their expected counts
   bit          events_on = 1'b0;
   bit          events_full = 1'b0;
@@ -542,6 +557,27 @@ module foa_regs_tb;
       expect_register(ADDR_STATUS, {23'd0, 1'b1, clearing}, "STATUS clearing bits");
     end
     clearing = '0;
+  endtask
+
+  // A snapshot that differs from the status registers only in its clearing flags must still be
+  // copied, because the counts alone would let the register side skip it.
+  task automatic test_clearing_alone();
+    logic [7:0] previous;
+    settle();
+    for (int round = 0; round < 8; round++) begin
+      previous = clearing;
+      clearing = 8'($urandom);
+      while (clearing == previous) begin
+        clearing = 8'($urandom);
+      end
+      settle();
+      expect_register(ADDR_STATUS, {23'd0, 1'b1, clearing},
+                      "STATUS after a change of the clearing flags alone");
+    end
+    check_counters("counters after changes of the clearing flags alone");
+    clearing = '0;
+    settle();
+    expect_register(ADDR_STATUS, 32'h100, "STATUS after the clearing flags fall");
   endtask
 
   // Preload the counters near the top with force and release, which leaves the forced value in the
@@ -744,6 +780,7 @@ module foa_regs_tb;
     test_hop_clamp();
     test_config_transfer();
     test_status_transfer();
+    test_clearing_alone();
     test_counter_wrap();
     test_interrupts();
 
@@ -754,8 +791,12 @@ module foa_regs_tb;
 
     $display("accesses %0d (%0d as a register reset ends), shadow changes %0d, status changes %0d",
              accesses, accesses_as_reset_ends, shadow_changes, status_changes);
+    $display("status loads %0d copied, %0d skipped", status_copies, status_skips);
     if (accesses_as_reset_ends < 2 * trials) begin
       fail("too few accesses in the first cycle after a register reset");
+    end
+    if (status_copies == 0 || status_skips == 0) begin
+      fail("status loads were not seen both to copy and to skip");
     end
     if (errors == 0) begin
       $display("BENCH PASS");
