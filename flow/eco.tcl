@@ -39,7 +39,7 @@ if {[llength $::env(ECO_SCRIPTS)] == 0} {
   # Pins are not swapped, because a swap changes a net's pins without moving
   # or resizing a cell, and its wires would then stay as they were.
   protect_sram_reads $block
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(ROUTED_CAP_MARGIN)
   repair_timing -skip_pin_swap -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN)
 
   # Unchanged cells are locked, so that legalizing moves only new, resized

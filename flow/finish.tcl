@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 protect_sram_reads $block
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(ROUTED_CAP_MARGIN)
 repair_timing -skip_pin_swap -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN)
 
 # Cells that stayed as they were are locked, so that legalizing moves only

@@ -38,8 +38,11 @@ ROUTE_SEED           := 0
 
 # finish
 # Repair after routing works on extracted wires, so hold needs no margin for
-# the estimates there.
+# the estimates there. Sign-off's slow corner takes the extracted capacitance
+# times 1.12, so the load margin there is 12%: at 10% one repair buffer of
+# release 1.2's trial layout drove 300.6 fF against its 300 fF limit.
 ROUTED_HOLD_MARGIN   := 0.0
+ROUTED_CAP_MARGIN    := 12
 
 # ECO
 # The kit's cells draw NWell up to 0.39 um and pSD up to 0.30 um past their
@@ -75,7 +78,7 @@ CLOCK_SLEW_LIMIT     := 0.20
 
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 export CTS_MAX_SLEW CTS_MAX_SKEW CTS_SMALL_BUFFER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
-export SLEW_MARGIN CAP_MARGIN PORT_BUFFER
+export SLEW_MARGIN CAP_MARGIN ROUTED_CAP_MARGIN PORT_BUFFER
 export ROUTE_LAYERS GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER
 export ANTENNA_DIODE ANTENNA_MARGIN ROUTE_SLACK_FLOOR ROUTE_SEED KEEPOUT_CELL_MARGIN
 export ROUTED_HOLD_MARGIN FILL_CELLS RCX_RULES TYP_LIBS KLAYOUT_TECH CELL_GDS
