@@ -86,8 +86,8 @@ SIGNOFF_RECORD ?=
 
 signoff: $(BUILD_DIR)/final.gds handoff
 	$(MAKE) -j 2 signoff-run density-check
-	$(MAKE) check-floorplan clock-report gated-share xstate scan-shift power-sources-check sram-reads \
-	  check-views check-topmetal2 check-keepout power-ratios power-targets \
+	$(MAKE) check-floorplan unit-placement clock-report gated-share xstate status-reset scan-shift \
+	  power-sources-check sram-reads check-views check-topmetal2 check-keepout power-ratios power-targets \
 	  GATED_NETLIST=$(BUILD_DIR)/final.v SCAN_NETLIST=$(BUILD_DIR)/final.v
 	$(MAKE) xstate-netlist
 	$(MAKE) xstate-netlist XSTATE_NETLIST=$(BUILD_DIR)/final.v XSTATE_DEFINES=+define+SCAN_OUT_FREE
