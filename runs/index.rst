@@ -41,4 +41,11 @@ beside this file.
    r15i   r15h, compare for the flag    global route     -1.408   -33.74   +0.055  19 (4,680)       --    3,861,726 (67%)
    r15j   r16, tree slew aim 0.20 ns    global route     -0.895   -3.064   +0.036  10 (2,805)       --    --
    r16    release run of f1bf130        sign-off         +0.351   0.000    +0.067  8 (2,570)        0     3,841,510 (67%)
+   r17a   unit areas, stock placement   global route     -1.045   --       --      13 (--)          --    --
+   r17b   regions first, then free      global route     -1.135   --       --      15 (--)          --    --
+   r17c   regions in first placement    global route     -4.305   -65.86   +0.068  0 (--)           --    --
+   r17d   regions, averager south       global route     failed   --       --      --               --    --
+   r17e   v3 areas, 1.1 netlist         global route     +0.327   0.000    +0.059  47 (10,209)      --    --
+   r17f   v3 areas, 1.2 netlist         global route     +0.451   0.000    +0.055  0 (13,154)       --    --
+   r17g   v3 areas, averager change     global route     +0.491   0.000    +0.037  47 (11,992)      --    --
    ====== ============================= ================ ======== ======== ======= ================ ===== ====================
