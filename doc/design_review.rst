@@ -340,3 +340,95 @@ table says.
      - Not adopted. The register domain copies the snapshot on every
        status load, as in release 1.0, which costs about 0.13 mW at idle.
      - ``make proofs`` on the RTL as committed
+
+Unit areas and the status copy (release 1.2)
+--------------------------------------------
+
+Release 1.1 left the idle target open at 1.077 mW, and its run record showed
+that a register-side skip of the status copy, safe within the specification,
+had been dropped because its netlist placed badly. Release 1.2 gives every
+unit an area of the floorplan and then adopts the skip. The RTL change names
+the power breakdown of r16 as its reason: at idle the register domain's
+clock tree and gates took 0.264 mW and the registers behind gates 0.109 mW,
+most of it the status copy on every exchange. The changed parts of the
+specification (Floorplan, Unit areas, the register side under Clock gating,
+Partial-load power) were reviewed from the requirements and the
+specification alone. That review showed no failing case in the status copy
+and eight minor faults in the documents, which are fixed and listed in the
+table with the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The stock placement moved whole units across the die when one unit
+       changed: band units round the south frame buffers, the averager east,
+       -1.24 to -5.73 ns at global route (r15a, r15c, r15d, r15i).
+     - serious
+     - Every unit gets an area sized from its cell area at the placement
+       density and placed from the data flow; both global placements run
+       with a region per unit and every cell in a group.
+     - ``make unit-placement`` (CI, ``make signoff``, two planted faults);
+       ``make stability`` on three netlists (r17)
+   * - At idle the register domain copies the status snapshot on every
+       exchange, about every 240 ns, although it nearly always holds the
+       same counts (r16 breakdown, 0.264 and 0.109 mW above).
+     - minor
+     - The status registers are clocked only when the snapshot differs
+       from them (a compare of all six fields, sampled on the edge that
+       raises the status load) or before the first copy after a register
+       reset.
+     - ``make proofs`` (``foa_regs`` against the RTL before gating, the
+       copy flag kept out of the matching); ``make proof-faults`` (a compare
+       without the clearing flags); the unit bench's clearing-only case;
+       bench, coverage and mutants; the RTL-to-netlist proof; run r18
+   * - A main reset just over the minimum length during a status transfer
+       was never analysed (raised by the review of 1.1).
+     - none shown
+     - ``make status-reset`` puts a 100 ns main reset into each of 199
+       positions of a transfer and of the acknowledge; every position
+       passes on 1.1's RTL and on 1.2's, with at least 91.8 ns between the
+       last copy of an old snapshot and the first new load. The
+       specification states the margin.
+     - ``make status-reset`` (CI, ``make signoff``); ``fault-status-reset``
+   * - Scan stitching removed each scan_out port buffer but left the tie
+       cell that drove it, so eight tie cells drove nothing in every layout
+       since release 1.0.
+     - minor
+     - Stitching removes drivers back to the first net that still has a
+       load.
+     - ``make unit-placement`` (a cell without a unit fails)
+   * - The specification listed the history port nowhere among the unit
+       areas, and did not say how ``foa_regs`` splits into the clock and
+       main sides or how cells without a unit path get one.
+     - minor
+     - Stated: the history port belongs to the decimator, the main side is
+       ``u_regs.u_main``, and unnamed cells follow the majority of their
+       loads, then their drivers.
+     - the specification, Floorplan
+   * - The 85% share cannot see where inside its boxes a unit's cell
+       stands, nor whose cells stand in a box, nor the layout after the
+       clock tree.
+     - minor
+     - Stated as a limit of the check; the capture flops at their SRAM
+       pins are held by ``make sram-reads``.
+     - ``make sram-reads``
+   * - The idle power table did not add up to the totals, mixed SRAM power
+       with standard-cell power, credited the whole drop to the skipped
+       copy although the units also moved, and named no run.
+     - minor
+     - A row for the rest and a total, SRAMs apart, the saving credited to
+       both changes with an estimate from the Liberty, and the run named.
+     - the specification, Partial-load power
+   * - The register side's status load was described as a copy in one
+       place and as conditional in another, and the idle text still listed
+       the status copy among what switches.
+     - minor
+     - One rule: the status load comes on the fifth edge, the registers
+       copy on it only when the snapshot differs, and the interrupt flags
+       take the new drops on every load.
+     - the specification, Clocks, resets and modes and Clock gating

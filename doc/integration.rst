@@ -27,6 +27,23 @@ the corner included, so that no chip wire enters it unplanned; the chip's
 floorplan places and wires the fuse bank there, treating that obstruction
 as the macro's keep-out.
 
+Unit areas
+----------
+
+Inside the core every unit of the block has an area of its own, fixed by
+the floorplan from the SRAMs that it serves (Muroran-FOA specification,
+Floorplan, Unit areas). The engines stand between their banks in the west
+and east columns with their band units under them, the averager between the
+band units, the result stream and the register block in the centre column
+under their pins, and the decimator in the south band east of the keep-out.
+Placement keeps each unit inside its area, and ``make unit-placement``
+fails below 85% of a unit's cell area inside it. A change inside one unit
+(an ECO or a derivative) therefore leaves the other units where they were.
+In ``make stability`` three netlists (release 1.1, release 1.2, and 1.2 with
+a change in the averager) kept every unit at 89% or more inside its area,
+with the centroids within 20 um of each other (run r17). The areas and the
+placement of release 1.2 are drawn in ``doc/units.png``.
+
 Routing over the macro
 ----------------------
 

@@ -458,9 +458,11 @@ domain loads its configuration snapshot only while its request and the
 synchronised acknowledge are both low, and then raises the request. The
 main domain loads its configuration shadow once, on the rising synchronised
 request, loads its status snapshot on the same edge and raises the
-acknowledge. The register domain loads the status on the fifth ``clk_reg``
-edge from the one whose synchroniser first takes the acknowledge, and lowers
-the request. Each side acts on the other's level
+acknowledge. The register domain takes its status load on the fifth
+``clk_reg`` edge from the one whose synchroniser first takes the
+acknowledge, and lowers the request. On that edge its status registers take
+the snapshot if it differs from them (see Clock gating), and the interrupt
+flags take the snapshot's new drops either way. Each side acts on the other's level
 only after seeing it on two edges in a row, and its load enables are flops
 cleared by its reset. The snapshot flops have no reset, so a reset of the
 register domain in mid-transfer cannot hand the main domain a half-reset
@@ -578,49 +580,68 @@ so an exchange that moves a counter or clears a pending drop leaves the
 snapshot stale. Otherwise the snapshot already holds the values that the
 exchange would load. The register domain in turn copies the snapshot only
 when it differs from its status registers, or on the first status load
-after its own reset. The snapshot is steady while the acknowledge is high,
-so the compare is as safe to sample as the data.
+after its own reset. The compare is sampled on the edge that raises the
+status load, one ``clk_reg`` edge before the copy. The snapshot is steady
+while the acknowledge is high, so the compare is as safe to sample as the
+data. A main reset that lowers the acknowledge after the register side has
+seen it on two edges leaves the snapshot as it was, since the snapshot has
+no reset, and the main side cannot load it again sooner than seven ``clk``
+edges after the reset ends, so the copy still takes steady data. The test
+``make status-reset`` puts a main reset of the minimum length into every
+cycle of a status transfer and of the acknowledge (199 positions, four
+clock phases), and the last copy of an old snapshot and the first load of
+a new one stayed at least 91.8 ns apart, four ``clk_reg`` or ten ``clk``
+cycles. Every read after the reset showed the cleared counts within 262 ns
+of its start.
 
 The register domain is gated by register group: the host request capture
 opens on the edge that first sees ``reg_req``, the decode on the access, the
 configuration registers on a write, the configuration snapshot on its load,
 the status registers on their load and the read data on a read. The
-interrupt flags, which a status load sets and a host write clears, keep their
+interrupt flags, which every status load sets and a host write clears, keep their
 enable on the free clock. Only these, the request samplers, the handshake
 levels, the acknowledge synchroniser and ``reg_ack`` run between accesses.
 
 At idle (clocks running, no channel enabled) only the register handshake
-with its configuration shadow and status copy, the period counter and the
+with its configuration shadow, the period counter and the
 free clock tree to the gate group switch. At least 90% of flops sit behind a
 gate.
 
 Partial-load power
 ~~~~~~~~~~~~~~~~~~
 
-Release 1.1 aims at 1.00 mW of standard-cell power at idle, 0.05 mW of SRAM
-power at idle, 1.75 mW of standard-cell power with two channels and at most
-22.37 mW at full load, all at the typical corner on the bench windows of
-the sign-off power runs. Release 1.0 drew 2.008, 0.294, 2.487 and 21.933 mW.
-A breakdown of its power by where it is spent (``make power-breakdown``)
-found these causes, and the clock gating above is their fix:
+From release 1.1 on the block aims at 1.00 mW of standard-cell power at
+idle, 0.05 mW of SRAM power at idle, 1.75 mW of standard-cell power with two
+channels and at most 22.37 mW at full load, all at the typical corner on the
+bench windows of the sign-off power runs. Release 1.0 drew 2.008, 0.294,
+2.487 and 21.933 mW. A breakdown of its power by where it is spent
+(``make power-breakdown``) found these causes, and the clock gating above is
+their fix:
 
-.. table:: Causes of idle power and their fixes (mW, release 1.0 to 1.1)
+.. table:: Idle power by cause (mW)
 
-   ================================================= ============== =============
-   Cause                                             Release 1.0    Release 1.1
-   ================================================= ============== =============
-   free clock tree out to unit gates at their units  1.205          0.443
-   SRAM clock edges without an access                0.294          0.005
-   free-running flops (event strobes among them)     0.254          0.156
-   main snapshot loaded on every exchange            in 0.182       in 0.109
-   register domain's clock and status copy           0.213          0.264
-   ================================================= ============== =============
+   ================================================= ========= ========= =========
+   Cause                                             1.0 (r14) 1.1 (r16) 1.2 (r18)
+   ================================================= ========= ========= =========
+   free clock tree from the pin to the unit gates    1.205     0.443     0.417
+   free-running flops (event strobes among them)     0.254     0.156     0.158
+   snapshots and status registers behind gates       0.182     0.109     0.038
+   register domain's clock tree and gates            0.213     0.264     0.157
+   other logic, gates below the unit gates, leakage  0.154     0.105     0.106
+   standard cells                                    2.008     1.077     0.876
+   SRAMs (internal and leakage)                      0.294     0.005     0.005
+   ================================================= ========= ========= =========
 
-The register domain still copies the main side's snapshot on every exchange,
-and that copy and its tree keep the idle target open at 1.077 mW. With two
-channels the block draws 1.598 mW and at full load 22.345 mW, where the
-gated branches from the group out to the units cost 0.8 mW more than the
-branches below the unit gates of release 1.0, and the SRAMs 2.4 mW less.
+In release 1.1 the register domain still copied the main side's snapshot on
+every exchange, about every 240 ns, and that copy and its share of the
+``clk_reg`` tree kept the idle figure at 1.077 mW. Release 1.2 copies it
+only when it differs (see above) and places every unit in its area, and
+the two together took 0.201 mW off at idle. They were not measured apart.
+From the kit's typical Liberty one skipped copy saves about 10 pJ in the
+status flops, about 0.05 mW at one exchange every 240 ns, so most of the
+drop in the ``clk_reg`` tree is likely the register block's shorter tree in
+its area. Release 1.2 (run r18) draws 0.876 mW at idle, 1.367 mW with two
+channels and 20.722 mW at full load, which meets all four targets.
 
 Unit interfaces
 ---------------
@@ -717,11 +738,12 @@ strip of three 784 um frame buffers with their channels (2,714 um).
     north edge: res_*  reg_*  clk  clk_reg  rst_*  (in the channels between SRAMs)
     +--------------------------------------------------------------------+
     |  [ FB1 ]             [ FB0 ]             [ FB4 ]      pins south   |
-    |  [ bank ] engine 0   read paths,         [ bank ] engine 1         |
-    |  band unit 0         scheduler           band unit 1               |
-    |  [ bank ]            output, registers   [ bank ]                  |
+    |  [ bank ]           output | registers   [ bank ]                  |
+    |  engine 0                  | FB counters engine 1                  |
+    |  [ bank ]                  | scheduler   [ bank ]                  |
+    |  band unit 0       averager              band unit 1               |
     |  [ FB2 ]             [ history ]         [ FB3 ]                   |
-    |KO|   input, decimator, averager (history pins face south)          |
+    |KO|  input, decimator  history port (history pins face south)       |
     +--------------------------------------------------------------------+
     south edge:    smp_*      scan_*  test_mode
 
@@ -729,12 +751,87 @@ The north strip (FB1, FB0, FB4) sits on the core's top edge with its pins
 facing the engines, and FB0, which carries three quarters of the frames, is
 in the middle, equally far from both engines. The keep-out pushes the south
 strip up to 280 um. FB2 and FB3 are mirrored so that their pins face north,
-and the history SRAM keeps its pins south, toward the decimator and
-averager. Each engine's two banks sandwich it, the lower bank halfway up
-the height between the strips that the engine and its band unit share, so
-that the band unit below it has room and does not spread round the south
-frame buffers. Channels between SRAMs are 100 um wide, and the north pins
-enter through them.
+and the history SRAM keeps its pins south, toward the decimator. Each
+engine's two banks sandwich it, and the height between the strips that the
+engine and its band unit share is split in proportion to their cell areas
+(0.60 to the engine), so that each gets its area below. Channels between
+SRAMs are 100 um wide, and the north pins enter through them.
+
+Unit areas
+~~~~~~~~~~
+
+Every unit has an area of the core, chosen from the data flow and the SRAMs
+that it serves, and sized from its synthesized cell area (flops counted as
+scan flops) at the placement density of 0.68. Synthesis keeps each unit's
+path at the front of its cells' names, so the floorplan stage adds up each
+unit's cells and writes the areas (``unit_areas.json`` in the build folder).
+The history port (``u_history``) belongs to the decimator, whose area
+includes a strip along the history SRAM's pins for it. The register main
+side is the module ``foa_regs_main`` inside ``foa_regs`` (``u_regs.u_main``),
+and the rest of ``foa_regs`` with the register reset synchroniser is the
+register clock side. The main reset synchroniser goes with the scheduler.
+The table gives the areas for the netlist of release 1.2, with two engines,
+in microns.
+
+.. table:: Unit areas (release 1.2 netlist)
+
+   =================== ============= =========== ===============================================
+   Unit                Cells (um2)   Area (um2)  Place
+   =================== ============= =========== ===============================================
+   engine 0, 1         290,538       430,091     between its banks, across the column
+                       292,142       430,351
+   band unit 0, 1      194,079       286,907     under the lower bank, from the core's edge
+                       195,097       286,907
+   averager            277,707       408,392     between the band units, above the history SRAM
+   result stream       182,209       267,955     centre column, west, under the results' channel
+   register clock side 54,824        80,623      centre column, east, under the register pins
+   register main side  65,168        95,835      under the register clock side
+   frame buffers       82,711        239,306     a 30 um strip at each frame buffer's pins, and
+                                                 the counters and return paths under the
+                                                 register main side
+   scheduler           55,666        81,861      under the frame buffers' counters
+   decimator           128,890       189,543     south band from the keep-out, next to the
+                                                 sample pins, and a 30 um strip at the history
+                                                 SRAM's pins for its history port
+   free clock's gates  833           1,398       the group at the core's centre
+   =================== ============= =========== ===============================================
+
+The frame buffers' area is larger than the rest, because each capture strip
+spans its SRAM and comes on top of the area that the cells need. The
+decimator's strip is part of its area. The free space is the south band outside the decimator, the
+channels and margins beside the SRAMs, and the rows above the upper banks.
+Clock buffers, repair buffers and the wires between units use it.
+
+.. figure:: units.png
+
+   Placement of release 1.2 after detailed placement, one colour per unit,
+   with each unit's boxes outlined (``make unit-picture``).
+
+Placement holds each unit in its area with a region of its own. The placer
+closes a region to every cell outside its group, which is why three regions
+for three units starved the rest of the core in r15b. Here every cell
+belongs to a group. A cell gets its unit from its name, a gate of the free
+clock goes to the gate group, and the few cells without a unit path (the
+top's glue, port buffers, tie cells) take the unit that most of the cells
+they drive belong to, counted in cells, or else that of their drivers,
+repeated so that chains of buffers resolve. The regions stand through both global
+placements (the first one, and the incremental one after scan stitching),
+and go before repair and legalisation, so that repair buffers and the clock
+tree may stand anywhere and cells only move as far as legalisation takes
+them. Timing-driven placement still decides where each cell goes inside its
+unit's area.
+
+``make unit-placement`` reads the placed design, gives every cell its unit
+by the same rules, and reports each unit's cell area, centroid and the share
+of its cell area whose cells lie inside its boxes. It fails when a cell has
+no unit or a unit's share is below 85%, and it runs in CI and in
+``make signoff`` on the detailed placement. It does not see whose cells
+stand in a box, where inside a unit's boxes a cell stands (the capture
+flops at their pins are held by ``make sram-reads`` instead), or the layout
+after the clock tree. The regions hold every unit
+completely during global placement, and legalisation and repair buffers
+took at most 11 points off a unit's share in the trials (the frame
+buffers, 89%), which sets the bound.
 
 The keep-out is empty on every layer, from the wells up. Its routing
 layers carry obstructions, and the ECO stage cuts the rows beside it back to
