@@ -48,4 +48,5 @@ beside this file.
    r17e   v3 areas, 1.1 netlist         global route     +0.327   0.000    +0.059  47 (10,209)      --    --
    r17f   v3 areas, 1.2 netlist         global route     +0.451   0.000    +0.055  0 (13,154)       --    --
    r17g   v3 areas, averager change     global route     +0.491   0.000    +0.037  47 (11,992)      --    --
+   r18    record run of 6e14484         sign-off         +0.464   0.000    +0.042  0 (13,154)       0     3,822,896 (67%)
    ====== ============================= ================ ======== ======== ======= ================ ===== ====================

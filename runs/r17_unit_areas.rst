@@ -46,14 +46,16 @@ channel east of the history SRAM), the decimator against the west channel
    u1 seed  regions first, then free               -1.135, 15       --               --
    u1 fence regions in the first placement only    -4.305, 0        --               --
    v2       regions throughout, averager south     route failed     --               --
-   v3       averager between the band units       +0.327, 47       +0.451, 0        +0.491, 47
+   v3       averager between the band units        +0.327, 47       +0.451, 0        +0.491, 47
    v4       v3, decimator under the history SRAM   -10.346, 231     +0.538, 570      +0.279, 621
    v5       v3, decimator against the west channel -1.331, 0        -0.022, 0        -0.067, 0
    v6       v3, counters below the scheduler       +0.238, 0        -1.731, 0        -0.094, 9
    v7       v3, counters at the top of the stack   +0.488, 0        -0.917, 47       +0.199, 0
    ======== ====================================== ================ ================ ================
 
-The averager change in v4 to v6 was made on the RTL of 1.1; from v3's row
+The run index lists u1 base, u1 seed, u1 fence and v2 as r17a to r17d, and
+v3 on the three netlists as r17e to r17g. The averager change in v4 to v6
+was made on the RTL of 1.1; from v3's row
 on in this table and in ``make stability`` it is made on the release 1.2
 RTL, as an ECO on the release would be.
 
