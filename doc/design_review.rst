@@ -213,7 +213,11 @@ undecided (words 15 and 21, which no read uses) had been removed from the
 new copy by flop optimisation and then compared as unknowns; the proofs now
 keep every flop bit and stop on any signal left undriven in one copy. The
 induction steps both register block clocks together, so the crossings are
-covered only by the bounded run, and scan mode is not covered.
+covered only by the bounded run, and scan mode is not covered. That bounded
+run never reaches a status load in its 24 half periods (a SAT check under
+its assumptions finds the load unreachable), so it says nothing about the
+status path; ``make status-reset`` covers that path at the real clock
+ratio.
 
 Closure after sign-off
 ----------------------

@@ -6,8 +6,8 @@ GDS, a LEF abstract, Liberty timing at the slow, typical and fast corners,
 the netlist, its parasitics and the constraints of the functional and scan
 shift modes. The ports and registers are described in the interface document
 (Muroran-FOA interface) and the design in the specification (Muroran-FOA
-specification). Every figure here comes from run r16, the release run of
-release 1.1 (commit f1bf130), unless a table says otherwise.
+specification). Every figure here comes from run r18, the record run of
+release 1.2 (commit 6e14484), unless a table says otherwise.
 
 Outline and keep-out
 --------------------
@@ -61,7 +61,7 @@ north or south edge, on a raster of 0.96 um. They sit in the channels that
 the floorplan leaves between the SRAMs, so the chip reaches them between the
 frame buffers.
 
-.. table:: Pin groups (r16)
+.. table:: Pin groups (r18)
 
    ======================================================= ===== ===================
    Pins                                                    Edge  x (um)
@@ -103,23 +103,23 @@ measured with a space check of our own, because the kit's rule missed a
 planted fault. The straps cover 28.5% of the macro, which counts toward the
 chip's TopMetal2 density (TM2.c, at least 25%).
 
-The IR-drop figure of r16 takes its supply at these crossings, with the
+The IR-drop figure of r18 takes its supply at these crossings, with the
 chip's straps centred at y = 125 + 100 k um for ``VDD`` (k = 0 to 19, 1,428
 feed points) and y = 75 + 100 k um for ``VSS`` (k = 0 to 20, 1,521 feed
 points). If the chip's straps end up elsewhere, the figure must be computed
 again with the real crossings.
 
-.. table:: Static IR drop at full load, typical corner (r16)
+.. table:: Static IR drop at full load, typical corner (r18)
 
    ====== ========= =============== ====== ==========================================
    Rail   Drop      Share of 1.2 V  Limit  Worst point (um)
    ====== ========= =============== ====== ==========================================
-   VDD    0.432 mV  0.036%          3%     (1393.90, 1077.79), a buffer of the gate group
-   VSS    0.485 mV  0.040%          3%     (111.41, 1595.49), a logic cell
+   VDD    0.247 mV  0.021%          3%     (935.76, 1991.55), the clock tree's root buffer
+   VSS    0.299 mV  0.025%          3%     (935.76, 1988.67), the clock tree's root buffer
    ====== ========= =============== ====== ==========================================
 
 The drop is computed with ideal supplies at the feed points and the
-full-load power of 28.58 mW. The chip's own drop from its pads to the feed
+full-load power of 26.96 mW. The chip's own drop from its pads to the feed
 points comes on top of it, because the two levels share the 3% limit.
 
 Clocks
@@ -132,17 +132,17 @@ the clock pin to the registers' clock pins, and the skew between them. The
 Liberty views carry these delays in their arcs, so the chip's timing needs
 no latency set by hand.
 
-.. table:: Clock insertion delay and skew (ns, r16)
+.. table:: Clock insertion delay and skew (ns, r18)
 
    ======= ====== ===== ===== ===== ===== ============== ==========
    Clock   Corner Min   Mean  Max   Skew  SRAMs to mean  Registers
    ======= ====== ===== ===== ===== ===== ============== ==========
-   clk     slow   2.018 2.188 2.334 0.316 0.119          14,950
-   clk     typ    1.321 1.419 1.553 0.233 0.094          14,950
-   clk     fast   0.904 0.972 1.098 0.194 0.077          14,950
-   clk_reg slow   1.432 1.451 1.485 0.053                644
-   clk_reg typ    0.911 0.930 0.945 0.034                644
-   clk_reg fast   0.616 0.627 0.638 0.023                644
+   clk     slow   2.087 2.269 2.409 0.322 0.189          14,950
+   clk     typ    1.362 1.465 1.541 0.179 0.127          14,950
+   clk     fast   0.926 0.995 1.049 0.123 0.090          14,950
+   clk_reg slow   0.999 1.033 1.040 0.041                645
+   clk_reg typ    0.635 0.665 0.670 0.035                645
+   clk_reg fast   0.429 0.448 0.451 0.022                645
    ======= ====== ===== ===== ===== ===== ============== ==========
 
 ``make clock-report`` gives the slow and fast rows from the arrival at every
@@ -156,7 +156,7 @@ core's centre, about 0.5 to 1.7 ns after the pin at the slow corner, and
 each unit's branch runs from there behind its gate. Only the branches to a
 few free-running flops (reset and handshake synchronisers, the period
 counter, the sample input and the output FIFO's flags) run whenever the
-clock runs. The gate enables are timed at the gates, with at least 1.71 ns
+clock runs. The gate enables are timed at the gates, with at least 1.55 ns
 of setup slack at the slow corner.
 
 The Liberty models carry no derate on their arcs. The chip applies its 5%
@@ -169,7 +169,7 @@ Port budgets
 The macro is closed with the budgets below outside it, each way. A budget is
 counted from the mean clock arrival at the macro's registers, not from the
 edge at the clock pin. For example, at the slow corner a sample launched by a
-chip flop whose clock arrives 2.445 ns after the edge at ``clk`` (the macro's
+chip flop whose clock arrives 2.396 ns after the edge at ``clk`` (the macro's
 mean) must reach ``smp_data`` within 3.5 ns of that arrival. The minimum
 delay outside is 0 in every case. Inputs are taken as driven by sg13g2_buf_4
 and outputs as loaded with 10 fF.
@@ -190,9 +190,8 @@ and outputs as loaded with 10 fF.
    ============================================ ========= =========== ===========
 
 Resets, scan and test ports get 40% of their clock's period. Sign-off holds
-every register on a port close to its clock's mean arrival, and r16 measured
-at most 0.208 ns (``clk``) and 0.028 ns (``clk_reg``) from it in the
-functional mode over all corners.
+every register on a port close to its clock's mean arrival, and r18 measured
+at most 0.175 ns from it in the functional mode over all corners.
 
 Resets
 ------
@@ -220,7 +219,7 @@ Scan is full, in eight chains. Chains 0 to 6 are on ``clk`` and chain 7 on
 ``clk_reg``, and no chain mixes clocks. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``.
 
-.. table:: Scan chains (r16)
+.. table:: Scan chains (r18)
 
    ====== ======== ======
    Chain  Clock    Flops
@@ -232,8 +231,8 @@ Scan is full, in eight chains. Chains 0 to 6 are on ``clk`` and chain 7 on
    4      clk      2,136
    5      clk      2,136
    6      clk      2,136
-   7      clk_reg  644
-   total           15,594
+   7      clk_reg  645
+   total           15,595
    ====== ======== ======
 
 For a test, the tester holds ``test_mode`` at 1 throughout, which takes both
@@ -257,43 +256,46 @@ kit's typical Liberty of the SRAMs. ``make power-table`` writes the table
 from the three sign-off power runs and checks that each instance list adds
 up to its run's totals.
 
-.. table:: Power by workload, typical corner (r16, release 1.1; r14, release 1.0, in parentheses)
+.. table:: Power by workload, typical corner (r18, release 1.2; r16, release 1.1, in parentheses)
 
    ======================================= ================= ================= =========================
    Figure                                  Full load         Idle              Two channels, 75% overlap
    ======================================= ================= ================= =========================
-   Standard cells, internal (mW)           14.839 (14.708)   0.799 (1.228)     1.152 (1.559)
-   Standard cells, switching (mW)          7.479 (7.198)     0.251 (0.753)     0.420 (0.902)
-   Standard cells, leakage (mW)            0.027 (0.027)     0.026 (0.026)     0.027 (0.027)
-   Standard cells, total (mW)              22.345 (21.933)   1.077 (2.008)     1.598 (2.487)
-   SRAMs, internal (mW)                    6.208 (8.645)     0.000 (0.289)     0.020 (0.474)
-   SRAMs, switching (mW)                   0.025 (0.022)     0.000 (0.000)     0.001 (0.001)
+   Standard cells, internal (mW)           14.222 (14.839)   0.603 (0.799)     0.944 (1.152)
+   Standard cells, switching (mW)          6.473 (7.479)     0.247 (0.251)     0.397 (0.420)
+   Standard cells, leakage (mW)            0.026 (0.027)     0.026 (0.026)     0.026 (0.027)
+   Standard cells, total (mW)              20.722 (22.345)   0.876 (1.077)     1.367 (1.598)
+   SRAMs, internal (mW)                    6.208 (6.208)     0.000 (0.000)     0.020 (0.020)
+   SRAMs, switching (mW)                   0.023 (0.025)     0.000 (0.000)     0.000 (0.001)
    SRAMs, leakage (mW)                     0.005 (0.005)     0.005 (0.005)     0.005 (0.005)
-   SRAMs, total (mW)                       6.237 (8.671)     0.005 (0.294)     0.025 (0.479)
-   Clock tree (mW)                         10.268 (10.209)   0.793 (1.551)     1.031 (1.762)
-   Clock tree, share of standard cells (%) 46.0 (46.5)       73.7 (77.3)       64.5 (70.8)
-   Standard cells against full load (%)    100.00            4.82 (9.15)       7.15 (11.34)
+   SRAMs, total (mW)                       6.236 (6.237)     0.005 (0.005)     0.025 (0.025)
+   Clock tree (mW)                         9.289 (10.268)    0.662 (0.793)     0.878 (1.031)
+   Clock tree, share of standard cells (%) 44.8 (46.0)       75.6 (73.7)       64.2 (64.5)
+   Standard cells against full load (%)    100.00            4.23 (4.82)       6.60 (7.15)
    ======================================= ================= ================= =========================
 
 The activity windows are 25.2 to 940.7 us (full load), 9.3 to 87.4 us
 (idle) and 25.2 to 1275.1 us (two channels) of the bench runs, the same in
-both releases. The macro draws 28.58 mW at full load (30.60 mW in release
-1.0). The specification's limits are 15% of full-load standard-cell power at
-idle and 30% with two channels.
+every release. The macro draws 26.96 mW at full load (28.58 mW in release
+1.1 and 30.60 mW in release 1.0). The specification's limits are 15% of
+full-load standard-cell power at idle and 30% with two channels, and the
+block's own targets from release 1.1 on are 1.00, 0.05, 1.75 and 22.37 mW
+(standard cells at idle, SRAMs at idle, standard cells with two channels
+and at full load).
 
 The next table splits the same runs by where the power is spent: the
 clock tree from the pin to the gate group, below the group and below the
 leaf gates, the gates themselves, flops behind gates and on the free clock,
 the register clock, and the logic by unit. ``make power-breakdown`` writes
-it (``runs/power_breakdown_r16.rst``, and ``runs/power_breakdown_r14.rst``
-for release 1.0).
+it (``runs/power_breakdown_r18.rst``, and ``runs/power_breakdown_r16.rst``
+and ``runs/power_breakdown_r14.rst`` for releases 1.1 and 1.0).
 
-.. include:: ../runs/power_breakdown_r16.rst
+.. include:: ../runs/power_breakdown_r18.rst
 
 At idle the free ``clk`` tree from the pin to the gate group and to the
-free-running flops takes 0.44 mW, the register domain's clock and its copy
-of the status snapshot, loaded on every exchange, 0.26 mW, and the
-free-running flops 0.16 mW.
+free-running flops takes 0.42 mW, the register domain's clock tree and
+gates 0.16 mW, and the free-running flops 0.16 mW. The register domain's
+status registers are clocked only when the main side's counts change.
 
 Fill and density
 ----------------

@@ -529,11 +529,10 @@ These enables, and those of the SRAM, event and snapshot gates below, are
 combinational
 terms of flops in the unit and its neighbours. They are the exceptions to
 the rule that enables are registered a cycle ahead, because the routed
-layout leaves them ample setup slack at the slow corner: more than 2.2 ns at
-every unit, SRAM, event and snapshot gate, and 1.71 ns at the worst gate of
-the group, one that synthesis put on the decimator's channel-enable flags
-(run r16). Sign-off times every one at its gate, in both modes and at every
-corner.
+layout leaves them ample setup slack at the slow corner: at least 1.55 ns
+in run r18, at FB3's SRAM gate, whose enable comes from the scheduler's
+candidate channel across the die (1.71 ns in r16). Sign-off times every one
+at its gate, in both modes and at every corner.
 
 A unit gate is held open while the main reset is asserted, so that every
 register behind it takes the reset whatever state it powered up in. Below it,
