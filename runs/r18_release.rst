@@ -33,13 +33,21 @@ The model is 5.0 to 5.2 ps later than the block on seven register port
 outputs, where the check allows 5 ps (Muroran-FOA specification, Hand-off
 views). The placement held the port buffers inside the register block's
 area, about 400 um from their pins, so each of these outputs drives a long
-wire inside the macro that the model lumps into the pin's load. A trial with
-the port buffers left out of the regions (so that each stands at its pin)
-moved the worst setup slack at global route from +0.451 to -0.699 ns, on
-the history SRAM's capture flops to the averager, so it was not kept for
-this release. The check stays as it is, and the miss is listed in the
-README. The seven arcs are pessimistic for the chip's setup, by 0.3% of a
-9.4 ns budget.
+wire inside the macro. Two trials looked at that. Leaving the port buffers
+out of the regions put them at their pins but moved the worst setup slack
+at global route from +0.451 to -0.699 ns, on the history SRAM's capture
+flops to the averager. An ECO trial on r18's routed database
+(``tests/cases/eco/port_buffers_at_pins.tcl``, run with ``ECO_SCRIPTS``)
+moved the 53 output port buffers that stood over 50 um from their pins
+next to them. It routed with no violation, and the Liberty check then
+passed at both corners, but the worst clock-to-output arc was still
++5.0 ps (``reg_rdata[6]``), at the limit. The buffers' place therefore
+explains only about 0.2 ps. The rest is the model's own error on these
+arcs, more than twice the 2.2 ps of interpolation that the specification
+estimated when it set the 5 ps, and that estimate is open again. Neither
+change went into this release. The check stays as it is, and the miss is
+listed in the README. The seven arcs are pessimistic for the chip's setup,
+by 0.06% of the 9.4 ns budget.
 
 The sign-off command cannot record and apply the release bars in one run,
 so ``signoff run --release`` ran again on the same layout at commit 8686237,
