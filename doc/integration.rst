@@ -314,7 +314,12 @@ length of Metal1 to Metal3 wires faces fill within 1 um.
 Not checked
 -----------
 
-* The kit's extra DRC rules ran once on the macro's GDS (run r16) and found
+* The slow corner's Liberty model is 5.0 to 5.2 ps later than the macro's
+  own timing on the clock-to-output arcs of ``reg_ack``, ``reg_irq`` and
+  five ``reg_rdata`` bits, where the project's check allows 5 ps. Those
+  arcs are pessimistic for the chip's setup and close to exact for its
+  hold, and every other arc is within 5 ps at both corners.
+* The kit's extra DRC rules ran once on the release 1.1 GDS (run r16) and found
   no marker; the main tables marked only off-grid Metal1 pin shapes inside
   the kit's SRAMs. The kit's density rules were run by ``make
   density-check`` and not by sign-off, because they include TM2.c, the

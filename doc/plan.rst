@@ -959,6 +959,8 @@ the interpolation error as the gap between a linear and a three-point fit of
 each table at the block's slews and loads, at most 0.7 ps on setup and hold
 and 2.2 ps on clock-to-output, and rounding adds less than 0.1 ps. The check
 allows 5 ps, about twice the interpolation error, so that a rebuild whose
-slews move along the tables still passes. The same check also holds the LEF
+slews move along the tables still passes. In run r18 seven clock-to-output
+arcs of the register port came out 5.0 to 5.2 ps from the block, so the
+estimate does not hold for them, and that miss is open. The same check also holds the LEF
 to the final DEF and GDS (outline, pins, layers, sides, the keep-out and the
 supply pins) and the SDC files to standing alone.
