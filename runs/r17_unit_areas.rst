@@ -62,7 +62,7 @@ RTL, as an ECO on the release would be.
 Three netlists
 --------------
 
-``make stability`` (commit of this record) synthesizes the RTL of 1.1
+``make stability`` (commit f9fe80c on) synthesizes the RTL of 1.1
 (0dedb4b), the release 1.2 RTL with the status-copy compare, and the release
 1.2 RTL with an ECO-sized change in the averager (the record header's top
 four bits set to 1, ``tests/cases/stability/averager_header.patch``), and
