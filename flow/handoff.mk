@@ -24,7 +24,7 @@ LIBERTY_TOLERANCE := 0.005
 export FINAL_ODB HANDOFF_DIR HANDOFF_RCX_RULES
 
 .PHONY: handoff views-commit check-views check-lef check-liberty check-sdc check-liberty-repeat \
-        check-views-faults
+        check-views-faults liberty-points
 
 handoff: $(HANDOFF_DIR)/MANIFEST
 
@@ -54,7 +54,8 @@ $(HANDOFF_DIR)/foa_func.sdc $(HANDOFF_DIR)/foa_shift.sdc: $(HANDOFF_DIR)/foa_%.s
 	$(call sdc_standalone,$@)
 
 $(HANDOFF_DIR)/foa_slow.lib $(HANDOFF_DIR)/foa_typ.lib $(HANDOFF_DIR)/foa_fast.lib: $(HANDOFF_DIR)/foa_%.lib: \
-    $(HANDOFF_DIR)/foa_func.sdc $(FINAL_ODB) $(HANDOFF_PARASITICS) flow/views.tcl $(PNR_VIEWS_TCL)
+    $(HANDOFF_DIR)/foa_func.sdc $(FINAL_ODB) $(HANDOFF_PARASITICS) flow/views.tcl $(PNR_VIEWS_TCL) \
+    scripts/liberty_points.py scripts/check_liberty.py
 	VIEW_STEP=model VIEW_CORNER=$* $(PNR) flow/views.tcl 2>&1 | tee $(LOGS)/handoff_model_$*.log
 
 $(HANDOFF_WORK)/ports_slow.rpt $(HANDOFF_WORK)/ports_fast.rpt: $(HANDOFF_WORK)/ports_%.rpt: \
@@ -100,6 +101,23 @@ check-liberty: $(foreach corner,slow fast,$(HANDOFF_DIR)/foa_$(corner).lib $(HAN
     scripts/check_liberty.py
 	python3 scripts/check_liberty.py --liberty $(HANDOFF_DIR)/foa_slow.lib $(call liberty_check_args,slow)
 	python3 scripts/check_liberty.py --liberty $(HANDOFF_DIR)/foa_fast.lib $(call liberty_check_args,fast)
+
+# The slow model's clock-to-output tables against the block at their own
+# points, for the worst ports of each clock by the check
+LIBERTY_POINT_PORTS ?= 4
+LIBERTY_POINTS_ARGS = --liberty $(HANDOFF_DIR)/foa_slow.lib --report $(HANDOFF_WORK)/ports_slow.rpt \
+  --sdc $(HANDOFF_DIR)/foa_func.sdc
+
+liberty-points: $(HANDOFF_WORK)/liberty_points.txt
+
+$(HANDOFF_WORK)/liberty_points.txt: $(HANDOFF_DIR)/foa_slow.lib $(HANDOFF_WORK)/ports_slow.rpt $(HANDOFF_DIR)/foa_func.sdc \
+    scripts/liberty_points.py scripts/check_liberty.py
+	python3 scripts/liberty_points.py $(LIBERTY_POINTS_ARGS) \
+	  --worst $(LIBERTY_POINT_PORTS) --plan $(HANDOFF_WORK)/liberty_points_slow.in
+	VIEW_STEP=points VIEW_CORNER=slow $(PNR) flow/views.tcl 2>&1 | tee $(LOGS)/handoff_points_slow.log
+	python3 scripts/liberty_points.py $(LIBERTY_POINTS_ARGS) \
+	  --worst $(LIBERTY_POINT_PORTS) --measured $(HANDOFF_WORK)/liberty_points_slow.out > $@
+	cat $@
 
 check-sdc: $(HANDOFF_DIR)/foa_func.sdc $(HANDOFF_DIR)/foa_shift.sdc
 	$(call sdc_standalone,$(HANDOFF_DIR)/foa_func.sdc)

@@ -96,6 +96,33 @@ if {[info exists ::env(PNR_VIEWS_TCL)]} {
 }
 read_spef $parasitics
 
+# Block arrivals at the points of a list, one point a line (port, clock,
+# clock slew, load outside the pin), under the model's constraints: the clock
+# port takes a ramp of the point's slew, and the times carry no derate, as
+# the model's own arcs.
+proc time_points {from to} {
+  set_timing_derate -late 1.0
+  set_timing_derate -early 1.0
+  set points [open $from]
+  set measured [open $to w]
+  set ramp {}
+  foreach line [split [string trim [read $points]] "\n"] {
+    lassign $line port clock slew load
+    if {$ramp ne [list $clock $slew]} {
+      set_input_transition $slew [get_ports $clock]
+      set ramp [list $clock $slew]
+    }
+    set_load -pin_load $load [get_ports $port]
+    set arrivals {}
+    foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+      lappend arrivals [get_property [get_ports $port] $property]
+    }
+    puts $measured "$line $arrivals"
+  }
+  close $points
+  close $measured
+}
+
 if {$step eq "model"} {
   # The functional constraints without their driving cells, which would be
   # counted into every arc of the model.
@@ -113,11 +140,26 @@ if {$step eq "model"} {
   report_worst_slack -max -digits 3 > $work/model_$corner.rpt
   report_worst_slack -min -digits 3 >> $work/model_$corner.rpt
   write_timing_model -library_name foa_$corner -cell_name foa $work/foa_$corner.lib
+
+  # The writer's late clock-to-output tables stand 0.2 to 3.9 ps above the
+  # block at their own points, while its early ones match it (run r19). Every
+  # clock-to-output table is therefore filled from the block's own arrivals
+  # at the writer's points, without the derates.
+  exec python3 scripts/liberty_points.py --liberty $work/foa_$corner.lib --plan $work/model_points_$corner.in
+  time_points $work/model_points_$corner.in $work/model_points_$corner.out
+  exec python3 scripts/liberty_points.py --liberty $work/foa_$corner.lib \
+    --measured $work/model_points_$corner.out --fill $work/foa_${corner}_filled.lib
   set model_dir $handoff
   if {[info exists ::env(MODEL_DIR)]} {
     set model_dir $::env(MODEL_DIR)
   }
-  copy_for_handoff $work/foa_$corner.lib $model_dir/foa_$corner.lib
+  copy_for_handoff $work/foa_${corner}_filled.lib $model_dir/foa_$corner.lib
+  exit
+}
+
+if {$step eq "points"} {
+  read_sdc $work/foa_model_$corner.sdc
+  time_points $work/liberty_points_$corner.in $work/liberty_points_$corner.out
   exit
 }
 
