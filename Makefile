@@ -23,6 +23,7 @@ include scripts/units.mk
 include scripts/stability.mk
 include formal.mk
 include formal_mutants.mk
+include unit.mk
 
 RTL_FILES ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 

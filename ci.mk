@@ -6,7 +6,7 @@ SIGNOFF_OUT ?= build/signoff
 .PHONY: ci model-checks signoff-function signoff-early signoff-layout signoff signoff-run power-ratios power-targets power-sources-check sram-reads
 
 # Each step runs in turn, and the first that fails ends the run.
-CI_STEPS := model-checks signoff-function check-floorplan signoff-early eco signoff-layout equiv-ci \
+CI_STEPS := model-checks signoff-function unit-bench unit-bench-faults check-floorplan signoff-early eco signoff-layout equiv-ci \
   gated-share xstate status-reset scan-shift power-sources-check sram-reads check-faults-fast power-table-cases
 
 ci:
