@@ -13,41 +13,6 @@ estimate_parasitics -placement
 protect_sram_reads $block
 repair_design
 
-# A capture flop may not take a buffer on its read net, so it is put at its
-# SRAM pin, just outside the macro's halo on the pin's side. Left to the
-# placer, one history flop sat 400 um from its pin and loaded the read
-# output past its 64 fF limit.
-set capture_gap [expr {round(($::env(SRAM_HALO) + 4.0) * $dbu)}]
-foreach inst [$block getInsts] {
-  if {![string match RM_IHPSG13_1P_1024x64_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set macro_box [$inst getBBox]
-  set macro_middle [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![string match A_DOUT* [[$iterm getMTerm] getName]]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    if {!$found} {
-      continue
-    }
-    if {$pin_y < $macro_middle} {
-      set flop_y [expr {[$macro_box yMin] - $capture_gap}]
-    } else {
-      set flop_y [expr {[$macro_box yMax] + $capture_gap}]
-    }
-    foreach load [$net getITerms] {
-      set flop [$load getInst]
-      if {$flop ne $inst && [$load isInputSignal]} {
-        $flop setLocation $pin_x $flop_y
-        $flop setPlacementStatus PLACED
-      }
-    }
-  }
-}
-
 # Clock gates on the free clock stand together in one group, so that the
 # long branches out to the units run behind their gates and the free tree
 # is only as long as the way to this group and to the few free-running
@@ -94,6 +59,11 @@ foreach inst $root_gates {
   incr index
 }
 
+# the capture flops, held at their SRAM pins since the first placement,
+# are legalised with the rest
+foreach flop [capture_flops $block] {
+  $flop setPlacementStatus PLACED
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

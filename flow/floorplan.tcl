@@ -187,21 +187,6 @@ foreach {name x y orient} $placements {
 set halo $::env(SRAM_HALO)
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-write_unit_areas $block $unit_areas $build/unit_areas.json
-
-# The placer would fill the channels between SRAMs with logic, which then
-# crowds the routes into the north pins and the frame buffers. Soft
-# blockages keep them for buffers and the capture flops.
-foreach strip_y [list $north_y $south_y] {
-  foreach left_x [list $west_x $fb0_x] {
-    set x1 [expr {round(($left_x + $fb_width + $halo) * $dbu)}]
-    set x2 [expr {round(($left_x + $fb_width + $channel - $halo) * $dbu)}]
-    set y1 [expr {round($strip_y * $dbu)}]
-    set y2 [expr {round(($strip_y + $fb_height) * $dbu)}]
-    [odb::dbBlockage_create $block $x1 $y1 $x2 $y2] setSoft
-  }
-}
-
 # pins: results and main clock in the west channel's mouth, register port in
 # the east one, samples and test ports on the south edge east of the keep-out
 proc port_names {patterns} {
@@ -217,6 +202,32 @@ set_io_pin_constraint -region $sample_edge -pin_names [port_names {smp_*}]
 set_io_pin_constraint -region $test_edge -pin_names [port_names {scan_* test_mode}]
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} \
   -exclude bottom:0-[expr {$keepout_size + 10}] -exclude left:0-[expr {$keepout_size + 10}]
+
+# Unit areas follow the pins, since each pin group's buffers get a box at
+# its pins.
+set unit_boxes [write_unit_areas $block $unit_areas $build/unit_areas.json]
+
+# The placer would fill the channels between SRAMs with logic, which then
+# crowds the routes into the north pins and the frame buffers. Soft
+# blockages keep them for buffers and the capture flops, but for the port
+# buffers' boxes at the pins.
+set port_boxes {}
+foreach {group patterns} $port_groups {
+  lappend port_boxes {*}[dict get $unit_boxes $group]
+}
+foreach strip_y [list $north_y $south_y] {
+  foreach left_x [list $west_x $fb0_x] {
+    set pieces [list [list [expr {$left_x + $fb_width + $halo}] $strip_y \
+      [expr {$left_x + $fb_width + $channel - $halo}] [expr {$strip_y + $fb_height}]]]
+    foreach port_box $port_boxes {
+      set pieces [concat {*}[lmap piece $pieces {box_minus $piece $port_box}]]
+    }
+    foreach piece $pieces {
+      lassign [lmap value $piece {expr {round($value * $dbu)}}] x1 y1 x2 y2
+      [odb::dbBlockage_create $block $x1 $y1 $x2 $y2] setSoft
+    }
+  }
+}
 
 report_design_area
 write_db $build/2_1_floorplan.odb

@@ -10,6 +10,40 @@ buffer_ports
 # from here on.
 protect_sram_reads $block
 
+# A capture flop may not take a buffer on its read net, so it stands at its
+# SRAM pin, just outside the macro's halo on the pin's side, from before the
+# first placement on. The placer and every repair then start from where the
+# flop will be. Left to the placer, the history SRAM's capture flops stood
+# 300 to 800 um from their pins, beside the decimator, and were moved only
+# after repair had buffered their outputs where they stood (run r19).
+set capture_gap [expr {round(($::env(SRAM_HALO) + 4.0) * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_1P_1024x64_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set macro_box [$inst getBBox]
+  set macro_middle [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match A_DOUT* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {$pin_y < $macro_middle} {
+      set flop_y [expr {[$macro_box yMin] - $capture_gap}]
+    } else {
+      set flop_y [expr {[$macro_box yMax] + $capture_gap}]
+    }
+    foreach load [$net getITerms] {
+      set flop [$load getInst]
+      if {$flop ne $inst && [$load isInputSignal]} {
+        $flop setLocation $pin_x $flop_y
+        $flop setPlacementStatus FIRM
+      }
+    }
+  }
+}
+
 # every unit in its area of the floorplan
 source [file join [file dirname [info script]] unit_areas.tcl]
 source $build/unit_areas.tcl

@@ -43,6 +43,11 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion.rpt
 
+# The repairs' nets were routed one by one in what capacity was left, and
+# long ones came back round the SRAMs. Routed again all together, they get
+# the straight ways that the estimates of the repairs took.
+global_route -congestion_report_file $reports/global_route_congestion.rpt
+
 # antennas
 repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
 global_connect

@@ -55,3 +55,25 @@ proc protect_sram_reads {block} {
     }
   }
 }
+
+# Flops that capture a 1024x64 SRAM's read data
+proc capture_flops {block} {
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_1P_1024x64_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![string match A_DOUT* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {[$load getInst] ne $inst && [$load isInputSignal]} {
+          lappend flops [$load getInst]
+        }
+      }
+    }
+  }
+  return $flops
+}

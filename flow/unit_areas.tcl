@@ -15,11 +15,39 @@ set unit_prefixes {
   output     {u_output.}
 }
 
+# Port buffers stand in a box at their pins, one for each group of pins.
+# Scan ports have none, because their buffers come with the chains, after
+# the placement that holds the units.
+set port_groups {
+  samples  {smp_*}
+  results  {res_*}
+  register {reg_*}
+}
+
+# Spare cells in a port box are named with its prefix, and their flops
+# share the clock of the unit next to the box.
+set port_units {
+  samples  {ports_samples.  decimator}
+  results  {ports_results.  output}
+  register {ports_register. regs_clock}
+}
+
+proc port_group {name} {
+  foreach {group patterns} $::port_groups {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        return $group
+      }
+    }
+  }
+  return ""
+}
+
 proc unit_of_name {name} {
   set name [string map {\\ ""} $name]
   set best ""
   set best_length 0
-  foreach {unit prefixes} $::unit_prefixes {
+  foreach {unit prefixes} [concat $::unit_prefixes [port_units]] {
     foreach prefix $prefixes {
       set length [string length $prefix]
       if {$length > $best_length && [string equal -length $length $prefix $name]} {
@@ -183,17 +211,101 @@ proc write_unit_areas {block areas path} {
   set split [expr {$keepout + ([dict get $areas decimator] / $density - $port_area) / ($band_top - $core_y1)}]
   dict set boxes decimator [list [list $keepout $core_y1 $split $band_top] [list $history_x1 $port_y $history_x2 $band_top]]
 
+  # Port boxes. Each group's buffers get a box on the core's edge under its
+  # pins, as wide as the pins' span or as the buffers need, inside the free
+  # stretch of the edge between the SRAMs' halos and the keep-out. Other
+  # units' boxes give way to them.
+  set core_y2 [expr {[$core yMax] / double($dbu)}]
+  set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+  set buffer [[ord::get_db] findMaster $::env(PORT_BUFFER_MASTER)]
+  set buffer_area [expr {double([$buffer getWidth]) * [$buffer getHeight] / $dbu / $dbu}]
+  foreach {group patterns} $::port_groups {
+    set pin_x {}
+    set north 0
+    foreach bterm [$block getBTerms] {
+      if {[port_group [$bterm getName]] ne $group} {
+        continue
+      }
+      foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set north [expr {[$box yMin] / double($dbu) > $core_y2}]
+      }
+    }
+    if {[llength $pin_x] == 0} {
+      error "unit areas: no pins in port group $group"
+    }
+    set pin_x [lsort -real $pin_x]
+    set span_x1 [lindex $pin_x 0]
+    set span_x2 [lindex $pin_x end]
+    set rows $::env(PORT_BOX_ROWS)
+    if {$north} {
+      set edge_y1 [expr {$core_y2 - $rows * $row_height}]
+      set edge_y2 $core_y2
+    } else {
+      set edge_y1 $core_y1
+      set edge_y2 [expr {$core_y1 + $rows * $row_height}]
+    }
+
+    # free stretch of the edge around the pins
+    set free_x1 $core_x1
+    set free_x2 $core_x2
+    set centre [expr {($span_x1 + $span_x2) / 2.0}]
+    set blocked [list [list 0 $keepout 0 $keepout]]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend blocked [list [expr {[$box xMin] / double($dbu) - $halo}] [expr {[$box xMax] / double($dbu) + $halo}] \
+          [expr {[$box yMin] / double($dbu) - $halo}] [expr {[$box yMax] / double($dbu) + $halo}]]
+      }
+    }
+    foreach item $blocked {
+      lassign $item x1 x2 y1 y2
+      if {$y2 <= $edge_y1 || $y1 >= $edge_y2} {
+        continue
+      }
+      if {$x2 <= $centre} {
+        set free_x1 [expr {max($free_x1, $x2)}]
+      } elseif {$x1 >= $centre} {
+        set free_x2 [expr {min($free_x2, $x1)}]
+      }
+    }
+
+    set need [expr {[llength $pin_x] * $buffer_area / $density / ($rows * $row_height)}]
+    set width [expr {min($free_x2 - $free_x1, max($span_x2 - $span_x1, $need))}]
+    set x1 [expr {max($free_x1, min($centre - $width / 2.0, $free_x2 - $width))}]
+    set x2 [expr {$x1 + $width}]
+    set depth [expr {ceil([llength $pin_x] * $buffer_area / $density / $width / $row_height) * $row_height}]
+    set depth [expr {max($depth, $rows * $row_height)}]
+    if {$north} {
+      set port_box [list $x1 [expr {$core_y2 - $depth}] $x2 $core_y2]
+    } else {
+      set port_box [list $x1 $core_y1 $x2 [expr {$core_y1 + $depth}]]
+    }
+    dict for {unit unit_boxes} $boxes {
+      set kept {}
+      foreach box $unit_boxes {
+        lappend kept {*}[box_minus $box $port_box]
+      }
+      dict set boxes $unit $kept
+    }
+    dict set boxes $group [list $port_box]
+  }
+
   # the file that placement and the placement check read
   set units {}
-  foreach {unit prefixes} [concat $::unit_prefixes {gates {}}] {
+  foreach {unit prefixes} [concat $::unit_prefixes {gates {}} [port_units]] {
     set box_list [lmap box [dict get $boxes $unit] {
       format {[%.2f, %.2f, %.2f, %.2f]} {*}$box
     }]
     set prefix_list [lmap prefix $prefixes {format {"%s"} $prefix}]
     set entry [format {{"name": "%s", "prefixes": [%s], "boxes": [%s], "cell_area": %.0f, "min_share": %s}} \
-      $unit [join $prefix_list ", "] [join $box_list ", "] [dict get $areas $unit] $::env(UNIT_MIN_SHARE)]
+      $unit [join $prefix_list ", "] [join $box_list ", "] [unit_area $areas $unit] $::env(UNIT_MIN_SHARE)]
     if {$unit eq "gates"} {
       set entry [string map {{"prefixes": [], } {"clock_net": "clk", }} $entry]
+    } elseif {[dict exists $::port_groups $unit]} {
+      set port_list [lmap pattern [dict get $::port_groups $unit] {format {"%s"} $pattern}]
+      set entry [string map [list {"boxes": } "\"ports\": \[[join $port_list {, }]\], \"boxes\": "] $entry]
     }
     lappend units "    $entry"
     set area 0.0
@@ -201,8 +313,8 @@ proc write_unit_areas {block areas path} {
       lassign $box x1 y1 x2 y2
       set area [expr {$area + ($x2 - $x1) * ($y2 - $y1)}]
     }
-    puts [format "  unit %-10s cells %9.0f um2, area %9.0f um2 (%.2f)" $unit [dict get $areas $unit] $area \
-      [expr {[dict get $areas $unit] / max($area, 1.0)}]]
+    puts [format "  unit %-10s cells %9.0f um2, area %9.0f um2 (%.2f)" $unit [unit_area $areas $unit] $area \
+      [expr {[unit_area $areas $unit] / max($area, 1.0)}]]
   }
   set file [open $path w]
   puts $file "{\"units\": \[\n[join $units ",\n"]\n\]}"
@@ -212,9 +324,73 @@ proc write_unit_areas {block areas path} {
   set file [open [file rootname $path].tcl w]
   puts $file "set unit_boxes [list $boxes]"
   close $file
+  return $boxes
 }
 
-# Unit of every placeable cell: by name, the free clock's gates by their
+# port units and the prefixes of their spare cells
+proc port_units {} {
+  set units {}
+  foreach {group entry} $::port_units {
+    lappend units $group [list [lindex $entry 0]]
+  }
+  return $units
+}
+
+# Port buffers are placed after the floorplan, so their units have no cell
+# area yet.
+proc unit_area {areas unit} {
+  if {[dict exists $areas $unit]} {
+    return [dict get $areas $unit]
+  }
+  return 0.0
+}
+
+# the pieces of a box that lie outside a cut
+proc box_minus {box cut} {
+  lassign $box x1 y1 x2 y2
+  lassign $cut cx1 cy1 cx2 cy2
+  if {$cx1 >= $x2 || $cx2 <= $x1 || $cy1 >= $y2 || $cy2 <= $y1} {
+    return [list $box]
+  }
+  set pieces {}
+  if {$cy1 > $y1} {
+    lappend pieces [list $x1 $y1 $x2 $cy1]
+  }
+  if {$cy2 < $y2} {
+    lappend pieces [list $x1 $cy2 $x2 $y2]
+  }
+  set middle_y1 [expr {max($y1, $cy1)}]
+  set middle_y2 [expr {min($y2, $cy2)}]
+  if {$cx1 > $x1} {
+    lappend pieces [list $x1 $middle_y1 $cx1 $middle_y2]
+  }
+  if {$cx2 < $x2} {
+    lappend pieces [list $cx2 $middle_y1 $x2 $middle_y2]
+  }
+  return $pieces
+}
+
+# The buffer on a port's net, if the net holds only the port and one buffer
+proc port_buffer_group {inst} {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      set group [port_group [$bterm getName]]
+      if {$group ne ""} {
+        return $group
+      }
+    }
+  }
+  return ""
+}
+
+# Unit of every placeable cell: by name, the port buffers by their port, the free clock's gates by their
 # clock, and the rest (the top's few cells and the cells that the layout
 # adds) by the unit of the cells that they drive or, failing that, of their
 # drivers.
@@ -231,6 +407,10 @@ proc cell_units {block} {
     set clock [$inst findITerm CLK]
     if {[regexp {^sg13g2_s?lgcp_} [$master getName]] && $clock ne "NULL" && [$clock getNet] eq $clock_net} {
       set unit gates
+    }
+    set group [port_buffer_group $inst]
+    if {$group ne ""} {
+      set unit $group
     }
     if {$unit eq ""} {
       lappend open $inst

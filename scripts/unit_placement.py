@@ -2,11 +2,13 @@
 """Share of each unit's cell area placed inside its own area of the core.
 
 A cell belongs to the unit with the longest prefix of its name, a clock gate
-whose CLK pin is on a unit's clock net to that unit, and any other cell to
-the unit of most of its loads, else of its drivers, counted in cells.
+whose CLK pin is on a unit's clock net to that unit, a buffer on a port's
+net to the unit of that port, and any other cell to the unit of most of its
+loads, else of its drivers, counted in cells.
 """
 
 import argparse
+import fnmatch
 import json
 import math
 import re
@@ -19,7 +21,9 @@ ROTATED = ("E", "W", "FE", "FW")
 LEFT_OUT_CLASSES = ("SPACER", "WELLTAP", "ANTENNACELL", "ENDCAP")
 LEFT_OUT_MASTERS = re.compile(r"^sg13g2_(fill|decap|antenna)")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_")
-UNIT_KEYS = {"name", "prefixes", "clock_net", "boxes", "min_share", "cell_area"}
+# port buffers, which hold repair may have turned into delay cells
+PORT_BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
+UNIT_KEYS = {"name", "prefixes", "clock_net", "ports", "boxes", "min_share", "cell_area"}
 MAX_NAMED = 20
 
 
@@ -111,6 +115,7 @@ class Design:
         self.places = []
         self.index = {}
         self.nets = {}
+        self.net_ports = {}
 
 
 SECTIONS = ("COMPONENTS", "NETS", "PINS", "SPECIALNETS", "BLOCKAGES", "VIAS", "REGIONS", "GROUPS",
@@ -221,6 +226,7 @@ def read_component(path, design, masters, words):
 def read_net(path, design, words):
     name = unescape(words[1])
     pins = []
+    ports = []
     position = 2
     while position < len(words) and words[position] == "(":
         if position + 3 >= len(words) or words[position + 3] != ")":
@@ -228,6 +234,7 @@ def read_net(path, design, words):
         owner, pin = words[position + 1], words[position + 2]
         position += 4
         if owner == "PIN":
+            ports.append(unescape(pin))
             continue
         if owner == "*":
             raise InputError(f"{path}: net {name} connects pin {pin} of every component, which is not read")
@@ -242,6 +249,8 @@ def read_net(path, design, words):
     if position < len(words) and words[position] != "+":
         raise InputError(f"{path}: unreadable net {name} at '{words[position]}'")
     design.nets[name] = pins
+    if ports:
+        design.net_ports[name] = ports
 
 
 # unit areas
@@ -275,13 +284,16 @@ def read_units(path):
 
         prefixes = entry.get("prefixes", [])
         clock_net = entry.get("clock_net")
+        ports = entry.get("ports", [])
+        if not isinstance(ports, list) or not all(isinstance(port, str) and port for port in ports):
+            raise InputError(f"{path}: unit {name} has ports that are not a list of patterns")
         if not isinstance(prefixes, list) or not all(isinstance(prefix, str) and prefix for prefix in prefixes):
             raise InputError(f"{path}: unit {name} has prefixes that are not a list of names")
         if clock_net is not None and (not isinstance(clock_net, str) or not clock_net):
             raise InputError(f"{path}: unit {name} has a clock_net that is not a net name")
-        if not prefixes and clock_net is None:
-            raise InputError(f"{path}: unit {name} has neither prefixes nor a clock_net")
-        for key in prefixes + ([f"clock net {clock_net}"] if clock_net else []):
+        if not prefixes and clock_net is None and not ports:
+            raise InputError(f"{path}: unit {name} has no prefixes, clock_net or ports")
+        for key in prefixes + ([f"clock net {clock_net}"] if clock_net else []) + [f"ports {port}" for port in ports]:
             if key in owners:
                 raise InputError(f"{path}: {key} is given to both {owners[key]} and {name}")
             owners[key] = name
@@ -302,7 +314,7 @@ def read_units(path):
         bound = entry.get("min_share")
         if isinstance(bound, bool) or not isinstance(bound, (int, float)) or not 0 < bound <= 1:
             raise InputError(f"{path}: unit {name} has no min_share between 0 and 1")
-        units.append({"name": name, "prefixes": prefixes, "clock_net": clock_net,
+        units.append({"name": name, "prefixes": prefixes, "clock_net": clock_net, "ports": ports,
                       "boxes": [[float(value) for value in box] for box in boxes], "min_share": float(bound)})
     return units
 
@@ -331,6 +343,7 @@ class Assignment:
 
         self.by_prefix(design, units)
         self.by_clock_net(design, units)
+        self.by_ports(design, units)
         self.by_connections(design, units)
 
     def by_prefix(self, design, units):
@@ -360,6 +373,25 @@ class Assignment:
                 if pin == "CLK" and CLOCK_GATE.match(design.masters[cell].name):
                     self.unit[cell] = number
                     self.rule[cell] = "clock net"
+
+    def by_ports(self, design, units):
+        patterns = [(pattern, number) for number, unit in enumerate(units) for pattern in unit["ports"]]
+        used = Counter()
+        for net, ports in design.net_ports.items():
+            groups = {number for port in ports for pattern, number in patterns if fnmatch.fnmatchcase(port, pattern)}
+            for pattern, number in patterns:
+                if any(fnmatch.fnmatchcase(port, pattern) for port in ports):
+                    used[pattern] += 1
+            if len(groups) != 1:
+                continue
+            number = groups.pop()
+            for cell, _, _ in design.nets[net]:
+                if PORT_BUFFER.match(design.masters[cell].name):
+                    self.unit[cell] = number
+                    self.rule[cell] = "ports"
+        for pattern, number in patterns:
+            if not used[pattern]:
+                self.problems.append(f"port pattern {pattern} of {units[number]['name']} matches no port")
 
     def by_connections(self, design, units):
         # drivers and loads of every net
@@ -533,7 +565,7 @@ def main():
     measured = sum(assignment.measured)
     print(f"unit_placement: {args.def_file}, {measured} cells measured, {assignment.macros} macros "
           f"and {assignment.left_out} physical cells left out")
-    print(f"unit_placement: units by prefix {rules['prefix']}, by clock net {rules['clock net']}, "
+    print(f"unit_placement: units by prefix {rules['prefix']}, by clock net {rules['clock net']}, by ports {rules['ports']}, "
           f"by loads {rules['loads']}, by drivers {rules['drivers']} ({assignment.rounds} rounds)")
     print()
     print(plain_table(rows))
