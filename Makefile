@@ -55,7 +55,10 @@ $(BUILD_DIR)/2_3_pdn.odb: $(BUILD_DIR)/2_2_scan_swap.odb flow/pdn.tcl $(FLOW_COM
 $(BUILD_DIR)/3_1_global_place.odb: $(BUILD_DIR)/2_3_pdn.odb flow/global_place.tcl $(FLOW_COMMON)
 	$(PNR) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_1_global_place.log
 
-$(BUILD_DIR)/3_2_scan_stitch.odb: $(BUILD_DIR)/3_1_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/3_1_spares.odb: $(BUILD_DIR)/3_1_global_place.odb flow/spares.tcl $(FLOW_COMMON)
+	$(PNR) flow/spares.tcl 2>&1 | tee $(LOGS)/3_1_spares.log
+
+$(BUILD_DIR)/3_2_scan_stitch.odb: $(BUILD_DIR)/3_1_spares.odb flow/scan_stitch.tcl $(FLOW_COMMON)
 	$(PNR) flow/scan_stitch.tcl 2>&1 | tee $(LOGS)/3_2_scan_stitch.log
 
 $(BUILD_DIR)/3_3_detail_place.odb: $(BUILD_DIR)/3_2_scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON)

@@ -72,6 +72,25 @@ UNIT_MIN_SHARE   := 0.85
 PORT_BOX_ROWS      := 4
 PORT_BUFFER_MASTER := sg13g2_dlygate4sd3_1
 
+# spare cells
+# A module of gates with their tie cells and a scan flop, repeated so that
+# every point of a unit's area lies within SPARE_REACH of a module.
+# Modules are planned SPARE_MARGIN closer, which is the room that a module
+# has to move to a legal and little filled place, and stand SPARE_SRAM_GAP
+# from an SRAM's edge, clear of the capture rows that detailed placement
+# fills at the pins.
+SPARE_GATES     := sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nand2_1 \
+                   sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_a22oi_1 \
+                   sg13g2_mux2_1 sg13g2_mux2_1 sg13g2_xor2_1
+SPARE_TIE_LOW   := sg13g2_tielo
+SPARE_TIE_HIGH  := sg13g2_tiehi
+# the fanout limit of the constraints
+SPARE_TIE_LOADS := 8
+SPARE_FLOPS     := sg13g2_sdfrbpq_1
+SPARE_REACH     := 150
+SPARE_MARGIN    := 10
+SPARE_ROWS      := 4
+SPARE_SRAM_GAP  := 20
 
 export KIT_VIEWS TECH_LEF CELL_LEF SRAM_LEFS SLOW_LIBS FAST_LIBS RC_TCL SDC_FILE DONT_USE
 export CORE_UTILIZATION ASPECT_RATIO FROZEN_DIE CORE_MARGIN KEEPOUT_SIZE SRAM_CHANNEL SRAM_HALO
@@ -79,3 +98,4 @@ export SOUTH_STRIP_Y CAPTURE_ROW CAPTURE_STRIP SIGNAL_LAYERS
 export RAIL_WIDTH TM1_STRAP_WIDTH TM1_STRAP_PITCH
 export SRAM_STRAP_WIDTH SRAM_STRAP_PITCH PLACE_DENSITY CLOCK_GATES_PER_ROW CLOCK_GATE_GROUP SCAN_CHAINS UNIT_MIN_SHARE \
   PORT_BOX_ROWS PORT_BUFFER_MASTER
+export SPARE_GATES SPARE_TIE_LOW SPARE_TIE_HIGH SPARE_TIE_LOADS SPARE_FLOPS SPARE_REACH SPARE_MARGIN SPARE_ROWS SPARE_SRAM_GAP

@@ -1,6 +1,6 @@
 # Scan chains stitched by location: seven on clk and one on clk_reg
 
-set design_in $::env(BUILD_DIR)/3_1_global_place.odb
+set design_in $::env(BUILD_DIR)/3_1_spares.odb
 source [file join [file dirname [info script]] load.tcl]
 
 # the clock port behind a clock pin, through buffers, inverters and clock gates

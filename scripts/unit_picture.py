@@ -8,6 +8,7 @@ import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import unit_placement  # noqa: E402
+import spare_coverage  # noqa: E402
 
 DIE_WIDTH_PX = 940
 LEGEND_WIDTH_PX = 240
@@ -15,6 +16,8 @@ MARGIN_PX = 10
 WHITE = (255, 255, 255)
 MACRO_GREY = (200, 200, 200)
 NO_UNIT = (0, 0, 0)
+# share of a unit's colour left in the cells behind the spares
+PALE = 0.35
 PALETTE = [(31, 119, 180), (255, 127, 14), (44, 160, 44), (214, 39, 40), (148, 103, 189),
            (140, 86, 75), (227, 119, 194), (188, 189, 34), (23, 190, 207), (174, 199, 232),
            (255, 187, 120), (152, 223, 138), (255, 152, 150), (197, 176, 213), (196, 156, 148),
@@ -50,6 +53,8 @@ class Canvas:
 def main():
     parser = unit_placement.arguments(__doc__.splitlines()[0])
     parser.add_argument("--out", required=True, help="PNG to write")
+    parser.add_argument("--spares", type=float, metavar="REACH",
+                        help="draw the cells pale, the spare cells black and each spare module's reach around it")
     args = parser.parse_args()
 
     try:
@@ -90,6 +95,30 @@ def main():
         canvas.fill(int(left), int(top), max(int(left) + 1, round(right)), max(int(top) + 1, round(bottom)),
                     NO_UNIT if number is None else colour(number))
 
+    # spare cells over pale logic, each module with its reach
+    modules = {}
+    if args.spares:
+        for cell, master in enumerate(design.masters):
+            if not assignment.measured[cell]:
+                continue
+            x, y, rotated = design.places[cell]
+            cell_width, cell_height = (master.height, master.width) if rotated else (master.width, master.height)
+            left, top = to_px(x, y + cell_height)
+            right, bottom = to_px(x + cell_width, y)
+            match = spare_coverage.SPARE.match(design.names[cell])
+            if match:
+                box = modules.setdefault((match["prefix"], match["module"]), [x, y, x + cell_width, y + cell_height])
+                box[:] = [min(box[0], x), min(box[1], y), max(box[2], x + cell_width), max(box[3], y + cell_height)]
+                continue
+            number = assignment.unit[cell]
+            rgb = NO_UNIT if number is None else colour(number)
+            pale = tuple(round(255 - (255 - value) * PALE) for value in rgb)
+            canvas.fill(int(left), int(top), max(int(left) + 1, round(right)), max(int(top) + 1, round(bottom)), pale)
+        for x1, y1, x2, y2 in modules.values():
+            left, top = to_px(x1, y2)
+            right, bottom = to_px(x2, y1)
+            canvas.fill(int(left) - 1, int(top) - 1, round(right) + 1, round(bottom) + 1, NO_UNIT)
+
     # outlines and legend, drawn by ImageMagick over the cells
     draw = ["font-size 13", "stroke-width 1", "fill none", "stroke black"]
     left, top = to_px(die_x1, die_y2)
@@ -107,12 +136,20 @@ def main():
                 right, bottom = to_px(x2, y1)
                 draw.append(f"rectangle {left:.1f},{top:.1f} {right:.1f},{bottom:.1f}")
 
+    if modules:
+        draw += ["stroke rgb(60,60,60)", "stroke-width 1", "fill none"]
+        for x1, y1, x2, y2 in modules.values():
+            centre_x, centre_y = to_px((x1 + x2) / 2, (y1 + y2) / 2)
+            draw.append(f"circle {centre_x:.1f},{centre_y:.1f} {centre_x + args.spares * scale:.1f},{centre_y:.1f}")
+
     legend_x = DIE_WIDTH_PX + 2 * MARGIN_PX + 10
     draw += ["stroke none", "fill black", f"text {legend_x},{MARGIN_PX + 14} 'unit, share inside'"]
     entries = [(unit["name"], f"{100 * result['share']:.1f}%", colour(number))
                for number, (unit, result) in enumerate(zip(units, results))]
     entries.append((f"no unit ({len(assignment.unassigned)})", "", NO_UNIT))
     entries.append(("SRAM", "", MACRO_GREY))
+    if modules:
+        entries.append((f"spare module ({len(modules)})", f"{args.spares:.0f} um", NO_UNIT))
     for row, (name, share, rgb) in enumerate(entries):
         y = MARGIN_PX + 40 + 22 * row
         draw.append("fill rgb({},{},{})".format(*rgb))

@@ -49,3 +49,43 @@ fault-unit-stray: $(BUILD_DIR)/3_3_detail_place.odb $(FAULT_INPUTS)/units_stray_
 	@python3 $(FAULT_INPUTS)/units_stray_cell.py $(BUILD_DIR)/3_3_detail_place.def \
 	  $(FAULTS_DIR)/$@/3_3_detail_place.def > $(FAULTS_DIR)/$@/check.log 2>&1 || $(fault_unplanted)
 	@$(UNIT_FAULT_CHECK) >> $(FAULTS_DIR)/$@/check.log 2>&1; $(fault_verdict)
+
+# spare cell modules: reach over every unit's area and the clock of each spare flop
+SPARE_COVERAGE = python3 scripts/spare_coverage.py --units $(UNIT_AREAS) --lef $(UNIT_LEFS) --reach $(SPARE_REACH)
+
+.PHONY: spare-coverage spare-picture
+
+spare-coverage: $(BUILD_DIR)/3_3_detail_place.odb scripts/spare_coverage.py
+	@mkdir -p $(BUILD_DIR)/reports
+	$(SPARE_COVERAGE) --def $(BUILD_DIR)/3_3_detail_place.def | tee $(BUILD_DIR)/reports/spare_coverage.txt
+
+spare-picture: $(BUILD_DIR)/spares.png
+
+$(BUILD_DIR)/spares.png: $(BUILD_DIR)/3_3_detail_place.odb $(UNIT_AREAS) scripts/unit_picture.py scripts/spare_coverage.py
+	python3 scripts/unit_picture.py --def $(BUILD_DIR)/3_3_detail_place.def --units $(UNIT_AREAS) \
+	  --lef $(UNIT_LEFS) --spares $(SPARE_REACH) --out $@
+
+CI_STEPS += spare-coverage
+
+# Planted faults: an averager module renamed, so that it no longer counts
+# as a spare, and a register clock side module renamed into the register
+# main side, where its clk_reg flop is in the wrong domain.
+FAULT_CASES += fault-spare-coverage fault-spare-domain
+.PHONY: fault-spare-coverage fault-spare-domain
+
+fault-spare-coverage: FAULT_MESSAGE = spare_coverage: FAIL, averager has points
+fault-spare-coverage: SPARE_FAULT = spares_removed_module.sed
+fault-spare-domain: FAULT_MESSAGE = spare_coverage: FAIL, spare flop u_regs.u_main.spare_09_sdfrbpq_0 runs on clk_reg
+fault-spare-domain: SPARE_FAULT = spares_wrong_domain.sed
+
+fault-spare-coverage fault-spare-domain: %: $(BUILD_DIR)/3_3_detail_place.odb scripts/spare_coverage.py \
+    $(FAULT_INPUTS)/spares_removed_module.sed $(FAULT_INPUTS)/spares_wrong_domain.sed
+	@mkdir -p $(FAULTS_DIR)/$@
+	@sed -f $(FAULT_INPUTS)/$(SPARE_FAULT) $(BUILD_DIR)/3_3_detail_place.def \
+	  > $(FAULTS_DIR)/$@/3_3_detail_place.def 2> $(FAULTS_DIR)/$@/check.log || $(fault_unplanted)
+	@! cmp -s $(BUILD_DIR)/3_3_detail_place.def $(FAULTS_DIR)/$@/3_3_detail_place.def || $(fault_unplanted)
+	@$(SPARE_COVERAGE) --def $(FAULTS_DIR)/$@/3_3_detail_place.def >> $(FAULTS_DIR)/$@/check.log 2>&1; $(fault_verdict)
+
+# the plan's picture of the spares, small and in 8 bits
+doc/spares.png: $(BUILD_DIR)/spares.png
+	convert $< -resize 800x +dither -colors 96 PNG8:$@
