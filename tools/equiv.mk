@@ -80,3 +80,23 @@ equiv-layout:
 
 	echo "equiv: $(SYNTH_NETLIST) against $(LAYOUT_NETLIST)" | tee $(LAYOUT_RUN)/run.log
 	cd $(LAYOUT_RUN) && $(EQUIV) --config job.yaml 2>&1 | tee -a run.log
+
+# Metal-only ECO: make -f tools/equiv.mk equiv-eco NETLIST=layout SYNTH_NETLIST=patched synthesis.
+# The patched RTL's files come from ECO_DESIGN, and the layout is compared
+# with clock gates as enables (tools/equiv_eco_layout.yaml).
+ECO_DESIGN ?= design_eco.json
+
+.PHONY: equiv-eco equiv-eco-layout
+
+equiv-eco: DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))")
+equiv-eco: equiv-rtl equiv-eco-layout
+
+equiv-eco-layout:
+	test -f "$(SYNTH_NETLIST)" -a -f "$(LAYOUT_NETLIST)" || { echo "equiv: no netlist ($(SYNTH_NETLIST), $(LAYOUT_NETLIST))"; exit 1; }
+	rm -rf $(LAYOUT_RUN)
+	mkdir -p $(LAYOUT_RUN)/in
+	python3 scripts/remove_ports.py $(LAYOUT_NETLIST) $(LAYOUT_RUN)/in/layout.v --top $(DESIGN_TOP) --port scan_out
+	python3 scripts/remove_ports.py $(SYNTH_NETLIST) $(LAYOUT_RUN)/in/synth.v --top $(DESIGN_TOP) --port scan_out
+	sed $(JOB_VALUES) tools/equiv_eco_layout.yaml > $(LAYOUT_RUN)/job.yaml
+	echo "equiv: $(SYNTH_NETLIST) against the ECO layout $(LAYOUT_NETLIST)" | tee $(LAYOUT_RUN)/run.log
+	cd $(LAYOUT_RUN) && $(EQUIV) --config job.yaml 2>&1 | tee -a run.log
