@@ -6,7 +6,7 @@ SIGNOFF_OUT ?= build/signoff
 .PHONY: ci model-checks signoff-function signoff-early signoff-layout signoff signoff-run power-ratios power-targets power-sources-check sram-reads
 
 # Each step runs in turn, and the first that fails ends the run.
-CI_STEPS := model-checks signoff-function unit-bench unit-bench-faults check-floorplan signoff-early eco signoff-layout equiv-ci \
+CI_STEPS := model-checks signoff-function unit-bench unit-bench-faults check-floorplan signoff-early eco signoff-layout equiv-ci eco-ci \
   gated-share xstate status-reset scan-shift power-sources-check sram-reads check-faults-fast power-table-cases
 
 ci:
@@ -48,11 +48,13 @@ doc/layout.png: $(BUILD_DIR)/route.png
 
 # standard-cell power of the idle and two-channel runs against full load,
 # each from a sign-off power run of its own on the routed block
-POWER_OUT := $(SIGNOFF_OUT)/power
+POWER_OUT ?= $(SIGNOFF_OUT)/power
+POWER_CONFIG ?= signoff/foa.toml
+POWER_LAYOUT_VAR ?= layout
 
 power-ratios: $(FINAL_ODB)
 	for run in workload idle two_channels; do \
-	  signoff run signoff/foa.toml --only power -D power_run=$$run -D layout=$(BUILD_DIR) \
+	  signoff run $(POWER_CONFIG) --only power -D power_run=$$run -D $(POWER_LAYOUT_VAR)=$(BUILD_DIR) \
 	    --out $(POWER_OUT)/$$run -j $(SIGNOFF_JOBS) || exit 1; \
 	done
 	python3 scripts/power_ratios.py --full $(POWER_OUT)/workload/report.json \
@@ -78,21 +80,23 @@ sram-reads: $(BUILD_DIR)/final.v scripts/check_sram_reads.py
 # follows each chain's last flop, which may be a datapath register with no
 # reset; with scan_en low it carries nothing, so that run leaves it out.
 #
-# The whole sign-off, outside CI: the layout to GDS through the ECO stage and
-# the hand-off set, the sign-off command on it, then the project's own checks
-# on the final layout, netlist and views.
+# The whole sign-off, outside CI: the base layout to GDS through its ECO
+# stage and its hand-off set, the sign-off command on it and the project's
+# own checks on its final layout, netlist and views, then the same for the
+# address error ECO made on that base (flow/eco_layout.mk).
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 
-signoff: $(BUILD_DIR)/final.gds handoff
+signoff: $(BUILD_DIR)/final.gds handoff-set
 	$(MAKE) -j 2 signoff-run density-check
-	$(MAKE) check-floorplan unit-placement clock-report gated-share xstate status-reset scan-shift \
+	$(MAKE) check-floorplan unit-placement spare-coverage clock-report gated-share xstate status-reset scan-shift \
 	  power-sources-check sram-reads check-views check-topmetal2 check-keepout power-ratios power-targets \
-	  GATED_NETLIST=$(BUILD_DIR)/final.v SCAN_NETLIST=$(BUILD_DIR)/final.v
+	  unit-bench GATED_NETLIST=$(BUILD_DIR)/final.v SCAN_NETLIST=$(BUILD_DIR)/final.v
 	$(MAKE) xstate-netlist
 	$(MAKE) xstate-netlist XSTATE_NETLIST=$(BUILD_DIR)/final.v XSTATE_DEFINES=+define+SCAN_OUT_FREE
-	$(MAKE) check-faults gds-faults check-views-faults power-table-cases
+	$(MAKE) check-faults gds-faults check-views-faults power-table-cases unit-bench-faults
+	$(MAKE) signoff-eco
 
 # the sign-off command alone; the kit's density rules run beside it
-signoff-run: $(BUILD_DIR)/final.gds handoff
+signoff-run: $(BUILD_DIR)/final.gds handoff-set
 	signoff run signoff/foa.toml -D layout=$(BUILD_DIR) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)

@@ -15,7 +15,7 @@ protect_sram_reads $block
 # first placement on. The placer and every repair then start from where the
 # flop will be. Left to the placer, the history SRAM's capture flops stood
 # 300 to 800 um from their pins, beside the decimator, and were moved only
-# after repair had buffered their outputs where they stood (run r19).
+# after repair had buffered their outputs where they stood (run r20).
 set capture_gap [expr {round(($::env(SRAM_HALO) + 4.0) * $dbu)}]
 foreach inst [$block getInsts] {
   if {![string match RM_IHPSG13_1P_1024x64_* [[$inst getMaster] getName]]} {

@@ -23,10 +23,11 @@ LIBERTY_TOLERANCE := 0.005
 
 export FINAL_ODB HANDOFF_DIR HANDOFF_RCX_RULES
 
-.PHONY: handoff views-commit check-views check-lef check-liberty check-sdc check-liberty-repeat \
+.PHONY: handoff-set views-commit-set check-views check-lef check-liberty check-sdc check-liberty-repeat \
         check-views-faults liberty-points
 
-handoff: $(HANDOFF_DIR)/MANIFEST
+# the set of one layout; make handoff builds the ECO'd block's
+handoff-set: $(HANDOFF_DIR)/MANIFEST
 
 $(HANDOFF_DIR)/foa.gds: $(BUILD_DIR)/final.gds
 	mkdir -p $(HANDOFF_DIR)
@@ -72,7 +73,7 @@ $(HANDOFF_DIR)/MANIFEST: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
 	mv $@.new $@
 	cat $@
 
-views-commit: $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS))
+views-commit-set: $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS))
 	mkdir -p $(COMMITTED_VIEWS_DIR)
 	cp $^ $(COMMITTED_VIEWS_DIR)/
 

@@ -370,7 +370,7 @@ proc box_minus {box cut} {
   return $pieces
 }
 
-# The buffer on a port's net, if the net holds only the port and one buffer
+# The pin group of a buffer that stands on a port's net
 proc port_buffer_group {inst} {
   if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
     return ""

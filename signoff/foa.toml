@@ -93,15 +93,5 @@ from = ["u_regs.u_main.status_new_drops", "u_regs.u_main.status_frames", "u_regs
 to = ["u_regs.new_drops", "u_regs.frames", "u_regs.engine_frames", "u_regs.engine_cycles", "u_regs.drops", "u_regs.channels_clearing", "u_regs.status_copy"]
 reason = "status snapshot, steady while the acknowledge is high; the register side compares it with its registers on the edge that raises the status load and loads it on the next, both after the synchronised acknowledge"
 
-# hand-off views, written by make handoff and copied to views/ by make views-commit
-[[rebuilt]]
-committed = "views/foa.lef"
-built = "$layout/handoff/foa.lef"
-
-[[rebuilt]]
-committed = "views/foa_*.lib"
-built = "$layout/handoff/foa_*.lib"
-
-[[rebuilt]]
-committed = "views/foa_*.sdc"
-built = "$layout/handoff/foa_*.sdc"
+# The hand-off views are the ECO'd block's, so signoff/foa_eco.toml
+# compares them with the committed ones.
