@@ -31,7 +31,7 @@ $(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/merged.gds flow/fill.py
 # The block that is handed over is the ECO'd one. Its layout files are
 # taken as they stand (-o), since the base's rules would remake them.
 ECO_KEEP := $(addprefix -o ,$(ECO_LAYOUT_FILES) $(ECO_LAYOUT_DIR)/merged.gds $(ECO_LAYOUT_DIR)/final.gds)
-ECO_MAKE = $(MAKE) BUILD_DIR=$(ECO_LAYOUT_DIR) $(ECO_KEEP)
+ECO_MAKE = $(MAKE) BUILD_DIR=$(ECO_LAYOUT_DIR) HANDOFF_DIR=$(ECO_LAYOUT_DIR)/handoff $(ECO_KEEP)
 ECO_SIGNOFF_OUT ?= $(SIGNOFF_OUT)/eco
 ECO_CHECKS_DIR ?= build/checks_eco
 ECO_DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design_eco.json'))['files']))")
