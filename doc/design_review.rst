@@ -436,3 +436,75 @@ table with the rest.
        copy on it only when the snapshot differs, and the interrupt flags
        take the new drops on every load.
      - the specification, Clocks, resets and modes and Clock gating
+
+Release 1.3: spare cells and the address error ECO
+--------------------------------------------------
+
+Release 1.3 builds spare cell modules into the base layout, gives the port
+buffers boxes at their pins, and adds the address error interrupt as a
+metal-only ECO on those spares. The spare cell plan (Floorplan, Spare
+cells, with the unit areas and port boxes) and the interrupt (the interface
+document's register port, and the plan's sentences on it) were reviewed
+from the requirements, the specification and the interface document alone.
+The review found one serious fault in the plan, on which spare flop may
+serve which logic, and seven minor ones. The interrupt's own behaviour
+(write to clear with bit 5 set and clear, set and clear in one cycle, the
+drop flags, the ID, the base's readback) showed no failing case, and the
+decode of the unused words was checked against all 64 word addresses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Every spare flop on ``clk`` sits behind its unit's gate, so an ECO
+       that rebuilds a free-running flop (``smp_ready``, the period
+       counter) on one would see no clock at idle and deadlock the sample
+       port.
+     - serious
+     - Stated as the rule for an ECO: such logic adds its load condition
+       to the unit gate's enable through a spare OR, or takes a flop on a
+       free clock. No free-clock spare flops were added, since each would
+       run a free tree across the die at idle.
+     - the specification, Spare cells
+   * - The history port's strip belongs to the decimator, so its spare
+       flops run on the decimator's gate, not the history port's.
+     - minor
+     - Stated as a restriction.
+     - the specification, Spare cells
+   * - The sample port's box, sized for one delay cell a port, cannot hold
+       its spare module and all the port's delay cells (24 of 29 fit).
+     - minor
+     - None: hold repair adds those delay cells after the placement that
+       holds the box, and they stand next to it; the unit check counts the
+       port buffers themselves, all inside.
+     - ``make unit-placement``
+   * - The spare check's clock rule compares domains, not nets, so a spare
+       flop on the free ``clk`` instead of its unit's gate would pass.
+     - minor
+     - Stated as a limit of the check.
+     - the specification, Spare cells
+   * - "Closed at idle, so no idle power" is wrong for the register main
+       side, whose gate opens on every exchange.
+     - minor
+     - Reworded, with the few microwatts that its spare flops take.
+     - the specification, Spare cells
+   * - The plan's list of what the address error ECO needs left out the ID
+       version and the spare flops' RESET_B.
+     - minor
+     - Both added; the ECO stage does both.
+     - the specification, Spare cells; ``make eco-ci``
+   * - The interface did not say whether a read of an unused address sets
+       the flag.
+     - minor
+     - Stated: it sets none.
+     - the interface document, Register port; the bench patch's run
+   * - The interface did not say which reset clears IRQ_EN and IRQ_STATUS
+       bit 5, or on which edge a write to clear takes effect.
+     - minor
+     - Stated: the register domain's reset alone, and the edge that raises
+       ``reg_ack``.
+     - the interface document, Register port

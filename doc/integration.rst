@@ -9,6 +9,9 @@ shift modes. The ports and registers are described in the interface document
 specification). Every figure here comes from run r18, the record run of
 release 1.2 (commit 6e14484), unless a table says otherwise.
 
+From release 1.3 on, the macro that is delivered is the base layout with
+the address error interrupt added in metal only (Metal-only ECO, below).
+
 Outline and keep-out
 --------------------
 
@@ -30,19 +33,58 @@ as the macro's keep-out.
 Unit areas
 ----------
 
-Inside the core every unit of the block has an area of its own, fixed by
-the floorplan from the SRAMs that it serves (Muroran-FOA specification,
+Inside the core every unit of the block has an area of its own, fixed by the
+floorplan from the SRAMs that it serves (Muroran-FOA specification,
 Floorplan, Unit areas). The engines stand between their banks in the west
 and east columns with their band units under them, the averager between the
 band units, the result stream and the register block in the centre column
 under their pins, and the decimator in the south band east of the keep-out.
-Placement keeps each unit inside its area, and ``make unit-placement``
-fails below 85% of a unit's cell area inside it. A change inside one unit
-(an ECO or a derivative) therefore leaves the other units where they were.
-In ``make stability`` three netlists (release 1.1, release 1.2, and 1.2 with
-a change in the averager) kept every unit at 89% or more inside its area,
-with the centroids within 20 um of each other (run r17). The areas and the
-placement of release 1.2 are drawn in ``doc/units.png``.
+Each pin group also has a small box of its own at its pins for its port
+buffers: the samples on the south edge, and the results and the register
+port in the mouths of the two north channels between the frame buffers. In
+release 1.2 the port buffers were held in the areas of their units, and the
+register port's buffers stood about 400 um from their pins. Placement keeps
+each unit inside its area and each port buffer inside its box, and ``make
+unit-placement`` fails below 85% of a unit's or a box's cell area inside it.
+A change inside one unit (an ECO or a derivative) therefore leaves the other
+units where they were. In ``make stability`` three netlists (release 1.1,
+release 1.2, and 1.2 with a change in the averager) kept every unit at 89%
+or more inside its area, with the centroids within 20 um of each other (run
+r17). The areas and the placement of release 1.2 are drawn in
+``doc/units.png``.
+
+Spare cells
+-----------
+
+The base layout carries 103 modules of spare cells, so that a small logic
+change can later be made in metal only. A module holds 13 gates of drive
+strength 1 (inverters, NAND2, NOR2, AOI, OAI, MUX2 and XOR2), five tie
+cells and one scan flop (sg13g2_sdfrbpq_1), and every unit's area and every
+port box has enough of them that each point of it lies within 150 um of a
+module of its own (Muroran-FOA specification, Floorplan, Spare cells). The
+modules are placed before scan stitching, and the other cells are placed
+around them.
+
+A spare cell is named with its unit's prefix, then
+``spare_<module>_<kind>_<count>``, for example
+``g_engine[1].u_band.spare_04_a21oi_0``. The port boxes use the prefixes
+``ports_samples.``, ``ports_results.`` and ``ports_register.``. The
+layout flow lists every spare cell with its master, centre and unit in
+``reports/spares.txt`` of the base's build folder. An unused spare gate has
+its inputs on its module's tie cells and its output open, and an unused
+spare flop has its D on a tie net and its RESET_B high. A later ECO finds
+the free spares by these two tests, as ``flow/eco_address_error.tcl``
+does. Gates and tie cells are dont_touch, and an ECO script must release a
+gate while it reconnects it.
+
+Every spare flop is clocked and in a scan chain from the start. A flop on
+``clk`` runs on the gated clock of its unit, or of the unit next to its port
+box, and is quiet at idle. The four on ``clk_reg`` (the register block and
+the register port's box) run on its free tree. Scan stitching puts the
+spare flops into the chains of their clock like any other flop. The chain
+lengths and the chain order include them, and an ECO that takes a spare
+flop moves only its D and RESET_B and leaves its place in the chain as it
+was.
 
 Routing over the macro
 ----------------------
@@ -311,14 +353,80 @@ and the macro's figures count into it. The fill is in neither the macro's
 parasitics nor its Liberty views; in sampled windows 5 to 13% of the edge
 length of Metal1 to Metal3 wires faces fill within 1 um.
 
+Metal-only ECO
+--------------
+
+Release 1.3 adds an address error interrupt to the register port, which
+adds a bit to IRQ_EN and IRQ_STATUS and moves the ID's version from 1 to 2
+(Muroran-FOA interface, Register port). Software can tell the base layout
+from the delivered block by that version. The change is made in metal
+only, on the base's spare cells. The macro keeps the base's pins, pin
+order, outline and supply straps, and every cell stays where it was.
+
+The RTL in ``rtl/`` and the testbench in ``tb/`` stay as frozen, and make
+always rebuilds the base from them (``build/foa``). The change itself is
+kept in these files:
+
+.. table:: Files of the address error ECO
+
+   ================================= ==========================================================
+   File                              Contents
+   ================================= ==========================================================
+   ``eco/address_error/*.patch``     RTL, top-level testbench and status reset bench changes
+   ``eco.mk``                        patched copy, its synthesis and the address error run
+   ``flow/eco_address_error.tcl``    the change on the base's routed database
+   ``flow/eco_layout.mk``            the ECO's layout, hand-off set, sign-off and checks
+   ``signoff/foa_eco.toml``          the ECO's sign-off configuration
+   ``design_eco.json``               the patched design and bench for sign-off
+   ``tests/cases/eco/``              the address error run's case file
+   ================================= ==========================================================
+
+Each target makes what it needs from the rows above it:
+
+.. table:: Make targets of the ECO
+
+   ======================== ======================================================================
+   Target                   Work
+   ======================== ======================================================================
+   ``eco-sources``          copies ``rtl/`` and ``tb/`` to ``build/eco`` and applies the patches
+   ``eco-synth``            synthesizes the patched copy with the base's settings
+   ``eco-layout``           maps the change onto the spares of ``build/foa/7_eco.odb`` and writes
+                            the ECO'd layout, with its filled GDS, to ``build/foa_eco``
+   ``handoff``              the hand-off set of the ECO'd block in ``build/foa_eco/handoff``
+   ``views-commit``         copies the ECO'd block's LEF, Liberty and SDC to ``views/``
+   ``signoff-eco``          the sign-off command with the ECO's configuration, then
+                            ``eco-checks``, the project's own checks on the ECO
+   ``signoff``              the base with its sign-off and checks, then ``signoff-eco``
+   ======================== ======================================================================
+
+``make handoff-set`` still writes the base's own hand-off set
+(``build/foa/handoff``). In CI, ``make eco-ci`` builds the ECO on the base
+that CI has just routed, runs the address error run, its planted fault and
+the equivalence proof against the patched RTL, and the sign-off command's
+frozen, slack and electrical checks.
+
+The ECO's sign-off holds the base's ``final.def`` frozen: no cell may be
+added, removed, moved or resized, fill included, and the pins, their order,
+the outline, the clock tree and the layers from TopVia1 up must stay as
+they are. The script routes only the nets whose pins change, on Metal2 and
+Metal3. It takes 21 spare gates, each the nearest free one of its kind to
+the cells that drive it, and two of the four ``clk_reg`` spare flops, so
+nearly all spares stay free for a later change. The mapping that a run made is
+in ``reports/eco_address_error_cells.txt`` of ``build/foa_eco``, and
+the specification gives its design (Muroran-FOA specification, Metal-only
+ECO).
+
 Not checked
 -----------
 
-* The slow corner's Liberty model is 5.0 to 5.2 ps later than the macro's
-  own timing on the clock-to-output arcs of ``reg_ack``, ``reg_irq`` and
-  five ``reg_rdata`` bits, where the project's check allows 5 ps. Those
-  arcs are pessimistic for the chip's setup and close to exact for its
-  hold, and every other arc is within 5 ps at both corners.
+* The Liberty models' clock-to-output tables are filled from the macro's
+  own arrivals, but the setup and hold arcs were not timed at their table
+  points and may carry some of the writer's offset (Muroran-FOA
+  specification, Hand-off views). The models cannot hold the effect of
+  the chip's driver on the clock pin, and their clock-to-output arcs can
+  read up to 3.8 ps later than the macro on ``clk_reg``. That is
+  pessimistic for the chip's setup and optimistic for its hold by as much.
+  The typical model is written but not checked.
 * The kit's extra DRC rules ran once on the release 1.1 GDS (run r16) and found
   no marker; the main tables marked only off-grid Metal1 pin shapes inside
   the kit's SRAMs. The kit's density rules were run by ``make

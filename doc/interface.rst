@@ -90,8 +90,7 @@ A host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
 and holds them until ``reg_ack`` is high for one cycle, and then lowers
 ``reg_req`` for at least one cycle before its next request. A host that
 raises ``reg_req`` after one rising edge of ``clk_reg`` sees ``reg_ack`` high
-after the third rising edge that follows. A read's data is valid on ``reg_rdata`` in the ``reg_ack`` cycle. An
-address with no register reads 0 and ignores writes, and is acknowledged.
+after the third rising edge that follows. A read's data is valid on ``reg_rdata`` in the ``reg_ack`` cycle.
 ``reg_ack`` stays low while the register domain is in reset.
 
 .. table:: Registers
@@ -99,10 +98,10 @@ address with no register reads 0 and ignores writes, and is acknowledged.
    ======= ============= ====== ============ ==========================================================
    Address Name          Access Reset        Fields
    ======= ============= ====== ============ ==========================================================
-   0x00    ID            RO     0x464F01nn   31:16 0x464F, 15:8 version 1, 7:0 ENGINES
+   0x00    ID            RO     0x464F02nn   31:16 0x464F, 15:8 version 2, 7:0 ENGINES
    0x04    CHAN_EN       RW     0            7:0 channel enables
-   0x08    IRQ_EN        RW     0            4:0 drop interrupt enable per stage
-   0x0C    IRQ_STATUS    W1C    0            4:0 sticky drop flag per stage
+   0x08    IRQ_EN        RW     0            4:0 drop interrupt enable per stage, 5 address error
+   0x0C    IRQ_STATUS    W1C    0            4:0 sticky drop flag per stage, 5 address error flag
    0x10    STAGE0_CFG    RW     0x00000006   3:0 hop_log2, 11:8 lin_log2 m, 19:16 exp_shift k
    0x14    STAGE1_CFG    RW     0x00000006   as STAGE0_CFG
    0x18    STAGE2_CFG    RW     0x00000006   as STAGE0_CFG
@@ -125,8 +124,24 @@ address with no register reads 0 and ignores writes, and is acknowledged.
 
 The ID's low byte nn is ``ENGINES``. hop_log2
 is stored clamped to 2 to 8 (3 to 8 with one engine), so the hop is 4 to 256.
-A write to IRQ_STATUS clears the bits written as 1. ``reg_irq`` is high while
-any bit of IRQ_STATUS & IRQ_EN is set.
+A write to IRQ_STATUS clears the bits written as 1, and a write to IRQ_EN
+takes effect, on the ``clk_reg`` edge that raises its ``reg_ack``.
+``reg_irq`` is high while any bit of IRQ_STATUS & IRQ_EN is set, and follows
+on the same edge. IRQ_EN, IRQ_STATUS and ``reg_irq`` are cleared by the
+register domain's reset alone, so a main domain reset leaves a set flag and
+a high ``reg_irq`` as they were.
+
+The map leaves words 15, 21 and 24 to 63 (``reg_addr[7:2]``) without a
+register. These are the byte addresses 0x3C, 0x54 and 0x60 to 0xFC, and
+bits 1:0 are ignored here as everywhere. Reads and writes of such an address
+are acknowledged like any other access, and a read returns 0 and sets no
+flag. A write changes
+nothing but the address error flag (IRQ_STATUS bit 5), which it sets on the
+``clk_reg`` edge that raises its ``reg_ack``. With IRQ_EN bit 5 set,
+``reg_irq`` rises on that same edge. A write to a read-only register (ID,
+STATUS, DROPS, FRAMES, ENGINE_CYCLES, ENGINE_FRAMES) is ignored and is not an
+address error. For example, a write of any data to 0x60 or 0x3D sets the
+flag, and a write to 0x24 does not.
 
 The counters DROPS, FRAMES, ENGINE_CYCLES and ENGINE_FRAMES and the STATUS
 bits live in the main domain, are cleared by its reset, and reach the
@@ -135,6 +150,15 @@ microsecond old. A stage's sticky drop flag is set when a status snapshot
 reports drops counted in that stage since the previous snapshot, so a main
 domain reset that clears the counters sets no flag. A drop counted while the
 register domain is held in reset can set no flag either, when the exchange
-that reports it falls in that reset. DROPS still counts it. A flag set and cleared
-by a write in the same cycle stays set. STATUS bit 8 is 1 once a status
+that reports it falls in that reset. DROPS still counts it. STATUS bit 8 is 1 once a status
 snapshot has arrived since the register domain's reset.
+
+Where a flag of IRQ_STATUS is set and cleared by a write in the same cycle,
+it stays set. A drop flag can meet its clear when a status snapshot arrives
+with a write to IRQ_STATUS. The address error flag never meets its clear,
+because the port carries one access at a time and the write that sets it and
+the write to IRQ_STATUS that clears it are two accesses.
+
+The base layout of release 1.3, before the address error ECO, reads version
+1 in ID, has no bit 5 in IRQ_EN and IRQ_STATUS (it reads 0 there) and sets
+no flag on a write to an unused address.

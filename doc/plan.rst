@@ -597,9 +597,12 @@ The register domain is gated by register group: the host request capture
 opens on the edge that first sees ``reg_req``, the decode on the access, the
 configuration registers on a write, the configuration snapshot on its load,
 the status registers on their load and the read data on a read. The
-interrupt flags, which every status load sets and a host write clears, keep their
-enable on the free clock. Only these, the request samplers, the handshake
-levels, the acknowledge synchroniser and ``reg_ack`` run between accesses.
+interrupt flags, which a status load or (after the address error ECO) a
+write to an unused address can set and a host write clears, keep their
+enable on the free clock, and so do the enable bits that the ECO adds on
+spare flops. Only these, the request samplers, the handshake levels, the
+acknowledge synchroniser, ``reg_ack`` and the four spare flops on
+``clk_reg`` run between accesses.
 
 At idle (clocks running, no channel enabled) only the register handshake
 with its configuration shadow, the period counter and the
@@ -769,10 +772,28 @@ includes a strip along the history SRAM's pins for it. The register main
 side is the module ``foa_regs_main`` inside ``foa_regs`` (``u_regs.u_main``),
 and the rest of ``foa_regs`` with the register reset synchroniser is the
 register clock side. The main reset synchroniser goes with the scheduler.
-The table gives the areas for the netlist of release 1.2, with two engines,
-in microns.
 
-.. table:: Unit areas (release 1.2 netlist)
+The port buffers of each pin group stand in a box of their own at the
+pins: the samples (``smp_*``) on the south edge, the results (``res_*``) in
+the mouth of the west north channel and the register port (``reg_*``) in
+that of the east one. Hold repair turns input buffers into delay cells, so
+a box is sized for one sg13g2_dlygate4sd3_1 (16.3 um2) per port at the
+placement density. It is as wide as the span of its pins or as the cells
+need in four rows, whichever is wider, but never wider than the free
+stretch of the edge between the SRAM halos and the keep-out. It is then
+made deep enough for the cells in whole rows, and at least four rows deep.
+For example, the 76 register port cells need 1,825 um2, which in four rows
+(15.12 um) would take 121 um. The east channel's mouth leaves 80.16 um
+between the halos of FB0 and FB4, so the box is 80.16 um wide and seven
+rows (26.46 um) deep. The unit boxes give way to the port boxes, and so do
+the soft blockages that keep logic out of the channels. That is why the
+sample box cuts a notch of 46.06 x 15.12 um out of the decimator's band.
+
+The table gives the areas for the netlist of release 1.2, which the base
+layout of release 1.3 keeps, with two engines, in microns. A port box's
+cells are the delay cells that it is sized for.
+
+.. table:: Unit areas (release 1.2 netlist, release 1.3 floorplan)
 
    =================== ============= =========== ===============================================
    Unit                Cells (um2)   Area (um2)  Place
@@ -789,10 +810,14 @@ in microns.
                                                  the counters and return paths under the
                                                  register main side
    scheduler           55,666        81,861      under the frame buffers' counters
-   decimator           128,890       189,543     south band from the keep-out, next to the
-                                                 sample pins, and a 30 um strip at the history
+   decimator           128,890       188,848     south band from the keep-out, around the
+                                                 sample box, and a 30 um strip at the history
                                                  SRAM's pins for its history port
    free clock's gates  833           1,398       the group at the core's centre
+   sample ports        474           696         46.06 x 15.12 um on the south edge under the
+                                                 sample pins
+   result ports        1,094         1,807       79.68 x 22.68 um in the west channel's mouth
+   register port       1,241         2,121       80.16 x 26.46 um in the east channel's mouth
    =================== ============= =========== ===============================================
 
 The frame buffers' area is larger than the rest, because each capture strip
@@ -810,10 +835,11 @@ Placement holds each unit in its area with a region of its own. The placer
 closes a region to every cell outside its group, which is why three regions
 for three units starved the rest of the core in r15b. Here every cell
 belongs to a group. A cell gets its unit from its name, a gate of the free
-clock goes to the gate group, and the few cells without a unit path (the
-top's glue, port buffers, tie cells) take the unit that most of the cells
-they drive belong to, counted in cells, or else that of their drivers,
-repeated so that chains of buffers resolve. The regions stand through both global
+clock goes to the gate group, and a buffer on a port's net goes to
+its pin group's box. The few cells left without a unit path (the top's glue
+and tie cells) take the unit that most of the cells they drive belong to,
+counted in cells, or else that of their drivers, repeated so that chains of
+buffers resolve. The regions stand through both global
 placements (the first one, and the incremental one after scan stitching),
 and go before repair and legalisation, so that repair buffers and the clock
 tree may stand anywhere and cells only move as far as legalisation takes
@@ -844,6 +870,188 @@ corner the read takes 7.3 ns, so with the 5% derate, 0.26 ns of uncertainty
 and a scan flop's setup only about 0.7 ns remain. A trial layout of the
 committed RTL had 0.57 to 0.69 ns of slack on these paths by the router's
 timing at the slow corner.
+
+The capture flops are put at their pins and set FIRM before the first
+global placement (``flow/global_place.tcl``). The placer and every repair
+then start from where the flops will end up, and detailed placement
+legalises them with the other cells. Until release 1.2 they were moved to
+their pins only in detailed placement. The placer had left the history
+SRAM's capture flops 300 to 800 um away, beside the decimator, and repair
+had already buffered their outputs where they stood. Each one then drove a
+long wire to a distant first buffer (run r20).
+
+The global route stage repairs timing on the estimated routes and then
+routes every net again together. When the repaired nets were routed one by
+one in the capacity that was left, long ones came back with detours round
+the SRAMs, and the stage's setup figure swung by several nanoseconds
+between neighbouring placements. In run r20 one placement read -4.568 ns
+at global route and +0.075 ns on the routed wires. With every net routed
+again it read -0.095 ns at global route and +0.067 ns on the finished
+route.
+
+Spare cells
+~~~~~~~~~~~
+
+The base layout carries spare cells, so that a small logic change can
+later be made in metal only. They come in modules of 19 cells, each 16.8
+x 15.1 um. The flop fills one row, and the other cells fill three more
+rows of the flop's width.
+
+.. table:: Spare module
+
+   ================================== ===== ==========
+   Cells                              Count Area (um2)
+   ================================== ===== ==========
+   sg13g2_inv_1                       2     10.9
+   sg13g2_nand2_1, sg13g2_nor2_1      3, 2  36.3
+   sg13g2_a21oi_1, sg13g2_o21ai_1     1, 1  18.1
+   sg13g2_a22oi_1                     1     10.9
+   sg13g2_mux2_1                      2     36.3
+   sg13g2_xor2_1                      1     14.5
+   sg13g2_tielo                       4     29.0
+   sg13g2_tiehi                       1     7.3
+   sg13g2_sdfrbpq_1                   1     63.5
+   whole module                       19    226.8
+   ================================== ===== ==========
+
+The mix is sized for a small register or control change. The address error
+interrupt planned for release 1.3 is a typical one: it needs a compare of
+the register word against the unused addresses, the flag's set and clear
+terms, an enable bit, a term into ``reg_irq``, a read mux for the new bits
+and the ID's new version. That comes to about 20 gates and two ``clk_reg``
+flops, whose RESET_B moves from its tie onto the register reset. Such logic
+maps mostly onto NAND2 and MUX2 cells (a MUX2 with a tie on one input is an
+AND or an OR with a select), so a module has three NAND2 and two MUX2, and
+the three modules of the register clock side hold a change of this size.
+Every gate has drive strength 1, because a change stays within its unit,
+and two inverters in series make a buffer where one is needed. The flop is
+the scan flop that the design uses (15,536 of the 15,595 flops that
+synthesis gives are sg13g2_dfrbpq_1, swapped to sg13g2_sdfrbpq_1).
+
+All gate inputs and the flop's D are tied low, its RESET_B high, and
+the gate outputs are left unconnected. The constraints limit fanout to 8,
+so the 31 low pins need four tie-low cells and the one high pin a tie-high.
+The flop's SCE goes on the scan enable net of the nearest scan flop of its
+unit, and its CLK on its unit's clock (below). Scan stitching then puts the
+spare flops into the chains like any other flop, so they are tested and
+the chains stay within their clocks. Gates and tie cells are set
+dont_touch, so that repair neither resizes nor removes them. The flops are
+not, because the clock tree builder does not accept a dont_touch sink.
+
+Count and placement
+^^^^^^^^^^^^^^^^^^^
+
+A change should find a module close to the logic that it changes, so we
+require that every point of a unit's area lies within 150 um of the centre
+of one of that unit's modules. Each box of a unit is split into the fewest
+equal cells whose half diagonal is at most 140 um, and a module is planned
+at each cell's centre. The 10 um in hand is the room that a module has to
+move to a legal place (below). For example, an engine's box of 927.4 x
+463.7 um takes 4 x 3 cells of 231.9 x 154.6 um (half diagonal 139.3 um),
+and a 784.5 x 30 um capture strip takes three modules in a line. A box
+that the modules planned so far already cover gets none. The table gives
+the farthest point of each unit's area from its nearest module, as
+measured on the detailed placement by ``make spare-coverage``.
+
+Each port box gets one module too. Its cells are named with the box's
+prefix (``ports_samples.``, ``ports_results.`` or ``ports_register.``), and
+its flop runs on the clock of the unit next to the box: the decimator's
+gated clock, the result stream's gated clock and the free ``clk_reg`` of
+the register clock side. The sample box splits the south edge of the
+decimator's band into two strips of 15.12 um that the band's modules do
+not cover, and each strip gets two modules of its own.
+
+.. table:: Spare modules (release 1.3 base)
+
+   =================== ======= ========== ===================
+   Unit                Modules Flop clock Farthest point (um)
+   =================== ======= ========== ===================
+   engine 0, 1         12, 12  clk        148.5, 146.8
+   band unit 0, 1      8, 8    clk        139.4, 140.0
+   averager            12      clk        137.1
+   result stream       8       clk        137.7
+   register clock side 3       clk_reg    122.2
+   register main side  3       clk        130.2
+   frame buffers       19      clk        142.4
+   scheduler           3       clk        124.8
+   decimator           12      clk        139.3
+   sample ports        1       clk        33.3
+   result ports        1       clk        43.8
+   register port       1       clk_reg    42.9
+   =================== ======= ========== ===================
+
+The 103 modules hold 1,957 cells and 23,360 um2, 1.20% of the 1,945,570
+um2 of standard cells at the first global placement. The free clock's gate
+group is not a unit of its own logic and gets no module.
+
+``flow/spares.tcl`` runs between the first global placement and scan
+stitching. It reads the unit boxes and plans the module centres. A legal
+place for a module is on the row grid and the site grid, in the row's
+orientation, with every cell's centre inside its unit's boxes. It keeps
+clear of other units' boxes (the gate group lies inside the scheduler's
+box), of placement blockages and of a 20 um band around every SRAM. The
+band is wider than the 10 um halo, because the 1024x64 capture flops stand
+in the row next to the halo. Of the legal places
+within 10 um of its planned centre, each module takes the one that the
+first placement filled least, so that it pushes the fewest cells away
+from where timing-driven placement put them. Where no legal place lies
+that close, as for some modules in the capture strips (at most 11.2 um
+away), the nearest one further out is taken. Placed at the nearest legal
+place instead, four trial layouts with spares had 0.4 to 2.3 ns less
+setup slack at global route than the layout without them (+0.451 ns).
+
+The cells are placed FIRM, so the incremental global placement and
+legalisation put the other cells around them. The stage lists every spare
+cell in ``reports/spares.txt`` (name, master, centre and unit) for the ECO
+scripts.
+
+Each spare cell is named with its unit's first prefix, then
+``spare_<module>_<kind>_<count>``, for example
+``g_engine[0].u_engine.spare_03_nand2_0``, ``u_regs.spare_01_sdfrbpq_0`` or
+``ports_register.spare_00_mux2_1``.
+The unit placement check thus counts it in its unit. Note that
+``u_regs.spare_*`` falls in the register clock side, because the main
+side's prefix ``u_regs.u_main.`` does not match it.
+
+Spare flops and the clock tree
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each spare flop of a unit on ``clk`` runs on the gated clock of its unit's
+own gate, which the stage finds as the gate on the free clock that gates
+most of the unit's flops (``u_unit_gate``, or ``u_clock_gate`` in an
+engine). Most of these gates are closed at idle, so the spare flops cost
+almost no idle power. The register main side's gate opens on every status
+exchange, about every 240 ns, idle included, and its three spare flops
+take a few microwatts there. A spare flop behind a unit's gate is clocked
+only while that unit's gate is open. Logic that must run while the unit
+sleeps (a free-running flop of the unit, such as the sample port's
+``smp_ready``, the period counter or the handshake levels) either adds its
+own load condition to that gate's enable through a spare OR, or takes one
+of the flops on the free clocks. The history port's strip belongs to the
+decimator, so its modules' flops run on the decimator's gate and not on
+the history port's own. On the free clock the same 99 flops, spread over the core, would
+need a free-running tree of about 17 mm (a tree through n points spread
+over an area A is about 0.7 x sqrt(nA) long, here with A = 5.7 mm2).
+At 0.145 fF/um, with the flops' clock pins, that is 2.7 pF, or 0.4 mW at
+1.2 V and 110.592 MHz before the tree's buffers. The idle target is 1.00
+mW, and release 1.2 uses 0.876 mW of it. The four spare flops on
+``clk_reg`` (three in the register clock side and one in the register
+port's box) run on its free tree, since that area is small and the clock
+runs at 48 MHz.
+
+``make spare-coverage`` reads the detailed placement and fails if a point
+of a unit's area lies more than 150 um from its nearest module, a module's
+cell stands outside its unit's boxes, or a spare flop's clock domain
+(``clk`` or ``clk_reg``) is not the domain of most of its unit's flops. It
+does not compare clock nets, so a spare flop put on the free ``clk``
+instead of its unit's gate would pass it. Two planted faults show it failing
+(``make fault-spare-coverage fault-spare-domain``). ``make spare-picture``
+draws the modules with their reach over the unit areas:
+
+.. figure:: spares.png
+
+   Spare modules (black) and their 150 um reach over the unit areas, with
+   the placed cells drawn pale.
 
 Power grid
 ----------
@@ -926,22 +1134,161 @@ five rows of ``oldest``, which never happens but needed an x wildcard in the
 proof. Commit 46ce267 picks the age row in the same loop as the stage and
 gives the same value for every input.
 
+Release 1.3 adds an address error interrupt to the register block
+(Muroran-FOA interface, Register port), made in metal only on the spare cells
+of the routed base layout (Metal-only ECO, below). The committed RTL stays as
+frozen, so that make can rebuild the base database, and the RTL and
+testbench changes are kept as patches that the ECO's build applies to a
+copy.
+
+Metal-only ECO
+--------------
+
+The address error interrupt is the first change made as a metal-only ECO.
+The base is the committed RTL taken through the whole flow, and make can
+always rebuild its routed database (``build/foa/7_eco.odb``). The ECO is a
+script on that database that reconnects spare cells and routes the nets
+that it touches. The block that is signed off last and handed over is
+the ECO'd one.
+
+Patched sources
+~~~~~~~~~~~~~~~
+
+The change is kept as three patches in ``eco/address_error/``:
+``rtl.patch`` on the register block, ``bench.patch`` on the top-level
+testbench and ``status_reset.patch`` on the bench of ``make status-reset``,
+which reads the ID. ``make eco-sources`` copies ``rtl/`` and ``tb/`` to
+``build/eco`` and applies the patches there, and it stops when a patch
+needs an offset or fuzz. ``make eco-synth`` synthesizes the patched copy
+with the base's script and settings into ``build/eco/1_synth.v``, the
+netlist that the ECO's layout must be equal to.
+
+The patch adds two ``clk_reg`` registers, ``irq_en[5]`` and
+``irq_status[5]``. The flag is set straight from the registered access
+(``access``, ``host_we`` and a decode of ``host_word``) rather than from a
+decode flop, and the change needs no register beyond the flag and its
+enable. The set also joins the update term of ``reg_irq``. The bench patch
+adds the run ``address_error``, whose case file lies in
+``tests/cases/eco/``. ``make eco-bench`` runs it on the patched RTL, and
+``make eco-bench-fault`` runs it on the frozen RTL and passes only when the
+run fails on the missing interrupt.
+
+Mapping onto spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/eco_address_error.tcl`` (``make eco-layout``) reads the base's
+routed database and parasitics and writes the ECO'd layout to
+``build/foa_eco``. It finds every point that the change joins by query.
+Registers keep their RTL names through the flow, so it starts from the
+flops of ``host_word``, ``access``, ``host_we``, ``host_wdata[5]``,
+``write_select``, ``read_select`` and ``reg_rdata``. From the D pin of
+``reg_irq`` it walks back through the two o21ai gates that synthesis built
+for its enable, and from ``reg_rdata[8]`` back to the term that gives the
+ID's version bit. Where the base is not built as the script expects, it
+stops with an error.
+
+The unused words (15, 21 and 24 to 63) reduce to
+``w5 | w4 w3 | w2 w0 (w1 ? w3 : w4)`` of ``host_word``. The script holds the
+patch as a table of 21 gates, one a row with its kind and its inputs, and
+takes each from the nearest free spare of that kind, measured from the
+cells that drive its inputs, in any unit's modules. A spare gate is free
+while its output is unconnected. A constant input goes to the nearest
+spare tie cell, and one with room under the fanout limit of 8 comes first.
+``write_select[2]`` and ``write_select[3]`` already drive eight pins, so
+the enable's mux takes the existing inverter of ``write_select[2]``, and an
+inverter pair takes one load off ``write_select[3]``.
+
+The two registers take the spare flops on ``clk_reg`` nearest to
+``irq_status[4]`` and ``irq_en[4]``, from the register clock side or the
+register port's box. These flops already hang on the ``clk_reg`` tree and
+sit in scan chain 7, so only D moves, from its tie net to the patch, and
+RESET_B moves to the nearest branch of the register reset with a load to
+spare.
+
+The ID's version goes from 1 to 2. Bit 9 of the read data gets a MUX2 in
+front of its flop that gives 1 when ``read_select[0]`` is high. Bit 8 loses
+the term of ``read_select[0]`` through a bypass MUX2 on the AOI's output,
+which with ``read_select[0]`` high gives what the AOI gives with that input
+at 0 (the NAND of the other pair, or the inverse of the single input).
+Moving the AOI's pin to a tie would do the same, but ``read_select[0]``,
+which the base routes up to Metal5, would then lose a pin and have to be
+routed anew. With the bypass it only gains pins.
+
+Routing
+~~~~~~~
+
+Only the nets whose pins change are routed again. A net that only gained
+pins keeps its wires, and the router adds the new branches. A net that lost
+a pin has its wire removed and is routed anew, because the old wire still
+reaches that pin. All of them are routed on Metal2 and Metal3
+(``ECO_LAYERS``), so that the new wiring leaves the upper layers as the
+base has them. Spare gates are dont_touch, so the script releases each one
+for its reconnection and sets it again afterwards. No cell is added,
+removed, moved or resized: the script compares every cell's name, master,
+location and orientation with the base after routing and stops if any
+differ. It writes the same final files as the base's last stage, the
+mapping in ``reports/eco_address_error_cells.txt``, the routed nets in
+``reports/eco_address_error_nets.txt`` and the slack of the base and the
+ECO at every corner in ``reports/eco_address_error_slack.rpt``.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+The ECO has its own sign-off configuration, ``signoff/foa_eco.toml``. It
+includes the same locked limits and power settings as the base, and its
+design and bench are the patched copy (``design_eco.json``, whose bench
+also reads ``tests/cases/eco/``). Its ``[frozen]`` table starts from the
+base's ``final.def`` and keeps ``base_layers`` (every cell, fill included),
+``pins``, ``pin_order``, ``outline`` and ``clock_tree``, with the layers
+TopVia1 and above unchanged. Its goals hold the cells added, removed, moved
+and resized at 0. The committed views are compared with those of the
+ECO'd block.
+
+``make signoff`` builds and signs off the base as before and then runs
+``make signoff-eco``. That builds the ECO and its hand-off set, runs the
+sign-off command with the ECO's configuration, and then runs the project's
+checks on it (``make eco-checks``): the clock report, the gated share, the
+scan shift through every chain in the base's chain order, the feed points,
+the SRAM read nets, the views, TopMetal2, the keep-out, the density rules
+and a four-state run of the netlist, ``make status-reset`` on the patched
+RTL and bench, the address error run and its planted fault, the proof that
+the patched RTL equals its synthesis and that synthesis the ECO's netlist,
+and the power ratios and targets. Placement, the unit areas and the spares
+are those of the base, which the frozen check holds. In CI, ``make eco-ci``
+builds the ECO on the base that CI has just routed and runs the address
+error run with its fault, the equivalence proof, and the sign-off
+command's frozen, slack and electrical checks.
+
 Hand-off views
 --------------
 
-``make handoff`` writes the set that chip integration receives from the
-final database (``7_eco.odb``) alone: the merged GDS, the abstract LEF,
-Liberty models of the functional mode at the slow, typical and fast corners,
-the netlist with and without supply pins, SPEF at the maximum and minimum RC
-corners, the SDC of both modes and a manifest. The LEF, the Liberty files
-and the SDC files are also committed under ``views/``, and sign-off holds
-them equal to the ones just built.
+``make handoff`` writes the set that chip integration receives, that of the
+ECO'd block, from its final database (``build/foa_eco/7_eco.odb``) alone:
+the merged GDS, the abstract LEF, Liberty models of the functional mode at
+the slow, typical and fast corners, the netlist with and without supply
+pins, SPEF at the maximum and minimum RC corners, the SDC of both modes and
+a manifest. The LEF, the Liberty files and the SDC files are also committed
+under ``views/``, and the ECO's sign-off holds them equal to the ones just
+built. ``make handoff-set`` writes the same set for the layout in the build
+folder, by default the base (``build/foa/handoff``), and the base's own
+checks run on that set.
 
 Each Liberty model is written with only its own corner loaded and from the
 final constraints without the driving cells, since a driving cell in the
 constraints would be counted into every arc. The models carry no derate, so
 the chip applies the 5% early and late derates of its own timing to the
 macro's arcs as to any cell.
+
+The writer's late clock-to-output tables stood above the block by the same
+amount at every one of their own points, 0.2 to 3.9 ps on ``clk`` and 1.4
+to 2.4 ps on ``clk_reg``, while its early tables matched the block (run
+r19). Most of that offset arises in the propagated clock tree, and none of
+the writer's options removes it. Each model step therefore times the block
+at every index point of the written clock-to-output tables, with a ramp of
+the point's slew on the clock port and the point's load on the output and
+without derate, and fills the tables with those arrivals
+(``flow/views.tcl`` with ``scripts/liberty_points.py``). The setup and hold
+arcs, the clock tree and the pin data stay as written.
 
 ``make check-views`` compares each model with the block's own timing at the
 slow and fast corners, from the same database, parasitics and functional
@@ -953,14 +1300,24 @@ because at the chip it is part of the chip's own clock arrival. The model is
 read at the clock and data slews that the report gives, and at the board
 load plus the model pin's own capacitance, which stands for the wire inside
 the block. The model's arcs are scaled by the constraints' 5% derate before
-the comparison, as the chip's timing will do. What remains is the model's
-linear interpolation between its table points, and rounding. We estimate
-the interpolation error as the gap between a linear and a three-point fit of
-each table at the block's slews and loads, at most 0.7 ps on setup and hold
-and 2.2 ps on clock-to-output, and rounding adds less than 0.1 ps. The check
-allows 5 ps, about twice the interpolation error, so that a rebuild whose
-slews move along the tables still passes. In run r18 seven clock-to-output
-arcs of the register port came out 5.0 to 5.2 ps from the block, so the
-estimate does not hold for them, and that miss is open. The same check also holds the LEF
-to the final DEF and GDS (outline, pins, layers, sides, the keep-out and the
-supply pins) and the SDC files to standing alone.
+the comparison, as the chip's timing will do.
+
+At its table points the filled model equals the block, so what remains at
+the check's point is the board driver, interpolation and rounding. The
+driver gives the first clock buffer a sharper slew than a ramp of the same
+slew at the pin, because the ramp adds the input wire's own slew. The
+model knows only the pin's slew and reads up to 3.8 ps late on ``clk_reg``,
+whose input wire has 94 fF, and about 1.2 ps on ``clk`` (35 fF), and no
+table can hold that difference. Linear interpolation between the table
+points read 0.5 to 2.2 ps low on the three arcs that r19 took apart, and
+rounding adds less than 0.1 ps. The check allows 5 ps, the driver's 3.8 ps
+with about a picosecond to spare for interpolation and for a rebuild whose
+slews move along the tables. On r18's database the filled slow model came
+within 3.0 ps of the block on clock-to-output (``reg_rdata[4]``), where the
+written one had seven arcs of the register port 5.0 to 5.2 ps late, and its
+setup and hold arcs came within 3.2 ps.
+``make liberty-points`` keeps the measurement: it times the slow model's
+clock-to-output tables at their own points for the four worst ports of each
+clock. The same check also holds the LEF to the final DEF and GDS (outline,
+pins, layers, sides, the keep-out and the supply pins) and the SDC files to
+standing alone.
