@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy a flat netlist with some output ports of its top module made internal."""
+"""Copy a flat netlist with some output ports of its top module made internal, and some cell inputs tied low."""
 
 import argparse
 import re
@@ -12,6 +12,7 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--top", required=True)
     parser.add_argument("--port", action="append", required=True)
+    parser.add_argument("--tie-pin", action="append", default=[], help="cell input tied low wherever it stands")
     args = parser.parse_args()
 
     with open(args.netlist) as source:
@@ -44,6 +45,12 @@ def main():
             body = output_line.sub("", body, count=1)
         else:
             body = output_line.sub(lambda found: f"{found.group(1)}wire {found.group(2) or ''}{port};", body, count=1)
+
+    for pin in args.tie_pin:
+        body, count = re.subn(r"\." + re.escape(pin) + r"\s*\((?:[^()]|\\\S+ )*\)", f".{pin}(1'b0)", body)
+        if count == 0:
+            sys.exit(f"{args.netlist}: no cell pin {pin} to tie")
+        print(f"{args.output}: {count} {pin} pins tied low")
 
     with open(args.output, "w") as result:
         result.write(text[:match.start()] + new_header + body + text[body_end:])
