@@ -74,7 +74,11 @@ equiv-layout:
 	    | $(PNR) /dev/stdin > $(LAYOUT_RUN)/write_verilog.log 2>&1 ;; \
 	  *) cp $(LAYOUT_NETLIST) $(LAYOUT_RUN)/written.v ;; \
 	esac
-	python3 scripts/remove_ports.py $(LAYOUT_RUN)/written.v $(LAYOUT_RUN)/in/layout.v --top $(DESIGN_TOP) --port scan_out
+# The scan inputs are tied low in the layout's copy: with scan_en low they
+# are never read, and the unused spare flops, which have no partner in
+# synthesis, then drive nothing that is compared.
+	python3 scripts/remove_ports.py $(LAYOUT_RUN)/written.v $(LAYOUT_RUN)/in/layout.v --top $(DESIGN_TOP) --port scan_out \
+	  --tie-pin SCD
 	python3 scripts/remove_ports.py $(SYNTH_NETLIST) $(LAYOUT_RUN)/in/synth.v --top $(DESIGN_TOP) --port scan_out
 	sed $(JOB_VALUES) tools/equiv_layout.yaml > $(LAYOUT_RUN)/job.yaml
 
@@ -95,7 +99,8 @@ equiv-eco-layout:
 	test -f "$(SYNTH_NETLIST)" -a -f "$(LAYOUT_NETLIST)" || { echo "equiv: no netlist ($(SYNTH_NETLIST), $(LAYOUT_NETLIST))"; exit 1; }
 	rm -rf $(LAYOUT_RUN)
 	mkdir -p $(LAYOUT_RUN)/in
-	python3 scripts/remove_ports.py $(LAYOUT_NETLIST) $(LAYOUT_RUN)/in/layout.v --top $(DESIGN_TOP) --port scan_out
+	python3 scripts/remove_ports.py $(LAYOUT_NETLIST) $(LAYOUT_RUN)/in/layout.v --top $(DESIGN_TOP) --port scan_out \
+	  --tie-pin SCD
 	python3 scripts/remove_ports.py $(SYNTH_NETLIST) $(LAYOUT_RUN)/in/synth.v --top $(DESIGN_TOP) --port scan_out
 	sed $(JOB_VALUES) tools/equiv_eco_layout.yaml > $(LAYOUT_RUN)/job.yaml
 	echo "equiv: $(SYNTH_NETLIST) against the ECO layout $(LAYOUT_NETLIST)" | tee $(LAYOUT_RUN)/run.log
