@@ -78,3 +78,11 @@ eco-ci: eco-layout
 	$(MAKE) -f tools/equiv.mk equiv-eco NETLIST=$(ECO_LAYOUT_DIR)/final.v SYNTH_NETLIST=$(ECO_SYNTH_NETLIST)
 	signoff run signoff/foa_eco.toml --only frozen,slack,electrical \
 	  -D eco_base=$(ECO_BASE_DIR) -D eco_layout=$(ECO_LAYOUT_DIR) --out $(SIGNOFF_OUT)/eco_ci -j $(SIGNOFF_JOBS)
+
+# the rerouted nets over the register block, for the run record
+.PHONY: eco-picture
+eco-picture: $(ECO_LAYOUT_DIR)/eco_nets.png
+
+$(ECO_LAYOUT_DIR)/eco_nets.png: $(ECO_LAYOUT_DIR)/final.def flow/eco_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ ECO_NETS=$(ECO_LAYOUT_DIR)/reports/eco_address_error_nets.txt QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/eco_picture.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/logs/eco_picture.log

@@ -49,4 +49,16 @@ beside this file.
    r17f   v3 areas, 1.2 netlist         global route     +0.451   0.000    +0.055  0 (13,154)       --    --
    r17g   v3 areas, averager change     global route     +0.491   0.000    +0.037  47 (11,992)      --    --
    r18    record run of 6e14484         sign-off         +0.464   0.000    +0.042  0 (13,154)       0     3,822,896 (67%)
+   r20a   1.2 netlist, port boxes, scan  global route     +0.329   0.000    --      --               --    --
+   r20b   1.2 netlist, port boxes        finish           +0.385   0.000    +0.061  --               0     --
+   r20c   r20b, scan flops sizable       global route     -2.823   -98.93   +0.022  --               --    --
+   r20d   r20b, capture flops held late  global route     -2.888   -1291.0  +0.040  --               --    --
+   r20e   r20b, capture held from start finish           +0.075   0.000    +0.037  --               0     --
+   r20f   r20e, setup passes repeated    finish           +0.046   0.000    +0.037  --               0     --
+   r20g   r20e, full route after repair  finish           +0.067   0.000    +0.037  --               0     --
+   r20h   r20b, full route after repair  global route     +0.239   0.000    --      --               --    --
+   r22a   spares at nearest place (4)    global route     -1.865   --       --      --               --    --
+   r22b   spares, least-filled place     global route     +0.487   --       --      --               --    --
+   r22c   r22b, mix of NAND2 and MUX2    finish           +0.471   0.000    +0.058  --               0     --
+   r23    address error ECO on r24 base  ECO stage        +0.536   0.000    +0.038  --               0     --
    ====== ============================= ================ ======== ======== ======= ================ ===== ====================
