@@ -828,7 +828,7 @@ Clock buffers, repair buffers and the wires between units use it.
 
 .. figure:: units.png
 
-   Placement of release 1.2 after detailed placement, one colour per unit,
+   Placement of the base of release 1.3 after detailed placement, one colour per unit,
    with each unit's boxes outlined (``make unit-picture``).
 
 Placement holds each unit in its area with a region of its own. The placer
