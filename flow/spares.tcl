@@ -493,6 +493,12 @@ foreach {unit prefixes} [concat $unit_prefixes [port_units]] {
     set cells {}
     foreach cell $layout {
       lassign $cell master row offset
+      # A port box's module has no flop: the box lies at the edge, away from
+      # the flops of its clock, and one flop there cost the free clk_reg
+      # tree 36 buffers and about 60 uW at idle (run r24).
+      if {[dict exists $port_units $unit] && [lsearch -exact $flop_masters $master] >= 0} {
+        continue
+      }
       set kind [regsub {_1$} [regsub {^sg13g2_} [$master getName] ""] ""]
       set count [expr {[dict exists $made $kind] ? [dict get $made $kind] : 0}]
       dict set made $kind [expr {$count + 1}]
