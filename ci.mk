@@ -3,7 +3,7 @@
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: ci model-checks signoff-function signoff-early signoff-layout signoff signoff-run power-ratios power-targets power-sources-check sram-reads
+.PHONY: ci model-checks signoff-function signoff-early signoff-layout signoff signoff-run signoff-base-checks power-ratios power-targets power-sources-check sram-reads
 
 # Each step runs in turn, and the first that fails ends the run.
 CI_STEPS := model-checks signoff-function unit-bench unit-bench-faults check-floorplan signoff-early eco signoff-layout equiv-ci eco-ci \
@@ -89,13 +89,17 @@ SIGNOFF_RECORD ?=
 
 signoff: $(BUILD_DIR)/final.gds handoff-set
 	$(MAKE) -j 2 signoff-run density-check
+	$(MAKE) -j 2 signoff-base-checks signoff-eco-run
+	$(MAKE) eco-checks
+
+# the project's checks on the base, beside the ECO's sign-off run
+signoff-base-checks:
 	$(MAKE) check-floorplan unit-placement spare-coverage clock-report gated-share xstate status-reset scan-shift \
 	  power-sources-check sram-reads check-views check-topmetal2 check-keepout power-ratios power-targets \
 	  unit-bench GATED_NETLIST=$(BUILD_DIR)/final.v SCAN_NETLIST=$(BUILD_DIR)/final.v
 	$(MAKE) xstate-netlist
 	$(MAKE) xstate-netlist XSTATE_NETLIST=$(BUILD_DIR)/final.v XSTATE_DEFINES=+define+SCAN_OUT_FREE
 	$(MAKE) check-faults gds-faults check-views-faults power-table-cases unit-bench-faults
-	$(MAKE) signoff-eco
 
 # the sign-off command alone; the kit's density rules run beside it
 signoff-run: $(BUILD_DIR)/final.gds handoff-set
