@@ -78,9 +78,9 @@ does. Gates and tie cells are dont_touch, and an ECO script must release a
 gate while it reconnects it.
 
 Every spare flop is clocked and in a scan chain from the start. A flop on
-``clk`` runs on the gated clock of its unit, or of the unit next to its port
-box, and is quiet at idle. The four on ``clk_reg`` (the register block and
-the register port's box) run on its free tree. Scan stitching puts the
+``clk`` runs on the gated clock of its unit and is quiet at idle. The three
+on ``clk_reg``, in the register block, run on its free tree. The port
+boxes' modules have no flop. Scan stitching puts the
 spare flops into the chains of their clock like any other flop. The chain
 lengths and the chain order include them, and an ECO that takes a spare
 flop moves only its D and RESET_B and leaves its place in the chain as it
@@ -410,7 +410,7 @@ added, removed, moved or resized, fill included, and the pins, their order,
 the outline, the clock tree and the layers from TopVia1 up must stay as
 they are. The script routes only the nets whose pins change, on Metal2 and
 Metal3. It takes 21 spare gates, each the nearest free one of its kind to
-the cells that drive it, and two of the four ``clk_reg`` spare flops, so
+the cells that drive it, and two of the three ``clk_reg`` spare flops, so
 nearly all spares stay free for a later change. The mapping that a run made is
 in ``reports/eco_address_error_cells.txt`` of ``build/foa_eco``, and
 the specification gives its design (Muroran-FOA specification, Metal-only

@@ -601,7 +601,7 @@ interrupt flags, which a status load or (after the address error ECO) a
 write to an unused address can set and a host write clears, keep their
 enable on the free clock, and so do the enable bits that the ECO adds on
 spare flops. Only these, the request samplers, the handshake levels, the
-acknowledge synchroniser, ``reg_ack`` and the four spare flops on
+acknowledge synchroniser, ``reg_ack`` and the three spare flops on
 ``clk_reg`` run between accesses.
 
 At idle (clocks running, no channel enabled) only the register handshake
@@ -953,11 +953,12 @@ that the modules planned so far already cover gets none. The table gives
 the farthest point of each unit's area from its nearest module, as
 measured on the detailed placement by ``make spare-coverage``.
 
-Each port box gets one module too. Its cells are named with the box's
-prefix (``ports_samples.``, ``ports_results.`` or ``ports_register.``), and
-its flop runs on the clock of the unit next to the box: the decimator's
-gated clock, the result stream's gated clock and the free ``clk_reg`` of
-the register clock side. The sample box splits the south edge of the
+Each port box gets one module too, without its flop. Its cells are named
+with the box's prefix (``ports_samples.``, ``ports_results.`` or
+``ports_register.``). A flop in the register port's box, on the free
+``clk_reg`` next to the pin, took that tree from 15 to 51 buffers and the
+cell power at idle to 1.026 mW in the first record run of release 1.3
+(r24), so the port boxes hold gates and ties alone. The sample box splits the south edge of the
 decimator's band into two strips of 15.12 um that the band's modules do
 not cover, and each strip gets two modules of its own.
 
@@ -980,8 +981,8 @@ not cover, and each strip gets two modules of its own.
    register port       1       clk_reg    42.9
    =================== ======= ========== ===================
 
-The 103 modules hold 1,957 cells and 23,360 um2, 1.20% of the 1,945,570
-um2 of standard cells at the first global placement. The free clock's gate
+The 103 modules hold 1,954 cells and 23,170 um2, 1.19% of the 1,945,570
+um2 of standard cells at the first global placement, with 100 spare flops. The free clock's gate
 group is not a unit of its own logic and gets no module.
 
 ``flow/spares.tcl`` runs between the first global placement and scan
@@ -1029,15 +1030,14 @@ sleeps (a free-running flop of the unit, such as the sample port's
 own load condition to that gate's enable through a spare OR, or takes one
 of the flops on the free clocks. The history port's strip belongs to the
 decimator, so its modules' flops run on the decimator's gate and not on
-the history port's own. On the free clock the same 99 flops, spread over the core, would
+the history port's own. On the free clock the same 97 flops, spread over the core, would
 need a free-running tree of about 17 mm (a tree through n points spread
 over an area A is about 0.7 x sqrt(nA) long, here with A = 5.7 mm2).
 At 0.145 fF/um, with the flops' clock pins, that is 2.7 pF, or 0.4 mW at
 1.2 V and 110.592 MHz before the tree's buffers. The idle target is 1.00
-mW, and release 1.2 uses 0.876 mW of it. The four spare flops on
-``clk_reg`` (three in the register clock side and one in the register
-port's box) run on its free tree, since that area is small and the clock
-runs at 48 MHz.
+mW, and release 1.2 uses 0.876 mW of it. The three spare flops on
+``clk_reg``, in the register clock side, run on its free tree, since that
+area is small and the clock runs at 48 MHz.
 
 ``make spare-coverage`` reads the detailed placement and fails if a point
 of a unit's area lies more than 150 um from its nearest module, a module's
@@ -1199,8 +1199,7 @@ the enable's mux takes the existing inverter of ``write_select[2]``, and an
 inverter pair takes one load off ``write_select[3]``.
 
 The two registers take the spare flops on ``clk_reg`` nearest to
-``irq_status[4]`` and ``irq_en[4]``, from the register clock side or the
-register port's box. These flops already hang on the ``clk_reg`` tree and
+``irq_status[4]`` and ``irq_en[4]``, from the register clock side. These flops already hang on the ``clk_reg`` tree and
 sit in scan chain 7, so only D moves, from its tie net to the patch, and
 RESET_B moves to the nearest branch of the register reset with a load to
 spare.

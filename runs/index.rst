@@ -60,5 +60,5 @@ beside this file.
    r22a   spares at nearest place (4)    global route     -1.865   --       --      --               --    --
    r22b   spares, least-filled place     global route     +0.487   --       --      --               --    --
    r22c   r22b, mix of NAND2 and MUX2    finish           +0.471   0.000    +0.058  --               0     --
-   r23    address error ECO on r24 base  ECO stage        +0.536   0.000    +0.038  --               0     --
+   r23    address error ECO on r25 base  ECO stage        +0.526   0.000    +0.049  --               0     --
    ====== ============================= ================ ======== ======== ======= ================ ===== ====================

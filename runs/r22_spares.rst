@@ -36,12 +36,13 @@ cells, and two layouts with that rule met timing. r22c signed off at +0.689 ns s
 ``signoff run --only slack,electrical`` (release 1.2: +0.712 ns), and its
 scan shift ran through all eight chains with the spare flops in them.
 
-The base of release 1.3 adds the port boxes, which get a module each, so
-that every point of every unit area, port boxes included, lies within
-150 um of a module: 103 modules, 1,957 cells, 23,360 um2, 1.20% of the
+The base of release 1.3 adds the port boxes, which get a module each
+(without its flop, see r24), so that every point of every unit area, port
+boxes included, lies within 150 um of a module: 103 modules, 1,954 cells,
+23,170 um2, 1.19% of the
 1,945,570 um2 of standard cells. ``make spare-coverage`` measured the
 farthest point at 148.5 um (engine 0), and both planted faults failed it.
-The layout of that base reads +0.497 ns at global route and +0.536 ns on
+The layout of that base reads +0.200 ns at global route and +0.526 ns on
 the finished route; its sign-off is run r24.
 
 .. figure:: ../doc/spares.png

@@ -7,8 +7,8 @@ the ID's version from 1 to 2 (Muroran-FOA interface, Register port). The
 patched RTL adds two registers, ``irq_en[5]`` and ``irq_status[5]``. ``make
 eco-layout`` synthesises the patched copy for the proofs and runs
 ``flow/eco_address_error.tcl`` on the routed base of release 1.3
-(``build/foa/7_eco.odb``, commit 2362bc0, the layout of run r24). The stage
-takes 30 s at 8 threads.
+(``build/foa/7_eco.odb`` of commit 75e8e03, whose whole sign-off is run
+r25). The stage takes 30 s at 8 threads.
 
 Mapping
 -------
@@ -67,23 +67,24 @@ Routing and layers
 
 The stage moved pins on 65 nets. 23 of them lost a pin and were routed
 anew, and 42 only gained pins. New wiring was allowed on Metal2 and Metal3
-(``set_net_routing``). The router drew the 42 again as well, and ten
-neighbours besides, so the frozen check counts 75 nets rerouted. The
+(``set_net_routing``). The router drew the 42 again as well, and 14
+neighbours besides (three clock leaf nets of the register block among
+them), so the frozen check counts 79 nets rerouted. The
 router's DRC report and the stage's own check are empty, and no cell was
 added, removed, moved or resized (the stage stops if one was).
 
-.. table:: Shapes that differ from the base, by layer (frozen check with every layer listed)
+.. table:: Nets whose shapes differ from the base, by layer (frozen check with every layer listed)
 
    ========= ======= ===== ======= ===== ======= ===== ======= ===== ======= ==============
    Layer     Metal1  Via1  Metal2  Via2  Metal3  Via3  Metal4  Via4  Metal5  TopVia1 and up
    ========= ======= ===== ======= ===== ======= ===== ======= ===== ======= ==============
-   Nets      43      43    73      67    70      5     5       1     1       0
+   Nets      46      46    78      71    72      5     5       1     1       0
    ========= ======= ===== ======= ===== ======= ===== ======= ===== ======= ==============
 
 The Metal1 entries are the Via1 cuts at the moved pins. Via3 to Metal5
 change on four nets that the stage touched (``read_select[0]``, up to
-Metal5, ``read_select[2]``, ``net24046`` and ``u_regs.lin_log2[12]``) and on
-one neighbour (``net18526``). So the change goes through the
+Metal5, ``u_regs.host_we``, ``u_regs._1562_`` and ``net42728``) and on one
+neighbour (``u_framebuf.g_return[1].select_data[54]``). So the change goes through the
 masks from Metal1 to Metal5, most of it on Metal2 and Metal3, and
 TopMetal1, TopMetal2 and their vias stay as the base has them, which
 ``[frozen] layers`` holds.
@@ -96,12 +97,13 @@ TopMetal1, TopMetal2 and their vias stay as the base has them, which
 Checks on the ECO's layout
 --------------------------
 
-``signoff run signoff/foa_eco.toml --only frozen,equiv,slack`` on this
-layout: frozen 9 of 9 (base layers, pins, pin order, outline, clock tree,
-TopVia1 and up), the cell goals all 0, equivalence 6 of 6 against the
-patched RTL's synthesis, and slack 39 of 39 (setup +0.605 ns at the slow
-corner, hold +0.005 ns, on ``scan_en`` to a decimator flop's SCE in the
-shift mode at the fast corner, which the ECO does not touch). The project's
+``signoff run --only frozen,equiv,slack`` on this layout, with every layer
+listed in a scratch copy of the configuration to count the nets above:
+equivalence 6 of 6 against the patched RTL's synthesis, and slack 39 of 39
+(setup +0.728 ns at the slow corner, hold +0.016 ns, on ``scan_en`` to a
+decimator flop's SCE in the shift mode at the fast corner, which the ECO
+does not touch). Under the configuration's own ``[frozen]`` table (TopVia1
+and up) the frozen check passes, which run r25 repeats. The project's
 equivalence job proved the layout netlist equal to that synthesis, and that
 to the patched RTL (``make -f tools/equiv.mk equiv-eco``). The new flops'
 hold is +0.647 ns at the slow corner. The whole sign-off of the ECO is in
