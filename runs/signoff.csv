@@ -7,16 +7,16 @@ foa,bench_two_channels_end_ns,1.27514e+06
 foa,bench_two_channels_start_ns,25177
 foa,bench_workload_end_ns,940698
 foa,bench_workload_start_ns,25196
-foa,cell_area_um2,2.06108e+06
+foa,cell_area_um2,2.06091e+06
 foa,core_area_um2,5.73755e+06
 foa,die_area_um2,6.03357e+06
-foa,excepted_endpoints,50666
+foa,excepted_endpoints,50660
 foa,exceptions,10
-foa,hold_slack_ns,0.005348
+foa,hold_slack_ns,0.016399
 foa,max_delays_ns,69.875
 foa,period_ns,9.042
-foa,power_mw,27.6025
-foa,setup_slack_ns,0.604584
+foa,power_mw,27.0501
+foa,setup_slack_ns,0.727741
 foa,synth_cells,96499
-foa,timed_endpoints,100924
-foa,wire_length_um,7.92409e+06
+foa,timed_endpoints,100915
+foa,wire_length_um,8.00866e+06
