@@ -90,16 +90,17 @@ SIGNOFF_RECORD ?=
 signoff: $(BUILD_DIR)/final.gds handoff-set
 	$(MAKE) -j 2 signoff-run density-check
 	$(MAKE) -j 2 signoff-base-checks signoff-eco-run
-	$(MAKE) eco-checks
+	$(MAKE) -j 1 eco-checks
 
-# the project's checks on the base, beside the ECO's sign-off run
+# The project's checks on the base, beside the ECO's sign-off run. They run
+# one at a time, because power-targets reads the runs of power-ratios.
 signoff-base-checks:
-	$(MAKE) check-floorplan unit-placement spare-coverage clock-report gated-share xstate status-reset scan-shift \
+	$(MAKE) -j 1 check-floorplan unit-placement spare-coverage clock-report gated-share xstate status-reset scan-shift \
 	  power-sources-check sram-reads check-views check-topmetal2 check-keepout power-ratios power-targets \
 	  unit-bench GATED_NETLIST=$(BUILD_DIR)/final.v SCAN_NETLIST=$(BUILD_DIR)/final.v
-	$(MAKE) xstate-netlist
-	$(MAKE) xstate-netlist XSTATE_NETLIST=$(BUILD_DIR)/final.v XSTATE_DEFINES=+define+SCAN_OUT_FREE
-	$(MAKE) check-faults gds-faults check-views-faults power-table-cases unit-bench-faults
+	$(MAKE) -j 1 xstate-netlist
+	$(MAKE) -j 1 xstate-netlist XSTATE_NETLIST=$(BUILD_DIR)/final.v XSTATE_DEFINES=+define+SCAN_OUT_FREE
+	$(MAKE) -j 1 check-faults gds-faults check-views-faults power-table-cases unit-bench-faults
 
 # the sign-off command alone; the kit's density rules run beside it
 signoff-run: $(BUILD_DIR)/final.gds handoff-set
