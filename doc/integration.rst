@@ -6,8 +6,9 @@ GDS, a LEF abstract, Liberty timing at the slow, typical and fast corners,
 the netlist, its parasitics and the constraints of the functional and scan
 shift modes. The ports and registers are described in the interface document
 (Muroran-FOA interface) and the design in the specification (Muroran-FOA
-specification). Every figure here comes from run r18, the record run of
-release 1.2 (commit 6e14484), unless a table says otherwise.
+specification). Every figure here comes from run r25, the record run of
+release 1.3 (commit a709b41), unless a table says otherwise. Where the base
+layout and the ECO'd block differ, the figure is the ECO'd block's.
 
 From release 1.3 on, the macro that is delivered is the base layout with
 the address error interrupt added in metal only (Metal-only ECO, below).
@@ -103,20 +104,20 @@ north or south edge, on a raster of 0.96 um. They sit in the channels that
 the floorplan leaves between the SRAMs, so the chip reaches them between the
 frame buffers.
 
-.. table:: Pin groups (r18)
+.. table:: Pin groups (r25)
 
    ======================================================= ===== ===================
    Pins                                                    Edge  x (um)
    ======================================================= ===== ===================
-   ``res_*``, ``clk``, ``rst_n``                           north 913.44 to 1002.72
+   ``res_*``, ``clk``, ``rst_n``                           north 929.76 to 1002.72
    ``reg_*``, ``clk_reg``, ``rst_reg_n``                   north 1797.60 to 1886.88
    ``smp_*``                                               south 576.48 to 589.92
    ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``   south 650.40 to 949.92
    ======================================================= ===== ===================
 
 The coordinates of every pin follow. The table is generated from the routed
-layout (``make pin-table``), and will be generated from the hand-off LEF
-once that is built.
+layout (``make pin-table``). The ECO'd block's hand-off LEF of r25 gives the
+same coordinates, because the ECO keeps the base's pins.
 
 .. include:: pins.rst
 
@@ -145,24 +146,27 @@ measured with a space check of our own, because the kit's rule missed a
 planted fault. The straps cover 28.5% of the macro, which counts toward the
 chip's TopMetal2 density (TM2.c, at least 25%).
 
-The IR-drop figure of r18 takes its supply at these crossings, with the
+The IR-drop figure of r25 takes its supply at these crossings, with the
 chip's straps centred at y = 125 + 100 k um for ``VDD`` (k = 0 to 19, 1,428
 feed points) and y = 75 + 100 k um for ``VSS`` (k = 0 to 20, 1,521 feed
 points). If the chip's straps end up elsewhere, the figure must be computed
 again with the real crossings.
 
-.. table:: Static IR drop at full load, typical corner (r18)
+.. table:: Static IR drop at full load, typical corner (r25, base layout)
 
-   ====== ========= =============== ====== ==========================================
+   ====== ========= =============== ====== ===========================================================
    Rail   Drop      Share of 1.2 V  Limit  Worst point (um)
-   ====== ========= =============== ====== ==========================================
-   VDD    0.247 mV  0.021%          3%     (935.76, 1991.55), the clock tree's root buffer
-   VSS    0.299 mV  0.025%          3%     (935.76, 1988.67), the clock tree's root buffer
-   ====== ========= =============== ====== ==========================================
+   ====== ========= =============== ====== ===========================================================
+   VDD    0.278 mV  0.023%          3%     (2676.46, 1508.71), a leaf clock buffer of engine 1
+   VSS    0.393 mV  0.033%          3%     (924.24, 2064.27), the clock tree's root buffer
+   ====== ========= =============== ====== ===========================================================
 
-The drop is computed with ideal supplies at the feed points and the
-full-load power of 26.96 mW. The chip's own drop from its pads to the feed
-points comes on top of it, because the two levels share the 3% limit.
+The drop is computed with ideal supplies at the feed points and the base's
+full-load power of 27.05 mW. The figures are the base's, because the ECO's
+own sign-off had not reported when they were taken. The ECO leaves the base
+unchanged but for the connections of 23 spare cells. The chip's own drop
+from its pads to the feed points comes on top of it, because the two levels
+share the 3% limit.
 
 Clocks
 ------
@@ -174,24 +178,26 @@ the clock pin to the registers' clock pins, and the skew between them. The
 Liberty views carry these delays in their arcs, so the chip's timing needs
 no latency set by hand.
 
-.. table:: Clock insertion delay and skew (ns, r18)
+.. table:: Clock insertion delay and skew (ns, r25, ECO'd block)
 
    ======= ====== ===== ===== ===== ===== ============== ==========
    Clock   Corner Min   Mean  Max   Skew  SRAMs to mean  Registers
    ======= ====== ===== ===== ===== ===== ============== ==========
-   clk     slow   2.087 2.269 2.409 0.322 0.189          14,950
-   clk     typ    1.362 1.465 1.541 0.179 0.127          14,950
-   clk     fast   0.926 0.995 1.049 0.123 0.090          14,950
-   clk_reg slow   0.999 1.033 1.040 0.041                645
-   clk_reg typ    0.635 0.665 0.670 0.035                645
-   clk_reg fast   0.429 0.448 0.451 0.022                645
+   clk     slow   2.122 2.318 2.455 0.333 0.148          15,047
+   clk     typ    1.374 1.490 1.578 0.204 0.095          15,047
+   clk     fast   0.927 1.006 1.060 0.132 0.065          15,047
+   clk_reg slow   1.048 1.063 1.109 0.061                648
+   clk_reg typ    0.669 0.683 0.711 0.041                648
+   clk_reg fast   0.446 0.457 0.474 0.028                648
    ======= ====== ===== ===== ===== ===== ============== ==========
 
-``make clock-report`` gives the slow and fast rows from the arrival at every
-register and SRAM clock pin of the final database, timed with the router's
-extraction, and ``make clock-typical`` the typical rows. The typical
-corner's insertion delays are carried in the arcs of the typical Liberty
-view.
+The register counts include the spare flops, 97 on ``clk`` and 3 on
+``clk_reg``. At the slow and fast corners the base layout differs from the
+ECO'd block only on ``clk_reg``, by at most 1 ps. ``make clock-report``
+gives the slow and fast rows from the arrival at every register and SRAM
+clock pin of the final database, timed with the router's extraction, and
+``make clock-typical`` the typical rows. The typical corner's insertion
+delays are carried in the arcs of the typical Liberty view.
 
 Inside the macro ``clk`` first reaches a group of 27 clock gates at the
 core's centre, about 0.5 to 1.7 ns after the pin at the slow corner, and
@@ -211,10 +217,10 @@ Port budgets
 The macro is closed with the budgets below outside it, each way. A budget is
 counted from the mean clock arrival at the macro's registers, not from the
 edge at the clock pin. For example, at the slow corner a sample launched by a
-chip flop whose clock arrives 2.396 ns after the edge at ``clk`` (the macro's
-mean) must reach ``smp_data`` within 3.5 ns of that arrival. The minimum
-delay outside is 0 in every case. Inputs are taken as driven by sg13g2_buf_4
-and outputs as loaded with 10 fF.
+chip flop whose clock arrives 2.439 ns after the edge at ``clk`` (the macro's
+mean in the sign-off's timing) must reach ``smp_data`` within 3.5 ns of that
+arrival. The minimum delay outside is 0 in every case. Inputs are taken as
+driven by sg13g2_buf_4 and outputs as loaded with 10 fF.
 
 .. table:: Port budgets
 
@@ -232,8 +238,9 @@ and outputs as loaded with 10 fF.
    ============================================ ========= =========== ===========
 
 Resets, scan and test ports get 40% of their clock's period. Sign-off holds
-every register on a port close to its clock's mean arrival, and r18 measured
-at most 0.175 ns from it in the functional mode over all corners.
+every register on a port close to its clock's mean arrival, and r25 measured
+at most 0.127 ns from it on the base layout in the functional mode over all
+corners.
 
 Resets
 ------
@@ -261,27 +268,30 @@ Scan is full, in eight chains. Chains 0 to 6 are on ``clk`` and chain 7 on
 ``clk_reg``, and no chain mixes clocks. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``.
 
-.. table:: Scan chains (r18)
+.. table:: Scan chains (r25)
 
    ====== ======== ======
    Chain  Clock    Flops
    ====== ======== ======
-   0      clk      2,135
-   1      clk      2,136
-   2      clk      2,136
-   3      clk      2,135
-   4      clk      2,136
-   5      clk      2,136
-   6      clk      2,136
-   7      clk_reg  645
-   total           15,595
+   0      clk      2,149
+   1      clk      2,150
+   2      clk      2,149
+   3      clk      2,150
+   4      clk      2,149
+   5      clk      2,150
+   6      clk      2,150
+   7      clk_reg  648
+   total           15,695
    ====== ======== ======
+
+The chains hold the 100 spare flops along with the 15,595 flops of the
+design. The ECO'd block keeps the base's chains and their order.
 
 For a test, the tester holds ``test_mode`` at 1 throughout, which takes both
 resets straight from their pins past the synchronisers, and holds ``rst_n``
 and ``rst_reg_n`` high while it shifts. Both clock pins then carry 25 MHz.
 With ``scan_en`` at 1 every clock gate is open and the chains shift, so a
-full load or unload takes 2,136 cycles (85.4 us). The order of the flops in
+full load or unload takes 2,150 cycles (86.0 us). The order of the flops in
 each chain is written by the layout flow beside the database. In the
 application ``test_mode`` and ``scan_en`` are tied low.
 
@@ -296,47 +306,50 @@ clock tree is every clock buffer that the tree builder placed and every
 clock gate, with the nets that they drive. The SRAM figures come from the
 kit's typical Liberty of the SRAMs. ``make power-table`` writes the table
 from the three sign-off power runs and checks that each instance list adds
-up to its run's totals.
+up to its run's totals. The figures are the base's, because the ECO'd
+block's power runs had not ended when they were taken. The ECO leaves the
+base unchanged but for the connections of 23 spare cells.
 
-.. table:: Power by workload, typical corner (r18, release 1.2; r16, release 1.1, in parentheses)
+.. table:: Power by workload, typical corner (r25, release 1.3 base; r18, release 1.2, in parentheses)
 
    ======================================= ================= ================= =========================
    Figure                                  Full load         Idle              Two channels, 75% overlap
    ======================================= ================= ================= =========================
-   Standard cells, internal (mW)           14.222 (14.839)   0.603 (0.799)     0.944 (1.152)
-   Standard cells, switching (mW)          6.473 (7.479)     0.247 (0.251)     0.397 (0.420)
-   Standard cells, leakage (mW)            0.026 (0.027)     0.026 (0.026)     0.026 (0.027)
-   Standard cells, total (mW)              20.722 (22.345)   0.876 (1.077)     1.367 (1.598)
+   Standard cells, internal (mW)           14.303 (14.222)   0.606 (0.603)     0.950 (0.944)
+   Standard cells, switching (mW)          6.483 (6.473)     0.230 (0.247)     0.380 (0.397)
+   Standard cells, leakage (mW)            0.027 (0.026)     0.026 (0.026)     0.026 (0.026)
+   Standard cells, total (mW)              20.812 (20.722)   0.862 (0.876)     1.356 (1.367)
    SRAMs, internal (mW)                    6.208 (6.208)     0.000 (0.000)     0.020 (0.020)
-   SRAMs, switching (mW)                   0.023 (0.025)     0.000 (0.000)     0.000 (0.001)
+   SRAMs, switching (mW)                   0.025 (0.023)     0.000 (0.000)     0.001 (0.000)
    SRAMs, leakage (mW)                     0.005 (0.005)     0.005 (0.005)     0.005 (0.005)
-   SRAMs, total (mW)                       6.236 (6.237)     0.005 (0.005)     0.025 (0.025)
-   Clock tree (mW)                         9.289 (10.268)    0.662 (0.793)     0.878 (1.031)
-   Clock tree, share of standard cells (%) 44.8 (46.0)       75.6 (73.7)       64.2 (64.5)
-   Standard cells against full load (%)    100.00            4.23 (4.82)       6.60 (7.15)
+   SRAMs, total (mW)                       6.238 (6.236)     0.005 (0.005)     0.025 (0.025)
+   Clock tree (mW)                         9.263 (9.289)     0.641 (0.662)     0.857 (0.878)
+   Clock tree, share of standard cells (%) 44.5 (44.8)       74.3 (75.6)       63.2 (64.2)
+   Standard cells against full load (%)    100.00            4.14 (4.23)       6.52 (6.60)
    ======================================= ================= ================= =========================
 
 The activity windows are 25.2 to 940.7 us (full load), 9.3 to 87.4 us
 (idle) and 25.2 to 1275.1 us (two channels) of the bench runs, the same in
-every release. The macro draws 26.96 mW at full load (28.58 mW in release
-1.1 and 30.60 mW in release 1.0). The specification's limits are 15% of
-full-load standard-cell power at idle and 30% with two channels, and the
-block's own targets from release 1.1 on are 1.00, 0.05, 1.75 and 22.37 mW
-(standard cells at idle, SRAMs at idle, standard cells with two channels
-and at full load).
+every release. The macro draws 27.05 mW at full load (26.96 mW in release
+1.2, 28.58 mW in release 1.1 and 30.60 mW in release 1.0). The
+specification's limits are 15% of full-load standard-cell power at idle and
+30% with two channels, and the block's own targets from release 1.1 on are
+1.00, 0.05, 1.75 and 22.37 mW (standard cells at idle, SRAMs at idle,
+standard cells with two channels and at full load).
 
 The next table splits the same runs by where the power is spent: the
 clock tree from the pin to the gate group, below the group and below the
 leaf gates, the gates themselves, flops behind gates and on the free clock,
 the register clock, and the logic by unit. ``make power-breakdown`` writes
-it (``runs/power_breakdown_r18.rst``, and ``runs/power_breakdown_r16.rst``
-and ``runs/power_breakdown_r14.rst`` for releases 1.1 and 1.0).
+it (``runs/power_breakdown_r25.rst``, and ``runs/power_breakdown_r18.rst``,
+``runs/power_breakdown_r16.rst`` and ``runs/power_breakdown_r14.rst`` for
+releases 1.2, 1.1 and 1.0). It is also the base's.
 
-.. include:: ../runs/power_breakdown_r18.rst
+.. include:: ../runs/power_breakdown_r25.rst
 
 At idle the free ``clk`` tree from the pin to the gate group and to the
 free-running flops takes 0.42 mW, the register domain's clock tree and
-gates 0.16 mW, and the free-running flops 0.16 mW. The register domain's
+gates 0.14 mW, and the free-running flops 0.16 mW. The register domain's
 status registers are clocked only when the main side's counts change.
 
 Fill and density
