@@ -20,3 +20,24 @@ foa,setup_slack_ns,0.727741
 foa,synth_cells,96499
 foa,timed_endpoints,100915
 foa,wire_length_um,8.00866e+06
+foa_eco,bench_dropped_frames,0
+foa_eco,bench_frame_cycles,1081
+foa_eco,bench_idle_end_ns,87377
+foa_eco,bench_idle_start_ns,9254
+foa_eco,bench_two_channels_end_ns,1.27514e+06
+foa_eco,bench_two_channels_start_ns,25177
+foa_eco,bench_workload_end_ns,940698
+foa_eco,bench_workload_start_ns,25196
+foa_eco,cell_area_um2,2.06091e+06
+foa_eco,core_area_um2,5.73755e+06
+foa_eco,die_area_um2,6.03357e+06
+foa_eco,excepted_endpoints,50664
+foa_eco,exceptions,10
+foa_eco,hold_slack_ns,0.016399
+foa_eco,max_delays_ns,69.875
+foa_eco,period_ns,9.042
+foa_eco,power_mw,27.0506
+foa_eco,setup_slack_ns,0.727799
+foa_eco,synth_cells,95985
+foa_eco,timed_endpoints,100923
+foa_eco,wire_length_um,8.01383e+06
