@@ -61,4 +61,6 @@ beside this file.
    r22b   spares, least-filled place     global route     +0.487   --       --      --               --    --
    r22c   r22b, mix of NAND2 and MUX2    finish           +0.471   0.000    +0.058  --               0     --
    r23    address error ECO on r25 base  ECO stage        +0.526   0.000    +0.049  --               0     --
+   r24    record run of 2362bc0         sign-off (base)  +0.605   0.000    +0.005  --               0     --
+   r25    record run of a709b41         sign-off         +0.728   0.000    +0.016  --               0     3,846,545 (67%)
    ====== ============================= ================ ======== ======== ======= ================ ===== ====================
