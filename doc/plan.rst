@@ -1191,42 +1191,61 @@ The unused words (15, 21 and 24 to 63) reduce to
 ``w5 | w4 w3 | w2 w0 (w1 ? w3 : w4)`` of ``host_word``. The script holds the
 patch as a table of 21 gates, one a row with its kind and its inputs, and
 takes each from the nearest free spare of that kind, measured from the
-cells that drive its inputs, in any unit's modules. A spare gate is free
-while its output is unconnected. A constant input goes to the nearest
-spare tie cell, and one with room under the fanout limit of 8 comes first.
-``write_select[2]`` and ``write_select[3]`` already drive eight pins, so
-the enable's mux takes the existing inverter of ``write_select[2]``, and an
-inverter pair takes one load off ``write_select[3]``.
+cells that drive its inputs, in any unit's modules. An inverter may also be
+a spare NAND2 with one input tied high, whichever is nearer. A spare gate
+is free while its output is unconnected and no other net's Metal2 runs
+over one of its pins. Such a wire shuts the pin in once every other net is
+held (Routing, below), and about 500 of the 1,345 free spares are passed
+over for it. A constant input goes to the nearest spare tie cell, and one
+with room under the fanout limit of 8 comes first. ``write_select[2]`` and
+``write_select[3]`` already drive eight pins, so the enable's mux takes the
+existing inverter of ``write_select[2]``, and an inverter pair takes one
+load off ``write_select[3]``. An input may come from the signal's own net
+or from a buffered copy of it with a load to spare. A net whose base wire
+stays on the ECO's layers comes first, then the nearest.
 
 The two registers take the spare flops on ``clk_reg`` nearest to
-``irq_status[4]`` and ``irq_en[4]``, from the register clock side. These flops already hang on the ``clk_reg`` tree and
-sit in scan chain 7, so only D moves, from its tie net to the patch, and
-RESET_B moves to the nearest branch of the register reset with a load to
-spare.
+``irq_status[4]`` and ``irq_en[4]``, from the register clock side. These
+flops already hang on the ``clk_reg`` tree and sit in scan chain 7, so only
+D moves, from its tie net to the patch, and RESET_B moves to the nearest
+branch of the register reset with a load to spare, again one that stays on
+the ECO's layers first.
 
 The ID's version goes from 1 to 2. Bit 9 of the read data gets a MUX2 in
 front of its flop that gives 1 when ``read_select[0]`` is high. Bit 8 loses
 the term of ``read_select[0]`` through a bypass MUX2 on the AOI's output,
 which with ``read_select[0]`` high gives what the AOI gives with that input
 at 0 (the NAND of the other pair, or the inverse of the single input).
-Moving the AOI's pin to a tie would do the same, but ``read_select[0]``,
-which the base routes up to Metal5, would then lose a pin and have to be
-routed anew. With the bypass it only gains pins.
 
 Routing
 ~~~~~~~
 
-Only the nets whose pins change are routed again. A net that only gained
-pins keeps its wires, and the router adds the new branches. A net that lost
-a pin has its wire removed and is routed anew, because the old wire still
-reaches that pin. All of them are routed on Metal2 and Metal3
-(``ECO_LAYERS``), so that the new wiring leaves the upper layers as the
-base has them. Spare gates are dont_touch, so the script releases each one
-for its reconnection and sets it again afterwards. No cell is added,
-removed, moved or resized: the script compares every cell's name, master,
-location and orientation with the base after routing and stops if any
-differ. It writes the same final files as the base's last stage, the
-mapping in ``reports/eco_address_error_cells.txt``, the routed nets in
+Only the nets whose pins change are routed again, each one whole, and
+every other net keeps its wires exactly. The router rips up and redraws
+regular nets beside its new wires, and wire types or dont_touch do not stop
+it, so the routing runs in a scratch session of its own:
+
+1. ``flow/eco_address_error.tcl`` makes the change on the base's routed
+   database, removes the wires of the touched nets and writes
+   ``7_1_eco_patched.def``.
+2. ``flow/eco_route.tcl`` reads that DEF, turns every other routed net
+   into a special net whose special wiring has the same shapes, and routes
+   the touched nets globally and in detail on Metal2 and Metal3
+   (``ECO_LAYERS``). The router never moves special wiring.
+3. ``scripts/def_splice.py`` puts the touched nets' new wiring into the
+   patched DEF (``7_2_eco_routed.def``), so every other net's wiring is
+   the base's own text.
+4. ``flow/eco_finish.tcl`` reads the spliced DEF, runs the router's DRC
+   and the antenna check, and writes the same final files as the base's
+   last stage.
+
+A touched net that ran above Metal3 in the base loses those shapes, so the
+layers above Metal3 change only where such a net is removed. Spare gates
+are dont_touch, so the first script releases each one for its
+reconnection and sets it again afterwards. No cell is added, removed,
+moved or resized: the first script compares every cell's name, master,
+location and orientation with the base and stops if any differ. The
+mapping is in ``reports/eco_address_error_cells.txt``, the routed nets in
 ``reports/eco_address_error_nets.txt`` and the slack of the base and the
 ECO at every corner in ``reports/eco_address_error_slack.rpt``.
 

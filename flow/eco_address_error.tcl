@@ -23,8 +23,6 @@ foreach inst [$block getInsts] {
   lappend cells_before [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-global_route -start_incremental
-
 # Points of the base netlist that the change joins. Registers keep their RTL
 # names through the flow, so the logic between them is found from those.
 proc register_net {name pin} {
@@ -71,6 +69,76 @@ foreach iterm [[dict get $signal write_select2] getITerms] {
   }
 }
 
+# Every touched net is routed again on the ECO's layers, so a net whose
+# base wire reaches higher loses those shapes. Where there is a choice, such
+# a net comes last.
+set shape [odb::dbShape]
+set walk [odb::dbWireShapeItr]
+set eco_top [[$tech findLayer [lindex [split $::env(ECO_LAYERS) -] 1]] getRoutingLevel]
+proc above_eco_layers {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    $::walk begin $wire
+    while {[$::walk next $::shape]} {
+      if {[$::shape isVia]} {
+        set via [$::shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$::shape getVia]
+        }
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$::shape getTechLayer]
+      }
+      if {[$layer getRoutingLevel] > $::eco_top} {
+        return 1000000000
+      }
+    }
+  }
+  return 0
+}
+
+# A signal may also be taken from a buffered copy of it with a load to
+# spare, the nearest first after the rule above, and a net that is already
+# routed again costs nothing more. The patch itself keeps the signal's own
+# net within the fanout limit.
+proc source_copy {net near} {
+  set copies [list $net]
+  for {set i 0} {$i < [llength $copies]} {incr i} {
+    foreach iterm [[lindex $copies $i] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend copies [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  set best ""
+  foreach copy $copies {
+    if {$copy ne $net && [llength [$copy getITerms]] > 8} {
+      continue
+    }
+    set cost [expr {[dict exists $::touched [$copy getName]] ? 0 : [above_eco_layers $copy]}]
+    set distance ""
+    foreach iterm [$copy getITerms] {
+      lassign [centre [$iterm getInst]] x y
+      set d [expr {abs($x - [lindex $near 0]) + abs($y - [lindex $near 1])}]
+      if {$distance eq "" || $d < $distance} {
+        set distance $d
+      }
+    }
+    if {$distance ne ""} {
+      set cost [expr {$cost + $distance}]
+    }
+    if {$best eq "" || $cost < $best_cost} {
+      set best $copy
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    error "ECO: [$net getName] and its copies have no load to spare"
+  }
+  return $best
+}
+
 # The kit allows a fanout of 8, so each new flop takes the nearest branch
 # of the register reset that still has room. These flops are all reset by
 # the register domain's reset alone.
@@ -87,7 +155,7 @@ proc nearest_reset {near} {
   set best ""
   foreach net $::reset_nets {
     lassign [centre [driver_of $net]] x y
-    set distance [expr {abs($x - [lindex $near 0]) + abs($y - [lindex $near 1])}]
+    set distance [expr {abs($x - [lindex $near 0]) + abs($y - [lindex $near 1]) + [above_eco_layers $net]}]
     if {[llength [$net getITerms]] < 8 && ($best eq "" || $distance < $best_distance)} {
       set best $net
       set best_distance $distance
@@ -222,17 +290,79 @@ foreach inst [$block getInsts] {
   }
   lappend spares $inst
 }
-puts "ECO: [llength $spares] free spare cells"
+
+# A spare's pins had no net in the base, so other nets' Metal2 may run
+# right over them. The ECO's router holds those wires, so such a spare can't
+# be reached and is passed over.
+set pin_margin 0
+set tile [expr {10 * $dbu}]
+set pin_tiles [dict create]
+foreach inst $spares {
+  set own_nets [lmap iterm [$inst getITerms] {$iterm getNet}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set pin_box [list [expr {[$box xMin] - $pin_margin}] [expr {[$box yMin] - $pin_margin}] \
+      [expr {[$box xMax] + $pin_margin}] [expr {[$box yMax] + $pin_margin}]]
+    lassign $pin_box x0 y0 x1 y1
+    for {set tx [expr {$x0 / $tile}]} {$tx <= $x1 / $tile} {incr tx} {
+      for {set ty [expr {$y0 / $tile}]} {$ty <= $y1 / $tile} {incr ty} {
+        dict lappend pin_tiles $tx,$ty [list $inst {*}$pin_box $own_nets]
+      }
+    }
+  }
+}
+set shut [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  $walk begin $wire
+  while {[$walk next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    } else {
+      set layers [list [[$shape getTechLayer] getName]]
+    }
+    if {"Metal2" ni $layers} {
+      continue
+    }
+    set box [$shape getBox]
+    for {set tx [expr {[$box xMin] / $tile}]} {$tx <= [$box xMax] / $tile} {incr tx} {
+      for {set ty [expr {[$box yMin] / $tile}]} {$ty <= [$box yMax] / $tile} {incr ty} {
+        if {![dict exists $pin_tiles $tx,$ty]} {
+          continue
+        }
+        foreach entry [dict get $pin_tiles $tx,$ty] {
+          lassign $entry inst x0 y0 x1 y1 own_nets
+          if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1
+              && $net ni $own_nets} {
+            dict set shut $inst 1
+          }
+        }
+      }
+    }
+  }
+}
+set spares [lmap inst $spares {expr {[dict exists $shut $inst] ? [continue] : $inst}}]
+puts "ECO: [llength $spares] free spare cells, [dict size $shut] others passed over for wires across their pins"
 
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc take_spare {master near} {
+proc take_spare {masters near} {
   set best ""
   foreach inst $::spares {
-    if {[[$inst getMaster] getName] ne $master} continue
+    if {[[$inst getMaster] getName] ni $masters} continue
     lassign [centre $inst] x y
     set distance [expr {abs($x - [lindex $near 0]) + abs($y - [lindex $near 1])}]
     if {$best eq "" || $distance < $best_distance} {
@@ -241,7 +371,7 @@ proc take_spare {master near} {
     }
   }
   if {$best eq ""} {
-    error "ECO: no free spare $master left"
+    error "ECO: no free spare $masters left"
   }
   set ::spares [lsearch -all -inline -not -exact $::spares $best]
   return $best
@@ -339,7 +469,7 @@ lappend patch version_bypass sg13g2_mux2_1 {A0 version_term A1 version_other_n S
 
 # Gates are taken in patch order, each nearest to the cells that drive it.
 set used {}
-foreach {output master inputs} $patch {
+foreach {output kind inputs} $patch {
   set xs {}
   set ys {}
   foreach {pin name} $inputs {
@@ -350,12 +480,22 @@ foreach {output master inputs} $patch {
     }
   }
   set near [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
-  set gate [take_spare $master $near]
+  # An inverter may also be a spare NAND2 with one input tied high, the
+  # nearer of the two, because the inverters near the registers are few.
+  set kinds [list $kind]
+  if {$kind eq "sg13g2_inv_1"} {
+    lappend kinds sg13g2_nand2_1
+  }
+  set gate [take_spare $kinds $near]
+  set master [[$gate getMaster] getName]
+  if {$master ne $kind} {
+    lappend inputs B tie_high
+  }
   foreach {pin name} $inputs {
     switch $name {
       tie_high { set net [nearest_tie sg13g2_tiehi [centre $gate]] }
       tie_low { set net [nearest_tie sg13g2_tielo [centre $gate]] }
-      default { set net [dict get $signal $name] }
+      default { set net [source_copy [dict get $signal $name] [centre $gate]] }
     }
     move_pin [$gate findITerm $pin] $net
   }
@@ -385,28 +525,17 @@ foreach row $used {
 puts $mapping "ID bit 8 term bypassed: [$version_aoi getName]/$version_input"
 close $mapping
 
-# Only the touched nets are routed, on the lowest layers that serve, so
-# that the upper layers stay as the base has them. A net that lost a pin is
-# routed anew, since its old wire still reaches that pin. A net that only
-# gained pins keeps its wire, and the router adds the new branches to it.
-set eco_layers $::env(ECO_LAYERS)
-foreach net [dict values $lost] {
+# Every touched net is routed again whole, in a session of its own that
+# holds all other wiring fixed (flow/eco_route.tcl), so its old wire goes.
+foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO: [dict size $lost] of the touched nets lost a pin and are routed anew"
-set_net_routing -layers $eco_layers [dict keys $touched]
-puts "ECO: [dict size $touched] nets to route again"
+puts "ECO: [dict size $touched] nets to route again, [dict size $lost] of them lost a pin"
 set listing [open $reports/eco_address_error_nets.txt w]
 puts $listing [join [lsort [dict keys $touched]] "\n"]
 close $listing
-
-global_route -end_incremental -congestion_report_file $reports/eco_address_error_congestion.rpt
-detailed_route \
-  -output_drc $reports/eco_address_error_drc.rpt \
-  -or_seed $::env(ROUTE_SEED) \
-  -verbose 1
 
 # No cell may move, change or be added.
 set cells_after {}
@@ -417,36 +546,7 @@ if {$cells_after ne $cells_before} {
   error "ECO: the cells differ from the base"
 }
 
-global_connect
-drt::check_drc -output_file $reports/eco_address_error_drc_final.rpt
-check_antennas -report_file $reports/eco_address_error_antennas.rpt
-
-write_db $build/7_eco.odb
-write_def $build/final.def
-write_verilog -remove_cells $::env(FILL_CELLS) $build/final.v
-write_sdc -digits 4 $build/final.sdc
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/final.spef
-read_spef $build/final.spef
-source [file join [file dirname [info script]] final_reports.tcl]
-
-# slack of the base and the ECO at each corner, and of the new registers
-with_output_to_variable slack_after {
-  foreach scene [sta::scenes] {
-    puts "ECO, [$scene name] corner"
-    report_checks -scene [$scene name] -path_delay max -digits 3
-    report_checks -scene [$scene name] -path_delay min -digits 3
-  }
-}
-set slack_report [open $reports/eco_address_error_slack.rpt w]
+write_def $build/7_1_eco_patched.def
+set slack_report [open $reports/eco_address_error_slack_base.rpt w]
 puts $slack_report $slack_before
-puts $slack_report $slack_after
 close $slack_report
-
-set new_flop_pins [get_pins [list [$irq_status5 getName]/D [$irq_en5 getName]/D]]
-foreach scene [sta::scenes] {
-  set corner [$scene name]
-  report_checks -scene $corner -path_delay min -to $new_flop_pins -digits 3 >> $reports/eco_address_error_flops.rpt
-  report_checks -scene $corner -path_delay max -to $new_flop_pins -digits 3 >> $reports/eco_address_error_flops.rpt
-}

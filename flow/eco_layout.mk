@@ -16,11 +16,25 @@ eco-layout: eco-synth
 
 # The patched netlist is what the layout must equal, so a change to it
 # remakes the stage even though the stage reads only the base.
-$(ECO_LAYOUT_FILES) &: $(ECO_BASE_DIR)/7_eco.odb $(ECO_BASE_DIR)/final.spef $(ECO_SYNTH_NETLIST) \
-    flow/eco_address_error.tcl flow/final_reports.tcl $(ROUTE_COMMON)
+ECO_PATCHED := $(ECO_LAYOUT_DIR)/7_1_eco_patched.def
+ECO_ROUTED := $(ECO_LAYOUT_DIR)/7_2_eco_routed.def
+
+# the change on spare cells, with the touched nets' wires taken out
+$(ECO_PATCHED): $(ECO_BASE_DIR)/7_eco.odb $(ECO_BASE_DIR)/final.spef $(ECO_SYNTH_NETLIST) \
+    flow/eco_address_error.tcl flow/eco_layout.mk $(ROUTE_COMMON)
 	mkdir -p $(ECO_LAYOUT_DIR)/logs
 	BUILD_DIR=$(ECO_LAYOUT_DIR) ECO_BASE_DIR=$(ECO_BASE_DIR) ECO_LAYERS=$(ECO_LAYERS) \
-	  $(PNR) flow/eco_address_error.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/logs/7_eco_address_error.log
+	  $(PNR) flow/eco_address_error.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/logs/7_1_eco_address_error.log
+
+# the touched nets routed with every other net held, spliced into the patched DEF
+$(ECO_ROUTED): $(ECO_PATCHED) flow/eco_route.tcl scripts/def_splice.py flow/eco_layout.mk flow/config.mk flow/route_config.mk
+	BUILD_DIR=$(ECO_LAYOUT_DIR) ECO_LAYERS=$(ECO_LAYERS) \
+	  $(PNR) flow/eco_route.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/logs/7_2_eco_route.log
+	python3 scripts/def_splice.py --into $(ECO_PATCHED) --wiring $(ECO_LAYOUT_DIR)/7_2_eco_scratch.def \
+	  --nets $(ECO_LAYOUT_DIR)/reports/eco_address_error_nets.txt --out $@
+
+$(ECO_LAYOUT_FILES) &: $(ECO_ROUTED) flow/eco_finish.tcl flow/final_reports.tcl $(ROUTE_COMMON)
+	BUILD_DIR=$(ECO_LAYOUT_DIR) $(PNR) flow/eco_finish.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/logs/7_3_eco_finish.log
 
 $(ECO_LAYOUT_DIR)/merged.gds: $(ECO_LAYOUT_DIR)/final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $< --out $@ 2>&1 | tee $(ECO_LAYOUT_DIR)/logs/6_gds.log
@@ -30,7 +44,7 @@ $(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/merged.gds flow/fill.py
 
 # The block that is handed over is the ECO'd one. Its layout files are
 # taken as they stand (-o), since the base's rules would remake them.
-ECO_KEEP := $(addprefix -o ,$(ECO_LAYOUT_FILES) $(ECO_LAYOUT_DIR)/merged.gds $(ECO_LAYOUT_DIR)/final.gds)
+ECO_KEEP := $(addprefix -o ,$(ECO_PATCHED) $(ECO_ROUTED) $(ECO_LAYOUT_FILES) $(ECO_LAYOUT_DIR)/merged.gds $(ECO_LAYOUT_DIR)/final.gds)
 ECO_MAKE = $(MAKE) BUILD_DIR=$(ECO_LAYOUT_DIR) HANDOFF_DIR=$(ECO_LAYOUT_DIR)/handoff $(ECO_KEEP)
 ECO_SIGNOFF_OUT ?= $(SIGNOFF_OUT)/eco
 ECO_CHECKS_DIR ?= build/checks_eco

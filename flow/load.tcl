@@ -8,14 +8,18 @@ foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 
-if {[file extension $design_in] eq ".v"} {
+if {[file extension $design_in] in {.v .def}} {
   read_lef $::env(TECH_LEF)
   read_lef $::env(CELL_LEF)
   foreach lef $::env(SRAM_LEFS) {
     read_lef $lef
   }
-  read_verilog $design_in
-  link_design foa
+  if {[file extension $design_in] eq ".v"} {
+    read_verilog $design_in
+    link_design foa
+  } else {
+    read_def $design_in
+  }
 } else {
   read_db $design_in
 }
@@ -23,7 +27,7 @@ if {[file extension $design_in] eq ".v"} {
 read_sdc $::env(SDC_FILE)
 source $::env(RC_TCL)
 set_dont_use $::env(DONT_USE)
-if {[file extension $design_in] eq ".odb"} {
+if {[file extension $design_in] ne ".v"} {
   set_routing_layers -signal $::env(SIGNAL_LAYERS)
 }
 

@@ -97,17 +97,16 @@ gds = "$eco_layout/final.gds"
 # stay as the chip was built with them.
 # clock_tree: the spare flops that take the new registers were placed and
 # clocked with the tree of the base, so the tree gains no sink.
-# layers: the ECO's new wiring is on Metal2 and Metal3. A net that lost a
-# pin is routed anew, and the router also redraws a net that only gained
-# pins, together with the odd neighbour; some of these ran on Via3 to
-# Metal5 in the base (read_select[0] up to Metal5). TopMetal1 and above,
-# the supply straps and the chip's layer, stay exactly as the base has
-# them.
+# layers: the ECO's wiring is on Metal2 and Metal3, and every net that it
+# does not touch keeps its wires. A touched net is routed anew whole, and
+# the few that ran on Via3 to Metal5 in the base (read_select[0] up to
+# Metal5) lose those shapes. TopMetal1 and above, the supply straps and the
+# chip's layer, stay exactly as the base has them.
 [frozen]
 start = "$eco_base/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only change on spare cells: cells, fill, pins, outline and the clock tree stay as in the base, whose spare flops were already on the register clock's tree; the change's own wiring is on Metal2 and Metal3, the nets whose pins change are routed again below TopMetal1, and the supply layers stay as the base has them"
+reason = "a metal-only change on spare cells: cells, fill, pins, outline and the clock tree stay as in the base, whose spare flops were already on the register clock's tree; the change's own wiring is on Metal2 and Metal3, only the nets whose pins change are routed again, and the supply layers stay as the base has them"
 
 [[goal]]
 figure = "cells_added"
@@ -124,6 +123,11 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# only the nets whose pins change are routed again (reports/eco_address_error_nets.txt)
+[[goal]]
+figure = "nets_rerouted"
+max = 68
 
 # The hand-off views are the ECO'd block's, written by make handoff and
 # copied to views/ by make views-commit.
