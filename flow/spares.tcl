@@ -560,7 +560,7 @@ close $report
 # summary
 set modules [llength $placed_boxes]
 puts [format "Spare cells: %d modules, %d cells, %.0f um2, %.2f%% of the %.0f um2 of standard cells" \
-  $modules [expr {$modules * [llength $module_masters]}] $spare_area [expr {100.0 * $spare_area / $cell_area}] $cell_area]
+  $modules [tcl::mathop::+ {*}[dict values $kind_count]] $spare_area [expr {100.0 * $spare_area / $cell_area}] $cell_area]
 dict for {kind count} $kind_count {
   puts [format "  %-10s %5d" $kind $count]
 }
