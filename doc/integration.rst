@@ -388,6 +388,9 @@ kept in these files:
    ``eco/address_error/*.patch``     RTL, top-level testbench and status reset bench changes
    ``eco.mk``                        patched copy, its synthesis and the address error run
    ``flow/eco_address_error.tcl``    the change on the base's routed database
+   ``flow/eco_route.tcl``            routing of the touched nets with every other net held
+   ``scripts/def_splice.py``         the touched nets' wiring into the patched DEF
+   ``flow/eco_finish.tcl``           the router's DRC, antennas and the final files
    ``flow/eco_layout.mk``            the ECO's layout, hand-off set, sign-off and checks
    ``signoff/foa_eco.toml``          the ECO's sign-off configuration
    ``design_eco.json``               the patched design and bench for sign-off
@@ -421,13 +424,19 @@ frozen, slack and electrical checks.
 The ECO's sign-off holds the base's ``final.def`` frozen: no cell may be
 added, removed, moved or resized, fill included, and the pins, their order,
 the outline, the clock tree and the layers from TopVia1 up must stay as
-they are. The script routes only the nets whose pins change, on Metal2 and
-Metal3. It takes 21 spare gates, each the nearest free one of its kind to
-the cells that drive it, and two of the three ``clk_reg`` spare flops, so
-nearly all spares stay free for a later change. The mapping that a run made is
-in ``reports/eco_address_error_cells.txt`` of ``build/foa_eco``, and
-the specification gives its design (Muroran-FOA specification, Metal-only
-ECO).
+they are. Only the 68 nets whose pins change are routed again, on Metal2
+and Metal3, and every other net keeps the base's wiring exactly, because
+the routing runs in a session where those nets are held as special wiring.
+The three touched nets that ran above Metal3 in the base lose those
+shapes, so Via3 to Metal5 change by removal only. The script takes 21
+spare gates, each the nearest free one of its kind to the cells that drive
+it (an inverter may be a NAND2 with one input tied high), and two of the
+three ``clk_reg`` spare flops, so nearly all spares stay free for a later
+change. A spare whose pin lies under another net's Metal2 counts as taken,
+since that wire is held. The mapping that a run made is in
+``reports/eco_address_error_cells.txt`` of ``build/foa_eco``, and the
+specification gives its design (Muroran-FOA specification, Metal-only ECO).
+A later ECO can take the same three stages with its own first script.
 
 Not checked
 -----------
