@@ -33,11 +33,11 @@ foa_eco,core_area_um2,5.73755e+06
 foa_eco,die_area_um2,6.03357e+06
 foa_eco,excepted_endpoints,50664
 foa_eco,exceptions,10
-foa_eco,hold_slack_ns,0.016399
+foa_eco,hold_slack_ns,0.016402
 foa_eco,max_delays_ns,69.875
 foa_eco,period_ns,9.042
-foa_eco,power_mw,27.0506
-foa_eco,setup_slack_ns,0.727799
+foa_eco,power_mw,27.0518
+foa_eco,setup_slack_ns,0.727884
 foa_eco,synth_cells,95985
 foa_eco,timed_endpoints,100923
-foa_eco,wire_length_um,8.01383e+06
+foa_eco,wire_length_um,8.01713e+06
