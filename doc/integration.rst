@@ -6,9 +6,11 @@ GDS, a LEF abstract, Liberty timing at the slow, typical and fast corners,
 the netlist, its parasitics and the constraints of the functional and scan
 shift modes. The ports and registers are described in the interface document
 (Muroran-FOA interface) and the design in the specification (Muroran-FOA
-specification). Every figure here comes from run r25, the record run of
-release 1.3 (commit a709b41), unless a table says otherwise. Where the base
-layout and the ECO'd block differ, the figure is the ECO'd block's.
+specification). Every figure here comes from run r28, the record run of
+release 1.3 (commit 10f7082), unless a table says otherwise. The base
+layout of r28 is the same as that of run r25, so the tables marked r25
+hold for it too. Where the base layout and the ECO'd block differ, the figure is
+the ECO'd block's.
 
 From release 1.3 on, the macro that is delivered is the base layout with
 the address error interrupt added in metal only (Metal-only ECO, below).
@@ -116,7 +118,7 @@ frame buffers.
    ======================================================= ===== ===================
 
 The coordinates of every pin follow. The table is generated from the routed
-layout (``make pin-table``). The ECO'd block's hand-off LEF of r25 gives the
+layout (``make pin-table``). The ECO'd block's hand-off LEF of r28 gives the
 same coordinates, because the ECO keeps the base's pins.
 
 .. include:: pins.rst
@@ -162,9 +164,9 @@ again with the real crossings.
    ====== ========= =============== ====== ===========================================================
 
 The drop is computed with ideal supplies at the feed points and the base's
-full-load power of 27.05 mW. The figures are the base's, because the ECO's
-own sign-off had not reported when they were taken. The ECO leaves the base
-unchanged but for the connections of 23 spare cells. The chip's own drop
+full-load power of 27.05 mW. The ECO'd block's sign-off in r28 gives the
+same drops. The ECO leaves the base unchanged but for the connections of 23
+spare cells and the wiring of the 68 nets that join them. The chip's own drop
 from its pads to the feed points comes on top of it, because the two levels
 share the 3% limit.
 
@@ -178,7 +180,7 @@ the clock pin to the registers' clock pins, and the skew between them. The
 Liberty views carry these delays in their arcs, so the chip's timing needs
 no latency set by hand.
 
-.. table:: Clock insertion delay and skew (ns, r25, ECO'd block)
+.. table:: Clock insertion delay and skew (ns, r28, ECO'd block)
 
    ======= ====== ===== ===== ===== ===== ============== ==========
    Clock   Corner Min   Mean  Max   Skew  SRAMs to mean  Registers
@@ -186,14 +188,15 @@ no latency set by hand.
    clk     slow   2.122 2.318 2.455 0.333 0.148          15,047
    clk     typ    1.374 1.490 1.578 0.204 0.095          15,047
    clk     fast   0.927 1.006 1.060 0.132 0.065          15,047
-   clk_reg slow   1.048 1.063 1.109 0.061                648
-   clk_reg typ    0.669 0.683 0.711 0.041                648
-   clk_reg fast   0.446 0.457 0.474 0.028                648
+   clk_reg slow   1.051 1.066 1.115 0.064                648
+   clk_reg typ    0.671 0.684 0.714 0.043                648
+   clk_reg fast   0.448 0.458 0.477 0.029                648
    ======= ====== ===== ===== ===== ===== ============== ==========
 
 The register counts include the spare flops, 97 on ``clk`` and 3 on
 ``clk_reg``. At the slow and fast corners the base layout differs from the
-ECO'd block only on ``clk_reg``, by at most 1 ps. ``make clock-report``
+ECO'd block only on ``clk_reg``, by at most 7 ps, from the coupling of the
+ECO's new wires in the register block (no clock net was rerouted). ``make clock-report``
 gives the slow and fast rows from the arrival at every register and SRAM
 clock pin of the final database, timed with the router's extraction, and
 ``make clock-typical`` the typical rows. The typical corner's insertion
@@ -306,9 +309,9 @@ clock tree is every clock buffer that the tree builder placed and every
 clock gate, with the nets that they drive. The SRAM figures come from the
 kit's typical Liberty of the SRAMs. ``make power-table`` writes the table
 from the three sign-off power runs and checks that each instance list adds
-up to its run's totals. The figures are the base's, because the ECO'd
-block's power runs had not ended when they were taken. The ECO leaves the
-base unchanged but for the connections of 23 spare cells.
+up to its run's totals. The figures are the base's (r25, repeated by r28).
+The ECO'd block's runs in r28 gave 20.814, 0.864 and 1.358 mW of
+standard-cell power, 4.15% and 6.52% of full load.
 
 .. table:: Power by workload, typical corner (r25, release 1.3 base; r18, release 1.2, in parentheses)
 
