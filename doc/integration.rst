@@ -452,9 +452,9 @@ Not checked
   read up to 3.8 ps later than the macro on ``clk_reg``. That is
   pessimistic for the chip's setup and optimistic for its hold by as much.
   The typical model is written but not checked.
-* The kit's extra DRC rules ran once on the release 1.1 GDS (run r16) and found
-  no marker; the main tables marked only off-grid Metal1 pin shapes inside
-  the kit's SRAMs. The kit's density rules were run by ``make
+* The kit's extra DRC rules ran once on the delivered GDS of release 1.3
+  (run r30) and found no marker, with the off-grid check left out because
+  it marks only Metal1 pin shapes inside the kit's SRAMs (run r16). The kit's density rules were run by ``make
   density-check`` and not by sign-off, because they include TM2.c, the
   chip's TopMetal2 density.
 * The fill is in neither the parasitics nor the timing views, so its
