@@ -66,4 +66,6 @@ beside this file.
    r26    release run of the r25 ECO    sign-off         +0.728   0.000    +0.016  --               0     3,846,545 (67%)
    r27    ECO, other nets held          ECO stage        +0.526   0.000    +0.052  --               0     --
    r28    record run of 10f7082         sign-off         +0.728   0.000    +0.016  --               0     3,846,545 (67%)
+   r29    release run of the r28 ECO    sign-off         +0.728   0.000    +0.016  --               0     3,846,545 (67%)
+   r30    extra DRC, r28's ECO GDS      DRC              --       --       --      --               0     --
    ====== ============================= ================ ======== ======== ======= ================ ===== ====================
