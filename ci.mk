@@ -6,7 +6,8 @@ SIGNOFF_OUT ?= build/signoff
 .PHONY: ci model-checks signoff-function signoff-early signoff-layout signoff signoff-run signoff-base-checks power-ratios power-targets power-sources-check sram-reads
 
 # Each step runs in turn, and the first that fails ends the run.
-CI_STEPS := model-checks signoff-function unit-bench unit-bench-faults check-floorplan signoff-early eco signoff-layout equiv-ci eco-ci \
+CI_STEPS := model-checks signoff-function unit-bench unit-bench-faults check-floorplan signoff-early eco signoff-layout \
+  base-def-check base-def-check-fault equiv-ci eco-ci \
   gated-share xstate status-reset scan-shift power-sources-check sram-reads check-faults-fast power-table-cases
 
 ci:
@@ -41,6 +42,31 @@ signoff-layout: $(FINAL_ODB)
 
 equiv-ci: $(FINAL_ODB)
 	$(MAKE) -f tools/equiv.mk equiv NETLIST=$(BUILD_DIR)/final.v
+
+# The chip holds the 110.592 MHz base and its metal-only ECO edits it, so
+# the base's final DEF must stay byte for byte that of the release 1.3
+# record (run r28). The fault check damages one byte of a copy.
+BASE_DEF_SHA256 := 09978be8eab86fda16ad472f73e98c5c34ceaf24209b9b408c05cfb9b8d8e0f7
+BASE_DEF_FAULT_DIR ?= build/checks_faults/base_def
+
+base_def_compare = digest=$$(sha256sum $(1) | cut -d' ' -f1); \
+  if [ "$$digest" != "$(BASE_DEF_SHA256)" ]; then \
+    echo "base-def-check: FAIL ($(1) is $$digest, release 1.3's final DEF is $(BASE_DEF_SHA256))"; exit 1; fi; \
+  echo "base-def-check: PASS ($(1) equals release 1.3's final DEF)"
+
+.PHONY: base-def-check base-def-check-fault
+
+base-def-check: $(BUILD_DIR)/final.def
+	@$(call base_def_compare,$<)
+
+base-def-check-fault: $(BUILD_DIR)/final.def
+	@mkdir -p $(BASE_DEF_FAULT_DIR)
+	@sed '0,/^DESIGN foa ;/s//DESIGN foa  ;/' $< > $(BASE_DEF_FAULT_DIR)/final.def
+	@if ( $(call base_def_compare,$(BASE_DEF_FAULT_DIR)/final.def) ) > $(BASE_DEF_FAULT_DIR)/check.log 2>&1; then \
+	  echo "base-def-check-fault: FAIL (a changed DEF passed)"; exit 1; fi
+	@grep -q 'base-def-check: FAIL' $(BASE_DEF_FAULT_DIR)/check.log || { cat $(BASE_DEF_FAULT_DIR)/check.log; \
+	  echo "base-def-check-fault: FAIL (the check failed without its message)"; exit 1; }
+	@echo "base-def-check-fault: PASS (one added space fails the comparison)"
 
 # the README's picture, a small copy of the routed layout
 doc/layout.png: $(BUILD_DIR)/route.png
@@ -88,6 +114,7 @@ sram-reads: $(BUILD_DIR)/final.v scripts/check_sram_reads.py
 SIGNOFF_RECORD ?=
 
 signoff: $(BUILD_DIR)/final.gds handoff-set
+	$(MAKE) base-def-check base-def-check-fault
 	$(MAKE) -j 2 signoff-run density-check
 	$(MAKE) -j 2 signoff-base-checks signoff-eco-run
 	$(MAKE) -j 1 eco-checks
