@@ -103,14 +103,30 @@ if {[info exists ::env(PNR_VIEWS_TCL)]} {
 # mean clock arrival, and once more after them, because the budgets leave
 # each net's reduced model in place and a later load would not reach it.
 set spef $::env(PATH_SPEF)
-read_spef $spef
-set ::clock_tree_built 1
-read_sdc $::env(PATH_SDC)
-foreach clock [all_clocks] {
-  set_propagated_clock $clock
+if {$spef in {placement global_routing}} {
+  # Wires are estimated before routing in detail. At placement the clocks
+  # are ideal, after the tree they are propagated.
+  if {$spef eq "global_routing"} {
+    set ::clock_tree_built 1
+  }
+  read_sdc $::env(PATH_SDC)
+  if {$spef eq "global_routing"} {
+    foreach clock [all_clocks] {
+      set_propagated_clock $clock
+    }
+  }
+  set_operating_conditions -analysis_type on_chip_variation
+  estimate_parasitics -$spef
+} else {
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $::env(PATH_SDC)
+  foreach clock [all_clocks] {
+    set_propagated_clock $clock
+  }
+  set_operating_conditions -analysis_type on_chip_variation
+  read_spef $spef
 }
-set_operating_conditions -analysis_type on_chip_variation
-read_spef $spef
 
 # pins by role, kept by name
 proc names {objects} {
@@ -205,6 +221,28 @@ if {$mode eq "func"} {
     set outputs [get_pins -of_objects [get_cells -filter "ref_name == $master" *] -filter "direction == output"]
     lappend classes "SRAM $size read to capture" [list -through $outputs] 1 ""
   }
+
+  # Paths into a 1024x64 macro, with the enable of the gate in its clock
+  # path, are a class of their own, because the faster grade clocks these
+  # macros early and so takes the offset from each of them.
+  set large [get_cells -filter "ref_name == RM_IHPSG13_1P_1024x64_c2_bm_bist" *]
+  set macro_inputs {}
+  set macro_clocks {}
+  foreach pin [get_pins -of_objects $large -filter "direction == input"] {
+    if {[get_property $pin is_clock]} {
+      lappend macro_clocks $pin
+    } else {
+      lappend macro_inputs $pin
+    }
+  }
+  set macro_gates [names [get_cells -of_objects [get_fanin -to $macro_clocks -flat -trace_arcs all]]]
+  foreach pin [get_pins -of_objects $gates -filter "direction == input"] {
+    if {[dict exists $macro_gates [file dirname [get_full_name $pin]]] && ![get_property $pin is_clock]
+        && ![dict exists $scan_enable_pins [get_full_name $pin]]} {
+      lappend macro_inputs $pin
+    }
+  }
+  lappend classes "SRAM 1024x64 inputs" [list -to $macro_inputs] 1 ""
   set enable_pins {}
   foreach pin [get_pins -of_objects $gates -filter "direction == input"] {
     if {![get_property $pin is_clock] && ![dict exists $scan_enable_pins [get_full_name $pin]]} {

@@ -16,12 +16,17 @@ PATHS_FAST_CAP := 0.88
 PATHS_SLOW_SPEF ?= $(PATHS_DIR)/slow.spef
 PATHS_FAST_SPEF ?= $(PATHS_DIR)/fast.spef
 
+# Before detailed routing the wires are estimated, from the placement
+# (with ideal clocks) or from the global route.
+PATHS_ESTIMATE ?=
+PATHS_PARASITICS = $(if $(PATHS_ESTIMATE),,$(PATHS_SLOW_SPEF) $(PATHS_FAST_SPEF))
+
 PATHS_SESSIONS := func_slow func_fast shift_slow shift_fast
 PATHS_SCRIPT := flow/path_classes.tcl
 
 export PATHS_ODB PATHS_DIR
 
-.PHONY: path-classes
+.PHONY: path-classes path-classes-placed path-classes-global
 
 path-classes: $(PATHS_DIR)/path_classes.rpt
 
@@ -36,15 +41,23 @@ $(PATHS_DIR)/fast.spef: $(PATHS_DIR)/extracted.spef
 	sed '1,/^\*C_UNIT/s/^\*C_UNIT .*/*C_UNIT $(PATHS_FAST_CAP) PF/' $< > $@
 
 # one session a mode and corner, each with that corner's libraries alone
-$(PATHS_SESSIONS:%=$(PATHS_DIR)/%.tsv): $(PATHS_DIR)/%.tsv: $(PATHS_ODB) $(PATHS_SLOW_SPEF) $(PATHS_FAST_SPEF) \
+$(PATHS_SESSIONS:%=$(PATHS_DIR)/%.tsv): $(PATHS_DIR)/%.tsv: $(PATHS_ODB) $(PATHS_PARASITICS) \
     $(PATHS_FUNC_SDC) $(PATHS_SHIFT_SDC) constraints/foa_common.sdc $(PATHS_SCRIPT)
 	mkdir -p $(PATHS_DIR)
 	PATH_STEP=report \
 	PATH_MODE=$(word 1,$(subst _, ,$*)) \
 	PATH_CORNER=$(word 2,$(subst _, ,$*)) \
 	PATH_SDC=$(if $(filter func_%,$*),$(PATHS_FUNC_SDC),$(PATHS_SHIFT_SDC)) \
-	PATH_SPEF=$(if $(filter %_slow,$*),$(PATHS_SLOW_SPEF),$(PATHS_FAST_SPEF)) \
+	PATH_SPEF=$(if $(PATHS_ESTIMATE),$(PATHS_ESTIMATE),$(if $(filter %_slow,$*),$(PATHS_SLOW_SPEF),$(PATHS_FAST_SPEF))) \
 	  $(PNR) $(PATHS_SCRIPT) 2>&1 | tee $(PATHS_DIR)/$*.log
 
 $(PATHS_DIR)/path_classes.rpt: $(PATHS_SESSIONS:%=$(PATHS_DIR)/%.tsv)
 	PATH_STEP=table tclsh $(PATHS_SCRIPT) 2>&1 | tee $(PATHS_DIR)/table.log
+
+path-classes-placed:
+	$(MAKE) path-classes PATHS_ESTIMATE=placement PATHS_ODB=$(BUILD_DIR)/3_3_detail_place.odb \
+	  PATHS_DIR=$(BUILD_DIR)/paths_placed
+
+path-classes-global:
+	$(MAKE) path-classes PATHS_ESTIMATE=global_routing PATHS_ODB=$(BUILD_DIR)/5_1_global_route.odb \
+	  PATHS_DIR=$(BUILD_DIR)/paths_global
