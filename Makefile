@@ -25,6 +25,7 @@ include formal.mk
 include formal_mutants.mk
 include unit.mk
 include eco.mk
+include fast.mk
 include flow/eco_layout.mk
 
 RTL_FILES ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))

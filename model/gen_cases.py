@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Write the top-level testbench's stimulus and expected records to tests/cases/bench/."""
+"""Write the top-level testbench's stimulus and expected records to tests/cases/bench/.
+
+With --cadence 2400 the same runs, timed for the 122.88 MHz grade, and that grade's own
+runs go to tests/cases/fast/.
+"""
 
 import argparse
 import math
@@ -13,8 +17,13 @@ import foa_model as model
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir)
 DEFAULT_OUTPUT = os.path.join(ROOT, "tests", "cases", "bench")
+GRADE_OUTPUT = os.path.join(ROOT, "tests", "cases", "fast")
 
-PERIOD = 2160
+# clock cycles in one sample period, and the generator's name in the files' first
+# line; main() sets both from --cadence
+BASE_PERIOD = 2160
+PERIOD = BASE_PERIOD
+GENERATOR = "model/gen_cases.py"
 CONFIG_OFFSET = 100
 BLOCK_OFFSET = 600
 ANY_PERIOD = 0xFFFF
@@ -112,12 +121,22 @@ def rounding_edge(rng, count, amplitude=1 << 20):
     return values
 
 
+def eighths(count):
+    """count eighths of a sample period, the spacing of evenly arriving channels"""
+    return PERIOD // model.CHANNELS * count
+
+
+def scaled(cycles):
+    """A time given at the base cadence, kept at the same point of the sample stream."""
+    return cycles * PERIOD // BASE_PERIOD
+
+
 def real_time(signals, channels, first, count):
-    """Samples first..first+count-1 of each channel at 51.2 kS/s, channel c in slot 270 x c."""
+    """Samples first..first+count-1 of each channel at 51.2 kS/s, channel c in its own slot."""
     samples = []
     for j in range(first, first + count):
         for c in channels:
-            samples.append((PERIOD * (j - first) + 270 * c, c, signals[c][j]))
+            samples.append((PERIOD * (j - first) + eighths(c), c, signals[c][j]))
     samples.sort(key=lambda sample: sample[0])
     return samples
 
@@ -299,7 +318,7 @@ class Case:
 
         path = os.path.join(directory, self.name + ".hex")
         with open(path, "w") as out:
-            out.write("// made by model/gen_cases.py: %s\n" % self.description)
+            out.write("// made by %s: %s\n" % (GENERATOR, self.description))
             for base, words in sections:
                 if not words:
                     continue
@@ -339,7 +358,7 @@ def build_workload(rng):
     samples = []
     for i in range(count * 8):
         c = i % 8
-        samples.append((0 if i < 8 else 270 * i, c, signals[c][i // 8]))
+        samples.append((0 if i < 8 else eighths(i), c, signals[c][i // 8]))
     case.config(0xFF, cfg, period=0)
     case.block(samples, period=0)
     _, stage_frames = case.strict_set(signals, cfg, {c: 0 for c in channels})
@@ -372,7 +391,7 @@ def build_two_channels(rng):
     samples = []
     for j in range(count):
         samples.append((PERIOD * j, 0, signals[0][j]))
-        samples.append((PERIOD * j + 270, 1, signals[1][j]))
+        samples.append((PERIOD * j + eighths(1), 1, signals[1][j]))
     case.config(0x03, cfg, period=0)
     case.block(samples, period=0)
     _, stage_frames = case.strict_set(signals, cfg, {c: 0 for c in channels})
@@ -429,6 +448,43 @@ def build_staggered(rng):
     return case
 
 
+# The scheduler's period counter must count sample periods. At 122.88 MHz a sample
+# comes every 2,400 cycles, so a counter left at 2,160 cycles runs one period ahead
+# every 21,600 cycles, and pairs enabled that far apart end up with one hop phase.
+# Their stage 0 requests then meet every fourth period, and with back-to-back arrival
+# two engines can start only six of the eight in time.
+ENABLE_SPACING = 21600
+
+
+def build_staggered_rated(rng):
+    case = Case("staggered_rated", "channel pairs enabled 21,600 cycles apart at hop 4, "
+                "back-to-back arrival, 64 periods after the last enable")
+    cfg = [(2, 1, 2), (2, 0, 1), (2, 0, 0), (2, 0, 0), (2, 0, 0)]
+    spacing = -(-ENABLE_SPACING // PERIOD)
+    after = 64
+    groups = [(pair * spacing, [2 * pair, 2 * pair + 1]) for pair in range(model.CHANNELS // 2)]
+    periods = groups[-1][0] + after
+    enable_period = {}
+    mask = 0
+    for period, group in groups:
+        for c in group:
+            enable_period[c] = period
+            mask |= 1 << c
+        case.config(mask, cfg, period=period)
+    signals = {c: signal(rng, periods - enable_period[c]) for c in range(8)}
+    samples = []
+    for p in range(periods):
+        for c in range(8):
+            if enable_period[c] <= p:
+                samples.append((PERIOD * p, c, signals[c][p - enable_period[c]]))
+    case.block(samples, period=0)
+    _, stage_frames = case.strict_set(signals, cfg, enable_period)
+    case.params[0:5] = stage_frames
+    case.params[5] = sum(stage_frames)
+    case.watchdog = watchdog_for(slot(0, BLOCK_OFFSET) + samples[-1][0] + 20000)
+    return case
+
+
 def build_backpressure(rng):
     case = Case("backpressure", "eight channels at hop 4 with long result stalls and random ready")
     cfg = [(2, 0, 3), (2, 0, 1), (2, 0, 0), (2, 0, 2), (2, 0, 0)]
@@ -438,14 +494,14 @@ def build_backpressure(rng):
     samples = []
     for i in range(count * 8):
         c = i % 8
-        samples.append((0 if i < 8 else 270 * i, c, signals[c][i // 8]))
+        samples.append((0 if i < 8 else eighths(i), c, signals[c][i // 8]))
     case.config(0xFF, cfg, period=0)
     case.block(samples, period=0)
     case.tolerant_set(signals, cfg, {c: 0 for c in channels})
-    case.params[0] = 20000
-    case.params[1] = 14000
-    case.params[2] = 62000
-    case.params[3] = 6000
+    case.params[0] = scaled(20000)
+    case.params[1] = scaled(14000)
+    case.params[2] = scaled(62000)
+    case.params[3] = scaled(6000)
     case.watchdog = watchdog_for(slot(0, BLOCK_OFFSET) + samples[-1][0] + 40000)
     return case
 
@@ -524,7 +580,7 @@ def build_config(rng):
         samples = []
         for j in range(count):
             samples.append((PERIOD * j, 0, ch0[first0 + j]))
-            samples.append((PERIOD * j + 5 * 270, 5, source5[first5 + j]))
+            samples.append((PERIOD * j + eighths(5), 5, source5[first5 + j]))
         case.block(samples, period=period)
         return samples[-1][0]
 
@@ -557,7 +613,7 @@ def build_config(rng):
     # C2: the sample whose frame is in an engine when channel 5 goes off and on again
     period_d = period_after(end, 3000) + 1
     designated = ch5_old[written + ahead - 1]
-    case.block([(0, 5, designated)], period=period_d - 1, offset=1900)
+    case.block([(0, 5, designated)], period=period_d - 1, offset=PERIOD - 260)
     case.config(0x01, cfg_b, period=period_d, offset=40)
     case.config(0x21, cfg_b, period=period_d, offset=400)
 
@@ -781,22 +837,37 @@ BUILDERS = [
     ("reset_sweep", build_reset_sweep),
 ]
 
+# runs of the 122.88 MHz grade's bench alone, which the locked bench does not know
+GRADE_BUILDERS = [
+    ("staggered_rated", build_staggered_rated),
+]
+
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--output", default=DEFAULT_OUTPUT)
+    global PERIOD, GENERATOR
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--output", help="default: tests/cases/bench, or tests/cases/fast at another cadence")
     parser.add_argument("--only", help="write this run's file alone")
     parser.add_argument("--seed", type=int, default=2160)
+    parser.add_argument("--cadence", type=int, default=BASE_PERIOD, help="clock cycles in one sample period")
     args = parser.parse_args()
 
-    os.makedirs(args.output, exist_ok=True)
+    builders = BUILDERS
+    output = args.output or DEFAULT_OUTPUT
+    if args.cadence != BASE_PERIOD:
+        PERIOD = args.cadence
+        GENERATOR = "model/gen_cases.py --cadence %d" % args.cadence
+        builders = BUILDERS + GRADE_BUILDERS
+        output = args.output or GRADE_OUTPUT
+
+    os.makedirs(output, exist_ok=True)
     total = 0
-    for index, (name, build) in enumerate(BUILDERS):
+    for index, (name, build) in enumerate(builders):
         if args.only and args.only != name:
             continue
         rng = random.Random(args.seed * 100 + index)
         case = build(rng)
-        path = case.write(args.output)
+        path = case.write(output)
         size = os.path.getsize(path)
         total += size
         print("%-14s %7d bytes  %2d configs %2d blocks %3d sets  watchdog %d cycles"

@@ -28,13 +28,17 @@ class Case:
         self.periods = periods
 
 
-def arrival_offset(arrival, channel):
+def arrival_offset(arrival, channel, period_cycles=PERIOD_CYCLES):
     if arrival == "even":
-        return channel * (PERIOD_CYCLES // CHANNELS)
+        return channel * (period_cycles // CHANNELS)
     return 2 * channel
 
 
-def run(case, engine_cycles=ENGINE_CYCLES, verbose=False):
+def run(case, engine_cycles=ENGINE_CYCLES, verbose=False, period_cycles=PERIOD_CYCLES, counter_cycles=None):
+    """period_cycles: cycles between a channel's samples; counter_cycles: the period
+    of the scheduler's counter P, which is period_cycles when the two agree."""
+    if counter_cycles is None:
+        counter_cycles = period_cycles
     hop = 1 << case.hop_log2
     phase = [(c * hop) >> 3 for c in range(CHANNELS)]
 
@@ -42,28 +46,29 @@ def run(case, engine_cycles=ENGINE_CYCLES, verbose=False):
     enable_time = {}
     clear_end = [0] * CHANNELS
     for period, group in case.enables:
-        start = period * PERIOD_CYCLES
+        start = period * period_cycles
         for c in group:
             enable_time[c] = start
             clear_end[c] = start + CLEAR_OVERHEAD + CLEAR_CYCLES_PER_CHANNEL * len(group)
 
+    # frame counts start from P at the enable
     count = [[0] * STAGES for _ in range(CHANNELS)]
     for c, start in enable_time.items():
-        p = start // PERIOD_CYCLES
+        p = start // counter_cycles
         for s in range(STAGES):
             count[c][s] = (p >> (2 * s)) % FRAME
 
     # stage 0 arrivals, one per channel per sample period
     first_period = min(p for p, _ in case.enables)
-    end_time = (first_period + case.periods) * PERIOD_CYCLES
+    end_time = (first_period + case.periods) * period_cycles
     arrivals = []
     for c, start in enable_time.items():
-        t = (start // PERIOD_CYCLES) * PERIOD_CYCLES + arrival_offset(case.arrival, c)
+        t = (start // period_cycles) * period_cycles + arrival_offset(case.arrival, c, period_cycles)
         if t < start:
-            t += PERIOD_CYCLES
+            t += period_cycles
         while t < end_time:
             arrivals.append((t, c))
-            t += PERIOD_CYCLES
+            t += period_cycles
     arrivals.sort()
     next_arrival = 0
 
@@ -200,7 +205,7 @@ def run(case, engine_cycles=ENGINE_CYCLES, verbose=False):
         t = max(t + 1, min(candidates))
 
     total = sum(frames)
-    cycles = end_time - first_period * PERIOD_CYCLES
+    cycles = end_time - first_period * period_cycles
     return {
         "frames": frames,
         "drops": drops,
@@ -214,9 +219,13 @@ def run(case, engine_cycles=ENGINE_CYCLES, verbose=False):
     }
 
 
-def standard_cases(engines_override=None):
+def standard_cases(engines_override=None, spacing=None):
+    """spacing: when given, the staggered cases enable the pairs 0-1, 2-3, 4-5 and
+    6-7 that many sample periods apart instead of one period apart."""
     together = [(3, list(range(CHANNELS)))]
     staggered = [(3, [0, 1]), (4, [6, 7]), (5, [4, 5]), (6, [2, 3])]
+    if spacing is not None:
+        staggered = [(3 + spacing * pair, [2 * pair, 2 * pair + 1]) for pair in range(CHANNELS // 2)]
     cases = []
     names = set()
     for engines, hop_log2 in ((1, 3), (2, 2), (3, 2)):
@@ -238,16 +247,22 @@ def main():
     parser.add_argument("--engine-cycles", type=int, default=ENGINE_CYCLES)
     parser.add_argument("--engines", type=int, help="run every case with this many engines")
     parser.add_argument("--only", help="run the cases whose name contains this text")
+    parser.add_argument("--period-cycles", type=int, default=PERIOD_CYCLES,
+                        help="clock cycles between a channel's samples")
+    parser.add_argument("--counter-cycles", type=int,
+                        help="period of the scheduler's counter P (default: the sample period)")
+    parser.add_argument("--spacing", type=int,
+                        help="sample periods between the enables of the staggered pairs")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args()
 
     failed = 0
     passed = 0
-    for case in standard_cases(args.engines):
+    for case in standard_cases(args.engines, args.spacing):
         if args.only and args.only not in case.name:
             continue
         start = time.time()
-        result = run(case, args.engine_cycles, args.verbose)
+        result = run(case, args.engine_cycles, args.verbose, args.period_cycles, args.counter_cycles)
         seconds = time.time() - start
         dropped = sum(result["drops"])
         status = "ok" if dropped == 0 and result["total_frames"] > 0 else "FAIL"
