@@ -20,12 +20,14 @@ include tests/checks.mk
 include status_reset.mk
 include scripts/power.mk
 include scripts/units.mk
+include scripts/spare_access.mk
 include scripts/stability.mk
 include formal.mk
 include formal_mutants.mk
 include unit.mk
 include eco.mk
 include fast.mk
+include flow/fast_layout.mk
 include flow/eco_layout.mk
 
 RTL_FILES ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
@@ -33,7 +35,8 @@ RTL_FILES ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)
 export THREADS BUILD_DIR RTL_FILES
 
 LOGS := $(BUILD_DIR)/logs
-FLOW_COMMON := flow/load.tcl flow/unit_areas.tcl flow/config.mk $(SDC_FILE) constraints/foa_common.sdc $(PNR_SETUP_TCL)
+# A grade's SDC sources the base's, which SDC_EXTRA names.
+FLOW_COMMON := flow/load.tcl flow/unit_areas.tcl flow/config.mk $(SDC_FILE) $(SDC_EXTRA) constraints/foa_common.sdc $(PNR_SETUP_TCL)
 
 .PHONY: synth floorplan place picture check-floorplan clean-foa
 
@@ -42,11 +45,12 @@ floorplan: $(BUILD_DIR)/2_3_pdn.odb
 place: $(BUILD_DIR)/3_3_detail_place.odb
 picture: $(BUILD_DIR)/place.png
 
-$(BUILD_DIR)/1_synth.v: $(RTL_FILES) $(SDC_FILE) constraints/foa_common.sdc tools/synth.tcl flow/config.mk
+$(BUILD_DIR)/1_synth.v: $(RTL_FILES) $(SDC_FILE) $(SDC_EXTRA) constraints/foa_common.sdc tools/synth.tcl flow/config.mk
 	mkdir -p $(LOGS) $(BUILD_DIR)/reports
 	$(RUN_SYNTH) 2>&1 | tee $(LOGS)/1_synth.log
 
-$(BUILD_DIR)/2_1_floorplan.odb: $(BUILD_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON)
+$(BUILD_DIR)/2_1_floorplan.odb: $(BUILD_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) $(UNIT_AREAS_REFERENCE) \
+    $(PIN_PLACEMENT_REFERENCE)
 	$(PNR) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log
 
 $(BUILD_DIR)/2_2_scan_swap.odb: $(BUILD_DIR)/2_1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)

@@ -1,7 +1,8 @@
 # Muroran-FOA functional mode
 
 # clocks
-set main_period 9.042
+# The 122.88 MHz grade sets grade_main_period and then reads this file.
+set main_period [expr {[info exists grade_main_period] ? $grade_main_period : 9.042}]
 set reg_period 20.833
 create_clock -name clk -period $main_period [get_ports clk]
 create_clock -name clk_reg -period $reg_period [get_ports clk_reg]

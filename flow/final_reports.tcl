@@ -31,3 +31,19 @@ foreach clock [all_clocks] {
   }
 }
 close $sinks
+
+# Each early SRAM's lead over the earliest of its capture flops, for the
+# clock report
+if {[info exists ::env(EARLY_MACRO_OFFSET)] && $::env(EARLY_MACRO_OFFSET) ne ""} {
+  set early [open $reports/final_early_sinks.tsv w]
+  puts $early "pin\tcorner\tlead"
+  foreach inst [$block getInsts] {
+    if {[string match $::env(EARLY_MACRO_MASTER) [[$inst getMaster] getName]]} {
+      foreach scene [sta::scenes] {
+        puts $early [format "%s\t%s\t%.4f" [get_full_name [get_pins [$inst getName]/A_CLK]] [$scene name] \
+          [sram_lead $inst [$scene name]]]
+      }
+    }
+  }
+  close $early
+}

@@ -70,6 +70,11 @@ detailed_route \
   -or_seed $::env(ROUTE_SEED) \
   -verbose 1
 
+if {[info exists ::env(SPARE_ACCESS_KEEPOUT)] && $::env(SPARE_ACCESS_KEEPOUT)} {
+  source [file join [file dirname [info script]] spare_access.tcl]
+  release_spare_pins $block
+}
+
 # Fill cells only: the kit's decap cells break rule M1.b.
 filler_placement $::env(FILL_CELLS)
 global_connect

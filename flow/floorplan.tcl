@@ -157,6 +157,26 @@ set east_x [expr {$fb0_x + $fb_width + $channel}]
 # proportion to the two units' cell areas, so that each gets its area.
 source [file join [file dirname [info script]] unit_areas.tcl]
 set unit_areas [unit_cell_areas $block]
+
+# Another grade of the block takes the same place in the chip, so it sizes
+# the SRAM rows and unit areas from the cell areas of the base's floorplan.
+if {[info exists ::env(UNIT_AREAS_REFERENCE)] && $::env(UNIT_AREAS_REFERENCE) ne ""} {
+  set file [open $::env(UNIT_AREAS_REFERENCE)]
+  set reference [read $file]
+  close $file
+  set matched 0
+  foreach {- unit area} [regexp -all -inline {"name": "(\w+)"[^\n]*"cell_area": ([0-9.]+)} $reference] {
+    if {[dict exists $unit_areas $unit]} {
+      puts [format "  unit %-10s cells %9.0f um2, sized as %9.0f um2 from %s" $unit [dict get $unit_areas $unit] \
+        $area $::env(UNIT_AREAS_REFERENCE)]
+      dict set unit_areas $unit $area
+      incr matched
+    }
+  }
+  if {$matched != [llength $unit_prefixes] / 2 + 1} {
+    error "floorplan: $::env(UNIT_AREAS_REFERENCE) gives $matched unit areas"
+  }
+}
 set engine_share [expr {[dict get $unit_areas engine0] / ([dict get $unit_areas engine0] + [dict get $unit_areas band0])}]
 puts [format "  engine share of the middle height %.3f" $engine_share]
 set upper_bank_y [expr {$north_y - $capture_row - $bank_height}]
@@ -202,6 +222,35 @@ set_io_pin_constraint -region $sample_edge -pin_names [port_names {smp_*}]
 set_io_pin_constraint -region $test_edge -pin_names [port_names {scan_* test_mode}]
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} \
   -exclude bottom:0-[expr {$keepout_size + 10}] -exclude left:0-[expr {$keepout_size + 10}]
+
+# Another grade takes the base's place in the chip, so every pin goes
+# where the base's floorplan put it, on the same layer and with the same
+# shape. The pin placer would move them with the grade's own netlist.
+if {[info exists ::env(PIN_PLACEMENT_REFERENCE)] && $::env(PIN_PLACEMENT_REFERENCE) ne ""} {
+  set file [open $::env(PIN_PLACEMENT_REFERENCE)]
+  set reference [read $file]
+  close $file
+  regexp {\nPINS \d+ ;(.*?)\nEND PINS} $reference -> pin_section
+  set placed 0
+  foreach entry [split [string map {";\n" "\x01"} $pin_section] "\x01"] {
+    if {![regexp {^\s*-\s+(\S+)} $entry -> name]} {
+      continue
+    }
+    if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x1 y1 x2 y2]
+        || ![regexp {\+ PLACED \( (-?\d+) (-?\d+) \) N} $entry -> x y]} {
+      error "floorplan: pin $name of $::env(PIN_PLACEMENT_REFERENCE) is not a placed rectangle"
+    }
+    set name [string map {\\ ""} $name]
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {($x + ($x1 + $x2) / 2.0) / $dbu}] [expr {($y + ($y1 + $y2) / 2.0) / $dbu}]] \
+      -pin_size [list [expr {($x2 - $x1) / double($dbu)}] [expr {($y2 - $y1) / double($dbu)}]]
+    incr placed
+  }
+  if {$placed != [llength [$block getBTerms]]} {
+    error "floorplan: $placed pins from $::env(PIN_PLACEMENT_REFERENCE), the block has [llength [$block getBTerms]]"
+  }
+  puts "  $placed pins placed as in $::env(PIN_PLACEMENT_REFERENCE)"
+}
 
 # Unit areas follow the pins, since each pin group's buffers get a box at
 # its pins.

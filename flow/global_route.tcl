@@ -15,6 +15,14 @@ set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(GRT_ADJUST_UPPER)
 
+# The 122.88 MHz grade keeps a Via1 landing free on each open output of a
+# spare cell, so that a later metal-only ECO can reach it. The obstructions
+# stay until the last detailed route of the finish stage.
+if {[info exists ::env(SPARE_ACCESS_KEEPOUT)] && $::env(SPARE_ACCESS_KEEPOUT)} {
+  source [file join [file dirname [info script]] spare_access.tcl]
+  keep_spare_pins_free $block
+}
+
 # The route is asked to end without overflow (no -allow_congestion), and
 # its congestion report lists the gcells that stay above capacity.
 global_route -congestion_report_file $reports/global_route_congestion.rpt -verbose

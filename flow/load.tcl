@@ -81,3 +81,35 @@ proc capture_flops {block} {
   }
   return $flops
 }
+
+# Early SRAM clocks: a clock pin's arrival at one corner (the mean of early
+# and late), the clock pins of the flops that capture one SRAM's read data,
+# and the SRAM's lead over the earliest of them
+proc clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "early SRAM clocks: no clk arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc capture_clock_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match A_DOUT* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load getInst] ne $inst && [$load isInputSignal]} {
+        lappend pins [get_pins [[$load getInst] getName]/CLK]
+      }
+    }
+  }
+  return $pins
+}
+
+proc sram_lead {inst corner} {
+  set earliest [tcl::mathfunc::min {*}[lmap pin [capture_clock_pins $inst] {clock_arrival $pin $corner}]]
+  return [expr {$earliest - [clock_arrival [get_pins [$inst getName]/A_CLK] $corner]}]
+}

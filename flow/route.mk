@@ -2,7 +2,7 @@
 
 include flow/route_config.mk
 
-ROUTE_COMMON := flow/load.tcl flow/config.mk flow/route_config.mk $(SDC_FILE) constraints/foa_common.sdc
+ROUTE_COMMON := flow/load.tcl flow/config.mk flow/route_config.mk $(SDC_FILE) $(SDC_EXTRA) constraints/foa_common.sdc
 REPORTS := $(BUILD_DIR)/reports
 ECO_SCRIPTS ?= $(sort $(wildcard eco/*.tcl))
 
@@ -52,14 +52,14 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/merged.gds flow/fill.py
 clock-report: $(FINAL_ODB)
 	python3 scripts/clock_report.py $(REPORTS)/final_clock_sinks.tsv \
 	  --skew $(CLOCK_SKEW_LIMIT) --macro $(CLOCK_MACRO_LIMIT) \
-	  --latency $(CLOCK_LATENCY_LIMIT) --slew $(CLOCK_SLEW_LIMIT)
+	  --latency $(CLOCK_LATENCY_LIMIT) --slew $(CLOCK_SLEW_LIMIT) $(CLOCK_EARLY_ARGS)
 
 # the same report at the typical corner, on the router's extraction
 clock-typical: $(FINAL_ODB) flow/clock_typical.tcl
 	$(PNR) flow/clock_typical.tcl 2>&1 | tee $(LOGS)/clock_typical.log
 	python3 scripts/clock_report.py $(REPORTS)/typ_clock_sinks.tsv \
 	  --skew $(CLOCK_SKEW_LIMIT) --macro $(CLOCK_MACRO_LIMIT) \
-	  --latency $(CLOCK_LATENCY_LIMIT) --slew $(CLOCK_SLEW_LIMIT)
+	  --latency $(CLOCK_LATENCY_LIMIT) --slew $(CLOCK_SLEW_LIMIT) $(CLOCK_EARLY_ARGS)
 
 $(BUILD_DIR)/route.png: $(BUILD_DIR)/final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \

@@ -299,7 +299,7 @@ proc write_unit_areas {block areas path} {
       format {[%.2f, %.2f, %.2f, %.2f]} {*}$box
     }]
     set prefix_list [lmap prefix $prefixes {format {"%s"} $prefix}]
-    set entry [format {{"name": "%s", "prefixes": [%s], "boxes": [%s], "cell_area": %.0f, "min_share": %s}} \
+    set entry [format {{"name": "%s", "prefixes": [%s], "boxes": [%s], "cell_area": %.6f, "min_share": %s}} \
       $unit [join $prefix_list ", "] [join $box_list ", "] [unit_area $areas $unit] $::env(UNIT_MIN_SHARE)]
     if {$unit eq "gates"} {
       set entry [string map {{"prefixes": [], } {"clock_net": "clk", }} $entry]

@@ -27,7 +27,30 @@ def main():
                         help="largest register clock arrival (ns)")
     parser.add_argument("--slew", type=float, required=True,
                         help="largest slew at a register or SRAM clock pin (ns)")
+    parser.add_argument("--early-sinks", metavar="FILE",
+                        help="leads of the SRAMs clocked early by design over their capture flops (pin, corner, lead)")
+    parser.add_argument("--early-min", type=float,
+                        help="least lead at the slow corner that the SRAM read needs (ns)")
+    parser.add_argument("--early-max", type=float,
+                        help="largest lead at the slow corner that the SRAM inputs allow (ns)")
     args = parser.parse_args()
+
+    early = []
+    if args.early_sinks:
+        if args.early_min is None or args.early_max is None:
+            print("FAIL --early-sinks needs --early-min and --early-max")
+            return 1
+        try:
+            with open(args.early_sinks, newline="") as handle:
+                early = [(row["pin"], row["corner"], float(row["lead"]))
+                         for row in csv.DictReader(handle, delimiter="\t")]
+        except (OSError, KeyError, ValueError, TypeError) as error:
+            print(f"FAIL cannot read {args.early_sinks}: {error}")
+            return 1
+        if not early or not any(corner == "slow" for _, corner, _ in early):
+            print(f"FAIL {args.early_sinks} lists no early SRAM at the slow corner")
+            return 1
+    early_pins = {pin for pin, _, _ in early}
 
     try:
         sinks = read_sinks(args.report)
@@ -52,7 +75,13 @@ def main():
         earliest = min(registers)
         latest = max(registers)
         skew = latest[0] - earliest[0]
-        macro_offset = max((abs(latency - mean) for latency, _, _ in macros), default=0.0)
+
+        # Early SRAM pins are held to their own leads below, the rest to the mean.
+        balanced = [sink for sink in macros if sink[2] not in early_pins]
+        missing = early_pins - {sink[2] for sink in macros}
+        if clock == "clk" and missing:
+            failures.append(f"{clock} at {corner}: early SRAM clock pins not in the sink report: {sorted(missing)}")
+        macro_offset = max((abs(latency - mean) for latency, _, _ in balanced), default=0.0)
         slowest = max(registers + macros, key=lambda sink: sink[1])
         print(f"{clock:8} {corner:6} {len(registers):6d} {len(macros):5d} {earliest[0]:7.3f} {mean:7.3f} "
               f"{latest[0]:7.3f} {skew:7.3f} {macro_offset:7.3f} {slowest[1]:7.3f}")
@@ -69,6 +98,19 @@ def main():
         if slowest[1] > args.slew:
             failures.append(f"{clock} at {corner}: clock slew {slowest[1]:.3f} ns over {args.slew} "
                             f"({slowest[2]})")
+
+    if early:
+        print()
+        print(f"{'early SRAM clock pin':58} {'corner':6} {'lead':>7} {'bounds':>13}")
+        for pin, corner, lead in early:
+            bounds = f"{args.early_min:.3f}-{args.early_max:.3f}" if corner == "slow" else "> 0"
+            print(f"{pin:58} {corner:6} {lead:7.3f} {bounds:>13}")
+            if corner == "slow" and not args.early_min <= lead <= args.early_max:
+                failures.append(f"clk at {corner}: early SRAM clock {pin} leads its capture flops by {lead:.3f} ns, "
+                                f"outside {args.early_min:.3f} to {args.early_max:.3f}")
+            if lead <= 0.0:
+                failures.append(f"clk at {corner}: early SRAM clock {pin} does not lead its capture flops "
+                                f"({lead:.3f} ns)")
 
     for failure in failures:
         print(f"FAIL {failure}")
