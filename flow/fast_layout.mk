@@ -157,3 +157,8 @@ fast-checks: fast-layout fast-handoff
 	$(MAKE) fast-same-place fast-same-place-fault fast-check-floorplan fast-status-reset fast-sram-reads \
 	  fast-bench fast-stagger fast-stagger-fault fast-spare-access fast-spare-access-fault fast-equiv
 	$(MAKE) fast-power
+
+# the kit's extra DRC rules on the grade's filled GDS, outside make signoff
+.PHONY: fast-drc-extra
+fast-drc-extra: fast-layout
+	$(FAST_MAKE) drc-extra
