@@ -508,3 +508,134 @@ decode of the unused words was checked against all 64 word addresses.
      - Stated: the register domain's reset alone, and the edge that raises
        ``reg_ack``.
      - the interface document, Register port
+
+Speed grade at 122.88 MHz (release 1.4)
+---------------------------------------
+
+The grade's plan was reviewed twice. The first reading (S1 to S5) took the
+plan's section on the grade with the limits and the release 1.3 records. The
+second (S6 to S15) took the requirements, the specification with the
+grade's section and the interface document, and worked cases through them.
+Neither reader had a part in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1. The period counter P still counts 2,160 cycles at 2,400 cycles a
+       sample: channel pairs enabled 21,600 cycles apart run a period further
+       ahead each, all eight stage 0 requests meet in one period every fourth
+       period at a hop of 4, and two frames are dropped. The locked bench
+       feeds samples every 2,160 cycles and cannot show it.
+     - serious
+     - The grade's patch sets ``PERIOD_CYCLES`` to 2,400, and its bench
+       changes the cadence and the cases' timing alone.
+     - ``make fast-stagger`` (no drop) and ``fast-stagger-fault`` (41 drops
+       at 2,160)
+   * - S2. A chip-enable path at +0.90 ns at 110.592 MHz passed the plan's
+       test of "at least d", but at 8.138 ns it reads 0.90 - 0.904 - d. The
+       bit mask, the read enable and the gate's enable were left out.
+     - serious
+     - Each path into a 1024x64 SRAM needs 0.904 ns + d, and they are a class
+       of their own in the class table.
+     - class ``SRAM 1024x64 inputs``, runs r31 and r33
+   * - S3. A pipeline change for the grade in ``rtl/`` resynthesizes the
+       base, its spares move, and the ECO no longer edits the layers that
+       the chip holds.
+     - serious
+     - The base's RTL, scripts and result stay as released; the grade is
+       built from a patched copy, and its flow changes are settings.
+     - ``make base-def-check`` in CI and ``make signoff``
+   * - S4. Power at the locked cadence runs the data 11% fast, so the ratios
+       read low and the milliwatt targets set at 110.592 MHz would be read
+       against the wrong clock.
+     - minor
+     - Power comes from the grade's own bench at 2,400 cycles, and the
+       milliwatt targets bind the 110.592 MHz grade only.
+     - the grade's three power runs
+   * - S5. "About zero" was negative for the engine datapath and the
+       multiplier operands once r14's figures were less 0.904 ns, and
+       release 1.3 had no class table.
+     - minor
+     - The class table of the release 1.3 layout and the grade's trial are
+       read before any change.
+     - runs r31 and r33
+   * - S6. The early clock aimed at the mean of all capture flops, so a
+       strip whose earliest flop came 0.16 ns before its mean got 0.17 ns of
+       lead and -0.002 ns of read slack, and the read path loses common
+       clock path credit under OCV once the gate hangs higher in the tree
+       (0.05 to 0.16 ns). The clock report measured a third quantity.
+     - serious
+     - The lead is measured per SRAM against its own earliest capture flop,
+       in the tree step and in the clock report. Trial r33 showed the lost
+       credit (leads of 0.27 to 0.36 ns gave +0.041 ns), so d went from
+       0.25 to 0.40 ns, and the gate is moved up the buffer chain that the
+       tree builder hangs it on, so that its clock parts from the capture
+       flops' close to the capture gate.
+     - the specification, Early SRAM clocks; run r34 (read class +0.164 ns
+       routed); ``make fast-clock-report``; sign-off's setup of the grade
+   * - S7. A tolerance of 0.05 ns spanned the whole window between the read
+       and input classes; nothing aimed at the fast corner; the planted
+       fault edited a report, not the layout.
+     - minor
+     - The check's bounds now follow the two classes: a lead of 0.35 ns at
+       least (read about +0.15 ns) and 0.60 ns at most; the tree step keeps
+       only choices that still lead at the fast corner, and the report
+       requires a positive lead at every corner. The fault stays a written
+       report, which shows the check's verdicts but not that a wrongly hung
+       gate in a layout is found.
+     - ``make fast-clock-report``, ``fault-clock-early``
+   * - S8. All timing before the tree uses ideal clocks, which hides what
+       the gate enables lose to their gates' early clocks and the offset that
+       the SRAM inputs give up.
+     - serious
+     - The flow repairs only after the tree, on propagated clocks, and the
+       grade is judged at global route; the placed table compares classes
+       only. At global route the gate enables had +1.035 ns and the SRAM
+       inputs +1.069 ns with the early clocks.
+     - run r33 (classes at global route)
+   * - S9. Metal2 obstructions over whole spare pins block the tie nets and
+       scan links that already use those pins.
+     - serious
+     - Only open outputs get an obstruction, a strip over one landing; tied
+       inputs and the flop's Q get none. Whole pins were tried and gave 7,665
+       router violations.
+     - the specification, Spare cells that an ECO can reach; the grade's
+       routed layout (router DRC, scan shift)
+   * - S10. A free landing is not a route out of the pin among held wires.
+     - minor
+     - None in this release: the check's figure is stated as an upper bound
+       of what a held-wiring ECO can use.
+     - the specification, Spare cells that an ECO can reach
+   * - S11. "11% more power at every workload" scaled the whole block, where
+       only the free-running part of ``clk`` runs faster for the same work.
+     - minor
+     - Estimates of about 0.93, 1.42 and 21.1 mW, marked as estimates.
+     - the specification, Power at 122.88 MHz; the grade's power runs
+   * - S12. The grade's checks left out the main reset in every cycle of a
+       status transfer at 8.138 ns, and the SRAM read nets.
+     - minor
+     - ``make fast-status-reset`` with the status bench at 8.138 ns, and
+       ``make fast-sram-reads``.
+     - both targets in ``make signoff``
+   * - S13. If the model counted P in cycles of 2,160, its records would
+       differ from the grade's RTL after a staggered enable.
+     - minor
+     - None needed: the model counts sample periods, and the grade's cases
+       are generated at 2,400 cycles a sample.
+     - ``make fast-stagger`` (126 records against the model)
+   * - S14. The staggered drop needs the eight channels' samples back to
+       back; spread evenly, 2,160 cycles drops nothing in a short run, so the
+       planted fault could pass.
+     - minor
+     - The arrival is stated (back to back), and the run uses it.
+     - ``make fast-stagger-fault`` (41 drops)
+   * - S15. The class table left out the output ports, whose budget inside
+       the block falls from 4.482 to 3.578 ns.
+     - minor
+     - Output classes added to the grade's table.
+     - runs r31 and r33

@@ -411,8 +411,9 @@ Each target makes what it needs from the rows above it:
    ``eco-synth``            synthesizes the patched copy with the base's settings
    ``eco-layout``           maps the change onto the spares of ``build/foa/7_eco.odb`` and writes
                             the ECO'd layout, with its filled GDS, to ``build/foa_eco``
-   ``handoff``              the hand-off set of the ECO'd block in ``build/foa_eco/handoff``
-   ``views-commit``         copies the ECO'd block's LEF, Liberty and SDC to ``views/``
+   ``handoff``              the hand-off sets of the ECO'd block (``build/foa_eco/handoff``)
+                            and of the 122.88 MHz grade (``build/foa_fast/handoff``)
+   ``views-commit``         copies each grade's LEF, Liberty and SDC to ``views/110m592/`` and ``views/122m88/``
    ``signoff-eco``          the sign-off command with the ECO's configuration, then
                             ``eco-checks``, the project's own checks on the ECO
    ``signoff``              the base with its sign-off and checks, then ``signoff-eco``
@@ -440,6 +441,48 @@ since that wire is held. The mapping that a run made is in
 ``reports/eco_address_error_cells.txt`` of ``build/foa_eco``, and the
 specification gives its design (Muroran-FOA specification, Metal-only ECO).
 A later ECO can take the same three stages with its own first script.
+
+Speed grade at 122.88 MHz
+-------------------------
+
+A second grade of the macro runs ``clk`` at 122.88 MHz (8.138 ns). It takes
+the same place in the chip: the outline, keep-out, pins and their order,
+supply pins and grid are those of the 110.592 MHz grade, so either GDS and
+LEF fits the same floorplan of the chip (sign-off's frozen check holds the
+grade's pins, order and outline to the base's final DEF). Its function is
+that of the ECO'd 110.592 MHz block, with ID version 2. Only the sample
+period in cycles differs, and the chip must supply the clock of the grade
+that it takes, because the scheduler counts sample periods in cycles.
+
+.. table:: The two grades
+
+   ============================= ========================== ==========================
+   Figure                        110.592 MHz                122.88 MHz
+   ============================= ========================== ==========================
+   ``clk`` period                9.042 ns                   8.138 ns
+   sample period per channel     2,160 cycles               2,400 cycles
+   ``clk_reg``, shift mode       48 MHz, 25 MHz             48 MHz, 25 MHz
+   views                         ``views/110m592/``         ``views/122m88/``
+   hand-off set                  ``build/foa_eco/handoff/`` ``build/foa_fast/handoff/``
+   sign-off configuration        ``signoff/foa_eco.toml``   ``signoff/foa_fast.toml``
+   ``clk`` insertion, slow       2.12 to 2.46 ns            2.18 to 2.51 ns
+   ``clk`` insertion, fast       0.93 to 1.06 ns            0.94 to 1.08 ns
+   ============================= ========================== ==========================
+
+The 122.88 MHz grade clocks its six 1024x64 SRAMs ahead of the flops that
+capture their read data: 0.389 to 0.469 ns at the slow corner and 0.166 to
+0.198 ns at the fast one (run r34, ``reports/final_early_sinks.tsv``).
+These offsets lie inside the macro, between its own sinks, and the chip
+sees none of them: the registers on the port paths stay balanced, and the
+Liberty views of each grade carry that grade's own arcs. The 110.592 MHz
+grade has no early SRAM.
+
+Power of the grade is measured from its own bench, at 2,400 cycles a
+sample, by ``make fast-power``. It had not been run when these notes were
+written. The estimate (Muroran-FOA specification, Power at 122.88 MHz) is
+about 21.1 mW of standard-cell power at full load, 0.93 mW at idle and
+1.42 mW with two channels, against 20.81, 0.864 and 1.358 mW at
+110.592 MHz (r28, ECO'd block).
 
 Not checked
 -----------

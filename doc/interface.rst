@@ -13,7 +13,7 @@ Ports
    ================== ===== ====== ======= ==================================================
    Port               Dir   Width  Clock   Use
    ================== ===== ====== ======= ==================================================
-   clk                in    1              main clock, 110.592 MHz
+   clk                in    1              main clock, 110.592 or 122.88 MHz by grade
    rst_n              in    1              main domain reset, active low
    clk_reg            in    1              register clock, 48 MHz, asynchronous to clk
    rst_reg_n          in    1              register domain reset, active low
@@ -37,6 +37,29 @@ Ports
    scan_out           out   8      both    scan chain outputs
    ================== ===== ====== ======= ==================================================
 
+Speed grades
+------------
+
+The block comes in two grades that differ only in the frequency of ``clk``
+and in the sample period that the scheduler counts in cycles of it. Ports,
+registers, records, reset lengths and the timing budgets of the ports in
+nanoseconds are the same in both, and both read ID version 2.
+
+.. table:: Speed grades
+
+   ============ ========== ====================== ===========================
+   Grade        ``clk``    Sample period          Sign-off configuration
+   ============ ========== ====================== ===========================
+   110.592 MHz  9.042 ns   2,160 cycles           ``signoff/foa_eco.toml``
+   122.88 MHz   8.138 ns   2,400 cycles           ``signoff/foa_fast.toml``
+   ============ ========== ====================== ===========================
+
+Each channel delivers a sample every sample period on average (51.2 kS/s).
+A block run from a clock of the other grade's frequency loses the relative
+hop phases of channels enabled at different times and drops frames at the
+rated load. Each grade has its own hand-off views, which the integration
+notes list.
+
 Sample stream
 -------------
 
@@ -56,7 +79,7 @@ setting. If its channel is then being cleared, the block holds it, with
 ends, so no sample is lost or reordered. A held sample whose channel is
 disabled before it enters is discarded. The block accepts at most one sample
 in two cycles, and at most about one in 22 cycles over a long run, which is
-twelve times the real-time rate.
+twelve times the real-time rate at 110.592 MHz and 13 times at 122.88 MHz.
 
 Result stream
 -------------

@@ -1339,3 +1339,287 @@ clock-to-output tables at their own points for the four worst ports of each
 clock. The same check also holds the LEF to the final DEF and GDS (outline,
 pins, layers, sides, the keep-out and the supply pins) and the SDC files to
 standing alone.
+
+Speed grade at 122.88 MHz
+-------------------------
+
+A second grade of the block runs ``clk`` at 122.88 MHz (8.138 ns), which is
+2,400 x 51.2 kHz and the usual master clock of audio converters, so that a
+chip can clock the block from the same source as its codecs. Everything
+else stands as in the 110.592 MHz grade: ``clk_reg`` at 48 MHz, scan shift
+at 25 MHz, the port budgets in nanoseconds, the uncertainties, both corners
+with 5% OCV, the outline, keep-out, pins and their order, SRAM placement and
+orientation, the supply grid, the eight scan chains, the unit areas, IR drop
+and both power ratios. Its limits are the specification's limits of the
+110.592 MHz grade with the functional period of ``clk`` at 8.138 ns, and its
+sign-off configuration is ``signoff/foa_fast.toml``.
+
+The grade has the function of the 110.592 MHz block as last released, with
+the address error interrupt and ID version 2, so software sees one register
+map whichever grade is fitted. Only the sample period in cycles differs
+(see Sample period).
+
+Sources and builds
+~~~~~~~~~~~~~~~~~~
+
+The 110.592 MHz base is a frozen layout that the chip holds and the
+metal-only ECO edits, so its RTL, scripts and result stay as released.
+``make base-def-check`` compares its final DEF with that of the release 1.3
+record (run r28), byte for byte by its SHA-256, in CI and in ``make
+signoff``, and ``make base-def-check-fault`` shows it failing on a copy with
+one added space.
+
+The grade is therefore built from a copy. ``make fast-sources`` copies
+``rtl/`` and ``tb/`` to ``build/fast``, applies the ECO's three patches and
+then the grade's own two in ``fast/``: ``rtl.patch`` sets the scheduler's
+``PERIOD_CYCLES`` to 2,400, and ``bench.patch`` changes the bench's sample
+cadence to 2,400 cycles and its clock to 8.138 ns. A patch that needs an
+offset or fuzz stops the build. No second copy of the RTL is committed.
+
+The grade's layout (``make fast-layout``, into ``build/foa_fast``) runs the
+base's scripts with the grade's settings, which ``flow/fast_layout.mk``
+lists: the grade's RTL, its functional constraints, the early SRAM clocks
+and the spare pin keep-outs below, and the base's unit areas. The grade's
+functional constraints (``constraints/foa_fast_func.sdc``) set the period
+and read the base's file, so the two cannot drift apart. Shift mode uses the
+base's file as it is. The floorplan sizes the SRAM rows and the unit areas
+from the cell areas that the base's floorplan wrote
+(``build/foa/unit_areas.json``) instead of the grade's own, so both grades
+place their SRAMs, pins and unit boxes exactly alike. The grade's own cells
+are 1.8% larger, because synthesis meets the shorter period with larger
+cells, and each unit takes that in its own box.
+
+Each shared script change that the grade needs is a setting whose default
+leaves the base as it was, and the base's DEF comparison shows that it does.
+
+Sample period
+~~~~~~~~~~~~~
+
+The period counter P counts sample periods of ``PERIOD_CYCLES`` cycles, and
+a channel's frame counts are loaded from P when the channel is enabled
+(see Frame counts). At 122.88 MHz a sample comes every 2,400 cycles. With P
+left at 2,160 cycles it gains a period on the samples every nine periods,
+so channels enabled at different times lose their relative hop phases. For
+example, with channels 0 and 1 enabled at cycle 0, 2 and 3 at 21,600, 4 and 5
+at 43,200 and 6 and 7 at 64,800, each pair runs one period further ahead, and
+at a hop of 4 all eight stage 0 requests fall into one sample period every
+fourth period. Two engines start six frames in 2,400 cycles, and two are
+dropped. This needs the channels' samples to arrive back to back in each
+period, as from a converter that delivers all eight channels together. With
+the samples spread evenly over the period the requests spread too, and the
+model's event run drops only 4 of 2,048 frames (``model/sched_model.py``).
+The grade therefore counts 2,400 cycles a period, and the staggered-enable
+run of its bench (``make fast-stagger``) feeds the eight channels back to
+back, enables the pairs at exactly those times at the rated load and must
+drop no frame. ``make
+fast-stagger-fault`` runs it on the grade's RTL with ``PERIOD_CYCLES`` left
+at 2,160 and must see the drops (41 in stage 0 on the first run). The
+reference model counts P in sample periods rather than cycles, and the
+grade's cases are made by the case generator at 2,400 cycles a sample
+(``model/gen_cases.py --cadence 2400`` into ``tests/cases/fast/``), so the
+records that the bench expects follow the grade.
+
+The engine's cycle counts do not change, so ``frame_cycles`` keeps its limit
+of 1,150 cycles, and two engines are 136,400 x 1,090 / (2 x 122.88 M) = 61%
+busy.
+
+Clocks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+.. table:: Clocks, 122.88 MHz grade
+
+   ========= =========================== ============ ======================
+   Clock     Source                      Period       Uncertainty (hold, setup)
+   ========= =========================== ============ ======================
+   clk       ``clk``, chip clock pad     8.138 ns     0.05, 0.26 ns
+   clk_reg   ``clk_reg``, asynchronous   20.833 ns    0.05, 0.6 ns
+   ========= =========================== ============ ======================
+
+The minimum reset length of 100 ns covers twelve cycles of ``clk`` in this
+grade.
+
+Early SRAM clocks
+~~~~~~~~~~~~~~~~~
+
+A 1024x64 SRAM's read data goes from its pin straight into a capture flop
+(see Frame buffers). At the slow corner the kit's model gives a
+clock-to-output of 7.27 to 7.58 ns over its table, about 7.30 ns at the
+capture flop's load, and 7.67 ns with the 5% late derate. With 0.26 ns of
+uncertainty and the scan flop's setup there is nothing left at 8.138 ns.
+On the release 1.3 layout this class has +0.732 ns at 9.042 ns (run r31),
+so with a balanced tree it would miss 8.138 ns by 0.172 ns. The grade's own
+trial at global route read -0.203 ns with a balanced tree (run r33).
+
+The grade therefore clocks each 1024x64 SRAM earlier than its capture flops
+by a designed lead d. The read path gains d, less what the clock paths no
+longer share. Every path into the SRAM gives up d, on top of the 0.904 ns
+that the shorter period takes from every path: the address, write data,
+bit mask, the chip select and the read and write enables, and the enable of
+the wrapper's clock gate, which sits in the SRAM's clock path and is
+clocked early with it. So each of these paths needs 0.904 ns + d of slack
+at 110.592 MHz, and they form a class of their own in the class table
+(``SRAM 1024x64 inputs``). They also gain hold margin, because the SRAM
+takes them earlier. That matters here, because the SRAM's input hold time
+is 0.34 ns at the fast corner and 0.85 ns at the slow one, and the hold
+repair of the base put up to 0.66 ns of delay cells on some of these paths
+(r31), which the grade's repair no longer needs.
+
+The lead is measured from the SRAM's clock pin to the earliest clock pin of
+its own capture flops, each arrival taken as the mean of its early and late
+arrival at the slow corner. The read path's slack gains less than the lead
+where the setup check derates the SRAM's branch late and the capture branch
+early below the point where they part, so that point is kept low in the
+tree (below). The read needs a lead of at least 0.172 ns, and the paths
+into the SRAM allow up to 1.181 ns less 0.904 ns on the release 1.3 layout,
+or up to about 1.2 ns on the grade's own, whose repair no longer pads them
+for hold. We take d = 0.40 ns at the slow corner and accept leads from
+0.35 ns, which leaves the read class about +0.15 ns, to 0.60 ns. On the
+routed grade (run r34) the leads are 0.389 to 0.469 ns, the read class has
++0.164 ns and the SRAM inputs +1.219 ns. The 64x64 engine banks read in
+5.2 ns and stay balanced.
+
+The clock tree script finds each SRAM of the master
+``RM_IHPSG13_1P_1024x64_c2_bm_bist`` by query, and the clock gate that
+drives its clock pin. The tree builder treats that gate as a sink beside
+the capture gate and balances it against the capture gate's flops, so it
+hangs the gate below a chain of buffers that stands for the capture gate's
+own subtree. After the tree the script times the gate on each net up that
+chain and on up the unit's tree, where the net can take one more load under
+the fanout limit of eight, the net's other loads keep the clock slew limit
+(0.15 ns), and they arrive no more than 20 ps later for the gate's wire.
+Of the nets that give a lead of 0.35 ns or more, it takes the three nearest
+d and times each again with a buffer (sg13g2_buf_1, _2 or _4) in front of
+the gate, which gives some of the lead back, and keeps the combination
+nearest d that keeps the slew limit at the gate and still leads at the fast
+corner. Chain buffers left without a load are removed. A second pass
+chooses again for every SRAM with the others in place, because each choice
+loads nets that the others share. Moving the gate up its own chain keeps
+the point where its clock parts from the capture flops' close to the
+capture gate, so the derates on the two branches cost little: on the
+routed grade FB0 leads by 0.400 ns and its read has +0.164 ns. Each
+SRAM's pin, net, buffer and lead at both corners are written to
+``reports/cts_early_sinks.tsv``. The 110.592 MHz base has no such setting,
+and its tree is built as before.
+
+The project's clock report holds the grade to this. Its spread guard of
+0.35 ns applies to the balanced registers, and every other SRAM must lie
+within 0.5 ns of their mean, as in the base. The final reports list each
+early SRAM's lead over its own capture flops at each corner
+(``reports/final_early_sinks.tsv``). At the slow corner the lead must lie
+between 0.35 and 0.60 ns, and at every corner it must be positive. ``make
+fault-clock-early`` gives the check a lead report in which the history SRAM
+does not lead its flops, and must fail. Sign-off's setup and hold of both
+classes remain the measure that counts.
+
+Timing budget by path class
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the worst setup slack of each class on the release 1.3
+layout at 9.042 ns (run r31), the same less 0.904 ns, and the grade's trial
+at 8.138 ns (run r33): on its detailed placement with ideal clocks, and at
+global route with the tree's clocks, first balanced and then with the early
+SRAM clocks of its first working version (leads of 0.27 to 0.36 ns). Wires
+are estimated before detailed routing, by the kit's libraries alone.
+
+.. table:: Setup slack by class, slow corner (ns)
+
+   ============================== ========= ========== ========== ========== ==========
+   Class                          r31 9.042 less 0.904 r33 placed r33 GR     r33 GR
+                                                       (ideal)    (balanced) (early)
+   ============================== ========= ========== ========== ========== ==========
+   SRAM 1024x64 read to capture   +0.732    -0.172     -0.116     -0.203     +0.041
+   SRAM 1024x64 inputs            +1.181    +0.277     +0.104     +0.689     +1.069
+   SRAM 64x64 read to capture     +1.933    +1.029     +1.137     +1.482     +1.449
+   engine datapath                +0.926    +0.022     +0.503     +0.625     +0.614
+   multiplier operands            +0.903    -0.001     +0.641     +0.662     +0.736
+   band accumulate                +0.786    -0.118     +0.678     +0.600     +0.605
+   clock gate enables             +1.932    +1.028     +0.584     +1.269     +1.035
+   port sample inputs             +1.632    +0.728     +2.533     +1.615     +1.503
+   port sample outputs            +4.184    +3.280     +3.449     +3.213     +3.265
+   port result inputs             +1.059    +0.155     +0.813     +0.636     +0.486
+   port result outputs            +2.851    +1.947     +2.297     +2.096     +2.209
+   ============================== ========= ========== ========== ========== ==========
+
+The release 1.3 layout was repaired only as far as 9.042 ns asked, so its
+classes less 0.904 ns are a bound from below. There the band accumulate and
+the multiplier operands come out below zero, not at the +0.1 ns and -0.05
+to -0.09 ns that release 1.0's figures suggested, and the engine datapath
+only just above. The grade's own synthesis and repair, which aim at
+8.138 ns, leave those three classes at +0.6 ns or more. At placement the
+clocks are ideal, so the gate enables, whose gates get their clock well
+before their registers, and the SRAM inputs read low there. The flow
+repairs timing only once the tree is built, on propagated clocks, so the
+placed table serves to compare classes and not as a budget. With the
+balanced tree the SRAM read class alone is short, and the early SRAM clocks
+cover it. The outputs have 2.1 ns or more: the result ports' budget inside
+the block falls from 4.482 to 3.578 ns (8.138 - 0.26 - 4.3), which still
+covers the clock's insertion to the output registers and their path to the
+pins. The figures of the routed grade are in its run records.
+
+Spare cells that an ECO can reach
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade has the base's spare modules. In release 1.3 the ECO passed over
+517 of 1,345 spare gates, because another net's Metal2 ran over their pins.
+The grade keeps the pins reachable. Before global routing, each open output
+of a spare gate gets one Metal2 obstruction, a strip as wide as a Metal2
+wire and as long as the minimum area needs, over the Via1 landing on the
+pin that lies farthest from the cell's other pins
+(``flow/spare_access.tcl``). The finish stage takes them away again after
+its last detailed route, before fill and before any file is written.
+Inputs get no obstruction, because each one sits on a tie net that must
+land a Via1 on it, and that landing is where an ECO reaches the pin once it
+moves the pin off the tie. A flop's Q stays in its scan chain. Whole pins
+were tried first and gave 7,665 router violations against the
+obstructions, because the tie nets of neighbouring inputs had no room.
+
+``make spare-access`` reads the routed DEF and the LEFs and counts the
+spare cells that are still free (a gate whose output drives nothing, a flop
+with an input still tied) and whose every open output and tied input has a
+Via1 landing on the Metal2 track grid that no other net, obstruction or
+cell covers within the kit's spacing. The tie cells are left out, because
+an ECO only adds loads to their nets. At least 95% must be reachable. On
+the release 1.3 base it counts 1,076 of 1,439 (74.8%). ``make
+spare-access-fault`` covers every landing of a quarter of the reachable
+spares of a routed layout with other nets' Metal2 and must see the check
+fail by exactly that count. The check looks at the landing only. Whether an
+ECO's wire can then leave the pin on Metal2 or Metal3 among held wires is
+not measured, so the figure is an upper bound of what a held-wiring ECO can
+use.
+
+Power at 122.88 MHz
+~~~~~~~~~~~~~~~~~~~
+
+At 122.88 MHz with a sample every 2,400 cycles the block does the same work
+each second as the 110.592 MHz grade: the same samples and frames, and the
+same number of cycles on each gated unit clock. Data power and the gated
+trees therefore stay about the same, and only the free-running part of
+``clk`` (its tree from the pin to the unit gates and the free-running
+flops, 0.575 mW at idle in release 1.2) scales by 122.88 / 110.592. The
+register domain and the status exchanges that ``clk_reg`` paces do not
+scale. As an estimate, idle then comes to about 0.864 + 0.575 x 0.111 =
+0.93 mW, two channels to about 1.42 mW and full load to about 21.1 mW, with
+the grade's 1.8% larger cells, from release 1.3's 0.864, 1.358 and 20.81 mW.
+The three workloads are run on the grade's own bench, at 2,400 cycles a
+sample, with extracted parasitics of the grade's layout. The power ratios
+(idle at most 15% and two channels at most 30% of full load) hold for the
+grade. The release 1.1 milliwatt targets were set at 110.592 MHz and bind
+that grade only. The grade reports its four figures beside them.
+
+Sign-off of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/foa_fast.toml`` includes the grade's limits and the power
+settings, and reads the grade's RTL, bench and layout from
+``design_fast.json`` and ``build/foa_fast``. Every project check of the
+base runs on the grade as well: hold at the fast corner in both modes, port
+budgets, scan shift through every chain, the four-state run, the main
+reset in every cycle of a status transfer (``make fast-status-reset``, with
+the status bench's clock at 8.138 ns by ``fast/status_reset.patch``), the
+SRAM read nets, the gated share, IR drop, the keep-out, TopMetal2, density,
+equivalence to the grade's RTL, the floorplan and unit checks against the
+base, the clock report with its early SRAMs, the spare access check and the
+hand-off views. CI routes
+the grade at full size beside the base and runs its early sign-off, its
+bench, its equivalence proof and its floorplan and spare checks. ``make
+signoff`` builds and signs off the base, its ECO'd block and the grade.

@@ -68,4 +68,9 @@ beside this file.
    r28    record run of 10f7082         sign-off         +0.728   0.000    +0.016  --               0     3,846,545 (67%)
    r29    release run of the r28 ECO    sign-off         +0.728   0.000    +0.016  --               0     3,846,545 (67%)
    r30    extra DRC, r28's ECO GDS      DRC              --       --       --      --               0     --
+   r31    class table of r28's base     sign-off timing  +0.732   0.000    +0.019  --               --    --
+   r32    make stability, cause         global route     +0.190   0.000    -0.043  --               --    --
+   r33    122.88 MHz grade, no change   global route     -0.203   --       --      --               --    --
+   r34    grade, early SRAM clocks      finish           +0.164   0.000    +0.061  --               0     --
+   r35    grade's landing checks        sign-off layout  +0.161   0.000    +0.062  --               0     3,853,267 (67%)
    ====== ============================= ================ ======== ======== ======= ================ ===== ====================
