@@ -50,23 +50,39 @@ ECO_SIGNOFF_OUT ?= $(SIGNOFF_OUT)/eco
 ECO_CHECKS_DIR ?= build/checks_eco
 ECO_DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design_eco.json'))['files']))")
 
-.PHONY: handoff views-commit signoff-eco signoff-eco-run eco-checks
+.PHONY: handoff eco-handoff views-commit signoff-eco signoff-eco-run eco-checks
 
-handoff: eco-layout
+# The sub-make takes the layout files as they stand, so it cannot see that
+# they changed. Their digests are kept beside the set, and a layout that
+# differs from the one the set was made from removes the set first.
+ECO_HANDOFF_LAYOUT := $(ECO_LAYOUT_DIR)/handoff_layout.sha256
+
+eco-handoff: eco-layout
+	cd $(ECO_LAYOUT_DIR) && sha256sum $(notdir $(ECO_LAYOUT_FILES)) final.gds > $(notdir $(ECO_HANDOFF_LAYOUT)).new
+	if ! cmp -s $(ECO_HANDOFF_LAYOUT).new $(ECO_HANDOFF_LAYOUT); then \
+	  echo "handoff: the ECO'd layout is not the one of the hand-off set, which is made again"; \
+	  rm -rf $(ECO_LAYOUT_DIR)/handoff; \
+	fi
+	mv $(ECO_HANDOFF_LAYOUT).new $(ECO_HANDOFF_LAYOUT)
 	$(ECO_MAKE) handoff-set
 
-views-commit: handoff
-	$(ECO_MAKE) views-commit-set
+# the hand-off sets of both grades
+handoff: eco-handoff fast-handoff
+
+# The views of each grade go to a folder named by its clock.
+views-commit: eco-handoff fast-handoff
+	$(ECO_MAKE) views-commit-set COMMITTED_VIEWS_DIR=views/110m592
+	$(FAST_MAKE) views-commit-set COMMITTED_VIEWS_DIR=views/122m88
 
 # the sign-off command on the ECO's configuration
-signoff-eco-run: eco-layout handoff
+signoff-eco-run: eco-layout eco-handoff
 	signoff run signoff/foa_eco.toml -D eco_base=$(ECO_BASE_DIR) -D eco_layout=$(ECO_LAYOUT_DIR) \
 	  --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 # The project's checks on the ECO's layout, netlist, views and patched
 # sources. Placement, units and spares are those of the base, which the
 # frozen check holds.
-eco-checks: eco-layout handoff
+eco-checks: eco-layout eco-handoff
 	$(ECO_MAKE) clock-report gated-share scan-shift power-sources-check sram-reads check-views \
 	  check-topmetal2 check-keepout density-check CHECKS_DIR=$(ECO_CHECKS_DIR) \
 	  GATED_NETLIST=$(ECO_LAYOUT_DIR)/final.v SCAN_NETLIST=$(ECO_LAYOUT_DIR)/final.v \

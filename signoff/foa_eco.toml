@@ -130,15 +130,15 @@ figure = "nets_rerouted"
 max = 68
 
 # The hand-off views are the ECO'd block's, written by make handoff and
-# copied to views/ by make views-commit.
+# copied to views/110m592/ by make views-commit.
 [[rebuilt]]
-committed = "views/foa.lef"
+committed = "views/110m592/foa.lef"
 built = "$eco_layout/handoff/foa.lef"
 
 [[rebuilt]]
-committed = "views/foa_*.lib"
+committed = "views/110m592/foa_*.lib"
 built = "$eco_layout/handoff/foa_*.lib"
 
 [[rebuilt]]
-committed = "views/foa_*.sdc"
+committed = "views/110m592/foa_*.sdc"
 built = "$eco_layout/handoff/foa_*.sdc"

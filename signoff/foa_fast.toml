@@ -106,3 +106,17 @@ start = "$fast_base/final.def"
 keep = ["pins", "pin_order", "outline"]
 layers = ["TopVia2", "TopMetal2"]
 reason = "the 122.88 MHz grade takes the place of the 110.592 MHz base in the chip: the same outline, pins and pin order, and nothing on the chip's TopMetal2"
+
+# The grade's hand-off views, written by make handoff and copied to
+# views/122m88/ by make views-commit.
+[[rebuilt]]
+committed = "views/122m88/foa.lef"
+built = "$fast_layout/handoff/foa.lef"
+
+[[rebuilt]]
+committed = "views/122m88/foa_*.lib"
+built = "$fast_layout/handoff/foa_*.lib"
+
+[[rebuilt]]
+committed = "views/122m88/foa_*.sdc"
+built = "$fast_layout/handoff/foa_*.sdc"
