@@ -1488,10 +1488,11 @@ chain and on up the unit's tree, where the net can take one more load under
 the fanout limit of eight, the net's other loads keep the clock slew limit
 (0.15 ns), and they arrive no more than 20 ps later for the gate's wire.
 Of the nets that give a lead of 0.35 ns or more, it takes the three nearest
-d and times each again with a buffer (sg13g2_buf_1, _2 or _4) in front of
-the gate, which gives some of the lead back, and keeps the combination
-nearest d that keeps the slew limit at the gate and still leads at the fast
-corner. Chain buffers left without a load are removed. A second pass
+d and times each again with a buffer (sg13g2_buf_1, _2 or _4) or a delay
+cell (sg13g2_dlygate4sd1_1) in front of the gate, which gives some of the
+lead back, and keeps the combination nearest d that keeps the slew limit at
+the gate and still leads at the fast corner. Chain buffers left without a
+load are removed. A second pass takes out the first pass's buffer and
 chooses again for every SRAM with the others in place, because each choice
 loads nets that the others share. Moving the gate up its own chain keeps
 the point where its clock parts from the capture flops' close to the

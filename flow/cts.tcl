@@ -104,7 +104,7 @@ proc remove_unloaded_buffers {net} {
 if {[info exists ::env(EARLY_MACRO_OFFSET)] && $::env(EARLY_MACRO_OFFSET) ne ""} {
   set offset $::env(EARLY_MACRO_OFFSET)
   set max_fanout $::env(CTS_CLUSTER_SIZE)
-  set trim_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+  set trim_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1}
   set early_gates {}
   set early_report [open $reports/cts_early_sinks.tsv w]
   puts $early_report "pin\ttarget\tnet\ttrim\tlead_slow\tlead_fast"
@@ -125,6 +125,18 @@ if {[info exists ::env(EARLY_MACRO_OFFSET)] && $::env(EARLY_MACRO_OFFSET) ne ""}
       set gate_clock [$gate findITerm CLK]
       set own_net [$gate_clock getNet]
       lassign [$gate getLocation] gate_x gate_y
+
+      # The second pass takes out the first pass's buffer before it chooses
+      # again, so that no two buffers end up in series.
+      set driver [[$own_net getFirstOutput] getInst]
+      if {[string match early_clock_trim_* [$driver getName]]} {
+        set own_net [[$driver findITerm A] getNet]
+        $gate_clock disconnect
+        set trim_net [[$driver findITerm X] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $trim_net
+        $gate_clock connect $own_net
+      }
 
       # Each net up the chain is timed with the gate on it. The gate leaves
       # one load on its old branch, which the move takes out again where that
