@@ -28,6 +28,7 @@ include unit.mk
 include eco.mk
 include fast.mk
 include flow/fast_layout.mk
+include flow/clock_picture.mk
 include flow/eco_layout.mk
 
 RTL_FILES ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))

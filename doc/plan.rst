@@ -1502,6 +1502,13 @@ SRAM's pin, net, buffer and lead at both corners are written to
 ``reports/cts_early_sinks.tsv``. The 110.592 MHz base has no such setting,
 and its tree is built as before.
 
+.. figure:: clock_tree_fast.png
+
+   The grade's ``clk`` tree as lines from each tree cell to its loads, the
+   free part from the pin to the gate group in blue, the six early SRAMs'
+   clock paths in red with their leads at the slow corner
+   (``make fast-clock-picture``).
+
 The project's clock report holds the grade to this. Its spread guard of
 0.35 ns applies to the balanced registers, and every other SRAM must lie
 within 0.5 ns of their mean, as in the base. The final reports list each
@@ -1606,6 +1613,11 @@ sample, with extracted parasitics of the grade's layout. The power ratios
 (idle at most 15% and two channels at most 30% of full load) hold for the
 grade. The release 1.1 milliwatt targets were set at 110.592 MHz and bind
 that grade only. The grade reports its four figures beside them.
+
+.. figure:: layout_fast.png
+
+   The routed 122.88 MHz grade (``make doc/layout_fast.png``), in the
+   110.592 MHz grade's outline, pins and SRAM places.
 
 Sign-off of the grade
 ~~~~~~~~~~~~~~~~~~~~~

@@ -162,3 +162,8 @@ fast-checks: fast-layout fast-handoff
 .PHONY: fast-drc-extra
 fast-drc-extra: fast-layout
 	$(FAST_MAKE) drc-extra
+
+# the grade's layout picture for the documents, a small copy of the routed layout
+doc/layout_fast.png: fast-route
+	$(FAST_MAKE) route-picture
+	convert $(FAST_LAYOUT_DIR)/route.png -resize 600x -colors 24 PNG8:$@
