@@ -8,6 +8,9 @@ SIGNOFF_OUT ?= build/signoff
 # Each step runs in turn, and the first that fails ends the run. The
 # 122.88 MHz grade's flow and checks (fast-ci) run beside them, once the
 # base's floorplan, whose pins and unit areas the grade takes, is made.
+CI_STEPS := model-checks signoff-function unit-bench unit-bench-faults check-floorplan signoff-early eco signoff-layout \
+  base-def-check base-def-check-fault equiv-ci eco-ci \
+  gated-share xstate status-reset scan-shift power-sources-check sram-reads check-faults-fast power-table-cases
 FAST_CI_LOG ?= build/fast_ci.log
 
 ci:
