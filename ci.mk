@@ -25,7 +25,9 @@ ci:
 	done; \
 	echo "CI: $$passed of $(words $(CI_STEPS)) steps of the base passed"; \
 	if ! wait $$fast_ci; then tail -40 $(FAST_CI_LOG); echo "CI: the grade's steps failed (log $(FAST_CI_LOG))"; exit 1; fi; \
-	grep '^fast-ci:' $(FAST_CI_LOG)
+	grep '^fast-ci:' $(FAST_CI_LOG); \
+	$(MAKE) fast-frozen || { echo "CI: fast-frozen failed"; exit 1; }; \
+	echo "CI: every step of both grades passed"
 
 model-checks:
 	python3 model/gen_tables.py --check

@@ -54,7 +54,7 @@ fast-path-classes-placed: fast-place
 SAME_PLACE = python3 scripts/same_place.py --base $(FAST_BASE_DIR)/2_1_floorplan.def \
   --base-units $(FAST_BASE_DIR)/unit_areas.json --grade-units $(FAST_LAYOUT_DIR)/unit_areas.json
 
-.PHONY: fast-same-place fast-same-place-fault fast-check-floorplan fast-signoff-early fast-function fast-spare-access fast-spare-access-fault \
+.PHONY: fast-same-place fast-same-place-fault fast-check-floorplan fast-signoff-early fast-function fast-spare-access fast-spare-access-fault fast-frozen \
   fast-signoff-layout fast-equiv fast-clock-report
 
 # outline, pins, SRAMs and unit areas as in the base
@@ -81,11 +81,18 @@ fast-signoff-early: fast-place
 fast-function: fast-sources
 	signoff run signoff/foa_fast.toml --only lock,design,bench --out $(SIGNOFF_OUT)/fast_function -j $(SIGNOFF_JOBS)
 
-# placement, routing and timing of the routed grade, and its place in the chip
+# placement, routing and timing of the routed grade
 fast-signoff-layout: fast-route
 	signoff run signoff/foa_fast.toml \
-	  --only placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,frozen \
+	  --only placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions \
 	  -D fast_base=$(FAST_BASE_DIR) -D fast_layout=$(FAST_LAYOUT_DIR) --out $(SIGNOFF_OUT)/fast_layout -j $(SIGNOFF_JOBS)
+
+# The grade's pins, their order and its outline against the base's final
+# DEF. CI runs it after the base is routed, since the grade's other steps
+# run beside the base's and may end first.
+fast-frozen: fast-route $(FAST_BASE_DIR)/final.def
+	signoff run signoff/foa_fast.toml --only frozen \
+	  -D fast_base=$(FAST_BASE_DIR) -D fast_layout=$(FAST_LAYOUT_DIR) --out $(SIGNOFF_OUT)/fast_frozen -j $(SIGNOFF_JOBS)
 
 fast-equiv: fast-route
 	$(MAKE) -f tools/equiv.mk equiv NETLIST=$(FAST_LAYOUT_DIR)/final.v DESIGN_FILES="$(FAST_RTL_FILES)" \
