@@ -556,7 +556,7 @@ Neither reader had a part in the plan.
      - minor
      - Power comes from the grade's own bench at 2,400 cycles, and the
        milliwatt targets bind the 110.592 MHz grade only.
-     - the grade's three power runs
+     - the grade's three power runs (r36: 4.38% and 6.72%)
    * - S5. "About zero" was negative for the engine datapath and the
        multiplier operands once r14's figures were less 0.904 ns, and
        release 1.3 had no class table.
@@ -616,6 +616,7 @@ Neither reader had a part in the plan.
      - minor
      - Estimates of about 0.93, 1.42 and 21.1 mW, marked as estimates.
      - the specification, Power at 122.88 MHz; the grade's power runs
+       (r36: 21.034, 0.922 and 1.414 mW)
    * - S12. The grade's checks left out the main reset in every cycle of a
        status transfer at 8.138 ns, and the SRAM read nets.
      - minor

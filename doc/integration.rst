@@ -478,11 +478,22 @@ Liberty views of each grade carry that grade's own arcs. The 110.592 MHz
 grade has no early SRAM.
 
 Power of the grade is measured from its own bench, at 2,400 cycles a
-sample, by ``make fast-power``. It had not been run when these notes were
-written. The estimate (Muroran-FOA specification, Power at 122.88 MHz) is
-about 21.1 mW of standard-cell power at full load, 0.93 mW at idle and
-1.42 mW with two channels, against 20.81, 0.864 and 1.358 mW at
-110.592 MHz (r28, ECO'd block).
+sample, by ``make fast-power`` (run r36, typical corner, extracted
+parasitics).
+
+.. table:: Power at both clocks, typical corner (mW)
+
+   ============================= ============================ ============================
+   Workload                      110.592 MHz (r28, ECO'd)     122.88 MHz (r36)
+   ============================= ============================ ============================
+   standard cells, full load     20.814                       21.034
+   standard cells, idle          0.864 (4.15%)                0.922 (4.38%)
+   standard cells, two channels  1.358 (6.52%)                1.414 (6.72%)
+   SRAMs, full load              6.24 (base)                  5.72
+   ============================= ============================ ============================
+
+The same work each second costs about the same at either clock. Only the
+free-running part of ``clk`` draws more at 122.88 MHz.
 
 Not checked
 -----------

@@ -1612,7 +1612,9 @@ The three workloads are run on the grade's own bench, at 2,400 cycles a
 sample, with extracted parasitics of the grade's layout. The power ratios
 (idle at most 15% and two channels at most 30% of full load) hold for the
 grade. The release 1.1 milliwatt targets were set at 110.592 MHz and bind
-that grade only. The grade reports its four figures beside them.
+that grade only. The grade reports its four figures beside them: in run
+r36 it drew 21.034 mW at full load, 0.922 mW at idle (4.38%) and 1.414 mW
+with two channels (6.72%), with 5.72 mW in the SRAMs at full load.
 
 .. figure:: layout_fast.png
 
