@@ -576,7 +576,7 @@ Neither reader had a part in the plan.
        0.25 to 0.40 ns, and the gate is moved up the buffer chain that the
        tree builder hangs it on, so that its clock parts from the capture
        flops' close to the capture gate.
-     - the specification, Early SRAM clocks; run r34 (read class +0.164 ns
+     - the specification, Early SRAM clocks; run r36 (read class +0.143 ns
        routed); ``make fast-clock-report``; sign-off's setup of the grade
    * - S7. A tolerance of 0.05 ns spanned the whole window between the read
        and input classes; nothing aimed at the fast corner; the planted

@@ -1474,8 +1474,8 @@ into the SRAM allow up to 1.181 ns less 0.904 ns on the release 1.3 layout,
 or up to about 1.2 ns on the grade's own, whose repair no longer pads them
 for hold. We take d = 0.40 ns at the slow corner and accept leads from
 0.35 ns, which leaves the read class about +0.15 ns, to 0.60 ns. On the
-routed grade (run r34) the leads are 0.389 to 0.469 ns, the read class has
-+0.164 ns and the SRAM inputs +1.219 ns. The 64x64 engine banks read in
+routed grade (run r36) the leads are 0.368 to 0.504 ns, the read class has
++0.143 ns and the SRAM inputs +0.977 ns. The 64x64 engine banks read in
 5.2 ns and stay balanced.
 
 The clock tree script finds each SRAM of the master
@@ -1497,7 +1497,7 @@ chooses again for every SRAM with the others in place, because each choice
 loads nets that the others share. Moving the gate up its own chain keeps
 the point where its clock parts from the capture flops' close to the
 capture gate, so the derates on the two branches cost little: on the
-routed grade FB0 leads by 0.400 ns and its read has +0.164 ns. Each
+routed grade FB0 leads by 0.389 ns and its read has +0.143 ns. Each
 SRAM's pin, net, buffer and lead at both corners are written to
 ``reports/cts_early_sinks.tsv``. The 110.592 MHz base has no such setting,
 and its tree is built as before.

@@ -42,6 +42,27 @@ made here, so the grade is not signed off yet.
    synthesized cells                    97,701
    ==================================== ==============================
 
+``make fast-path-classes`` on the same layout, with extraction and one
+corner a session:
+
+.. table:: Setup slack by class at 8.138 ns, slow corner (ns)
+
+   ============================== =======
+   Class                          r36
+   ============================== =======
+   SRAM 1024x64 read to capture   +0.143
+   SRAM 1024x64 inputs            +0.977
+   SRAM 64x64 read to capture     +1.327
+   engine datapath                +0.682
+   multiplier operands            +0.817
+   band accumulate                +0.981
+   clock gate enables             +1.315
+   port sample inputs             +1.268
+   port sample outputs            +2.792
+   port result inputs             +0.642
+   port result outputs            +1.940
+   ============================== =======
+
 ``frozen`` held the grade's pins, pin order, outline and TopMetal2 to the
 base's final DEF, and ``rebuilt`` its committed views to the ones just
 built.
