@@ -75,4 +75,5 @@ beside this file.
    r35    grade's landing checks        sign-off layout  +0.161   0.000    +0.062  --               0     3,853,267 (67%)
    r36    grade fef86d7, sign-off       sign-off         +0.140   0.000    +0.066  --               0     3,853,200 (67%)
    r37    staggered run, spare access   bench, DEF       --       --       --      --               --    --
+   r38    grade, sign-off --record      sign-off         +0.140   0.000    +0.066  --               0     3,853,200 (67%)
    ====== ============================= ================ ======== ======== ======= ================ ===== ====================

@@ -41,3 +41,24 @@ foa_eco,setup_slack_ns,0.727884
 foa_eco,synth_cells,95985
 foa_eco,timed_endpoints,100923
 foa_eco,wire_length_um,8.01713e+06
+foa_fast,bench_dropped_frames,0
+foa_fast,bench_frame_cycles,1081
+foa_fast,bench_idle_end_ns,86478
+foa_fast,bench_idle_start_ns,8354
+foa_fast,bench_two_channels_end_ns,1.27464e+06
+foa_fast,bench_two_channels_start_ns,24638
+foa_fast,bench_workload_end_ns,940179
+foa_fast,bench_workload_start_ns,24654
+foa_fast,cell_area_um2,2.06757e+06
+foa_fast,core_area_um2,5.73755e+06
+foa_fast,die_area_um2,6.03357e+06
+foa_fast,excepted_endpoints,50668
+foa_fast,exceptions,10
+foa_fast,hold_slack_ns,0.065715
+foa_fast,max_delays_ns,68.971
+foa_fast,period_ns,8.138
+foa_fast,power_mw,26.7581
+foa_fast,setup_slack_ns,0.139895
+foa_fast,synth_cells,97701
+foa_fast,timed_endpoints,100929
+foa_fast,wire_length_um,7.70374e+06
