@@ -227,18 +227,19 @@ driven by sg13g2_buf_4 and outputs as loaded with 10 fF.
 
 .. table:: Port budgets
 
-   ============================================ ========= =========== ===========
-   Ports                                        Clock     Functional  Scan shift
-   ============================================ ========= =========== ===========
-   ``smp_*``                                    clk       3.5 ns      16 ns
-   ``res_*``                                    clk       4.3 ns      16 ns
-   ``reg_*``                                    clk_reg   9.4 ns      16 ns
-   ``rst_n``                                    clk       3.617 ns    16 ns
-   ``rst_reg_n``                                clk_reg   8.333 ns    16 ns
-   ``scan_en``, ``test_mode``                   clk       3.617 ns    16 ns
-   ``scan_in[6:0]``, ``scan_out[6:0]``          clk       3.617 ns    16 ns
-   ``scan_in[7]``, ``scan_out[7]``              clk_reg   8.333 ns    16 ns
-   ============================================ ========= =========== ===========
+   ============================================ ========= =========== =========== ===========
+   Ports                                        Clock     Functional  Functional  Scan shift
+                                                          110.592 MHz 122.88 MHz
+   ============================================ ========= =========== =========== ===========
+   ``smp_*``                                    clk       3.5 ns      3.5 ns      16 ns
+   ``res_*``                                    clk       4.3 ns      4.3 ns      16 ns
+   ``reg_*``                                    clk_reg   9.4 ns      9.4 ns      16 ns
+   ``rst_n``                                    clk       3.617 ns    3.255 ns    16 ns
+   ``rst_reg_n``                                clk_reg   8.333 ns    8.333 ns    16 ns
+   ``scan_en``, ``test_mode``                   clk       3.617 ns    3.255 ns    16 ns
+   ``scan_in[6:0]``, ``scan_out[6:0]``          clk       3.617 ns    3.255 ns    16 ns
+   ``scan_in[7]``, ``scan_out[7]``              clk_reg   8.333 ns    8.333 ns    16 ns
+   ============================================ ========= =========== =========== ===========
 
 Resets, scan and test ports get 40% of their clock's period. Sign-off holds
 every register on a port close to its clock's mean arrival, and r25 measured

@@ -42,8 +42,13 @@ Speed grades
 
 The block comes in two grades that differ only in the frequency of ``clk``
 and in the sample period that the scheduler counts in cycles of it. Ports,
-registers, records, reset lengths and the timing budgets of the ports in
-nanoseconds are the same in both, and both read ID version 2.
+registers, records and reset lengths are the same in both, and both read ID
+version 2. The timing budgets in nanoseconds of ``smp_*``, ``res_*``,
+``reg_*``, ``rst_reg_n`` and ``scan_in[7]``/``scan_out[7]`` are the same in
+both, as are those of every port in the shift mode. In the functional mode
+``rst_n``, ``scan_en``, ``test_mode`` and ``scan_in[6:0]``/``scan_out[6:0]``
+get 40% of the ``clk`` period, which is shorter in the 122.88 MHz grade
+(Muroran-FOA integration notes, Port budgets).
 
 .. table:: Speed grades
 
@@ -85,8 +90,11 @@ Result stream
 -------------
 
 A record word is transferred in a ``clk`` cycle where ``res_valid`` and
-``res_ready`` are high. ``res_last`` marks the last word of a record. Records
-never interleave. ``res_valid`` is low while the main domain is in reset. A record word reaches ``res_data`` two cycles after the averager hands it over.
+``res_ready`` are high. Once ``res_valid`` is high, it, ``res_data`` and
+``res_last`` hold until the word is taken. ``res_last`` marks the last word
+of a record. Records never interleave. ``res_valid`` is low while the main
+domain is in reset. A record word reaches ``res_data`` two cycles after the
+averager hands it over.
 
 .. table:: Record header (first word)
 
@@ -113,8 +121,11 @@ A host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
 and holds them until ``reg_ack`` is high for one cycle, and then lowers
 ``reg_req`` for at least one cycle before its next request. A host that
 raises ``reg_req`` after one rising edge of ``clk_reg`` sees ``reg_ack`` high
-after the third rising edge that follows. A read's data is valid on ``reg_rdata`` in the ``reg_ack`` cycle.
-``reg_ack`` stays low while the register domain is in reset.
+after the third rising edge that follows. A read's data is valid on
+``reg_rdata`` in the ``reg_ack`` cycle. While both domains are out of reset,
+a write takes effect in the main domain within a microsecond of its
+``reg_ack``. ``reg_ack`` stays low while the register domain is in reset. A
+request still held when the reset ends is served then.
 
 .. table:: Registers
 
@@ -130,7 +141,8 @@ after the third rising edge that follows. A read's data is valid on ``reg_rdata`
    0x18    STAGE2_CFG    RW     0x00000006   as STAGE0_CFG
    0x1C    STAGE3_CFG    RW     0x00000006   as STAGE0_CFG
    0x20    STAGE4_CFG    RW     0x00000006   as STAGE0_CFG
-   0x24    STATUS        RO     0            7:0 channels being cleared, 8 main domain running
+   0x24    STATUS        RO     0            7:0 channels whose clear waits or runs,
+                                                8 status received since the register reset
    0x28    DROPS0        RO     0            frames dropped in stage 0, 32 bits, wraps
    0x2C    DROPS1        RO     0            stage 1
    0x30    DROPS2        RO     0            stage 2
@@ -145,8 +157,9 @@ after the third rising edge that follows. A read's data is valid on ``reg_rdata`
    0x5C    ENGINE_FRAMES RO     0            frames whose last bin has left an engine
    ======= ============= ====== ============ ==========================================================
 
-The ID's low byte nn is ``ENGINES``. hop_log2
-is stored clamped to 2 to 8 (3 to 8 with one engine), so the hop is 4 to 256.
+The ID's low byte nn is ``ENGINES``. Bits of the read-write registers
+outside their listed fields read 0 and are not stored. hop_log2 is stored
+clamped to 2 to 8 (3 to 8 with one engine), so the hop is 4 to 256.
 A write to IRQ_STATUS clears the bits written as 1, and a write to IRQ_EN
 takes effect, on the ``clk_reg`` edge that raises its ``reg_ack``.
 ``reg_irq`` is high while any bit of IRQ_STATUS & IRQ_EN is set, and follows
@@ -169,7 +182,8 @@ flag, and a write to 0x24 does not.
 The counters DROPS, FRAMES, ENGINE_CYCLES and ENGINE_FRAMES and the STATUS
 bits live in the main domain, are cleared by its reset, and reach the
 registers through the status handshake, so a read shows a value at most a
-microsecond old. A stage's sticky drop flag is set when a status snapshot
+microsecond old. While the main domain is in reset, STATUS and the counters
+keep the last snapshot. A stage's sticky drop flag is set when a status snapshot
 reports drops counted in that stage since the previous snapshot, so a main
 domain reset that clears the counters sets no flag. A drop counted while the
 register domain is held in reset can set no flag either, when the exchange

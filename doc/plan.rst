@@ -133,9 +133,10 @@ Channel enable and disable
 Enabling a channel clears its frame buffer slots (128 words in each frame
 buffer), its delay lines (64 history words) and its band averages (60 history
 words). The clears of the five frame buffers and of the history SRAM run side
-by side, one word a cycle, about 130 cycles for one channel and 1,024 cycles
-when all eight are enabled at once. The workload run measured 1,195 cycles
-from the write that enables all eight channels to the first accepted sample.
+by side at one word a cycle. They take 128 cycles a channel, one channel
+after another, and longer while loads or other channels' writes take the
+frame buffer port. The workload run measured 1,195 cycles from the write
+that enables all eight channels to the first accepted sample.
 ``smp_ready`` stays low while any channel is being cleared, so the upstream
 must absorb about five samples in that time.
 
@@ -359,6 +360,8 @@ largest X.
 A change of m(s) discards the partial linear sums of stage s in every channel,
 at the first frame of each (channel, stage) that is averaged with the new
 value, so the first record after the change averages exactly 2^m new frames.
+A change counts once the main domain has seen it, so a value written and
+restored before the next exchange may leave the sums as they were.
 The drop count in a header saturates at 65,535 and the record number wraps at
 16 bits. A change
 of k(s) applies from the next frame, and Y goes on.
@@ -1347,12 +1350,15 @@ A second grade of the block runs ``clk`` at 122.88 MHz (8.138 ns), which is
 2,400 x 51.2 kHz and the usual master clock of audio converters, so that a
 chip can clock the block from the same source as its codecs. Everything
 else stands as in the 110.592 MHz grade: ``clk_reg`` at 48 MHz, scan shift
-at 25 MHz, the port budgets in nanoseconds, the uncertainties, both corners
-with 5% OCV, the outline, keep-out, pins and their order, SRAM placement and
-orientation, the supply grid, the eight scan chains, the unit areas, IR drop
-and both power ratios. Its limits are the specification's limits of the
-110.592 MHz grade with the functional period of ``clk`` at 8.138 ns, and its
-sign-off configuration is ``signoff/foa_fast.toml``.
+at 25 MHz, the budgets of the sample, result and register ports in
+nanoseconds, the uncertainties, both corners with 5% OCV, the outline,
+keep-out, pins and their order, SRAM placement and orientation, the supply
+grid, the eight scan chains, the unit areas, IR drop and both power ratios.
+Its limits are the specification's limits of the 110.592 MHz grade with the
+functional period of ``clk`` at 8.138 ns, and its sign-off configuration is
+``signoff/foa_fast.toml``. The other ports get 40% of their clock's period,
+so the functional budgets of those on ``clk`` are shorter than in the
+110.592 MHz grade.
 
 The grade has the function of the 110.592 MHz block as last released, with
 the address error interrupt and ID version 2, so software sees one register

@@ -49,9 +49,17 @@ $(HANDOFF_DIR)/foa_rcmin.spef: $(HANDOFF_WORK)/foa_nominal.spef
 
 HANDOFF_PARASITICS := $(HANDOFF_DIR)/foa_rcmax.spef $(HANDOFF_DIR)/foa_rcmin.spef $(HANDOFF_WORK)/foa_nominal.spef
 
+# The functional constraints are the layout's own (SDC_FILE, and the base's
+# file that a grade's SDC reads), and every layout shares the shift mode's.
+HANDOFF_SDC_func = $(SDC_FILE)
+HANDOFF_SDC_shift = constraints/foa_shift.sdc
+
+$(HANDOFF_DIR)/foa_func.sdc: $(SDC_FILE) $(SDC_EXTRA)
+$(HANDOFF_DIR)/foa_shift.sdc: constraints/foa_shift.sdc
+
 $(HANDOFF_DIR)/foa_func.sdc $(HANDOFF_DIR)/foa_shift.sdc: $(HANDOFF_DIR)/foa_%.sdc: \
-    constraints/foa_%.sdc constraints/foa_common.sdc $(FINAL_ODB) $(HANDOFF_PARASITICS) flow/views.tcl $(PNR_VIEWS_TCL)
-	VIEW_STEP=constraints VIEW_MODE=$* $(PNR) flow/views.tcl 2>&1 | tee $(LOGS)/handoff_sdc_$*.log
+    constraints/foa_common.sdc $(FINAL_ODB) $(HANDOFF_PARASITICS) flow/views.tcl $(PNR_VIEWS_TCL)
+	VIEW_STEP=constraints VIEW_MODE=$* VIEW_SDC=$(HANDOFF_SDC_$*) $(PNR) flow/views.tcl 2>&1 | tee $(LOGS)/handoff_sdc_$*.log
 	$(call sdc_standalone,$@)
 
 $(HANDOFF_DIR)/foa_slow.lib $(HANDOFF_DIR)/foa_typ.lib $(HANDOFF_DIR)/foa_fast.lib: $(HANDOFF_DIR)/foa_%.lib: \

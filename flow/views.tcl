@@ -78,7 +78,7 @@ if {$step eq "constraints"} {
     read_spef -corner $corner [lindex [dict get $corners $corner] 1]
   }
   set ::clock_tree_built 1
-  read_sdc constraints/foa_$mode.sdc
+  read_sdc $::env(VIEW_SDC)
   write_sdc -digits 4 $work/foa_$mode.sdc
   copy_for_handoff $work/foa_$mode.sdc $handoff/foa_$mode.sdc
   exit
