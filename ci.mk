@@ -29,10 +29,15 @@ ci:
 	$(MAKE) fast-frozen || { echo "CI: fast-frozen failed"; exit 1; }; \
 	echo "CI: every step of both grades passed"
 
+# The scheduler's event model must also drop frames when the counts come from
+# P at the enable, or its staggered case would test nothing.
 model-checks:
 	python3 model/gen_tables.py --check
 	python3 model/test_model.py
 	python3 model/sched_model.py
+	@if python3 model/sched_model.py --count-rule enable --only "engines 2 hop 4 staggered even"; then \
+	  echo "model-checks: FAIL (counts loaded at the enable drop no frame in the staggered case)"; exit 1; fi
+	@echo "model-checks: counts loaded at the enable drop frames in the staggered case, as they must"
 
 # bench, coverage and mutants on the RTL
 signoff-function:

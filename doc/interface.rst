@@ -60,6 +60,9 @@ get 40% of the ``clk`` period, which is shorter in the 122.88 MHz grade
    ============ ========== ====================== ===========================
 
 Each channel delivers a sample every sample period on average (51.2 kS/s).
+No frame is dropped at the rated load while each channel's samples come one
+sample period apart, back to back or spread over the period, however the
+channels' enables were timed (Muroran-FOA specification, Throughput).
 A block run from a clock of the other grade's frequency loses the relative
 hop phases of channels enabled at different times and drops frames at the
 rated load. Each grade has its own hand-off views, which the integration

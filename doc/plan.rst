@@ -74,7 +74,10 @@ engine as built takes exactly 1,081 cycles from dispatch to its last bin
 when its band unit is free. The limit
 on the mean time from a frame's dispatch to its last bin (the figure
 ``frame_cycles``) is 1,150 cycles, waits for a frame buffer port included, and
-no frame may be dropped at that load (the figure ``dropped_frames`` is 0).
+no frame may be dropped at that load (the figure ``dropped_frames`` is 0). That
+holds for samples that come one sample period apart in each channel, back to
+back or spread over the period, with the channels enabled together or at any
+times. Irregular arrival can drop frames, and each drop is counted.
 
 The parameter ``ENGINES`` (1 to 3, planned 2) sets the number of engines and
 band units. With one engine the smallest hop is 8 (96.9% overlap), and a write
@@ -89,9 +92,20 @@ Frame counts
 Each (channel c, stage s) has an 8-bit frame count n(c, s), which is also the
 slot that its next sample is written to. A block-wide period counter P (16
 bits) counts sample periods of 2,160 cycles from the release of the main reset.
-When channel c becomes enabled, n(c, s) is loaded with (P >> 2s) mod 256 for
-every stage s. Channels enabled at different times therefore keep the same
-relative phase as channels enabled together.
+The counts of channel c are loaded when its first sample after the enable is
+written. That sample belongs to the period Q in which it was first presented
+at the port (``smp_valid`` high), even when ``smp_ready`` holds it into the
+next period, and n(c, s) is loaded with (Q >> 2s) mod 256 for every stage s.
+The decimator numbers the channel's samples from the same origin, so every
+stage of a channel writes its samples in the same periods of P as a channel
+enabled together with it, whenever the channel was enabled. The load costs the
+first sample one cycle in the decimator and one at the frame buffer.
+
+For example, with every channel's sample at cycle 1,084 of each period, a
+channel enabled at cycle 150 of period 24 writes its first sample into slot 24
+in that period. A channel enabled at cycle 1,400 of period 24 sees its first
+sample in period 25 and writes it into slot 25, next to the other channel's
+sample of period 25.
 
 A sample written to (c, s) goes into slot n(c, s), and n(c, s) then advances
 by one. A request for (c, s) becomes pending when the advanced count meets
@@ -205,13 +219,15 @@ The taps sum to exactly 2^17 (unit gain at DC). The passband reaches 0.14 of
 the filter's input rate with 0.013 dB of ripple, and the stopband starts at
 0.36 with 57 dB of rejection.
 
-Samples of a (channel, stage) are numbered i = 0, 1, 2 ... from the channel's
-enable. Filter A of transition t sees every stage t sample. When it has
+The samples of a (channel, stage) are numbered by their frame count, so the
+first stage t sample after the enable has the index Q >> 2t (Frame counts).
+Filter A of transition t sees every stage t sample. When it has
 seen sample i with i odd, it makes output m = (i - 1)/2:
 
    u[m] = sat(rne(sum over k of h[k] x[i - k], 17), 24)
 
-where x[i - k] is 0 for i - k < 0 (the cleared delay line). Filter B treats the
+where x[i - k] is 0 before the channel's first sample (the cleared delay
+line). The first output of filter A therefore has the index Q >> (2t + 1). Filter B treats the
 u stream the same way, and each of its outputs is the next sample of stage
 t + 1. The sums are exact (at most 44 bits).
 

@@ -135,25 +135,28 @@ BAND_TABLES = [band_table(s) for s in range(STAGES)]
 
 # decimator
 
-def halfband(x):
-    """One half-band filter: output m for every odd input index i = 2m + 1."""
+def halfband(x, start=0):
+    """One half-band filter over inputs numbered start, start + 1, ...: output m for
+    every odd input index i = 2m + 1, with the inputs before start at zero."""
     out = []
-    for i in range(1, len(x), 2):
+    for i in range(start | 1, start + len(x), 2):
         acc = 0
         for k, h in enumerate(HALFBAND_TAPS):
-            if h != 0 and i - k >= 0:
-                acc += h * x[i - k]
+            if h != 0 and i - k >= start:
+                acc += h * x[i - k - start]
         out.append(sat(rne(acc, 17), 24))
     return out
 
 
-def decimate_stream(x):
-    """Stage 0 to 4 sample streams of one channel from its stage 0 samples."""
+def decimate_stream(x, start=0):
+    """Stage 0 to 4 sample streams of one channel from its stage 0 samples, the first
+    of which has the index start. A stage s stream then starts at index start >> 2s."""
     for value in x:
         assert fits(value, 24), "sample %d is not 24-bit" % value
     streams = [list(x)]
-    for _ in range(STAGES - 1):
-        streams.append(halfband(halfband(streams[-1])))
+    for stage in range(STAGES - 1):
+        index = start >> (2 * stage)
+        streams.append(halfband(halfband(streams[-1], index), index >> 1))
     return streams
 
 
@@ -391,11 +394,11 @@ def model_frames(samples, cfg, start_period, engines=2):
 
     samples: {channel: stage 0 samples from its enable}
     cfg: five (hop_log2, m, k), one per stage
-    start_period: {channel: period counter P at its enable}
+    start_period: {channel: period counter P in which its first sample after the enable came}
     """
     frames = {}
     for channel, stream0 in samples.items():
-        streams = decimate_stream(stream0)
+        streams = decimate_stream(stream0, start_period[channel])
         for stage in range(STAGES):
             hop = 1 << stored_hop_log2(cfg[stage][0], engines)
             phase = hop_phase(channel, hop)

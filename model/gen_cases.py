@@ -160,7 +160,7 @@ def phase_model(channel, phases, start_period):
     for index, (_, samples) in enumerate(phases):
         stream0 += samples
         owner += [index] * len(samples)
-    streams = model.decimate_stream(stream0)
+    streams = model.decimate_stream(stream0, start_period)
     records = {}
     frame_counts = [0] * model.STAGES
     for stage in range(model.STAGES):
@@ -168,7 +168,8 @@ def phase_model(channel, phases, start_period):
         slots = [0] * model.FRAME
         frames = []
         for j, value in enumerate(streams[stage]):
-            cfg = phases[owner[4 ** stage * (j + 1) - 1]][0]
+            completed_by = 4 ** stage * ((start_period >> (2 * stage)) + j + 1) - 1 - start_period
+            cfg = phases[owner[completed_by]][0]
             hop = 1 << model.stored_hop_log2(cfg[stage][0], ENGINES)
             slots[count] = value
             count = (count + 1) % model.FRAME
@@ -342,11 +343,18 @@ def period_after(cycles, margin):
     return (cycles + margin + PERIOD - 1) // PERIOD
 
 
-# The bench writes CHAN_EN CONFIG_OFFSET cycles into the period that a
-# configuration names, counted from its own view of the main reset's release,
-# and the write lands in the main domain well inside that period. So the
-# period counter P seen at a channel's enable is exactly the configuration's
-# period, which is what the model's start_period takes.
+# A channel's counts come from the period counter P in which its first sample
+# after the enable is presented, which is the model's start_period. The bench
+# writes CHAN_EN CONFIG_OFFSET cycles into the period that a configuration
+# names, counted from its own view of the main reset's release, and the write
+# lands in the main domain well inside that period. Where a block's first
+# sample of a channel comes in that same period, start_period is the
+# configuration's period.
+
+
+def first_period(block_period, due, offset=BLOCK_OFFSET):
+    """Period in which a block's sample due at due cycles is presented, when nothing holds it."""
+    return (slot(block_period, offset) + due) // PERIOD
 
 
 def build_workload(rng):
@@ -641,7 +649,8 @@ def build_config(rng):
 
     # the first length change must find partial sums to discard
     assert partial_frames(0, phases0[:1], 0, 0) or partial_frames(5, phases5_old[:1], 0, 0)
-    assert partial_frames(0, phases0[:4], 0, 0) or partial_frames(5, phases5_new[:1], period_d, 0)
+    first5_new = first_period(period_d + 1, eighths(5))
+    assert partial_frames(0, phases0[:4], 0, 0) or partial_frames(5, phases5_new[:1], first5_new, 0)
 
     # the composition must agree with the model's own for a single phase
     check_records = model.model_records({0: ch0[:count_a]}, cfg_a, {0: 0}, ENGINES)
@@ -650,7 +659,7 @@ def build_config(rng):
 
     records0, frames0 = phase_model(0, phases0, 0)
     records5, frames5 = phase_model(5, phases5_old, 0)
-    records5_new, frames5_new = phase_model(5, phases5_new, period_d)
+    records5_new, frames5_new = phase_model(5, phases5_new, first5_new)
     old = dict(records0)
     old.update(records5)
     old_frames = {(0, s): frames0[s] for s in range(5)}
@@ -724,7 +733,7 @@ def build_extremes(rng):
     samples = real_time(signals, channels, 0, count)
     case.config(0xFF, cfg, period=0)
     case.block(samples, period=0)
-    _, stage_frames = case.strict_set(signals, cfg, {c: 0 for c in channels})
+    _, stage_frames = case.strict_set(signals, cfg, {c: first_period(0, eighths(c)) for c in channels})
     case.params[0:5] = stage_frames
     case.params[5] = sum(stage_frames)
     case.watchdog = watchdog_for(slot(0, BLOCK_OFFSET) + samples[-1][0] + 30000)
@@ -753,7 +762,7 @@ def build_resets(rng):
     # reset cuts the traffic; periods count from the main reset's release again
     signals_b = {c: signal(rng, 24) for c in channels}
     samples_b = channel_block(signals_b, 24, 1)
-    case.strict_set(signals_b, cfg, {c: 0 for c in channels}, mode=PREFIX)
+    case.strict_set(signals_b, cfg, {c: first_period(1, eighths(c)) for c in channels}, mode=PREFIX)
     case.params[2] = 10
     case.params[3] = 1000
 

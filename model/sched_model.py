@@ -30,36 +30,53 @@ class Case:
 
 def arrival_offset(arrival, channel, period_cycles=PERIOD_CYCLES):
     if arrival == "even":
-        return channel * (period_cycles // CHANNELS)
-    return 2 * channel
+        return 95 + channel * (period_cycles // CHANNELS)
+    return period_cycles // 2 + 4 + 2 * channel
 
 
-def run(case, engine_cycles=ENGINE_CYCLES, verbose=False, period_cycles=PERIOD_CYCLES, counter_cycles=None):
+def run(case, engine_cycles=ENGINE_CYCLES, verbose=False, period_cycles=PERIOD_CYCLES, counter_cycles=None,
+        count_rule="first_sample"):
     """period_cycles: cycles between a channel's samples; counter_cycles: the period
-    of the scheduler's counter P, which is period_cycles when the two agree."""
+    of the scheduler's counter P, which is period_cycles when the two agree;
+    count_rule: where a channel's counts come from, the period of its first
+    sample after the enable, or ("enable") P at the enable."""
     if counter_cycles is None:
         counter_cycles = period_cycles
     hop = 1 << case.hop_log2
     phase = [(c * hop) >> 3 for c in range(CHANNELS)]
 
-    # enables: one write per group, at the start of a sample period
+    # enables: one write per group, at a point of a sample period
     enable_time = {}
     clear_end = [0] * CHANNELS
-    for period, group in case.enables:
-        start = period * period_cycles
+    for period, offset, group in case.enables:
+        start = period * period_cycles + offset
         for c in group:
             enable_time[c] = start
             clear_end[c] = start + CLEAR_OVERHEAD + CLEAR_CYCLES_PER_CHANNEL * len(group)
 
-    # frame counts start from P at the enable
+    # frame counts and the decimator's sample indices, from the period of the
+    # first stage 0 sample or from P at the enable
     count = [[0] * STAGES for _ in range(CHANNELS)]
-    for c, start in enable_time.items():
-        p = start // counter_cycles
+    counted = [False] * CHANNELS
+    samples_seen = [[0] * STAGES for _ in range(CHANNELS)]
+    filter_outputs = [[0] * (STAGES - 1) for _ in range(CHANNELS)]
+
+    def load_counts(c, p):
         for s in range(STAGES):
             count[c][s] = (p >> (2 * s)) % FRAME
+            if count_rule != "enable":
+                samples_seen[c][s] = p >> (2 * s)
+        for transition in range(STAGES - 1):
+            if count_rule != "enable":
+                filter_outputs[c][transition] = p >> (2 * transition + 1)
+        counted[c] = True
+
+    if count_rule == "enable":
+        for c, start in enable_time.items():
+            load_counts(c, start // counter_cycles)
 
     # stage 0 arrivals, one per channel per sample period
-    first_period = min(p for p, _ in case.enables)
+    first_period = min(p for p, _, _ in case.enables)
     end_time = (first_period + case.periods) * period_cycles
     arrivals = []
     for c, start in enable_time.items():
@@ -74,8 +91,6 @@ def run(case, engine_cycles=ENGINE_CYCLES, verbose=False, period_cycles=PERIOD_C
 
     # single in-order write stream to the frame buffers
     writes = collections.deque()
-    samples_seen = [[0] * STAGES for _ in range(CHANNELS)]
-    filter_outputs = [[0] * (STAGES - 1) for _ in range(CHANNELS)]
 
     # one multiply-accumulate for every half-band job
     jobs = collections.deque()
@@ -161,6 +176,8 @@ def run(case, engine_cycles=ENGINE_CYCLES, verbose=False, period_cycles=PERIOD_C
                 if s == 0:
                     clear_hold = max(clear_hold, min(t, clear_end[c]) - ready)
                     port_hold = max(port_hold, t - max(ready, clear_end[c]))
+                    if not counted[c]:
+                        load_counts(c, ready // counter_cycles)
                 count[c][s] = (count[c][s] + 1) % FRAME
                 events.append((t + EVENT_LATENCY, c, s, count[c][s]))
                 index = samples_seen[c][s]
@@ -219,13 +236,20 @@ def run(case, engine_cycles=ENGINE_CYCLES, verbose=False, period_cycles=PERIOD_C
     }
 
 
-def standard_cases(engines_override=None, spacing=None):
+# points of the period at which the staggered pairs 0-1, 6-7, 4-5 and 2-3 are
+# enabled, in eighths of a period, so that two pairs' enables land before their
+# samples and two after. Counts loaded at the enable drop frames here.
+STAGGER_POINTS = (1, 1, 7, 7)
+
+
+def standard_cases(engines_override=None, spacing=None, period_cycles=PERIOD_CYCLES):
     """spacing: when given, the staggered cases enable the pairs 0-1, 2-3, 4-5 and
     6-7 that many sample periods apart instead of one period apart."""
-    together = [(3, list(range(CHANNELS)))]
-    staggered = [(3, [0, 1]), (4, [6, 7]), (5, [4, 5]), (6, [2, 3])]
+    together = [(3, 0, list(range(CHANNELS)))]
+    points = [point * period_cycles // 8 + 40 for point in STAGGER_POINTS]
+    staggered = [(3, points[0], [0, 1]), (4, points[1], [6, 7]), (5, points[2], [4, 5]), (6, points[3], [2, 3])]
     if spacing is not None:
-        staggered = [(3 + spacing * pair, [2 * pair, 2 * pair + 1]) for pair in range(CHANNELS // 2)]
+        staggered = [(3 + spacing * pair, points[pair], [2 * pair, 2 * pair + 1]) for pair in range(CHANNELS // 2)]
     cases = []
     names = set()
     for engines, hop_log2 in ((1, 3), (2, 2), (3, 2)):
@@ -253,16 +277,19 @@ def main():
                         help="period of the scheduler's counter P (default: the sample period)")
     parser.add_argument("--spacing", type=int,
                         help="sample periods between the enables of the staggered pairs")
+    parser.add_argument("--count-rule", choices=("first_sample", "enable"), default="first_sample",
+                        help="where a channel's counts come from (enable: P at the enable)")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args()
 
     failed = 0
     passed = 0
-    for case in standard_cases(args.engines, args.spacing):
+    for case in standard_cases(args.engines, args.spacing, args.period_cycles):
         if args.only and args.only not in case.name:
             continue
         start = time.time()
-        result = run(case, args.engine_cycles, args.verbose, args.period_cycles, args.counter_cycles)
+        result = run(case, args.engine_cycles, args.verbose, args.period_cycles, args.counter_cycles,
+                     args.count_rule)
         seconds = time.time() - start
         dropped = sum(result["drops"])
         status = "ok" if dropped == 0 and result["total_frames"] > 0 else "FAIL"

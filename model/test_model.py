@@ -336,6 +336,17 @@ def test_decimator(broken):
     print("    ripple %.4f dB, taps reject %.1f dB, filter A %.1f dB, stage 1 %.1f dB, "
           "%d saturated outputs" % (ripple, rejection, level, level1, saturated))
 
+    # A channel whose first sample has the index q filters as one that had zeros
+    # before q, and its stage s stream starts at index q >> 2s.
+    short = x[:700]
+    for start in (0, 1, 2, 3, 5, 37, 254, 255):
+        streams = model.decimate_stream(short, start)
+        padded = model.decimate_stream([0] * start + short)
+        for stage in range(model.STAGES):
+            first = (start >> (2 * stage)) + (1 if broken and stage == 1 else 0)
+            check(streams[stage] == padded[stage][first:],
+                  "start %d: stage %d does not follow the zero-padded stream" % (start, stage))
+
 
 def test_bin_64_once(broken):
     x = tone(2**22, 64, 0.4)
@@ -406,7 +417,7 @@ def test_frames_and_records(broken):
     samples = {channel: [int(v) for v in rng.integers(-2**20, 2**20, 2200)]}
     cfg = [(2, 1, 2), (3, 0, 0), (2, 0, 0), (2, 0, 0), (2, 0, 0)]
     frames = model.model_frames(samples, cfg, {channel: start})
-    streams = model.decimate_stream(samples[channel])
+    streams = model.decimate_stream(samples[channel], start)
 
     for stage in range(model.STAGES):
         hop = 1 << cfg[stage][0]

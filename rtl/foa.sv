@@ -99,6 +99,8 @@ module foa #(
   logic [2:0]  fb_write_stage;
   logic [2:0]  fb_write_channel;
   logic [23:0] fb_write_sample;
+  logic        fb_write_parity;
+  logic [15:0] period;
 
   logic        hd_req;
   logic        hd_gnt;
@@ -115,6 +117,7 @@ module foa #(
     .scan_en          (scan_en),
     .cfg_chan_en      (cfg_chan_en),
     .clearing         (clearing),
+    .period           (period),
     .smp_valid        (smp_valid),
     .smp_ready        (smp_ready),
     .smp_data         (smp_data),
@@ -123,6 +126,7 @@ module foa #(
     .fb_write_stage   (fb_write_stage),
     .fb_write_channel (fb_write_channel),
     .fb_write_sample  (fb_write_sample),
+    .fb_write_parity  (fb_write_parity),
     .hist_req         (hd_req),
     .hist_gnt         (hd_gnt),
     .hist_we          (hd_we),
@@ -134,7 +138,6 @@ module foa #(
   );
 
   // frame buffers
-  logic [15:0] period;
   logic        fb_event_valid;
   logic [2:0]  fb_event_stage;
   logic [2:0]  fb_event_channel;
@@ -165,6 +168,7 @@ module foa #(
     .write_stage      (fb_write_stage),
     .write_channel    (fb_write_channel),
     .write_sample     (fb_write_sample),
+    .write_parity     (fb_write_parity),
     .event_valid      (fb_event_valid),
     .event_stage      (fb_event_stage),
     .event_channel    (fb_event_channel),

@@ -3,13 +3,16 @@
 // filter output is written into the delay line of the next filter, and each
 // output of a filter B is also the next stage's sample. One multiply-accumulate
 // serves all 64 lines, and the input register stays on the free clock so that
-// a sample can be taken while the unit clock is off.
+// a sample can be taken while the unit clock is off. A channel's first sample
+// after its enable sets the positions of the channel's lines from the period
+// in which it came, so that every channel's filters follow the period counter.
 module foa_decimator (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic [7:0]  cfg_chan_en,
   input  logic [7:0]  clearing,
+  input  logic [15:0] period,
 
   input  logic        smp_valid,
   output logic        smp_ready,
@@ -20,6 +23,7 @@ module foa_decimator (
   output logic [2:0]  fb_write_stage,
   output logic [2:0]  fb_write_channel,
   output logic [23:0] fb_write_sample,
+  output logic        fb_write_parity,
 
   output logic        hist_req,
   input  logic        hist_gnt,
@@ -103,6 +107,34 @@ module foa_decimator (
     end
   end
 
+  // period of the sample at the port
+  // A sample belongs to the period in which it was first presented, even when
+  // smp_ready holds it into the next. Its parity goes with it to the frame
+  // buffer, which loads a new channel's counts from it.
+  logic offered;
+  logic offered_parity;
+  logic in_parity;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offered <= 1'b0;
+    end else begin
+      offered <= smp_valid & ~accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (smp_valid && !offered) begin
+      offered_parity <= period[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      in_parity <= offered ? offered_parity : period[0];
+    end
+  end
+
   // unit clock gate
   // The gate is held open during reset. In simulation a reset that is low from
   // the start has no falling edge, and the flops behind a closed gate would
@@ -132,12 +164,37 @@ module foa_decimator (
   logic [3:0]  pick_position;
   logic [3:0]  pick_dest_position;
   logic [63:0] pending;
+  logic [7:0]  aligned;
+  logic        align;
+  logic [10:0] in_period;
+
+  // line positions of a new channel
+  // The first sample waits a cycle in the input register while its channel's
+  // lines take their positions from its period.
+  assign in_period = 11'(period - {15'd0, period[0] ^ in_parity});
+  assign align = in_valid && unit_enable && !kill[in_channel] && !clearing[in_channel] && !aligned[in_channel];
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aligned <= '0;
+    end else if ((|kill) || align) begin
+      for (int c = 0; c < 8; c++) begin
+        if (kill[c]) begin
+          aligned[c] <= 1'b0;
+        end else if (align && in_channel == 3'(c)) begin
+          aligned[c] <= 1'b1;
+        end
+      end
+    end
+  end
 
   foa_decimator_lines u_lines (
     .clk                (gated_clk),
     .rst_n              (rst_n),
     .kill               (kill),
     .stage_full         (out_valid[4:1]),
+    .align              (align),
+    .align_period       (in_period),
     .input_write        (take),
     .input_channel      (in_channel),
     .input_open         (input_open),
@@ -263,7 +320,8 @@ module foa_decimator (
   logic [2:0]  read_word;
 
   assign req_free = ~req_valid | hist_gnt | kill[req_addr[8:6]];
-  assign input_ready = in_valid && unit_enable && !kill[in_channel] && !clearing[in_channel] && !out_valid[0] && input_open;
+  assign input_ready = in_valid && unit_enable && !kill[in_channel] && !clearing[in_channel] && !out_valid[0] && input_open
+                     && aligned[in_channel];
   assign read_ready = job_state == JOB_READ && !job_kill;
 
   assign commit_loaded = req_free & commit_write;
@@ -333,6 +391,7 @@ module foa_decimator (
   // frame buffer writes, one register per stage
   logic [4:0][2:0]  out_channel;
   logic [4:0][23:0] out_sample;
+  logic             out_parity;
   logic [2:0]       out_select;
   logic [2:0]       out_select_next;
   logic [2:0]       commit_stage;
@@ -357,6 +416,7 @@ module foa_decimator (
 
   assign fb_write_valid = offer_valid & ~kill[fb_write_channel] & ~change[fb_write_channel];
   assign fb_write_stage = out_select;
+  assign fb_write_parity = out_parity;
   assign out_accept = fb_write_valid & fb_write_ready;
 
   for (genvar stage = 0; stage < 5; stage++) begin : g_out
@@ -390,6 +450,12 @@ module foa_decimator (
       if (load) begin
         out_sample[stage] <= stage == 0 ? in_sample : mac_result;
       end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (take) begin
+      out_parity <= in_parity;
     end
   end
 

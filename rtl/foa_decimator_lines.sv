@@ -2,6 +2,8 @@
 // Line number {channel, transition, filter} is also bits 8:3 of the line's
 // history address. A line's position is the index, modulo 16, of the next
 // sample written to it, and a write at an odd position leaves a job pending.
+// A channel's positions start from its first sample's period, which filter f
+// of transition t sees as index P >> (2t + f).
 // A pending line takes exactly one more sample (at an even position) before
 // its job runs, because the next odd one would overwrite its oldest tap.
 module foa_decimator_lines (
@@ -9,6 +11,9 @@ module foa_decimator_lines (
   input  logic        rst_n,
   input  logic [7:0]  kill,
   input  logic [4:1]  stage_full,
+
+  input  logic        align,
+  input  logic [10:0] align_period,
 
   input  logic        input_write,
   input  logic [2:0]  input_channel,
@@ -34,6 +39,9 @@ module foa_decimator_lines (
 
   // line state
   for (genvar line = 0; line < 64; line++) begin : g_line
+    localparam int LINE_CHANNEL = line / 8;
+    localparam int LINE_INDEX = line % 8;
+
     logic write;
     logic done;
 
@@ -47,6 +55,8 @@ module foa_decimator_lines (
       end else if (kill[line / 8]) begin
         position[line] <= '0;
         pending[line] <= 1'b0;
+      end else if (align && input_channel == 3'(LINE_CHANNEL)) begin
+        position[line] <= align_period[LINE_INDEX +: 4];
       end else begin
         if (write) begin
           position[line] <= position[line] + 4'd1;

@@ -46,6 +46,7 @@ module foa_decimator_tb;
     .scan_en          (scan_en),
     .cfg_chan_en      (cfg_chan_en),
     .clearing         (clearing),
+    .period           (16'd0),
     .smp_valid        (smp_valid),
     .smp_ready        (smp_ready),
     .smp_data         (smp_data),
