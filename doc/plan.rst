@@ -149,7 +149,8 @@ buffer), its delay lines (64 history words) and its band averages (60 history
 words). The clears of the five frame buffers and of the history SRAM run side
 by side at one word a cycle. They take 128 cycles a channel, one channel
 after another, and longer while loads or other channels' writes take the
-frame buffer port. The workload run measured 1,195 cycles from the write
+frame buffer port, or while the averager completes a record of the channel
+(Averages). The workload run measured 1,195 cycles from the write
 that enables all eight channels to the first accepted sample.
 ``smp_ready`` stays low while any channel is being cleared, so the upstream
 must absorb about five samples in that time.
@@ -382,8 +383,25 @@ The drop count in a header saturates at 65,535 and the record number wraps at
 16 bits. A change
 of k(s) applies from the next frame, and Y goes on.
 
+The averager takes frames in the order in which the scheduler dispatched
+them, so the frames of every (channel, stage) are averaged in their order.
+It keeps the engine numbers of the dispatched frames in a queue and takes
+only the frame of the engine at its head, once that engine's band unit holds
+it. A band unit that holds a newer frame therefore waits while an older one
+is still in its engine, for example after a stall of the result stream. The
+queue is 2 x ENGINES deep. An engine starts its split only while its holding
+register is empty, so at most two frames of each engine wait for the
+averager at any time, one held and one in the engine or its band pipeline.
+
 A frame whose channel is disabled, or whose epoch no longer matches, is
-discarded without any update.
+discarded without any update. The exception is a frame whose record has
+begun (its header has been taken) when the channel is disabled, or disabled
+and enabled again. That record is completed from the averages as they
+stood, and its frame counts in FRAMES, but none of its words are written
+back. The history does not start the channel's clear until the averager has
+walked the rest of the record, so the averages of the new enable still
+start from zero. The clear can therefore end up to one record walk, about
+170 cycles, later.
 
 Records
 ~~~~~~~
@@ -516,9 +534,10 @@ that the pulse can fall:
                   held sums are taken
    decimator      a sample is taken or waits, a job is pending or running,
                   or a channel enable changes (registered a cycle ahead)
-   averager       a band unit offers sums while the output has room, a frame
-                  is being averaged or a record built (any state but idle),
-                  a drop arrives or an enable or length changes
+   averager       the oldest dispatched frame is held while the output has
+                  room, a frame is dispatched or being queued, a frame is
+                  being averaged or a record built (any state but idle), a
+                  drop arrives or an enable or length changes
    frame buffers  a write is offered, a load read is requested or in its
                   return path, a write event is out, a channel is cleared or
                   a channel enable has changed
@@ -692,6 +711,8 @@ Dispatch (scheduler to engines)
    withdraws the chosen request. ``dispatch_valid`` therefore depends on
    the frame buffers' event in the same cycle. ``busy`` is high from the cycle after
    dispatch to the cycle of the last bin, and ``done`` pulses with the last bin.
+   The averager also receives ``dispatch_valid``, which is high for at most
+   one engine in a cycle, to keep the dispatch order.
 
 Load reads (engines to frame buffers)
    An engine issues at most one ``load_req`` a cycle, from a register, with
@@ -725,7 +746,9 @@ History port (decimator and averager to history)
    disabled or enabled again), so that no stale write lands after the
    channel's clear. A granted read returns
    ``rvalid`` and ``rdata`` exactly three cycles later. The history's own
-   clears come first, then the decimator, then the averager.
+   clears come first, then the decimator, then the averager. While
+   ``avg_walk`` is high the averager is walking a record of channel
+   ``avg_walk_channel``, and that channel's clear does not start.
 
 Records (averager to output)
    ``rec_*`` carries record words, with ``rec_last`` on the last.
@@ -734,8 +757,8 @@ Records (averager to output)
 Events and status
    ``drop_valid`` pulses once for each dropped request, with its stage and
    channel. ``frame_valid`` pulses once for each frame that updates the
-   averages, with its stage. ``clearing`` bit c is high from the cycle after
-   channel c's enable rises until its clears end. ``chan_epoch`` bit c toggles
+   averages or completes a record, with its stage. ``clearing`` bit c is
+   high from the cycle after channel c's enable rises until its clears end. ``chan_epoch`` bit c toggles
    when channel c's enable rises. ``period`` is the counter P.
 
 Each unit sees the rise of a channel enable in ``cfg_chan_en`` itself and

@@ -302,6 +302,8 @@ module foa #(
   logic [63:0] ha_wmask;
   logic        ha_rvalid;
   logic [63:0] ha_rdata;
+  logic        ha_walk;
+  logic [2:0]  ha_walk_channel;
 
   foa_history u_history (
     .clk              (clk),
@@ -324,7 +326,9 @@ module foa #(
     .avg_wdata        (ha_wdata),
     .avg_wmask        (ha_wmask),
     .avg_rvalid       (ha_rvalid),
-    .avg_rdata        (ha_rdata)
+    .avg_rdata        (ha_rdata),
+    .avg_walk         (ha_walk),
+    .avg_walk_channel (ha_walk_channel)
   );
 
   // averager and output
@@ -347,6 +351,7 @@ module foa #(
     .drop_valid       (drop_valid),
     .drop_stage       (drop_stage),
     .drop_channel     (drop_channel),
+    .dispatch_valid   (dispatch_valid),
     .hold_valid       (hold_valid),
     .hold_ready       (hold_ready),
     .hold_sums        (hold_sums),
@@ -368,7 +373,9 @@ module foa #(
     .rec_data         (rec_data),
     .rec_room         (rec_room),
     .frame_valid      (frame_valid),
-    .frame_stage      (frame_stage)
+    .frame_stage      (frame_stage),
+    .record_walk      (ha_walk),
+    .record_channel   (ha_walk_channel)
   );
 
   foa_output u_output (

@@ -1,5 +1,5 @@
-// Averager: takes band-unit frames in turn, aligns each band sum by the
-// frame's exponent and updates that band's linear sum L and exponential
+// Averager: takes band-unit frames in dispatch order, aligns each band sum by
+// the frame's exponent and updates that band's linear sum L and exponential
 // average Y in the history SRAM, one word at a time. When the frame completes
 // a linear average, the record goes out while the words are updated: the
 // header first, then each new L >> m as L is written back as zero, then each Y.
@@ -20,6 +20,8 @@ module foa_averager
   input  logic                      drop_valid,
   input  logic [2:0]                drop_stage,
   input  logic [2:0]                drop_channel,
+
+  input  logic [ENGINES-1:0]        dispatch_valid,
 
   input  logic [ENGINES-1:0]        hold_valid,
   output logic [ENGINES-1:0]        hold_ready,
@@ -45,7 +47,10 @@ module foa_averager
   input  logic                      rec_room,
 
   output logic                      frame_valid,
-  output logic [2:0]                frame_stage
+  output logic [2:0]                frame_stage,
+
+  output logic                      record_walk,
+  output logic [2:0]                record_channel
 );
 
   localparam int ENGINE_W = (ENGINES > 1) ? $clog2(ENGINES) : 1;
@@ -83,9 +88,13 @@ module foa_averager
   logic unit_enable;
   logic gated_clk;
   logic drop_seen;
+  logic dispatch_seen;
+  logic pick_valid;
 
   assign unit_enable = (state != IDLE)
-                     | ((|hold_valid) & rec_room)
+                     | (pick_valid & rec_room)
+                     | (|dispatch_valid)
+                     | dispatch_seen
                      | drop_valid
                      | drop_seen
                      | (|(cfg_chan_en ^ enable_seen))
@@ -109,44 +118,80 @@ module foa_averager
     end
   end
 
-  // round robin over the band units
-  logic [ENGINE_W-1:0] last_engine;
+  // dispatch order
+  // An engine is dispatched only while free, and it starts its split only
+  // while its holding register is empty, so each engine has at most two
+  // frames that the averager has not taken: one held and one in the engine
+  // or its band pipeline. The scheduler dispatches one frame a cycle at most.
+  // A dispatch is queued a cycle late, which is long before its frame is held.
+  localparam int ORDER_DEPTH = 2 * ENGINES;
+  localparam int ORDER_W = $clog2(ORDER_DEPTH + 1);
+
+  logic [ENGINE_W-1:0] dispatch_engine;
+  logic [ENGINE_W-1:0] order [ORDER_DEPTH];
+  logic [ORDER_W-1:0]  order_count;
+  logic [ORDER_W-1:0]  order_slot;
+  logic                take;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dispatch_seen <= 1'b0;
+      dispatch_engine <= '0;
+    end else begin
+      dispatch_seen <= |dispatch_valid;
+      for (int e = 0; e < ENGINES; e++) begin
+        if (dispatch_valid[e]) begin
+          dispatch_engine <= ENGINE_W'(e);
+        end
+      end
+    end
+  end
+
+  assign order_slot = order_count - ORDER_W'(take);
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order_count <= '0;
+      for (int i = 0; i < ORDER_DEPTH; i++) begin
+        order[i] <= '0;
+      end
+    end else begin
+      order_count <= order_slot + ORDER_W'(dispatch_seen);
+
+      // move up on a take
+      for (int i = 0; i < ORDER_DEPTH - 1; i++) begin
+        if (take) begin
+          order[i] <= order[i + 1];
+        end
+      end
+
+      // push at the tail
+      for (int i = 0; i < ORDER_DEPTH; i++) begin
+        if (dispatch_seen && order_slot == ORDER_W'(i)) begin
+          order[i] <= dispatch_engine;
+        end
+      end
+    end
+  end
+
+  // the oldest frame in flight, once its band unit holds it
   logic [ENGINE_W-1:0] pick_engine;
-  logic                pick_valid;
-  logic [ENGINE_W-1:0] pick_after;
-  logic                pick_after_valid;
   logic [2:0]          pick_channel;
   logic [2:0]          pick_stage;
   logic                pick_epoch;
   logic [3:0]          pick_exponent;
 
-  always_comb begin
-    pick_engine = '0;
-    pick_valid = 1'b0;
-    pick_after = '0;
-    pick_after_valid = 1'b0;
-    for (int e = ENGINES - 1; e >= 0; e--) begin
-      if (hold_valid[e]) begin
-        pick_engine = ENGINE_W'(e);
-        pick_valid = 1'b1;
-        if (ENGINE_W'(e) > last_engine) begin
-          pick_after = ENGINE_W'(e);
-          pick_after_valid = 1'b1;
-        end
-      end
-    end
-    if (pick_after_valid) begin
-      pick_engine = pick_after;
-    end
-  end
+  assign pick_engine = order[0];
 
   always_comb begin
+    pick_valid = 1'b0;
     pick_channel = '0;
     pick_stage = '0;
     pick_epoch = 1'b0;
     pick_exponent = '0;
     for (int e = 0; e < ENGINES; e++) begin
       if (pick_engine == ENGINE_W'(e)) begin
+        pick_valid = (order_count != '0) && hold_valid[e];
         pick_channel = hold_channel[e];
         pick_stage = hold_stage[e];
         pick_epoch = hold_epoch[e];
@@ -155,6 +200,8 @@ module foa_averager
     end
   end
 
+  assign take = state == IDLE && pick_valid && rec_room;
+
   // frame being served
   logic [ENGINE_W-1:0] engine;
   logic [2:0]          channel;
@@ -162,16 +209,8 @@ module foa_averager
   logic                epoch;
   logic [3:0]          exponent;
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      last_engine <= '0;
-    end else if (state == IDLE && pick_valid && rec_room) begin
-      last_engine <= pick_engine;
-    end
-  end
-
   always_ff @(posedge gated_clk) begin
-    if (state == IDLE && pick_valid && rec_room) begin
+    if (take) begin
       engine <= pick_engine;
       channel <= pick_channel;
       stage <= pick_stage;
@@ -183,7 +222,9 @@ module foa_averager
   // A frame turns stale when its channel is disabled or enabled again. From
   // then on it writes nothing to the history, and a write still waiting for
   // its grant is withdrawn, because the clear that follows a rise must not be
-  // overwritten. A record that has begun is still completed.
+  // overwritten. A record that has begun is still completed and counted, and
+  // the history holds the channel's clear until the record walk ends, so that
+  // its reads see the averages as they stood.
   logic stale_now;
   logic stale;
 
@@ -374,6 +415,10 @@ module foa_averager
   assign walk_end = state == STORE && store_done && last_word;
   assign frame_end = walk_end && !stale;
 
+  // record walk, from the header to the last store
+  assign record_walk = record_due && state != IDLE && state != CHECK && state != RELEASE;
+  assign record_channel = channel;
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -395,7 +440,7 @@ module foa_averager
 
       case (state)
         IDLE: begin
-          if (pick_valid && rec_room) begin
+          if (take) begin
             state <= CHECK;
           end
         end
@@ -469,7 +514,7 @@ module foa_averager
           if (store_done) begin
             if (walk_end) begin
               hold_ready[engine] <= 1'b1;
-              frame_valid <= !stale;
+              frame_valid <= !stale || record_due;
               frame_stage <= stage;
               state <= RELEASE;
             end else begin
@@ -510,7 +555,7 @@ module foa_averager
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_select <= '0;
-    end else if (state == IDLE && pick_valid && rec_room) begin
+    end else if (take) begin
       for (int c = 0; c < CHANNELS; c++) begin
         for (int s = 0; s < STAGES; s++) begin
           frame_select[c][s] <= pick_channel == 3'(c) && pick_stage == 3'(s);

@@ -28,7 +28,9 @@ module foa_history
   input  logic [63:0] avg_wdata,
   input  logic [63:0] avg_wmask,
   output logic        avg_rvalid,
-  output logic [63:0] avg_rdata
+  output logic [63:0] avg_rdata,
+  input  logic        avg_walk,
+  input  logic [2:0]  avg_walk_channel
 );
 
   // 64 delay-line words, then 60 average words
@@ -75,6 +77,8 @@ module foa_history
   logic [6:0] clear_word;
   logic       clear_done;
   logic [7:0] clear_waiting;
+  logic [7:0] clear_held;
+  logic [7:0] clear_ready;
   logic [2:0] clear_next;
 
   // A second rise of the channel being cleared needs no restart, because no
@@ -82,10 +86,16 @@ module foa_history
   assign clear_done = clear_busy && (clear_word == 7'(CLEAR_WORDS - 1));
   assign clear_waiting = (clear_pending & ~(clear_done ? (8'd1 << clear_channel) : 8'd0)) | enable_rise;
 
+  // A channel's clear does not start while the averager walks a record of
+  // that channel, because the record is completed from the words as they
+  // stood. The walk never waits for this clear, so the hold always ends.
+  assign clear_held = avg_walk ? (8'd1 << avg_walk_channel) : 8'd0;
+  assign clear_ready = clear_waiting & ~clear_held;
+
   always_comb begin
     clear_next = 3'd0;
     for (int c = 7; c >= 0; c--) begin
-      if (clear_waiting[c]) begin
+      if (clear_ready[c]) begin
         clear_next = 3'(c);
       end
     end
@@ -100,7 +110,7 @@ module foa_history
     end else begin
       clear_pending <= clear_waiting;
       if (!clear_busy || clear_done) begin
-        clear_busy <= |clear_waiting;
+        clear_busy <= |clear_ready;
         clear_channel <= clear_next;
         clear_word <= '0;
       end else begin

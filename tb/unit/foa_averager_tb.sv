@@ -1,9 +1,10 @@
 // Averager and history testbench: scripts from tests/cases/unit/averager against the model
 `timescale 1ns/1ps
-module foa_averager_tb;
+module foa_averager_tb #(
+  parameter int ENGINES = 2
+);
   import foa_pkg::*;
 
-  localparam int ENGINES = 2;
   localparam int FIFO_WORDS = 2 * RECORD_WORDS_MAX;
   localparam int CLEAR_WORDS = 124;
 
@@ -19,6 +20,7 @@ module foa_averager_tb;
   logic                      drop_valid = 1'b0;
   logic [2:0]                drop_stage = '0;
   logic [2:0]                drop_channel = '0;
+  logic [ENGINES-1:0]        dispatch_valid = '0;
   logic [ENGINES-1:0]        hold_valid = '0;
   logic [ENGINES-1:0][383:0] hold_sums = '0;
   logic [ENGINES-1:0][3:0]   hold_exponent = '0;
@@ -49,6 +51,8 @@ module foa_averager_tb;
   logic               frame_valid;
   logic [2:0]         frame_stage;
   logic [7:0]         clearing;
+  logic               record_walk;
+  logic [2:0]         record_channel;
   logic               dec_gnt;
   logic               dec_rvalid;
   logic [63:0]        dec_rdata;
@@ -80,6 +84,7 @@ module foa_averager_tb;
     .drop_valid    (drop_valid),
     .drop_stage    (drop_stage),
     .drop_channel  (drop_channel),
+    .dispatch_valid (dispatch_valid),
     .hold_valid    (hold_valid),
     .hold_ready    (hold_ready),
     .hold_sums     (hold_sums),
@@ -101,7 +106,9 @@ module foa_averager_tb;
     .rec_data      (rec_data),
     .rec_room      (rec_room),
     .frame_valid   (frame_valid),
-    .frame_stage   (frame_stage)
+    .frame_stage   (frame_stage),
+    .record_walk   (record_walk),
+    .record_channel (record_channel)
   );
 
   foa_history u_history (
@@ -124,7 +131,9 @@ module foa_averager_tb;
     .avg_wdata   (hist_wdata),
     .avg_wmask   (hist_wmask),
     .avg_rvalid  (hist_rvalid),
-    .avg_rdata   (hist_rdata)
+    .avg_rdata   (hist_rdata),
+    .avg_walk    (record_walk),
+    .avg_walk_channel (record_channel)
   );
 
   int errors = 0;
@@ -168,6 +177,7 @@ module foa_averager_tb;
   int          record_key = 0;
   int          record_left = 0;
   int          records_seen = 0;
+  int          headers_seen [CHANNELS];
 
   initial begin
     for (int key = 0; key < CHANNELS*STAGES; key++) begin
@@ -175,6 +185,9 @@ module foa_averager_tb;
       words_read[key] = 0;
       records_written[key] = 0;
       records_read[key] = 0;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      headers_seen[c] = 0;
     end
   end
 
@@ -193,6 +206,7 @@ module foa_averager_tb;
       end
       fifo_fill = fifo_fill + 1;
       if (record_left == 0) begin
+        headers_seen[rec_data[2:0]]++;
         record_key = int'(rec_data[2:0]) * STAGES + int'(rec_data[6:4]);
         if (rec_data[6:4] >= 3'(STAGES) || records_read[record_key] == records_written[record_key]) begin
           report($sformatf("unexpected record header %h", rec_data));
@@ -224,14 +238,30 @@ module foa_averager_tb;
     end
   end
 
-  // band unit stand-ins
+  // engine and band unit stand-ins
+  // Each engine holds one dispatched frame until its band unit's holding
+  // register is free, as a real engine waits before its split, so up to two
+  // frames per engine are in flight.
   logic [ENGINES-1:0] release_seen = '0;
   int                 frames_updated = 0;
   int                 stage_frames [STAGES];
+  bit                 engine_loaded [ENGINES];
+  int                 engine_wait [ENGINES];
+  logic [383:0]       engine_sums [ENGINES];
+  logic [3:0]         engine_exponent [ENGINES];
+  logic [2:0]         engine_channel [ENGINES];
+  logic [2:0]         engine_stage [ENGINES];
+  logic               engine_epoch [ENGINES];
+  int                 dispatch_order [$];
+  int                 frames_reordered = 0;
 
   initial begin
     for (int s = 0; s < STAGES; s++) begin
       stage_frames[s] = 0;
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      engine_loaded[e] = 1'b0;
+      engine_wait[e] = 0;
     end
   end
 
@@ -246,6 +276,26 @@ module foa_averager_tb;
     if (checking && frame_valid) begin
       frames_updated++;
       stage_frames[frame_stage]++;
+    end
+
+    // every frame is released in the order of its dispatch
+    for (int e = 0; e < ENGINES; e++) begin
+      if (checking && release_seen[e]) begin
+        if (dispatch_order.size() == 0) begin
+          report($sformatf("band unit %0d released with no frame dispatched", e));
+        end else begin
+          if (dispatch_order[0] != e) begin
+            report($sformatf("band unit %0d released while the oldest frame is on engine %0d", e, dispatch_order[0]));
+            frames_reordered++;
+          end
+          void'(dispatch_order.pop_front());
+        end
+      end
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      if (dispatch_valid[e]) begin
+        dispatch_order.push_back(e);
+      end
     end
   end
 
@@ -270,10 +320,24 @@ module foa_averager_tb;
     end
   end
 
+  // A clear that waits for a record walk of its channel lets both clients in.
+  // The history decides a cycle ahead, so a clear can wait only where the
+  // cycle before had a record walk of that channel.
+  bit         walk_before = 1'b0;
+  logic [2:0] walk_channel_before = '0;
+
   always @(posedge clk) begin
     dec_grant_seen = dec_req && dec_gnt;
     if (checking) begin
-      if (clearing != '0) begin
+      if (clearing != '0 && !u_history.clear_busy
+          && !(walk_before && clearing == (8'd1 << walk_channel_before))) begin
+        report($sformatf("clear of %b not running, record walk %b of channel %0d", clearing, walk_before,
+                         walk_channel_before));
+      end
+      if (u_history.clear_busy && record_walk && u_history.clear_channel == record_channel) begin
+        report($sformatf("channel %0d cleared during its record walk", record_channel));
+      end
+      if (u_history.clear_busy) begin
         if (dec_gnt || hist_gnt) begin
           report("history granted a client during a clear");
         end
@@ -299,12 +363,10 @@ module foa_averager_tb;
         dec_expected_known.push_back(shadow_known[dec_addr[8:0]]);
       end
     end
-    for (int c = 0; c < CHANNELS; c++) begin
-      if (cfg_chan_en[c] && !enable_seen[c]) begin
-        for (int w = 0; w < 64; w++) begin
-          shadow[c*64 + w] = '0;
-          shadow_known[c*64 + w] = 1'b1;
-        end
+    if (u_history.clear_busy && u_history.clear_word == '0) begin
+      for (int w = 0; w < 64; w++) begin
+        shadow[int'(u_history.clear_channel)*64 + w] = '0;
+        shadow_known[int'(u_history.clear_channel)*64 + w] = 1'b1;
       end
     end
     if (checking && dec_rvalid) begin
@@ -354,12 +416,16 @@ module foa_averager_tb;
       report("averager read data missing three cycles after the grant");
       void'(avg_due.pop_front());
     end
+    walk_before = record_walk;
+    walk_channel_before = record_channel;
   end
 
-  // clears: clearing[c] from the cycle after the rise, 124 cycles per queued channel
+  // clears: clearing[c] from the cycle after the rise, 124 cycles per queued
+  // channel, not counting the cycles that a clear waits for a record walk
   logic [7:0] clear_expected = '0;
   int         clear_run = 0;
   int         clear_rises = 0;
+  int         clear_held_cycles = 0;
 
   always @(posedge clk) begin
     if (checking) begin
@@ -369,7 +435,11 @@ module foa_averager_tb;
       clear_expected = cfg_chan_en & ~enable_seen;
       clear_rises += $countones(cfg_chan_en & ~enable_seen & ~clearing);
       if (clearing != '0) begin
-        clear_run++;
+        if (u_history.clear_busy) begin
+          clear_run++;
+        end else begin
+          clear_held_cycles++;
+        end
       end else if (clear_run != 0) begin
         if (clear_run != CLEAR_WORDS * clear_rises) begin
           report($sformatf("clear took %0d cycles for %0d channels", clear_run, clear_rises));
@@ -445,10 +515,23 @@ module foa_averager_tb;
   task automatic tick();
     @(negedge clk);
     drop_valid = 1'b0;
+    dispatch_valid = '0;
 
     for (int e = 0; e < ENGINES; e++) begin
       if (release_seen[e]) begin
         hold_valid[e] = 1'b0;
+      end
+      if (engine_wait[e] > 0) begin
+        engine_wait[e]--;
+      end
+      if (engine_loaded[e] && !hold_valid[e] && engine_wait[e] == 0) begin
+        hold_valid[e] = 1'b1;
+        hold_sums[e] = engine_sums[e];
+        hold_exponent[e] = engine_exponent[e];
+        hold_channel[e] = engine_channel[e];
+        hold_stage[e] = engine_stage[e];
+        hold_epoch[e] = engine_epoch[e];
+        engine_loaded[e] = 1'b0;
       end
     end
 
@@ -474,12 +557,22 @@ module foa_averager_tb;
     $fatal(1, "averager bench stopped");
   endtask
 
+  function automatic bit engines_empty();
+    for (int e = 0; e < ENGINES; e++) begin
+      if (engine_loaded[e]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   task automatic barrier();
     int guard = 0;
     int quiet = 0;
     while (quiet < 3) begin
       tick();
-      quiet = (hold_valid == '0 && clearing == '0 && u_averager.state == u_averager.IDLE) ? quiet + 1 : 0;
+      quiet = (hold_valid == '0 && engines_empty() && clearing == '0 && u_averager.state == u_averager.IDLE)
+              ? quiet + 1 : 0;
       guard++;
       if (guard > 200000) begin
         fail_now("barrier never reached");
@@ -514,6 +607,8 @@ module foa_averager_tb;
     logic [47:0] sums [8];
     logic [63:0] word;
     int key;
+    int headers_before [CHANNELS];
+    int kicked;
     int resets;
     int frames_low;
     int frames_high;
@@ -609,25 +704,27 @@ module foa_averager_tb;
           if (update != 0) begin
             frames_high += repeat_count;
           end
+          engine = engine % ENGINES;
           for (int r = 0; r < repeat_count; r++) begin
             guard = 0;
-            while (hold_valid[engine]
-                   || (hold_valid[1 - engine] && hold_channel[1 - engine] == 3'(channel)
-                       && hold_stage[1 - engine] == 3'(stage))) begin
+            while (engine_loaded[engine]) begin
               tick();
               guard++;
               if (guard > 100000) begin
-                fail_now("band unit stand-in never freed");
+                fail_now("engine stand-in never freed");
               end
             end
-            hold_valid[engine] = 1'b1;
+            dispatch_valid[engine] = 1'b1;
+            engine_loaded[engine] = 1'b1;
+            engine_wait[engine] = 1;
             for (int j = 0; j < 8; j++) begin
-              hold_sums[engine][48*j +: 48] = sums[j];
+              engine_sums[engine][48*j +: 48] = sums[j];
             end
-            hold_exponent[engine] = 4'(exponent);
-            hold_channel[engine] = 3'(channel);
-            hold_stage[engine] = 3'(stage);
-            hold_epoch[engine] = chan_epoch[channel] ^ stale[0];
+            engine_exponent[engine] = 4'(exponent);
+            engine_channel[engine] = 3'(channel);
+            engine_stage[engine] = 3'(stage);
+            engine_epoch[engine] = chan_epoch[channel] ^ stale[0];
+            headers_before[channel] = headers_seen[channel];
             tick();
           end
         end
@@ -641,12 +738,39 @@ module foa_averager_tb;
           tick();
         end
 
+        // a delay after the header of the channel's last frame's record, the
+        // enable of the kicked channel drops, and rises again a cycle later if
+        // the third field is 1
+        "H": begin
+          void'($fscanf(fd, "%d %d %d %d", channel, delay, count, kicked));
+          guard = 0;
+          while (headers_seen[channel] == headers_before[channel]) begin
+            tick();
+            guard++;
+            if (guard > 100000) begin
+              fail_now($sformatf("no record header of channel %0d", channel));
+            end
+          end
+          repeat (delay) tick();
+          cfg_chan_en[kicked] = 1'b0;
+          tick();
+          if (count != 0) begin
+            cfg_chan_en[kicked] = 1'b1;
+            tick();
+          end
+        end
+
         "X": begin
           void'($fscanf(fd, "%d", delay));
           repeat (delay) tick();
           checking = 1'b0;
           rst_n = 1'b0;
           hold_valid = '0;
+          for (int e = 0; e < ENGINES; e++) begin
+            engine_loaded[e] = 1'b0;
+            engine_wait[e] = 0;
+          end
+          dispatch_order.delete();
           cfg_chan_en = '0;
           cfg_lin_log2 = '0;
           cfg_exp_shift = '0;
@@ -708,11 +832,13 @@ module foa_averager_tb;
       report($sformatf("%0d frames updated the averages, expected %0d to %0d",
                        frames_updated, frames_low, frames_high));
     end
+    $display("engines %0d, frames released out of dispatch order %0d", ENGINES, frames_reordered);
     $display("records %0d, frames updated %0d (stages %0d %0d %0d %0d %0d)", records_seen, frames_updated,
              stage_frames[0], stage_frames[1], stage_frames[2], stage_frames[3], stage_frames[4]);
     $display("frames discarded at the take %0d, dropped mid-walk %0d, main resets %0d",
              frames_discarded, frames_abandoned, resets);
-    $display("cycles a frame waited for record room %0d", room_waits);
+    $display("cycles a frame waited for record room %0d, cycles a clear waited for a record walk %0d",
+             room_waits, clear_held_cycles);
     $display("history grants: decimator %0d, averager %0d, in %0d cycles", dec_grants, avg_grants, cycle);
     if (clean_frames > 0) begin
       $display("averager cycles per undisturbed frame: mean %0d, longest %0d, over %0d frames",

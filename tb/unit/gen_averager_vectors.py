@@ -15,6 +15,9 @@ import foa_model as model
 DEFAULT_DIRECTORY = os.path.join(ROOT, "tests", "cases", "unit", "averager")
 FULL_SUM = (1 << model.SUM_BITS) - 1
 
+# frames go to engines 0 to 2 in turn, and the bench takes the number modulo its ENGINES
+ENGINE_CHOICES = 3
+
 
 class Script:
     """Commands for the bench, with the model run alongside."""
@@ -70,8 +73,10 @@ class Script:
         return sums
 
     def frame(self, channel, stage, sums=None, exponent=None, stale=False, repeat=1,
-              either=False):
+              either=False, engine=None):
         """One frame, repeated; its records are listed ahead of it."""
+        if engine is not None:
+            self.engine = engine
         if sums is None:
             sums = self.random_sums()
         if exponent is None:
@@ -94,7 +99,7 @@ class Script:
         self.lines.append("F %d %d %d %d %d %d %d %s" % (
             self.engine, channel, stage, int(stale), exponent, flag, repeat,
             " ".join("%012x" % a for a in sums)))
-        self.engine ^= 1
+        self.engine = (self.engine + 1) % ENGINE_CHOICES
 
     def kick(self, channel, stage, delay, again=None):
         """A frame, then the channel's enable drops for a cycle after delay cycles."""
@@ -108,6 +113,25 @@ class Script:
         if again is not None:
             self.lines.append("K %d %d" % (channel, again))
         self.reset_channel(channel)
+        self.barrier()
+
+    def kick_record(self, channel, stage, delay, again=True, kicked=None):
+        """A frame that ends a record, then the enable of the kicked channel
+        (its own by default) drops for a cycle, or stays low, delay cycles
+        after the record's header."""
+        if kicked is None:
+            kicked = channel
+        averager = self.averagers[(channel, stage)]
+        m = self.lin_log2[stage]
+        fresh = averager.lin_log2 is not None and averager.lin_log2 != m
+        assert (0 if fresh else averager.count) + 1 == (1 << m), "kicked frame would not end a record"
+        self.barrier()
+        self.frame(channel, stage)
+        self.lines.append("H %d %d %d %d" % (channel, delay, int(again), kicked))
+        if again:
+            self.reset_channel(kicked)
+        else:
+            self.enabled &= ~(1 << kicked)
         self.barrier()
 
     def reset(self, channel, stage, delay):
@@ -129,6 +153,9 @@ class Script:
 
     def stall(self, cycles):
         self.lines.append("S %d" % cycles)
+
+    def wait(self, cycles):
+        self.lines.append("W %d" % cycles)
 
     def text(self, corrupt):
         lines = list(self.lines) + ["Q"]
@@ -206,6 +233,51 @@ def main_script(seed):
     script.kick(6, 4, 30, again=15)
     for _ in range(4):
         script.frame(6, 4)
+
+    # disable, or disable and enable, once a record's header has gone out: the
+    # record is completed from the averages as they stood and counts as a
+    # frame, and the next enable starts from cleared averages
+    script.barrier()
+    script.configure([1, 2, 2, 2, 2], [5, 3, 3, 15, 1])
+    for delay in (0, 1, 4, 9, 20, 40, 60, 80, 100, 125, 200):
+        script.frame(6, 0)
+        script.frame(rng.randrange(6), rng.randrange(model.STAGES))
+        script.kick_record(6, 0, delay)
+        for _ in range(2):
+            script.frame(6, 0)
+            script.frame(6, 1)
+    for delay in (3, 70):
+        while script.averagers[(1, 1)].count + 1 < 4:
+            script.frame(1, 1)
+        script.kick_record(1, 1, delay, again=False)
+        script.frame(1, 1)
+        script.enable(0xFF)
+        for _ in range(4):
+            script.frame(1, 1)
+
+    # another channel enabled again during a record walk is cleared at once
+    for delay in (2, 50):
+        script.frame(6, 0)
+        script.frame(2, 4)
+        script.kick_record(6, 0, delay, kicked=2)
+        for _ in range(4):
+            script.frame(2, 4)
+            script.frame(6, 0)
+
+    # frames behind a full output: one engine holds a frame and has the next
+    # inside it while the other holds a later one, so the averager must wait
+    # for the first engine
+    script.barrier()
+    script.configure([0, 2, 2, 2, 2], [4, 3, 3, 15, 1])
+    orders = (((6, 0, 0), (6, 0, 1), (6, 0, 0), (6, 0, 0), (6, 0, 1), (6, 0, 1)),
+              ((6, 0, 0), (6, 0, 1), (5, 2, 1), (5, 2, 1), (5, 2, 0), (6, 0, 0)))
+    for _ in range(2):
+        for frames in orders:
+            script.barrier()
+            script.wait(100)
+            script.stall(1000)
+            for channel, stage, engine in frames:
+                script.frame(channel, stage, engine=engine)
 
     # main reset in the middle of a frame and of decimator traffic, then
     # frames straight after the configuration returns
