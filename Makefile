@@ -27,6 +27,7 @@ include formal_mutants.mk
 include unit.mk
 include eco.mk
 include fast.mk
+include sequence.mk
 include flow/fast_layout.mk
 include flow/clock_picture.mk
 include flow/eco_layout.mk

@@ -8,8 +8,8 @@ SIGNOFF_OUT ?= build/signoff
 # Each step runs in turn, and the first that fails ends the run. The
 # 122.88 MHz grade's flow and checks (fast-ci) run beside them, once the
 # base's floorplan, whose pins and unit areas the grade takes, is made.
-CI_STEPS := model-checks signoff-function unit-bench unit-bench-faults check-floorplan signoff-early eco signoff-layout \
-  base-def-check base-def-check-fault equiv-ci eco-ci \
+CI_STEPS := model-checks signoff-function unit-bench unit-bench-faults sequence-bench check-floorplan signoff-early eco \
+  signoff-layout equiv-ci eco-ci \
   gated-share xstate status-reset scan-shift power-sources-check sram-reads check-faults-fast power-table-cases
 FAST_CI_LOG ?= build/fast_ci.log
 
@@ -59,9 +59,10 @@ signoff-layout: $(FINAL_ODB)
 equiv-ci: $(FINAL_ODB)
 	$(MAKE) -f tools/equiv.mk equiv NETLIST=$(BUILD_DIR)/final.v
 
-# The chip holds the 110.592 MHz base and its metal-only ECO edits it, so
-# the base's final DEF must stay byte for byte that of the release 1.3
-# record (run r28). The fault check damages one byte of a copy.
+# Release 1.4 held the base's final DEF byte for byte to that of the release
+# 1.3 record (run r28). The base is laid out anew since, so these targets run
+# at commit 6aefa2f and are in neither CI nor make signoff. The fault check
+# damages one byte of a copy.
 BASE_DEF_SHA256 := 09978be8eab86fda16ad472f73e98c5c34ceaf24209b9b408c05cfb9b8d8e0f7
 BASE_DEF_FAULT_DIR ?= build/checks_faults/base_def
 
@@ -131,7 +132,6 @@ sram-reads: $(BUILD_DIR)/final.v scripts/check_sram_reads.py
 SIGNOFF_RECORD ?=
 
 signoff: $(BUILD_DIR)/final.gds handoff-set
-	$(MAKE) base-def-check base-def-check-fault
 	$(MAKE) -j 2 signoff-run density-check
 	$(MAKE) -j 2 signoff-base-checks signoff-eco-run
 	$(MAKE) -j 1 eco-checks

@@ -121,7 +121,7 @@ fast-sram-reads: fast-route
 # through detailed routing, its place in the chip, early sign-off, bench,
 # layout sign-off, equivalence, clocks and spare pins.
 FAST_CI_STEPS := fast-route fast-same-place fast-same-place-fault fast-check-floorplan fast-signoff-early \
-  fast-function fast-stagger fast-stagger-fault fast-signoff-layout fast-equiv fast-clock-report \
+  fast-function fast-stagger fast-stagger-fault sequence-bench-grade fast-signoff-layout fast-equiv fast-clock-report \
   fast-spare-access fast-spare-access-fault fast-sram-reads
 
 .PHONY: fast-ci fast-status-reset fast-sram-reads

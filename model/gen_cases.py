@@ -831,6 +831,243 @@ def build_reset_sweep(rng):
     return case
 
 
+# parameters of the sequence testbench's runs
+STALL_START = 5
+STALL_LENGTH = 6
+FIRST_SAMPLES = 20
+EPISODES = 21
+EPISODE_COUNT = 22
+CADENCE = 23
+NO_ENTRY = 0xFFFF
+
+# A CHAN_EN write lands in the main domain within about a microsecond, so no
+# sample of a channel that it enables is due within ENABLE_GUARD cycles of the
+# write. Its clear then holds smp_ready low for up to CLEAR_CYCLES a channel,
+# plus two frame loads, and samples queue behind it in the source.
+ENABLE_GUARD = 300
+CLEAR_CYCLES = 130
+LOAD_CYCLES = 256
+QUEUE_CYCLES = 24
+EDGE_CYCLES = 40
+
+
+def sample_times(offsets, first, periods):
+    """(cycle from the release, channel) of every sample, in the order the source plays them"""
+    return sorted((slot(p, offsets[c]), c) for p in range(first, first + periods) for c in offsets)
+
+
+def first_periods(times, write, channels):
+    """Period of the first sample of each channel that the write enables, or None.
+
+    The frame counts start from the period in which that sample is presented. We
+    take the latest presentation that the clear and the queue in front of it
+    allow, and refuse a write after which it could fall in another period than
+    its due time, or too near a period's end to be sure.
+    """
+    if any(c in channels and abs(cycle - write) <= ENABLE_GUARD for cycle, c in times):
+        return None
+    clear_end = write + ENABLE_GUARD + CLEAR_CYCLES * len(channels) + LOAD_CYCLES
+    free = 0
+    found = {}
+    for cycle, c in times:
+        presented = max(cycle, free)
+        taken = clear_end if write <= presented < clear_end else presented
+        free = taken + QUEUE_CYCLES
+        if c in channels and c not in found and cycle > write:
+            if presented // PERIOD != cycle // PERIOD or presented % PERIOD > PERIOD - EDGE_CYCLES:
+                return None
+            found[c] = cycle // PERIOD
+    assert len(found) == len(channels), "a channel enabled at %d gets no sample" % write
+    return found
+
+
+def enable_phase_case(rng, name, description, cfg, offsets, periods, enables):
+    """Every channel of offsets gives a sample each period from the first enable on.
+
+    enables: [(period, offset, channels)]. Samples of a channel before its enable
+    are taken and discarded. The records follow from each channel's first sample.
+    """
+    case = Case(name, description)
+    first = enables[0][0]
+    times = sample_times(offsets, first, periods)
+    signals = {c: signal(rng, periods) for c in offsets}
+    starts = {}
+    table = []
+    mask = 0
+    for period, offset, channels in enables:
+        found = first_periods(times, slot(period, offset), channels)
+        assert found is not None, "%s: the enable at %d + %d is ambiguous" % (name, period, offset)
+        for c in sorted(channels):
+            mask |= 1 << c
+            starts[c] = found[c]
+            table.append(c | found[c] << 8)
+        case.config(mask, cfg, period=period, offset=offset)
+    samples = [(cycle - slot(first), c, signals[c][cycle // PERIOD - first]) for cycle, c in times]
+    case.block(samples, period=first, offset=0)
+    inputs = {c: signals[c][starts[c] - first:] for c in starts}
+    case.strict_set(inputs, cfg, starts)
+    case.table_param(FIRST_SAMPLES, table + [NO_ENTRY])
+    case.params[CADENCE] = PERIOD
+    case.watchdog = watchdog_for(slot(first + periods) + 40000)
+    return case
+
+
+def random_pair_enables(rng, offsets, first, periods):
+    """Pairs 0-1, 2-3, 4-5 and 6-7 enabled 5 to 15 periods apart, each at a random point of
+    its period, drawn again where its first samples would be ambiguous."""
+    times = sample_times(offsets, first, periods)
+    enables = []
+    period = first
+    for pair in range(model.CHANNELS // 2):
+        channels = {2 * pair, 2 * pair + 1}
+        while True:
+            offset = rng.randrange(PERIOD)
+            if first_periods(times, slot(period, offset), channels) is not None:
+                break
+        enables.append((period, offset, channels))
+        period += rng.randint(5, 15)
+    return enables
+
+
+ENABLE_PHASE_CFG = [(2, 0, 0)] * 5
+
+# CHAN_EN writes of the directed run, in cycles of period 24, which reach the main
+# domain about 20 cycles later
+DIRECTED_WRITES = (130, 1390)
+
+
+def build_enable_phase_spread(rng):
+    offsets = {c: scaled(95 + 270 * c) for c in range(model.CHANNELS)}
+    periods = 200
+    return enable_phase_case(rng, "enable_phase_spread", "pairs enabled 5 to 15 periods apart at random "
+                             "points, samples spread over the period, hop 4 on every stage",
+                             ENABLE_PHASE_CFG, offsets, periods, random_pair_enables(rng, offsets, 1, periods))
+
+
+def build_enable_phase_bunched(rng):
+    offsets = {c: scaled(1084) for c in range(model.CHANNELS)}
+    periods = 160
+    return enable_phase_case(rng, "enable_phase_bunched", "pairs enabled 5 to 15 periods apart at random "
+                             "points, eight samples back to back, hop 4 on every stage",
+                             ENABLE_PHASE_CFG, offsets, periods, random_pair_enables(rng, offsets, 1, periods))
+
+
+def build_enable_phase_directed(rng):
+    # Channel 0's enable lands before its sample of period 24 and channel 1's after
+    # its own, so channel 1 starts counting one period later.
+    offsets = {c: scaled(1084) for c in (0, 1)}
+    enables = [(24, scaled(DIRECTED_WRITES[0]), {0}), (24, scaled(DIRECTED_WRITES[1]), {1})]
+    return enable_phase_case(rng, "enable_phase_directed", "channel 0 enabled early in period 24 and "
+                             "channel 1 late in it, samples back to back, hop 8 on every stage",
+                             [(3, 0, 0)] * 5, offsets, 64, enables)
+
+
+# Two CHAN_EN writes closer than a configuration round trip (about 240 ns) can
+# reach the main domain as the second alone, so the enable after a disable waits
+# WRITE_GAP clk_reg cycles.
+WRITE_GAP = 16
+
+# Cycles from the sample that raises a frame's request to its record's header on
+# res_data (1,099 on the RTL), and the point of the period that the writes after
+# the header aim at, far from its ends.
+RECORD_LATENCY = 1100
+TRIGGER_POINT = 800
+ENABLE_LEAD = ENABLE_GUARD + 100
+
+
+def record_toggle_case(rng, name, description, reenable):
+    """Channel 6 at hop 4 in stage 0, disabled (and enabled again) while a record is leaving.
+
+    Each episode is a block whose last sample raises the request of the frame
+    whose record sets off the writes, and a strict set from a clean enable. The
+    next block starts a hop of periods after the period of the writes, so that
+    its frames are the same whether the counts load at the re-enable or at the
+    first sample.
+    """
+    case = Case(name, description)
+    channel = 6
+    cfg = [(2, 0, 13)] + [(8, 0, 0)] * 4
+    spacing = scaled(1500)
+    hop = 1 << cfg[0][0]
+    triggers = [(11, 0), (3, 10), (3, 20)] + ([None] if reenable else [])
+    writes = [0, 1 << channel] if reenable else [0]
+    period = 1
+    table = []
+    episodes = []
+    for index, (number, delay) in enumerate(trigger or (3, 0) for trigger in triggers):
+        count = period % model.FRAME
+        requests = 0
+        samples = 0
+        while requests <= number:
+            count = (count + 1) % model.FRAME
+            samples += 1
+            requests += count % hop == model.hop_phase(channel, hop)
+        # An enable lands in the period of the first sample, which rules the
+        # frame counts however they are loaded.
+        offset = (TRIGGER_POINT - spacing * (samples - 1) - RECORD_LATENCY - delay) % PERIOD
+        if offset > PERIOD - EDGE_CYCLES:
+            offset -= PERIOD
+        offset = max(offset, ENABLE_LEAD + EDGE_CYCLES)
+        first = slot(period, offset)
+
+        config = NO_ENTRY
+        if index == 0 or not reenable:
+            config = case.config(1 << channel, cfg, period=period, offset=offset - ENABLE_LEAD)
+        values = signal(rng, samples)
+        case.block([(spacing * j, channel, v) for j, v in enumerate(values)], period=period, offset=offset)
+        case.strict_set({channel: values}, cfg, {channel: period})
+        table.append(channel | period << 8)
+        if triggers[index]:
+            episodes += [config, number | channel << 16, delay, WRITE_GAP,
+                         len(writes) | sum(w << (8 + 8 * i) for i, w in enumerate(writes))]
+        else:
+            episodes += [config, NO_ENTRY, 0, 0, 0]
+        period = (first + spacing * (samples - 1) + RECORD_LATENCY + delay) // PERIOD + hop
+    case.table_param(FIRST_SAMPLES, table + [NO_ENTRY])
+    case.table_param(EPISODES, episodes)
+    case.params[EPISODE_COUNT] = len(triggers)
+    case.params[CADENCE] = PERIOD
+    case.watchdog = watchdog_for(slot(period) + 40000)
+    return case
+
+
+def build_reenable_in_record(rng):
+    return record_toggle_case(rng, "reenable_in_record", "channel 6 disabled and enabled again while "
+                              "its record leaves, at three delays after the header", True)
+
+
+def build_disable_in_record(rng):
+    return record_toggle_case(rng, "disable_in_record", "channel 6 disabled while its record leaves, "
+                              "at three delays after the header", False)
+
+
+def build_stall_order(rng):
+    # The stall holds the records of frames 2 and 3 in the FIFO. Frames 4 and 6 then
+    # wait in the band units, 5 and 7 in their engines before the split, and the
+    # stall ends long before frame 8's request, so that no frame is dropped.
+    case = Case("stall_order", "channel 6 alone at hop 4, a result stall that holds four frames "
+                "in the engines and band units")
+    channel = 6
+    cfg = [(2, 0, 4)] + [(8, 0, 0)] * 4
+    spacing = scaled(1892)
+    period = 1
+    count = 60
+    values = signal(rng, count)
+    hop = 1 << cfg[0][0]
+    requests = [spacing * j for j in range(count)
+                if (period + j + 1) % hop == model.hop_phase(channel, hop)]
+    case.config(1 << channel, cfg, period=period)
+    case.block([(spacing * j, channel, v) for j, v in enumerate(values)], period=period)
+    case.strict_set({channel: values}, cfg, {channel: period})
+    case.table_param(FIRST_SAMPLES, [channel | period << 8, NO_ENTRY])
+    case.params[STALL_START] = requests[2] + 500
+    case.params[STALL_LENGTH] = requests[7] + 3000 - case.params[STALL_START]
+    assert requests[8] - requests[7] > 3000 + 3000
+    case.params[CADENCE] = PERIOD
+    case.watchdog = watchdog_for(slot(period, BLOCK_OFFSET) + spacing * count + 40000)
+    return case
+
+
 BUILDERS = [
     ("workload", build_workload),
     ("idle", build_idle),
@@ -851,6 +1088,17 @@ GRADE_BUILDERS = [
     ("staggered_rated", build_staggered_rated),
 ]
 
+# runs of the sequence testbench, in both grades, with seeds of their own
+SEQUENCE_BUILDERS = [
+    ("enable_phase_spread", build_enable_phase_spread),
+    ("enable_phase_bunched", build_enable_phase_bunched),
+    ("enable_phase_directed", build_enable_phase_directed),
+    ("reenable_in_record", build_reenable_in_record),
+    ("disable_in_record", build_disable_in_record),
+    ("stall_order", build_stall_order),
+]
+SEQUENCE_SEED_BASE = 50
+
 
 def main():
     global PERIOD, GENERATOR
@@ -861,17 +1109,18 @@ def main():
     parser.add_argument("--cadence", type=int, default=BASE_PERIOD, help="clock cycles in one sample period")
     args = parser.parse_args()
 
-    builders = BUILDERS
+    builders = list(enumerate(BUILDERS))
     output = args.output or DEFAULT_OUTPUT
     if args.cadence != BASE_PERIOD:
         PERIOD = args.cadence
         GENERATOR = "model/gen_cases.py --cadence %d" % args.cadence
-        builders = BUILDERS + GRADE_BUILDERS
+        builders += list(enumerate(GRADE_BUILDERS, len(BUILDERS)))
         output = args.output or GRADE_OUTPUT
+    builders += list(enumerate(SEQUENCE_BUILDERS, SEQUENCE_SEED_BASE))
 
     os.makedirs(output, exist_ok=True)
     total = 0
-    for index, (name, build) in enumerate(builders):
+    for index, (name, build) in builders:
         if args.only and args.only != name:
             continue
         rng = random.Random(args.seed * 100 + index)

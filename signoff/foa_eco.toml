@@ -86,6 +86,13 @@ to_ns = "${power_run}_end_ns"
 [decks]
 extra_rules = false
 
+# The sequence runs: enables at chosen points of the period, a disable while
+# a record comes out, and a long result stall (make sequence-bench).
+[[extra_bench]]
+top = "foa_sequence_tb"
+files = ["build/eco/tb/foa_tb_source.sv", "build/eco/tb/foa_tb_checker.sv", "tb/foa_sequence_tb.sv"]
+plusargs = ["+test=enable_phase_spread", "+test=enable_phase_bunched", "+test=enable_phase_directed", "+test=reenable_in_record", "+test=disable_in_record", "+test=stall_order"]
+
 [files]
 synth = "build/eco/1_synth.v"
 def = "$eco_layout/final.def"

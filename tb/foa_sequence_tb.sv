@@ -1,0 +1,593 @@
+`timescale 1ns/1ps
+// Muroran-FOA sequence testbench: enables, disables and stalls at chosen moments, one run per +test=NAME
+module foa_sequence_tb #(
+  parameter int ENGINES = 2
+);
+
+  localparam int CASE_WORDS = 1 << 17;
+  localparam int PARAM_BASE = 8;
+  localparam int CONFIG_BASE = 'h20;
+  localparam int CONFIG_WORDS = 8;
+  localparam int BLOCK_BASE = 'h120;
+  localparam int BLOCK_WORDS = 4;
+  localparam int SET_BASE = 'h200;
+  localparam int SET_WORDS = 48;
+  localparam logic [63:0] MAGIC = 64'h464F4142454E4348;
+  localparam longint NO_ENTRY = 'hFFFF;
+
+  // case parameters
+  localparam int STALL_START = 5;
+  localparam int STALL_LENGTH = 6;
+  localparam int FIRST_SAMPLES = 20;
+  localparam int EPISODES = 21;
+  localparam int EPISODE_COUNT = 22;
+  localparam int CADENCE = 23;
+
+  localparam real REG_PERIOD_NS = 20.833;
+  localparam real RESET_NS = 100.0;
+  // The period counter starts a few cycles after the bench's count, so a first
+  // sample this near a period boundary has no certain period.
+  localparam int EDGE_MARGIN = 20;
+  localparam int RECORD_WAIT = 60000;
+
+  localparam logic [7:0] ID = 8'h00;
+  localparam logic [7:0] CHAN_EN = 8'h04;
+  localparam logic [7:0] STAGE_CFG = 8'h10;
+  localparam logic [7:0] DROPS = 8'h28;
+  localparam logic [7:0] FRAMES = 8'h40;
+
+  // run settings, case file and clocks
+  string test_name;
+  string case_folder;
+  int period;
+  real clk_period_ns;
+  logic [63:0] case_words [CASE_WORDS];
+  logic clk = 1'b0;
+  logic clk_reg = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "none";
+    end
+    if (!$value$plusargs("cases=%s", case_folder)) begin
+      case_folder = "tests/cases/bench/";
+    end
+    if (!$value$plusargs("period=%d", period)) begin
+      period = 2160;
+    end
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
+      clk_period_ns = 9.042;
+    end
+    $readmemh({case_folder, test_name, ".hex"}, case_words);
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.1;
+    forever #(REG_PERIOD_NS / 2.0) clk_reg = ~clk_reg;
+  end
+
+  function automatic longint param(input int index);
+    return longint'(case_words[PARAM_BASE + index]);
+  endfunction
+
+  // design
+  logic        rst_n = 1'b1;
+  logic        rst_reg_n = 1'b1;
+  logic        smp_valid;
+  logic        smp_ready;
+  logic [26:0] smp_data;
+  logic        res_valid;
+  logic        res_ready;
+  logic        res_last;
+  logic [63:0] res_data;
+  logic        reg_req = 1'b0;
+  logic        reg_we = 1'b0;
+  logic [7:0]  reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        reg_irq;
+  logic [7:0]  scan_out;
+
+  foa #(
+    .ENGINES (ENGINES)
+  ) dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clk_reg   (clk_reg),
+    .rst_reg_n (rst_reg_n),
+    .smp_valid (smp_valid),
+    .smp_ready (smp_ready),
+    .smp_data  (smp_data),
+    .res_valid (res_valid),
+    .res_ready (res_ready),
+    .res_last  (res_last),
+    .res_data  (res_data),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata),
+    .reg_irq   (reg_irq),
+    .scan_en   (1'b0),
+    .test_mode (1'b0),
+    .scan_in   (8'd0),
+    .scan_out  (scan_out)
+  );
+
+  // sample source and record checker of the top-level testbench
+  logic         source_start = 1'b0;
+  logic [31:0]  source_first = '0;
+  logic [31:0]  source_count = '0;
+  logic         source_busy;
+  logic         checker_armed = 1'b0;
+  logic         checker_finish = 1'b0;
+  logic         stall;
+  logic [63:0]  channel_sets = '0;
+  logic [7:0]   restart = '0;
+  logic [7:0]   checker_done;
+  logic [31:0]  checker_errors;
+  logic [31:0]  checker_records;
+
+  foa_tb_source #(
+    .CASE_WORDS (CASE_WORDS)
+  ) u_source (
+    .clk           (clk),
+    .start         (source_start),
+    .abort         (1'b0),
+    .first         (source_first),
+    .count         (source_count),
+    .lateness_from (32'd0),
+    .busy          (source_busy),
+    .accepted      (),
+    .max_lateness  (),
+    .stall_cycles  (),
+    .smp_valid     (smp_valid),
+    .smp_ready     (smp_ready),
+    .smp_data      (smp_data)
+  );
+
+  foa_tb_checker #(
+    .CASE_WORDS (CASE_WORDS)
+  ) u_checker (
+    .clk               (clk),
+    .armed             (checker_armed),
+    .flush             (1'b0),
+    .forbid            (1'b0),
+    .ready_random      (1'b0),
+    .stall             (stall),
+    .channel_sets      (channel_sets),
+    .restart           (restart),
+    .measure           (1'b0),
+    .finish            (checker_finish),
+    .res_valid         (res_valid),
+    .res_last          (res_last),
+    .res_data          (res_data),
+    .res_ready         (res_ready),
+    .done              (checker_done),
+    .errors            (checker_errors),
+    .records           (checker_records),
+    .matched_by_stage  (),
+    .missing_by_stage  (),
+    .reported_by_stage ()
+  );
+
+  // errors
+  int errors = 0;
+  bit finishing = 1'b0;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 30) begin
+      $display("BENCH FAIL: %s (at %0t)", message, $realtime);
+    end
+  endfunction
+
+  // time
+  longint cycle = 0;
+  longint release_cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  function automatic longint since_release();
+    return cycle - release_cycle;
+  endfunction
+
+  function automatic longint slot(input longint number, input longint offset);
+    return number * period + offset;
+  endfunction
+
+  task automatic wait_cycles(input longint count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_until(input longint target);
+    while (since_release() < target) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // register port host, with reg_req low for one cycle between accesses
+  logic [7:0] shadow_chan_en = '0;
+  logic [7:0] awaiting = '0;
+
+  task automatic reg_access(input logic write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] result);
+    @(negedge clk_reg);
+    reg_req <= 1'b1;
+    reg_we <= write;
+    reg_addr <= address;
+    reg_wdata <= data;
+    do begin
+      @(negedge clk_reg);
+    end while (!reg_ack);
+    result = reg_rdata;
+    reg_req <= 1'b0;
+    reg_we <= 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, address, data, unused);
+    if (address == CHAN_EN) begin
+      awaiting = (awaiting | (data[7:0] & ~shadow_chan_en)) & data[7:0];
+      shadow_chan_en = data[7:0];
+    end
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] data);
+    reg_access(1'b0, address, 32'd0, data);
+  endtask
+
+  // First sample of each enable against the period that the case expects. The
+  // case's table holds {period, channel} in the order of the enables, and ends
+  // at channel 8'hFF.
+  int enables_seen [8] = '{default: 0};
+  int first_samples = 0;
+  logic held = 1'b0;
+
+  function automatic longint expected_period(input int channel, input int enable);
+    logic [63:0] entry;
+    int seen;
+    seen = 0;
+    for (int index = 0; index < 64; index++) begin
+      entry = case_words[param(FIRST_SAMPLES) + index];
+      if (entry[7:0] == 8'hFF) begin
+        break;
+      end
+      if (int'(entry[7:0]) == channel) begin
+        if (seen == enable) begin
+          return longint'(entry[23:8]);
+        end
+        seen++;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int table_length();
+    for (int index = 0; index < 64; index++) begin
+      if (case_words[param(FIRST_SAMPLES) + index][7:0] == 8'hFF) begin
+        return index;
+      end
+    end
+    return 64;
+  endfunction
+
+  function automatic void check_first_sample(input int channel);
+    longint number;
+    longint offset;
+    longint expected;
+    number = since_release() / period;
+    offset = since_release() % period;
+    expected = expected_period(channel, enables_seen[channel]);
+    awaiting[channel] = 1'b0;
+    enables_seen[channel]++;
+    first_samples++;
+    if (expected < 0) begin
+      fail($sformatf("channel %0d: the case names no first sample for its enable number %0d", channel,
+                     enables_seen[channel]));
+    end else if (offset < EDGE_MARGIN || offset > period - EDGE_MARGIN) begin
+      fail($sformatf("channel %0d: first sample presented %0d cycles into period %0d, too near its edge",
+                     channel, offset, number));
+    end else if (number != expected) begin
+      fail($sformatf("channel %0d: first sample presented in period %0d, the case expects %0d",
+                     channel, number, expected));
+    end
+  endfunction
+
+  longint samples_taken = 0;
+
+  always @(posedge clk) begin
+    if (smp_valid && !held && awaiting[smp_data[26:24]]) begin
+      check_first_sample(int'(smp_data[26:24]));
+    end
+    held <= smp_valid && !smp_ready;
+    if (smp_valid && smp_ready) begin
+      samples_taken++;
+    end
+  end
+
+  // frames that the records carried, and the header now on res_data
+  longint carried [5] = '{default: 0};
+  int word_index = 0;
+
+  always @(posedge clk) begin
+    if (res_valid && res_ready) begin
+      if (word_index == 0 && res_data[6:4] < 3'd5) begin
+        carried[res_data[6:4]] += longint'(res_data[39:24]);
+      end
+      word_index <= res_last ? 0 : word_index + 1;
+    end
+  end
+
+  // waits while the block plays and then at most RECORD_WAIT cycles
+  task automatic await_header(input logic [2:0] channel, input logic [2:0] stage, input logic [15:0] number);
+    longint waited;
+    waited = 0;
+    while (!(res_valid && word_index == 0 && res_data[2:0] == channel && res_data[6:4] == stage
+             && res_data[23:8] == number) && waited < RECORD_WAIT) begin
+      @(posedge clk);
+      if (!source_busy) begin
+        waited++;
+      end
+    end
+    if (waited >= RECORD_WAIT) begin
+      fail($sformatf("no header of ch %0d stage %0d record %0d came", channel, stage, number));
+    end
+  endtask
+
+  // result stall window, in cycles of the bench's count
+  longint stall_from = 0;
+  longint stall_to = 0;
+
+  always @(posedge clk) begin
+    stall <= cycle >= stall_from && cycle < stall_to;
+  end
+
+  // configurations, blocks and checker bindings
+  function automatic longint block_due(input int index);
+    return slot(longint'(case_words[BLOCK_BASE + index * BLOCK_WORDS + 2]),
+                longint'(case_words[BLOCK_BASE + index * BLOCK_WORDS + 3]));
+  endfunction
+
+  function automatic logic [7:0] set_mask(input int set);
+    return case_words[SET_BASE + set * SET_WORDS + 1][7:0];
+  endfunction
+
+  // The cases keep the stage settings of their first configuration, which
+  // power_up writes, so a configuration here is its CHAN_EN write alone.
+  task automatic apply_config(input int index);
+    int entry;
+    longint due;
+    entry = CONFIG_BASE + index * CONFIG_WORDS;
+    due = slot(longint'(case_words[entry + 6]), longint'(case_words[entry + 7]));
+    if (since_release() > due) begin
+      fail($sformatf("configuration %0d is due at cycle %0d, the run is at %0d", index, due, since_release()));
+    end
+    wait_until(due);
+    reg_write(CHAN_EN, case_words[entry][31:0]);
+  endtask
+
+  task automatic bind_channels(input logic [7:0] mask, input int set);
+    @(negedge clk);
+    for (int c = 0; c < 8; c++) begin
+      if (mask[c]) begin
+        channel_sets[8 * c +: 8] = 8'(set + 1);
+      end
+    end
+    restart = mask;
+    @(negedge clk);
+    restart = '0;
+  endtask
+
+  task automatic start_block(input int index);
+    int entry;
+    entry = BLOCK_BASE + index * BLOCK_WORDS;
+    if (since_release() > block_due(index) + 10) begin
+      fail($sformatf("block %0d is due at cycle %0d, the run is at %0d", index, block_due(index), since_release()));
+    end
+    wait_until(block_due(index));
+    @(negedge clk);
+    source_first = case_words[entry][31:0];
+    source_count = case_words[entry + 1][31:0];
+    source_start = 1'b1;
+    @(negedge clk);
+    source_start = 1'b0;
+  endtask
+
+  task automatic finish_block();
+    @(posedge clk);
+    while (source_busy) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic await_records(input logic [7:0] mask);
+    longint waited;
+    waited = 0;
+    while ((checker_done & mask) != mask && waited < RECORD_WAIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if ((checker_done & mask) != mask) begin
+      fail($sformatf("records still missing %0d cycles after the input ended", RECORD_WAIT));
+    end
+  endtask
+
+  // runs
+
+  // Block 0 plays while every configuration enables its channels at its own cycle.
+  // Set 0 holds the records of all of them.
+  bit block_done = 1'b0;
+
+  task automatic run_enables();
+    fork
+      begin
+        start_block(0);
+        if (param(STALL_LENGTH) > 0) begin
+          stall_from = cycle + param(STALL_START);
+          stall_to = stall_from + param(STALL_LENGTH);
+        end
+        finish_block();
+        block_done = 1'b1;
+      end
+    join_none
+    for (int index = 0; index < int'(case_words[1]); index++) begin
+      logic [7:0] previous;
+      previous = shadow_chan_en;
+      apply_config(index);
+      bind_channels(shadow_chan_en & ~previous, 0);
+    end
+    wait (block_done);
+    await_records(shadow_chan_en);
+  endtask
+
+  // Each episode plays one block against its own set. Its writes follow the
+  // header of a chosen record, and the next episode's block starts at a period
+  // of its own. An episode is five words: the configuration (or NO_ENTRY), the
+  // record {channel, number} that sets off the writes (or NO_ENTRY), the delay
+  // after its header in clk cycles, the gap between writes in clk_reg cycles,
+  // and the CHAN_EN values {..., second, first, count} a byte each.
+  task automatic run_episodes();
+    int entry;
+    logic [63:0] trigger;
+    logic [63:0] writes;
+    for (int episode = 0; episode < int'(param(EPISODE_COUNT)); episode++) begin
+      entry = int'(param(EPISODES)) + 5 * episode;
+      if (case_words[entry] != NO_ENTRY) begin
+        apply_config(int'(case_words[entry]));
+      end
+      wait_until(block_due(episode) - 20);
+      bind_channels(set_mask(episode), episode);
+      start_block(episode);
+      trigger = case_words[entry + 1];
+      if (trigger != NO_ENTRY) begin
+        await_header(trigger[18:16], 3'd0, trigger[15:0]);
+        wait_cycles(longint'(case_words[entry + 2]));
+        writes = case_words[entry + 4];
+        for (int w = 0; w < int'(writes[7:0]); w++) begin
+          if (w > 0) begin
+            repeat (case_words[entry + 3]) @(negedge clk_reg);
+          end
+          reg_write(CHAN_EN, 32'(writes[8 + 8 * w +: 8]));
+        end
+        $display("bench: episode %0d: CHAN_EN written %0d cycles into period %0d", episode,
+                 since_release() % period, since_release() / period);
+      end
+      finish_block();
+    end
+    await_records(set_mask(int'(param(EPISODE_COUNT)) - 1));
+  endtask
+
+  // power-up, checks after the run and the verdict
+  task automatic power_up();
+    logic [31:0] value;
+    #1;
+    rst_n = 1'b0;
+    rst_reg_n = 1'b0;
+    #(2 * RESET_NS);
+    rst_reg_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(posedge clk);
+    release_cycle = cycle;
+    checker_armed = 1'b1;
+    reg_read(ID, value);
+    if (value[31:16] !== 16'h464F || value[7:0] < case_words[5][7:0]) begin
+      fail($sformatf("ID reads %08h, the case is made for %0d engines or more", value, case_words[5]));
+    end
+    for (int s = 0; s < 5; s++) begin
+      reg_write(STAGE_CFG + 8'(4 * s), case_words[CONFIG_BASE + 1 + s][31:0]);
+    end
+  endtask
+
+  // no drop, and FRAMES counts exactly the frames that the records carried
+  task automatic check_counters();
+    logic [31:0] value;
+    longint dropped;
+    wait_cycles(3000);
+    dropped = 0;
+    for (int s = 0; s < 5; s++) begin
+      reg_read(DROPS + 8'(4 * s), value);
+      dropped += longint'(value);
+      if (value != 0) begin
+        fail($sformatf("DROPS%0d reads %0d, but no frame may drop in this run", s, value));
+      end
+      reg_read(FRAMES + 8'(4 * s), value);
+      if (longint'(value) != carried[s]) begin
+        fail($sformatf("FRAMES%0d reads %0d, the records carried %0d frames of stage %0d", s, value, carried[s], s));
+      end
+    end
+    $display("FIGURE dropped_frames %0d", dropped);
+  endtask
+
+  task automatic finish_run();
+    if (finishing) begin
+      return;
+    end
+    finishing = 1'b1;
+    @(negedge clk);
+    checker_finish = 1'b1;
+    @(negedge clk);
+    checker_finish = 1'b0;
+    @(negedge clk);
+    for (int c = 0; c < 8; c++) begin
+      if (awaiting[c]) begin
+        fail($sformatf("channel %0d was enabled, but no sample of it came", c));
+      end
+    end
+    if (first_samples != table_length()) begin
+      fail($sformatf("%0d first samples came, the case names %0d", first_samples, table_length()));
+    end
+    errors += int'(checker_errors);
+    $display("bench: run %s: %0d records checked, %0d samples taken, %0d first samples, %0d errors, %0d us simulated",
+             test_name, checker_records, samples_taken, first_samples, errors, longint'($realtime) / 1000);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    @(posedge clk);
+    if (case_words[0] !== MAGIC) begin
+      fail($sformatf("no case file %s%s.hex", case_folder, test_name));
+      finish_run();
+    end
+    // the source and checker read their case folder of their own
+    for (int index = 0; index < SET_BASE; index++) begin
+      if (u_source.case_words[index] !== case_words[index] || u_checker.case_words[index] !== case_words[index]) begin
+        fail($sformatf("the source or checker read another case file than %s%s.hex", case_folder, test_name));
+        finish_run();
+      end
+    end
+    if (param(CADENCE) != period) begin
+      fail($sformatf("the case is made for %0d cycles a sample period, the run has +period=%0d",
+                     param(CADENCE), period));
+      finish_run();
+    end
+    fork
+      begin
+        repeat (case_words[4]) @(posedge clk);
+        fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, case_words[4]));
+        finish_run();
+      end
+    join_none
+    power_up();
+    case (test_name)
+      "enable_phase_spread", "enable_phase_bunched", "enable_phase_directed", "stall_order": run_enables();
+      "reenable_in_record", "disable_in_record": run_episodes();
+      default: fail($sformatf("no run called %s", test_name));
+    endcase
+    check_counters();
+    finish_run();
+  end
+
+endmodule
