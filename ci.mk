@@ -29,15 +29,20 @@ ci:
 	$(MAKE) fast-frozen || { echo "CI: fast-frozen failed"; exit 1; }; \
 	echo "CI: every step of both grades passed"
 
-# The scheduler's event model must also drop frames when the counts come from
-# P at the enable, or its staggered case would test nothing.
+# The scheduler's event model must also fail when the counts come from P at
+# the enable (more than two stage 0 requests in a period), or when a higher
+# stage takes an engine while the lowest stage's frame buffer loads (drops),
+# or its cases would test neither rule.
 model-checks:
 	python3 model/gen_tables.py --check
 	python3 model/test_model.py
 	python3 model/sched_model.py
 	@if python3 model/sched_model.py --count-rule enable --only "engines 2 hop 4 staggered even"; then \
-	  echo "model-checks: FAIL (counts loaded at the enable drop no frame in the staggered case)"; exit 1; fi
-	@echo "model-checks: counts loaded at the enable drop frames in the staggered case, as they must"
+	  echo "model-checks: FAIL (counts loaded at the enable pass the staggered case)"; exit 1; fi
+	@echo "model-checks: counts loaded at the enable fail the staggered case, as they must"
+	@if python3 model/sched_model.py --busy-rule pass --only "engines 2 hop 4 together late even"; then \
+	  echo "model-checks: FAIL (passing over a loading frame buffer drops no frame in the late case)"; exit 1; fi
+	@echo "model-checks: passing over a loading frame buffer drops frames in the late case, as it must"
 
 # bench, coverage and mutants on the RTL
 signoff-function:
@@ -126,8 +131,9 @@ sram-reads: $(BUILD_DIR)/final.v scripts/check_sram_reads.py
 # The whole sign-off, outside CI: the base layout to GDS through its ECO
 # stage and its hand-off set, the sign-off command on it and the project's
 # own checks on its final layout, netlist and views, then the same for the
-# address error ECO made on that base (flow/eco_layout.mk) and for the
-# 122.88 MHz grade (flow/fast_layout.mk).
+# 110.592 MHz block with the address error (flow/eco_layout.mk) and for the
+# 122.88 MHz grade (flow/fast_layout.mk), both laid out from their patched
+# sources in the base's place.
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 

@@ -28,18 +28,39 @@ class Case:
         self.periods = periods
 
 
+# Where in the period each channel's sample comes: spread evenly or back to
+# back, early or late in the period. The late patterns put the requests of
+# several stages next to a stage 0 request whose frame buffer is loading, and
+# the late burst runs across the end of the period, so that its last three
+# channels count one period behind the others and up to three stage 0
+# requests share a period of P.
+ARRIVALS = {
+    "even": (95, None),
+    "bunched": (None, 2),
+    "late even": (1080, None),
+    "late bunched": (2055, 22),
+}
+
+
 def arrival_offset(arrival, channel, period_cycles=PERIOD_CYCLES):
-    if arrival == "even":
-        return 95 + channel * (period_cycles // CHANNELS)
-    return period_cycles // 2 + 4 + 2 * channel
+    start, spacing = ARRIVALS[arrival]
+    if spacing is None:
+        return (start * period_cycles // PERIOD_CYCLES + channel * (period_cycles // CHANNELS)) % period_cycles
+    if start is None:
+        start = period_cycles // 2 + 4
+    else:
+        start = start * period_cycles // PERIOD_CYCLES
+    return (start + spacing * channel) % period_cycles
 
 
 def run(case, engine_cycles=ENGINE_CYCLES, verbose=False, period_cycles=PERIOD_CYCLES, counter_cycles=None,
-        count_rule="first_sample"):
+        count_rule="first_sample", busy_rule="hold"):
     """period_cycles: cycles between a channel's samples; counter_cycles: the period
     of the scheduler's counter P, which is period_cycles when the two agree;
     count_rule: where a channel's counts come from, the period of its first
-    sample after the enable, or ("enable") P at the enable."""
+    sample after the enable, or ("enable") P at the enable; busy_rule: whether
+    a free engine waits while the lowest stage with a request loads ("hold")
+    or takes a higher stage's request meanwhile ("pass")."""
     if counter_cycles is None:
         counter_cycles = period_cycles
     hop = 1 << case.hop_log2
@@ -107,6 +128,7 @@ def run(case, engine_cycles=ENGINE_CYCLES, verbose=False, period_cycles=PERIOD_C
 
     frames = [0] * STAGES
     drops = [0] * STAGES
+    requests_in_period = collections.Counter()
     waits = [[] for _ in range(STAGES)]
     frame_cycles = []
     busy_cycles = 0
@@ -134,14 +156,20 @@ def run(case, engine_cycles=ENGINE_CYCLES, verbose=False, period_cycles=PERIOD_C
                 pending[c][s] = None
             if n % hop == phase[c]:
                 pending[c][s] = t
+                if s == 0:
+                    requests_in_period[t // counter_cycles] += 1
             acted = True
 
-        # dispatch: lowest stage first, then the oldest request
+        # dispatch: lowest stage first, then the oldest request; the lowest
+        # stage with a request waits for its frame buffer's load ("hold"), or
+        # a higher stage takes the engine meanwhile ("pass")
         free = [e for e in range(case.engines) if engine_free[e] <= t]
         if free:
             best = None
             for s in range(STAGES):
                 if load_from[s] <= t + 1 <= load_until[s]:
+                    if busy_rule == "hold" and any(pending[c][s] is not None for c in range(CHANNELS)):
+                        break
                     continue
                 for c in range(CHANNELS):
                     raised = pending[c][s]
@@ -233,6 +261,7 @@ def run(case, engine_cycles=ENGINE_CYCLES, verbose=False, period_cycles=PERIOD_C
         "clear_hold": clear_hold,
         "port_hold": port_hold,
         "total_frames": total,
+        "most_stage0_requests": max(requests_in_period.values(), default=0),
     }
 
 
@@ -258,7 +287,7 @@ def standard_cases(engines_override=None, spacing=None, period_cycles=PERIOD_CYC
         # two rounds of every channel's stage 4 hop
         periods = 2 * (1 << hop_log2) * 256
         for enables, enable_name in ((together, "together"), (staggered, "staggered")):
-            for arrival in ("even", "bunched"):
+            for arrival in ARRIVALS:
                 name = "engines %d hop %d %s %s" % (engines, 1 << hop_log2, enable_name, arrival)
                 if name not in names:
                     names.add(name)
@@ -279,6 +308,8 @@ def main():
                         help="sample periods between the enables of the staggered pairs")
     parser.add_argument("--count-rule", choices=("first_sample", "enable"), default="first_sample",
                         help="where a channel's counts come from (enable: P at the enable)")
+    parser.add_argument("--busy-rule", choices=("hold", "pass"), default="hold",
+                        help="pass: a higher stage takes the engine while the lowest stage's frame buffer loads")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args()
 
@@ -289,17 +320,20 @@ def main():
             continue
         start = time.time()
         result = run(case, args.engine_cycles, args.verbose, args.period_cycles, args.counter_cycles,
-                     args.count_rule)
+                     args.count_rule, args.busy_rule)
         seconds = time.time() - start
         dropped = sum(result["drops"])
-        status = "ok" if dropped == 0 and result["total_frames"] > 0 else "FAIL"
+        # at a hop of 4 at most two stage 0 requests fall into one period, at 8 one
+        most = max(1, 8 >> case.hop_log2) + (1 if case.arrival == "late bunched" else 0)
+        bunched = result["most_stage0_requests"]
+        status = "ok" if dropped == 0 and result["total_frames"] > 0 and bunched <= most else "FAIL"
         if status == "ok":
             passed += 1
         else:
             failed += 1
-        print("%-38s %-4s frames %5d  dropped %d  frame_cycles %.0f  busy %.0f%%  "
+        print("%-38s %-4s frames %5d  dropped %d  stage 0 requests a period %d  frame_cycles %.0f  busy %.0f%%  "
               "max wait %s  hold %d/%d  (%.1f s)"
-              % (case.name, status, result["total_frames"], dropped,
+              % (case.name, status, result["total_frames"], dropped, bunched,
                  result["mean_frame_cycles"], 100 * result["engine_busy"],
                  "/".join(str(w) for w in result["max_wait"]),
                  result["clear_hold"], result["port_hold"], seconds))

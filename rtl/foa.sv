@@ -93,13 +93,43 @@ module foa #(
     .engine_done     (engine_done)
   );
 
+  // channel enables, a register for each unit that takes them
+  // The shadow sits with the register block under its pins, and the write,
+  // clear and drop logic of each unit starts from the enables. Each unit
+  // takes a copy of its own, placed with it, so that the wires across the
+  // die end at a register. The copies load in the same cycle, so the units
+  // still see a change together, one cycle after the shadow.
+  logic [7:0] chan_en_decimator;
+  logic [7:0] chan_en_framebuf;
+  logic [7:0] chan_en_scheduler;
+  logic [7:0] chan_en_history;
+  logic [7:0] chan_en_averager;
+
+  always_ff @(posedge clk or negedge main_rst_n) begin
+    if (!main_rst_n) begin
+      chan_en_decimator <= '0;
+      chan_en_framebuf <= '0;
+      chan_en_scheduler <= '0;
+      chan_en_history <= '0;
+      chan_en_averager <= '0;
+    end else begin
+      chan_en_decimator <= cfg_chan_en;
+      chan_en_framebuf <= cfg_chan_en;
+      chan_en_scheduler <= cfg_chan_en;
+      chan_en_history <= cfg_chan_en;
+      chan_en_averager <= cfg_chan_en;
+    end
+  end
+
   // sample input and decimator
   logic        fb_write_valid;
   logic        fb_write_ready;
   logic [2:0]  fb_write_stage;
   logic [2:0]  fb_write_channel;
   logic [23:0] fb_write_sample;
-  logic        fb_write_parity;
+  logic        align_valid;
+  logic [2:0]  align_channel;
+  logic [15:0] align_period;
   logic [15:0] period;
 
   logic        hd_req;
@@ -115,7 +145,7 @@ module foa #(
     .clk              (clk),
     .rst_n            (main_rst_n),
     .scan_en          (scan_en),
-    .cfg_chan_en      (cfg_chan_en),
+    .cfg_chan_en      (chan_en_decimator),
     .clearing         (clearing),
     .period           (period),
     .smp_valid        (smp_valid),
@@ -126,7 +156,9 @@ module foa #(
     .fb_write_stage   (fb_write_stage),
     .fb_write_channel (fb_write_channel),
     .fb_write_sample  (fb_write_sample),
-    .fb_write_parity  (fb_write_parity),
+    .align_valid      (align_valid),
+    .align_channel    (align_channel),
+    .align_period     (align_period),
     .hist_req         (hd_req),
     .hist_gnt         (hd_gnt),
     .hist_we          (hd_we),
@@ -161,14 +193,16 @@ module foa #(
     .clk              (clk),
     .rst_n            (main_rst_n),
     .scan_en          (scan_en),
-    .cfg_chan_en      (cfg_chan_en),
+    .cfg_chan_en      (chan_en_framebuf),
     .period           (period),
     .write_valid      (fb_write_valid),
     .write_ready      (fb_write_ready),
     .write_stage      (fb_write_stage),
     .write_channel    (fb_write_channel),
     .write_sample     (fb_write_sample),
-    .write_parity     (fb_write_parity),
+    .align_valid      (align_valid),
+    .align_channel    (align_channel),
+    .align_period     (align_period),
     .event_valid      (fb_event_valid),
     .event_stage      (fb_event_stage),
     .event_channel    (fb_event_channel),
@@ -197,7 +231,7 @@ module foa #(
     .clk              (clk),
     .rst_n            (main_rst_n),
     .scan_en          (scan_en),
-    .cfg_chan_en      (cfg_chan_en),
+    .cfg_chan_en      (chan_en_scheduler),
     .cfg_hop_log2     (cfg_hop_log2),
     .period           (period),
     .event_valid      (fb_event_valid),
@@ -309,7 +343,7 @@ module foa #(
     .clk              (clk),
     .rst_n            (main_rst_n),
     .scan_en          (scan_en),
-    .cfg_chan_en      (cfg_chan_en),
+    .cfg_chan_en      (chan_en_history),
     .clearing         (hist_clearing),
     .dec_req          (hd_req),
     .dec_gnt          (hd_gnt),
@@ -344,7 +378,7 @@ module foa #(
     .clk              (clk),
     .rst_n            (main_rst_n),
     .scan_en          (scan_en),
-    .cfg_chan_en      (cfg_chan_en),
+    .cfg_chan_en      (chan_en_averager),
     .cfg_lin_log2     (cfg_lin_log2),
     .cfg_exp_shift    (cfg_exp_shift),
     .chan_epoch       (chan_epoch),

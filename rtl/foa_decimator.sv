@@ -23,7 +23,10 @@ module foa_decimator (
   output logic [2:0]  fb_write_stage,
   output logic [2:0]  fb_write_channel,
   output logic [23:0] fb_write_sample,
-  output logic        fb_write_parity,
+
+  output logic        align_valid,
+  output logic [2:0]  align_channel,
+  output logic [15:0] align_period,
 
   output logic        hist_req,
   input  logic        hist_gnt,
@@ -109,8 +112,8 @@ module foa_decimator (
 
   // period of the sample at the port
   // A sample belongs to the period in which it was first presented, even when
-  // smp_ready holds it into the next. Its parity goes with it to the frame
-  // buffer, which loads a new channel's counts from it.
+  // smp_ready holds it into the next. Only its parity is kept, because it is
+  // at most one period old when its channel's counts are loaded.
   logic offered;
   logic offered_parity;
   logic in_parity;
@@ -166,13 +169,18 @@ module foa_decimator (
   logic [63:0] pending;
   logic [7:0]  aligned;
   logic        align;
-  logic [10:0] in_period;
+  logic [15:0] in_period;
 
-  // line positions of a new channel
+  // line positions and counts of a new channel
   // The first sample waits a cycle in the input register while its channel's
-  // lines take their positions from its period.
-  assign in_period = 11'(period - {15'd0, period[0] ^ in_parity});
-  assign align = in_valid && unit_enable && !kill[in_channel] && !clearing[in_channel] && !aligned[in_channel];
+  // lines take their positions from its period, and the frame buffer loads
+  // the channel's counts from it in the same cycle, well before the write.
+  assign in_period = period - {15'd0, period[0] ^ in_parity};
+  assign align = in_valid && unit_enable && !kill[in_channel] && !change[in_channel] && !clearing[in_channel]
+               && !aligned[in_channel];
+  assign align_valid = align;
+  assign align_channel = in_channel;
+  assign align_period = in_period;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -194,7 +202,7 @@ module foa_decimator (
     .kill               (kill),
     .stage_full         (out_valid[4:1]),
     .align              (align),
-    .align_period       (in_period),
+    .align_period       (in_period[10:0]),
     .input_write        (take),
     .input_channel      (in_channel),
     .input_open         (input_open),
@@ -391,7 +399,6 @@ module foa_decimator (
   // frame buffer writes, one register per stage
   logic [4:0][2:0]  out_channel;
   logic [4:0][23:0] out_sample;
-  logic             out_parity;
   logic [2:0]       out_select;
   logic [2:0]       out_select_next;
   logic [2:0]       commit_stage;
@@ -416,7 +423,6 @@ module foa_decimator (
 
   assign fb_write_valid = offer_valid & ~kill[fb_write_channel] & ~change[fb_write_channel];
   assign fb_write_stage = out_select;
-  assign fb_write_parity = out_parity;
   assign out_accept = fb_write_valid & fb_write_ready;
 
   for (genvar stage = 0; stage < 5; stage++) begin : g_out
@@ -450,12 +456,6 @@ module foa_decimator (
       if (load) begin
         out_sample[stage] <= stage == 0 ? in_sample : mac_result;
       end
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (take) begin
-      out_parity <= in_parity;
     end
   end
 

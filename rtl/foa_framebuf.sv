@@ -2,7 +2,7 @@
 // A sample for (channel, stage) goes to slot n(c, s) of that stage's SRAM and
 // the count advances, and an event with the new count goes to the scheduler a
 // cycle later. A channel's counts are loaded from the period of its first
-// sample after the enable. Engine load reads take the port ahead of any write, and the read
+// sample after the enable, which the decimator gives before that sample. Engine load reads take the port ahead of any write, and the read
 // data comes back through a capture flop at the SRAM and two more registers.
 // Everything, the SRAMs and their capture gates included, stops when no
 // write, load, clear or enable change is in hand.
@@ -20,7 +20,10 @@ module foa_framebuf #(
   input  logic [2:0]               write_stage,
   input  logic [2:0]               write_channel,
   input  logic [23:0]              write_sample,
-  input  logic                     write_parity,
+
+  input  logic                     align_valid,
+  input  logic [2:0]               align_channel,
+  input  logic [15:0]              align_period,
 
   output logic                     event_valid,
   output logic [2:0]               event_stage,
@@ -47,7 +50,7 @@ module foa_framebuf #(
   logic               unit_clk;
 
   assign unit_enable = write_valid | (|return_busy) | (|clearing) | (cfg_chan_en != enable_q)
-                     | event_valid | ~rst_n;
+                     | event_valid | align_valid | ~rst_n;
 
   foa_clock_gate u_unit_gate (
     .clk         (clk),
@@ -99,42 +102,17 @@ module foa_framebuf #(
   logic        write_port_busy;
   logic        write_blocked;
   logic        write_fire;
-  logic [7:0]  counted;
-  logic        write_load;
-  logic [15:0] write_period;
 
   assign lock_padded = {24'd0, lock};
   assign read_padded = {3'd0, read_valid};
   assign write_stage_ok = write_stage < 3'(STAGES);
   assign write_locked = lock_padded[{write_stage, write_channel}];
   assign write_port_busy = read_padded[write_stage];
-  assign write_blocked = clearing[write_channel] | enable_rise[write_channel] | ~counted[write_channel];
+  assign write_blocked = clearing[write_channel] | enable_rise[write_channel];
   assign write_ready = write_stage_ok & ~write_locked & ~write_port_busy & ~write_blocked;
   assign write_fire = write_valid & write_ready;
   assign write_count = count[write_stage][write_channel];
   assign write_count_next = write_count + 8'd1;
-
-  // first sample of a channel
-  // Its counts are loaded from the period in which it came to the port, which
-  // the decimator passes on as a parity because it is at most one period old.
-  // The sample is written a cycle later, so the load stays off the address path.
-  assign write_load = write_valid & write_stage == 3'd0 & ~counted[write_channel]
-                    & ~clearing[write_channel] & ~enable_rise[write_channel];
-  assign write_period = period - {15'd0, period[0] ^ write_parity};
-
-  always_ff @(posedge unit_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      counted <= 8'd0;
-    end else if ((|enable_rise) || write_load) begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        if (enable_rise[c]) begin
-          counted[c] <= 1'b0;
-        end else if (write_load && write_channel == 3'(c)) begin
-          counted[c] <= 1'b1;
-        end
-      end
-    end
-  end
 
   // counts n(c, s)
   for (genvar s = STAGES; s < 8; s++) begin : g_count_unused
@@ -152,8 +130,8 @@ module foa_framebuf #(
       always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
           count[s][c] <= 8'd0;
-        end else if (write_load && write_channel == 3'(c)) begin
-          count[s][c] <= 8'(write_period >> (2 * s));
+        end else if (align_valid && align_channel == 3'(c)) begin
+          count[s][c] <= 8'(align_period >> (2 * s));
         end else if (written) begin
           count[s][c] <= write_count_next;
         end

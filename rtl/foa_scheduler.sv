@@ -267,9 +267,27 @@ module foa_scheduler #(
   // an engine never gets candidates in two cycles running
   assign engine_open = engine_free & ~(candidate_engine & {ENGINES{candidate_valid}});
 
+  // The lowest stage with a request goes first, and while its frame buffer
+  // is loading no engine takes a higher stage's request. Taken meanwhile, a
+  // long frame of a higher stage could hold both engines past the lower
+  // request's next sample, which drops it. The candidate's own request,
+  // which dispatches in this cycle, holds nothing back.
+  logic [STAGES-1:0][7:0] waiting;
+  logic [STAGES-1:0]      lower_pending;
+
   always_comb begin
     for (int s = 0; s < STAGES; s++) begin
-      stage_ready[s] = (|pending[s]) & ~stage_busy[s];
+      waiting[s] = pending[s];
+      if (candidate_valid && candidate_stage == 3'(s)) begin
+        waiting[s][candidate_channel] = 1'b0;
+      end
+    end
+    lower_pending[0] = 1'b0;
+    for (int s = 1; s < STAGES; s++) begin
+      lower_pending[s] = lower_pending[s - 1] | (|waiting[s - 1]);
+    end
+    for (int s = 0; s < STAGES; s++) begin
+      stage_ready[s] = (|pending[s]) & ~stage_busy[s] & ~lower_pending[s];
     end
   end
 

@@ -18,7 +18,9 @@ module foa_framebuf_tb;
   logic [2:0]               write_stage = '0;
   logic [2:0]               write_channel = '0;
   logic [23:0]              write_sample = '0;
-  logic                     write_parity = 1'b0;
+  logic                     align_valid = 1'b0;
+  logic [2:0]               align_channel = '0;
+  logic [15:0]              align_period = '0;
   logic                     event_valid;
   logic [2:0]               event_stage;
   logic [2:0]               event_channel;
@@ -44,7 +46,9 @@ module foa_framebuf_tb;
     .write_stage   (write_stage),
     .write_channel (write_channel),
     .write_sample  (write_sample),
-    .write_parity  (write_parity),
+    .align_valid   (align_valid),
+    .align_channel (align_channel),
+    .align_period  (align_period),
     .event_valid   (event_valid),
     .event_stage   (event_stage),
     .event_channel (event_channel),
@@ -69,12 +73,9 @@ module foa_framebuf_tb;
     end
   endtask
 
-  // reference counts, loaded by a channel's first stage 0 write after its
-  // enable from the period that the sample's parity names, one step a write
+  // reference counts, loaded from the period that the decimator gives for a
+  // channel's first sample, one step a write
   logic [7:0]  model_count [STAGES][8];
-  logic [7:0]  enable_q = '0;
-  logic [7:0]  model_counted = '0;
-  logic [15:0] sample_period;
 
   typedef struct {
     int         due;
@@ -97,21 +98,11 @@ module foa_framebuf_tb;
   // monitor, sampling each cycle at its closing edge
   always @(posedge clk) begin
     if (rst_n) begin
-      if (write_valid && write_stage == 3'd0 && !model_counted[write_channel]
-          && !clearing[write_channel] && !(cfg_chan_en[write_channel] && !enable_q[write_channel])) begin
-        check(!write_ready, "first write of a channel taken without its count load");
-        sample_period = (period[0] == write_parity) ? period : period - 16'd1;
+      if (align_valid) begin
         for (int s = 0; s < STAGES; s++) begin
-          model_count[s][write_channel] = 8'(sample_period >> (2 * s));
-        end
-        model_counted[write_channel] = 1'b1;
-      end
-      for (int c = 0; c < 8; c++) begin
-        if (cfg_chan_en[c] && !enable_q[c]) begin
-          model_counted[c] = 1'b0;
+          model_count[s][align_channel] = 8'(align_period >> (2 * s));
         end
       end
-      enable_q = cfg_chan_en;
 
       if (write_valid && write_ready) begin
         model_count[write_stage][write_channel] = model_count[write_stage][write_channel] + 8'd1;
@@ -245,6 +236,15 @@ module foa_framebuf_tb;
     end
   endtask
 
+  // the decimator's count load for a channel's first sample
+  task automatic align(input int channel, input logic [15:0] first_period);
+    align_valid = 1'b1;
+    align_channel = 3'(channel);
+    align_period = first_period;
+    next_cycle();
+    align_valid = 1'b0;
+  endtask
+
   int waited;
   int length [8];
   int rise_cycle;
@@ -284,16 +284,15 @@ module foa_framebuf_tb;
     check(length[0] == 128, $sformatf("ch0 clearing high for %0d cycles, expected 128", length[0]));
     check(length[2] == 256, $sformatf("ch2 clearing high for %0d cycles, expected 256", length[2]));
 
-    // The first stage 0 write of a channel waits a cycle and loads every count
-    // from its sample's period, here 0x1234 (presented in the period before
-    // 0x1235), not from the period of the enable. Every stage's first write
-    // then lands at slot (0x1234 >> 2s) mod 256.
+    // The counts come from the period of each channel's first sample, here
+    // 0x1234, which the decimator gives before the write, and not from the
+    // period of the enable. Every stage's first write then lands at slot
+    // (0x1234 >> 2s) mod 256.
     period = 16'h1235;
-    write_parity = 1'b0;
-    write(0, 2, 24'h000222, waited);
-    check(waited == 1, $sformatf("first write of ch2 waited %0d cycles, expected 1", waited));
-    write(0, 0, 24'h800001, waited);
-    check(waited == 1, $sformatf("first write of ch0 waited %0d cycles, expected 1", waited));
+    align(2, 16'h1234);
+    align(0, 16'h1234);
+    write_now(0, 2, 24'h000222);
+    write_now(0, 0, 24'h800001);
     write_now(1, 0, 24'h7fffff);
     write_now(2, 0, 24'hffffff);
     write_now(3, 0, 24'h123456);
@@ -426,17 +425,15 @@ module foa_framebuf_tb;
     drain_reads();
 
     // cleared words read 0, and the new counts come from the first sample's
-    // period, 0x0100, presented in that period and written in 0x0101
+    // period, 0x0100
     for (int k = 0; k < 128; k++) begin
       read_pair(1'b1, 0, word_of(0, 2 * k), 64'd0, 1'b1, 3, word_of(0, 2 * k), 64'd0);
     end
     read(1, 2, word_of(0, 'h23), 64'd0);
     read(0, 3, word_of(2, 'h48), {32'd0, extend(24'h000555)});
     drain_reads();
-    period = 16'h0101;
-    write_parity = 1'b0;
-    write(0, 0, 24'h000001, waited);
-    check(waited == 1, $sformatf("first write of ch0 after its new enable waited %0d cycles, expected 1", waited));
+    align(0, 16'h0100);
+    write_now(0, 0, 24'h000001);
     write_now(1, 0, 24'h000002);
     write_now(2, 0, 24'h000003);
     write_now(3, 0, 24'h000004);
@@ -479,11 +476,11 @@ module foa_framebuf_tb;
     // the count wraps from 255 to 0
     $display("test: count wrap");
     period = 16'h00fe;
-    write_parity = 1'b0;
     cfg_chan_en = 8'h7f;
     next_cycle();
+    align(3, 16'h00fe);
     write(0, 3, 24'h0000aa, waited);
-    check(waited == 129, $sformatf("first write of ch3 waited %0d cycles, expected 128 and the count load", waited));
+    check(waited == 127, $sformatf("first write of ch3 waited %0d cycles, expected 127", waited));
     write_now(0, 3, 24'h0000bb);
     write_now(0, 3, 24'h0000cc);
     next_cycle();

@@ -370,7 +370,8 @@ module foa_scheduler_tb;
     expected = '{'{0, 4, 2}, '{2, 1, 32}, '{3, 0, 32}, '{4, 7, 3}};
     expect_dispatches("lowest stage first", expected);
 
-    // a stage whose frame buffer is loading is passed over until load_done
+    // While the lowest stage with a request waits for its frame buffer's
+    // load, a free engine takes no request of a higher stage.
     $display("test: busy frame buffer");
     send(0, 0, 4);
     engine_free[0] = 1'b1;
@@ -378,13 +379,9 @@ module foa_scheduler_tb;
     send(0, 1, 8);
     send(1, 0, 8);
     engine_free[1] = 1'b1;
-    wait_cycles(3);
-    expected = '{'{0, 0, 4}, '{1, 0, 8}};
-    expect_dispatches("pass over stage 0", expected);
-    finish_load(1);
-    engine_free[1] = 1'b1;
     wait_cycles(10);
-    check(dispatches.size() == 0, "dispatch to a frame buffer that is loading");
+    expected = '{'{0, 0, 4}};
+    expect_dispatches("stage 1 held behind stage 0's load", expected);
     done_cycle = cycle;
     finish_load(0);
     wait_cycles(4);
@@ -393,6 +390,11 @@ module foa_scheduler_tb;
     expected = '{'{0, 1, 8}};
     expect_dispatches("after load_done", expected);
     finish_load(1);
+    engine_free[0] = 1'b1;
+    wait_cycles(4);
+    expected = '{'{1, 0, 8}};
+    expect_dispatches("stage 1 once stage 0 has no request", expected);
+    finish_load(0);
 
     // locks: from the dispatch cycle to the cycle after load_done
     $display("test: locks");
