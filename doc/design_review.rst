@@ -496,7 +496,8 @@ decode of the unused words was checked against all 64 word addresses.
        version and the spare flops' RESET_B.
      - minor
      - Both added; the ECO stage does both.
-     - the specification, Spare cells; ``make eco-ci``
+     - the specification, Spare cells; ``make eco-ci`` at commit 10f7082
+       (release 1.3)
    * - The interface did not say whether a read of an unused address sets
        the flag.
      - minor
@@ -549,7 +550,8 @@ Neither reader had a part in the plan.
      - serious
      - The base's RTL, scripts and result stay as released; the grade is
        built from a patched copy, and its flow changes are settings.
-     - ``make base-def-check`` in CI and ``make signoff``
+     - ``make base-def-check`` in CI and ``make signoff`` of release 1.4. It
+       runs at commit 6aefa2f, because the base is laid out anew since.
    * - S4. Power at the locked cadence runs the data 11% fast, so the ratios
        read low and the milliwatt targets set at 110.592 MHz would be read
        against the wrong clock.
@@ -640,3 +642,129 @@ Neither reader had a part in the plan.
      - minor
      - Output classes added to the grade's table.
      - runs r31 and r33
+
+Frame counts, dispatch, averager order and begun records
+--------------------------------------------------------
+
+The changed rules of the specification were reviewed from the requirements,
+the specification and the interface document alone: frame counts from the
+period of a channel's first sample, the decimator's numbering from the same
+origin, the dispatch rule with the claim that no frame is dropped, the
+averager's dispatch order, and a record completed when its channel is
+disabled. The review found four serious faults and five minor ones. These
+cases showed no fault: an enable just before or after a sample, a first
+sample held at the port by its own clear across the end of a period, one
+toggle of an enable within a period, a sample presented before its
+channel's enable and accepted after it, the decimator's first output index
+Q >> (2t + 1) for every Q mod 4 and across the 16-bit wrap of P, an enable
+of one channel while another's record is walked, a stalled result stream
+with a queue of 2 x ENGINES (no deadlock, and the run ``stall_order`` of
+``make sequence-bench`` holds the order), one engine at a hop of 8, and the
+122.88 MHz grade beyond F1 and F3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1. The claim of no drop under Throughput fails. With every stage
+       counting from the same origin, a channel's stage 0 to 2 requests fall
+       into one period once every 64 periods, and the rule that passed over
+       a loading frame buffer gave a free engine a stage 2 or 3 frame while
+       a stage 0 request waited for FB0's load. Samples spread evenly,
+       channel c at cycle (1,080 + 270c) mod 2,160, two engines, hop 4 on
+       every stage: channel 4's stage 0 frame is dropped at cycle 2 of
+       period 66, 7 drops in 1,100 periods. Samples back to back 22 cycles
+       apart from cycle 2,055, three engines at (1,620 + 270c) and the
+       122.88 MHz grade at (1,200 + 300c) drop frames too.
+     - serious
+     - The lowest stage with a request goes first, and while its frame
+       buffer loads no engine takes a request of a higher stage.
+     - ``make model-checks`` (early, late, spread and back-to-back arrival
+       in 24 cases, 52 drops with the old rule, which stays as one of its
+       two planted rules, and none with the new); the scheduler unit bench (stage 1 held behind stage 0's load);
+       ``make sequence-bench`` and ``sequence-bench-grade``; run r39
+   * - F2. Q is the period in which the first sample is presented, and a
+       sample that waits upstream behind a held sample is presented later,
+       often in the next period. Channel 1 enabled at cycle 2,031 of period
+       24 with samples back to back from cycle 2,100 gets Q = 25, and with
+       all eight enabled near cycle 950 of period 24 channels 2 to 7 get
+       Q = 25. "The same periods whenever enabled" and "at most two stage 0
+       requests a period" then fail.
+     - serious
+     - None to the rule, because the block cannot see a sample before it is
+       presented. The specification states the limit: such a channel counts
+       one period later, up to three stage 0 requests can share a period,
+       and no frame is dropped.
+     - ``make model-checks`` (late back-to-back arrival, three channels a
+       period later, no drop); run ``enable_phase_bunched`` of ``make
+       sequence-bench`` and ``sequence-bench-grade``
+   * - F3. "The upstream must absorb about five samples" is wrong for
+       back-to-back arrival. The clear takes 1,195 cycles and up to about
+       170 more for a record walk. An enable of all eight channels at cycle
+       950 holds ``smp_ready`` low from cycle 951 to about 2,145, and the
+       whole burst of cycles 1,084 to 1,238 waits, one sample at the port
+       and seven upstream.
+     - serious
+     - The specification asks the upstream to hold eight samples, one whole
+       period, in both grades, and gives the clear time (about 1,365
+       cycles, 12.3 us, or 11.1 us at 122.88 MHz).
+     - the specification, Channel enable and disable; bench ``workload``
+       (the hold-off after enabling all channels)
+   * - F4. The one-bit epoch aliases after two re-enables. A frame of
+       channel 0 dispatched with epoch 0 waits in band unit 0's holding
+       register while ``res_ready`` is low, and the host writes CHAN_EN
+       0xFE, 0xFF, 0xFE and 0xFF, each seen by the main domain. The epoch
+       goes 0, 1, 0, the second enable clears the averages, and when
+       ``res_ready`` rises the frame updates the new averages and counts in
+       FRAMES0.
+     - serious
+     - None in this change, because it lies outside the faults being
+       mended, and the weakness stays open. The specification now says
+       what holds: a frame started before a disable does not reach the
+       averages of a later enable unless the channel is enabled an even
+       number of times while the frame is in flight.
+     - open; the specification, Channel enable and disable
+   * - F5. The ``smp_ready`` hold has no stated bound. Enables of other
+       channels one after another each add at least 128 cycles, so a held
+       first sample can be more than one period old.
+     - minor
+     - Stated: the period rule assumes that the first sample waits less
+       than one period, which holds while no more than about 14 clears of
+       128 cycles are started one after another during the wait. A longer
+       wait can shift that channel's counts by one period, and no sample is
+       lost.
+     - the specification, Frame counts
+   * - F6. "Completed from the averages as they stood" is not an integer
+       rule, and the interface does not give the outcome.
+     - minor
+     - Stated: the remaining bands give L >> m and Y computed as for any
+       record from the history words before the new enable's clear, without
+       write-back, the header is the one taken, and the new enable's count
+       of averaged frames, record numbers and drop counts start from zero.
+       The interface says that such a record is completed and counts in
+       FRAMES.
+     - runs ``reenable_in_record`` and ``disable_in_record`` of ``make
+       sequence-bench`` and ``sequence-bench-grade`` (records against the
+       model, FRAMES against the records); the averager unit bench
+   * - F7. The history port text has the averager withdraw an ungranted
+       request for a frame whose channel is disabled or enabled again, but
+       the reads of a begun record go on.
+     - minor
+     - Only writes are withdrawn, and the reads of a begun record go on.
+     - the averager unit bench; run ``reenable_in_record``
+   * - F8. The grade's Sample period still said that frame counts are loaded
+       from P when the channel is enabled.
+     - minor
+     - Reworded to the first sample's period.
+     - the specification, Sample period; ``make sequence-bench-grade``
+   * - F9. A main reset during a record walk cuts the record on
+       ``res_data`` short, without ``res_last``, and neither document says
+       so.
+     - minor
+     - Stated in the interface: a main reset may end a record without
+       ``res_last``, and the consumer restarts parsing at the reset.
+     - the interface document, Result stream

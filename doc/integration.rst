@@ -6,14 +6,18 @@ GDS, a LEF abstract, Liberty timing at the slow, typical and fast corners,
 the netlist, its parasitics and the constraints of the functional and scan
 shift modes. The ports and registers are described in the interface document
 (Muroran-FOA interface) and the design in the specification (Muroran-FOA
-specification). Every figure here comes from run r28, the record run of
+specification).
+
+The 110.592 MHz macro that is delivered is the block with the address error
+interrupt, laid out from its patched sources with the base's settings in
+the base's outline, pins, SRAM places and unit areas (Address error
+interrupt, below). Every figure here comes from run r28, the record run of
 release 1.3 (commit 10f7082), unless a table says otherwise. The base
 layout of r28 is the same as that of run r25, so the tables marked r25
-hold for it too. Where the base layout and the ECO'd block differ, the figure is
-the ECO'd block's.
-
-From release 1.3 on, the macro that is delivered is the base layout with
-the address error interrupt added in metal only (Metal-only ECO, below).
+hold for it too, and where r28's base and its delivered block differed, the
+figure is the delivered block's. The outline, keep-out, pins and supply
+straps below are those of the macro delivered now. Its own timing, clock,
+scan and power figures come from its sign-off (see Not checked).
 
 Outline and keep-out
 --------------------
@@ -59,14 +63,14 @@ r17). The areas and the placement of release 1.2 are drawn in
 Spare cells
 -----------
 
-The base layout carries 103 modules of spare cells, so that a small logic
-change can later be made in metal only. A module holds 13 gates of drive
-strength 1 (inverters, NAND2, NOR2, AOI, OAI, MUX2 and XOR2), five tie
-cells and one scan flop (sg13g2_sdfrbpq_1), and every unit's area and every
-port box has enough of them that each point of it lies within 150 um of a
-module of its own (Muroran-FOA specification, Floorplan, Spare cells). The
-modules are placed before scan stitching, and the other cells are placed
-around them.
+Every layout of the macro carries modules of spare cells (103 in release
+1.3), so that a small logic change can later be made in metal only. A module
+holds 13 gates of drive strength 1 (inverters, NAND2, NOR2, AOI, OAI, MUX2
+and XOR2), five tie cells and one scan flop (sg13g2_sdfrbpq_1), and every
+unit's area and every port box has enough of them that each point of it lies
+within 150 um of a module of its own (Muroran-FOA specification, Floorplan,
+Spare cells). The modules are placed before scan stitching, and the other
+cells are placed around them.
 
 A spare cell is named with its unit's prefix, then
 ``spare_<module>_<kind>_<count>``, for example
@@ -76,9 +80,10 @@ layout flow lists every spare cell with its master, centre and unit in
 ``reports/spares.txt`` of the base's build folder. An unused spare gate has
 its inputs on its module's tie cells and its output open, and an unused
 spare flop has its D on a tie net and its RESET_B high. A later ECO finds
-the free spares by these two tests, as ``flow/eco_address_error.tcl``
-does. Gates and tie cells are dont_touch, and an ECO script must release a
-gate while it reconnects it.
+the free spares by these two tests, as the metal-only scripts of release
+1.3 do (``flow/eco_address_error.tcl``, which runs at commit 6aefa2f). Gates
+and tie cells are dont_touch, and an ECO script must release a gate while
+it reconnects it.
 
 Every spare flop is clocked and in a scan chain from the start. A flop on
 ``clk`` runs on the gated clock of its unit and is quiet at idle. The three
@@ -118,8 +123,9 @@ frame buffers.
    ======================================================= ===== ===================
 
 The coordinates of every pin follow. The table is generated from the routed
-layout (``make pin-table``). The ECO'd block's hand-off LEF of r28 gives the
-same coordinates, because the ECO keeps the base's pins.
+layout (``make pin-table``). The delivered block places its pins as the
+base's floorplan does, and sign-off's frozen check holds its pins, their
+order and its outline to the base's final DEF.
 
 .. include:: pins.rst
 
@@ -164,11 +170,8 @@ again with the real crossings.
    ====== ========= =============== ====== ===========================================================
 
 The drop is computed with ideal supplies at the feed points and the base's
-full-load power of 27.05 mW. The ECO'd block's sign-off in r28 gives the
-same drops. The ECO leaves the base unchanged but for the connections of 23
-spare cells and the wiring of the 68 nets that join them. The chip's own drop
-from its pads to the feed points comes on top of it, because the two levels
-share the 3% limit.
+full-load power of 27.05 mW. The chip's own drop from its pads to the feed
+points comes on top of it, because the two levels share the 3% limit.
 
 Clocks
 ------
@@ -180,7 +183,7 @@ the clock pin to the registers' clock pins, and the skew between them. The
 Liberty views carry these delays in their arcs, so the chip's timing needs
 no latency set by hand.
 
-.. table:: Clock insertion delay and skew (ns, r28, ECO'd block)
+.. table:: Clock insertion delay and skew (ns, r28, release 1.3's delivered block)
 
    ======= ====== ===== ===== ===== ===== ============== ==========
    Clock   Corner Min   Mean  Max   Skew  SRAMs to mean  Registers
@@ -194,13 +197,11 @@ no latency set by hand.
    ======= ====== ===== ===== ===== ===== ============== ==========
 
 The register counts include the spare flops, 97 on ``clk`` and 3 on
-``clk_reg``. At the slow and fast corners the base layout differs from the
-ECO'd block only on ``clk_reg``, by at most 7 ps, from the coupling of the
-ECO's new wires in the register block (no clock net was rerouted). ``make clock-report``
-gives the slow and fast rows from the arrival at every register and SRAM
-clock pin of the final database, timed with the router's extraction, and
-``make clock-typical`` the typical rows. The typical corner's insertion
-delays are carried in the arcs of the typical Liberty view.
+``clk_reg``. ``make clock-report`` gives the slow and fast rows from the
+arrival at every register and SRAM clock pin of the final database, timed
+with the router's extraction, and ``make clock-typical`` the typical rows.
+The typical corner's insertion delays are carried in the arcs of the typical
+Liberty view.
 
 Inside the macro ``clk`` first reaches a group of 27 clock gates at the
 core's centre, about 0.5 to 1.7 ns after the pin at the slow corner, and
@@ -289,7 +290,8 @@ Scan is full, in eight chains. Chains 0 to 6 are on ``clk`` and chain 7 on
    ====== ======== ======
 
 The chains hold the 100 spare flops along with the 15,595 flops of the
-design. The ECO'd block keeps the base's chains and their order.
+design. The delivered block is stitched by the same flow, and its chain 7
+also holds the two registers of the address error interrupt.
 
 For a test, the tester holds ``test_mode`` at 1 throughout, which takes both
 resets straight from their pins past the synchronisers, and holds ``rst_n``
@@ -311,8 +313,8 @@ clock gate, with the nets that they drive. The SRAM figures come from the
 kit's typical Liberty of the SRAMs. ``make power-table`` writes the table
 from the three sign-off power runs and checks that each instance list adds
 up to its run's totals. The figures are the base's (r25, repeated by r28).
-The ECO'd block's runs in r28 gave 20.814, 0.864 and 1.358 mW of
-standard-cell power, 4.15% and 6.52% of full load.
+Release 1.3's delivered block gave 20.814, 0.864 and 1.358 mW of
+standard-cell power in r28, 4.15% and 6.52% of full load.
 
 .. table:: Power by workload, typical corner (r25, release 1.3 base; r18, release 1.2, in parentheses)
 
@@ -370,78 +372,67 @@ and the macro's figures count into it. The fill is in neither the macro's
 parasitics nor its Liberty views; in sampled windows 5 to 13% of the edge
 length of Metal1 to Metal3 wires faces fill within 1 um.
 
-Metal-only ECO
---------------
+Address error interrupt
+-----------------------
 
-Release 1.3 adds an address error interrupt to the register port, which
-adds a bit to IRQ_EN and IRQ_STATUS and moves the ID's version from 1 to 2
-(Muroran-FOA interface, Register port). Software can tell the base layout
-from the delivered block by that version. The change is made in metal
-only, on the base's spare cells. The macro keeps the base's pins, pin
-order, outline and supply straps, and every cell stays where it was.
+The 110.592 MHz macro has an address error interrupt on the register port,
+which adds a bit to IRQ_EN and IRQ_STATUS and moves the ID's version from 1
+to 2 (Muroran-FOA interface, Register port). Software can tell the base
+layout from the delivered block by that version. The delivered block is the
+committed RTL with three patches, laid out with the base's settings, unit
+areas and pin places. It keeps the base's outline, pins and pin order,
+which sign-off's frozen check holds to the base's final DEF, and draws
+nothing on TopMetal2.
 
-The RTL in ``rtl/`` and the testbench in ``tb/`` stay as frozen, and make
-always rebuilds the base from them (``build/foa``). The change itself is
-kept in these files:
+The RTL in ``rtl/`` and the testbench in ``tb/`` carry no patch, and make
+builds the base from them (``build/foa``). The change itself is kept in
+these files:
 
-.. table:: Files of the address error ECO
+.. table:: Files of the address error interrupt
 
    ================================= ==========================================================
    File                              Contents
    ================================= ==========================================================
    ``eco/address_error/*.patch``     RTL, top-level testbench and status reset bench changes
-   ``eco.mk``                        patched copy, its synthesis and the address error run
-   ``flow/eco_address_error.tcl``    the change on the base's routed database
-   ``flow/eco_route.tcl``            routing of the touched nets with every other net held
-   ``scripts/def_splice.py``         the touched nets' wiring into the patched DEF
-   ``flow/eco_finish.tcl``           the router's DRC, antennas and the final files
-   ``flow/eco_layout.mk``            the ECO's layout, hand-off set, sign-off and checks
-   ``signoff/foa_eco.toml``          the ECO's sign-off configuration
+   ``eco.mk``                        patched copy, the address error run and its planted fault
+   ``flow/eco_layout.mk``            the block's layout, checks, hand-off set and sign-off
+   ``signoff/foa_eco.toml``          the block's sign-off configuration
    ``design_eco.json``               the patched design and bench for sign-off
    ``tests/cases/eco/``              the address error run's case file
    ================================= ==========================================================
 
 Each target makes what it needs from the rows above it:
 
-.. table:: Make targets of the ECO
+.. table:: Make targets of the block
 
    ======================== ======================================================================
    Target                   Work
    ======================== ======================================================================
    ``eco-sources``          copies ``rtl/`` and ``tb/`` to ``build/eco`` and applies the patches
-   ``eco-synth``            synthesizes the patched copy with the base's settings
-   ``eco-layout``           maps the change onto the spares of ``build/foa/7_eco.odb`` and writes
-                            the ECO'd layout, with its filled GDS, to ``build/foa_eco``
-   ``handoff``              the hand-off sets of the ECO'd block (``build/foa_eco/handoff``)
+   ``eco-place``            synthesizes the patched copy and places it in ``build/foa_eco`` with
+                            the base's settings, unit areas and pin places
+   ``eco-route``            the same through detailed routing
+   ``eco-layout``           the same to the filled GDS
+   ``eco-ci``               the block's landing checks, which CI runs once the base is routed
+   ``handoff``              the hand-off sets of this block (``build/foa_eco/handoff``)
                             and of the 122.88 MHz grade (``build/foa_fast/handoff``)
    ``views-commit``         copies each grade's LEF, Liberty and SDC to ``views/110m592/`` and ``views/122m88/``
-   ``signoff-eco``          the sign-off command with the ECO's configuration, then
-                            ``eco-checks``, the project's own checks on the ECO
-   ``signoff``              the base with its sign-off and checks, then ``signoff-eco``
+   ``signoff-eco``          the sign-off command with the block's configuration, then
+                            ``eco-checks``, the project's own checks on the block
+   ``signoff``              the base with its sign-off and checks, then ``signoff-eco`` and the
+                            122.88 MHz grade
    ======================== ======================================================================
 
-``make handoff-set`` still writes the base's own hand-off set
-(``build/foa/handoff``). In CI, ``make eco-ci`` builds the ECO on the base
-that CI has just routed, runs the address error run, its planted fault and
-the equivalence proof against the patched RTL, and the sign-off command's
-frozen, slack and electrical checks.
+``make handoff-set`` writes the base's own hand-off set
+(``build/foa/handoff``). In CI, ``make eco-ci`` routes the block and runs
+its same-place and floorplan checks, its early sign-off, the patched bench
+with the address error run and its planted fault, the layout sign-off, the
+frozen check, the equivalence proof against the patched RTL, the clock
+report and the SRAM read nets (Muroran-FOA specification, Address error
+interrupt).
 
-The ECO's sign-off holds the base's ``final.def`` frozen: no cell may be
-added, removed, moved or resized, fill included, and the pins, their order,
-the outline, the clock tree and the layers from TopVia1 up must stay as
-they are. Only the 68 nets whose pins change are routed again, on Metal2
-and Metal3, and every other net keeps the base's wiring exactly, because
-the routing runs in a session where those nets are held as special wiring.
-The three touched nets that ran above Metal3 in the base lose those
-shapes, so Via3 to Metal5 change by removal only. The script takes 21
-spare gates, each the nearest free one of its kind to the cells that drive
-it (an inverter may be a NAND2 with one input tied high), and two of the
-three ``clk_reg`` spare flops, so nearly all spares stay free for a later
-change. A spare whose pin lies under another net's Metal2 counts as taken,
-since that wire is held. The mapping that a run made is in
-``reports/eco_address_error_cells.txt`` of ``build/foa_eco``, and the
-specification gives its design (Muroran-FOA specification, Metal-only ECO).
-A later ECO can take the same three stages with its own first script.
+Release 1.3 made the same change as a metal-only ECO on the base's spare
+cells. Its scripts stay in the tree and run at commit 6aefa2f.
 
 Speed grade at 122.88 MHz
 -------------------------
@@ -451,7 +442,7 @@ the same place in the chip: the outline, keep-out, pins and their order,
 supply pins and grid are those of the 110.592 MHz grade, so either GDS and
 LEF fits the same floorplan of the chip (sign-off's frozen check holds the
 grade's pins, order and outline to the base's final DEF). Its function is
-that of the ECO'd 110.592 MHz block, with ID version 2. Only the sample
+that of the delivered 110.592 MHz block, with ID version 2. Only the sample
 period in cycles differs, and the chip must supply the clock of the grade
 that it takes, because the scheduler counts sample periods in cycles.
 
@@ -485,7 +476,7 @@ parasitics).
 .. table:: Power at both clocks, typical corner (mW)
 
    ============================= ============================ ============================
-   Workload                      110.592 MHz (r28, ECO'd)     122.88 MHz (r36)
+   Workload                      110.592 MHz (r28, 1.3)       122.88 MHz (r36)
    ============================= ============================ ============================
    standard cells, full load     20.814                       21.034
    standard cells, idle          0.864 (4.15%)                0.922 (4.38%)
@@ -499,6 +490,11 @@ free-running part of ``clk`` draws more at 122.88 MHz.
 Not checked
 -----------
 
+* The clock, scan, IR-drop and power figures above were measured on the
+  layouts of release 1.3 (r25 and r28). The block delivered now is placed
+  and routed anew from its patched sources in the same outline, pins, SRAM
+  places and unit areas, and its own figures come from ``make
+  signoff-eco``, which these notes do not yet give.
 * The Liberty models' clock-to-output tables are filled from the macro's
   own arrivals, but the setup and hold arcs were not timed at their table
   points and may carry some of the writer's offset (Muroran-FOA

@@ -117,6 +117,15 @@ averager hands it over.
 The header is followed by nb linear averages and nb exponential averages,
 each a 64-bit unsigned word, lowest band first. A record has 1 + 2 x nb words.
 
+A record whose header has been handed over when its channel is disabled, or
+disabled and enabled again, is completed, and its frame counts in FRAMES.
+The records of the new enable still start from record number 0, with no
+drops counted (Muroran-FOA specification, Averages).
+
+A main reset may end a record before its last word, so that the record
+stops without ``res_last``. The consumer must restart parsing at the reset
+and take the next word as a header.
+
 Register port
 -------------
 
@@ -199,6 +208,6 @@ with a write to IRQ_STATUS. The address error flag never meets its clear,
 because the port carries one access at a time and the write that sets it and
 the write to IRQ_STATUS that clears it are two accesses.
 
-The base layout of release 1.3, before the address error ECO, reads version
-1 in ID, has no bit 5 in IRQ_EN and IRQ_STATUS (it reads 0 there) and sets
-no flag on a write to an unused address.
+The base layout, built from the committed RTL without the address error
+patches, reads version 1 in ID, has no bit 5 in IRQ_EN and IRQ_STATUS (it
+reads 0 there) and sets no flag on a write to an unused address.

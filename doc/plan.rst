@@ -92,14 +92,15 @@ Frame counts
 Each (channel c, stage s) has an 8-bit frame count n(c, s), which is also the
 slot that its next sample is written to. A block-wide period counter P (16
 bits) counts sample periods of 2,160 cycles from the release of the main reset.
-The counts of channel c are loaded when its first sample after the enable is
-written. That sample belongs to the period Q in which it was first presented
-at the port (``smp_valid`` high), even when ``smp_ready`` holds it into the
-next period, and n(c, s) is loaded with (Q >> 2s) mod 256 for every stage s.
-The decimator numbers the channel's samples from the same origin, so every
-stage of a channel writes its samples in the same periods of P as a channel
-enabled together with it, whenever the channel was enabled. The load costs the
-first sample one cycle in the decimator and one at the frame buffer.
+The first sample of channel c after the enable belongs to the period Q in
+which it was first presented at the port (``smp_valid`` high), even when
+``smp_ready`` holds it into the next period. The channel's counts are loaded
+with n(c, s) = (Q >> 2s) mod 256 for every stage s when the decimator aligns
+the channel's delay lines, a cycle before it takes that sample, and the
+first sample waits that one cycle in the decimator. The decimator numbers
+the channel's samples from the same origin, so every stage of a channel
+writes its samples in the same periods of P as a channel enabled together
+with it, whenever the channel was enabled.
 
 For example, with every channel's sample at cycle 1,084 of each period, a
 channel enabled at cycle 150 of period 24 writes its first sample into slot 24
@@ -117,14 +118,37 @@ where H(s) is the stage's hop. At a hop of 4 the phases are 0, 0, 1, 1, 2, 2,
 hop of 8 at most one. A request names the 256 samples up to and including the
 one just written: slots n - 256 to n - 1, oldest first.
 
+The block cannot see a sample before it is presented, so the counts follow
+the period in which the first sample is presented. A channel whose first
+sample waits upstream behind another held sample across the end of a period
+therefore counts one period later than a channel enabled together with it.
+For example, with channel 0 enabled and the samples back to back from cycle
+2,100, channel 1 enabled at cycle 2,031 of period 24 holds ``smp_ready`` low
+for its clear, channel 0's sample waits at the port, and channel 1's sample
+is first presented in period 25, so Q = 25. Up to three stage 0 requests
+can then share a period. Neither the scheduler's event model nor the benches
+have such a case, so whether a frame can drop there is not shown.
+
+The waiting sample keeps only the parity of its period, so the rule assumes
+that a first sample waits less than one period. That holds while no more
+than about 14 channel clears (128 cycles each) are started one after another
+while it waits. A longer wait can shift that channel's counts by one period,
+and no sample is lost.
+
 Dispatch and drops
 ~~~~~~~~~~~~~~~~~~
 
 A free engine takes the pending request of the lowest stage first, because
 that stage's next sample comes soonest and overwrites the frame's oldest
 sample. Within a stage it takes the oldest request. At most one load runs on a
-frame buffer at a time, so the scheduler passes over a request whose frame
-buffer is busy with a load. A request is started when it is dispatched.
+frame buffer at a time, and while the frame buffer of the lowest stage with a
+request is loading, no engine takes a request of a higher stage. A free
+engine waits for that load instead, because a higher stage's frame would
+hold it for a whole frame time, past the next sample of the waiting request.
+The case is common, since every stage of a channel counts from the same
+origin: at a hop of 4 a channel's stage 0 to 2 requests fall into one period
+once every 64 periods, and its stage 0 to 3 requests once every 256. A
+request is started when it is dispatched.
 
 A sample written to (c, s) while (c, s) has a request that has not started
 drops that request, because the write overwrites the frame's oldest sample.
@@ -151,16 +175,30 @@ by side at one word a cycle. They take 128 cycles a channel, one channel
 after another, and longer while loads or other channels' writes take the
 frame buffer port, or while the averager completes a record of the channel
 (Averages). The workload run measured 1,195 cycles from the write
-that enables all eight channels to the first accepted sample.
-``smp_ready`` stays low while any channel is being cleared, so the upstream
-must absorb about five samples in that time.
+that enables all eight channels to the first accepted sample, and a record
+walk can add about 170, so the clear of all eight channels takes up to about
+1,365 cycles (12.3 us, or 11.1 us at 122.88 MHz). ``smp_ready`` stays low
+while any channel is being cleared, so the upstream must be able to hold
+eight samples, a whole period of all eight channels, in either grade. For
+example, an enable of all eight channels at cycle 950 of a period holds
+``smp_ready`` low from cycle 951 to about 2,145, and a burst of samples at
+cycles 1,084 to 1,238 waits whole, one sample at the port and seven
+upstream.
 
 Each channel has a one-bit epoch, which toggles whenever the channel becomes
 enabled. A dispatched frame carries its channel's epoch. When a channel is
 disabled its pending requests are cancelled without being counted as drops,
 its decimator jobs are discarded, and a frame in flight whose epoch or enable
 no longer matches is discarded by the averager. A frame started before a
-disable therefore never reaches the averages of a later enable.
+disable therefore does not reach the averages of a later enable, unless the
+channel is enabled an even number of times while the frame is in flight,
+which brings the epoch back to the frame's. For example, a frame of channel
+0 dispatched with epoch 0 waits in band unit 0's holding register while
+``res_ready`` is low, and the host writes CHAN_EN 0xFE, 0xFF, 0xFE and 0xFF,
+each of which the main domain sees. The epoch goes from 0 to 1 and back to
+0, and the second enable clears the channel's averages. When ``res_ready``
+rises, the frame matches enable and epoch, updates the new averages and
+counts in FRAMES0. This weakness is open.
 
 Frame buffers
 -------------
@@ -396,12 +434,16 @@ averager at any time, one held and one in the engine or its band pipeline.
 A frame whose channel is disabled, or whose epoch no longer matches, is
 discarded without any update. The exception is a frame whose record has
 begun (its header has been taken) when the channel is disabled, or disabled
-and enabled again. That record is completed from the averages as they
-stood, and its frame counts in FRAMES, but none of its words are written
-back. The history does not start the channel's clear until the averager has
-walked the rest of the record, so the averages of the new enable still
-start from zero. The clear can therefore end up to one record walk, about
-170 cycles, later.
+and enabled again. That record is completed. Each of its remaining bands
+gives L >> m(s) and Y computed exactly as for any record, from the band's
+words in the history as they stood before the new enable's clear, and the
+updated words are not written back. The header is the one already taken,
+and the frame counts in FRAMES. The new enable's count of averaged frames,
+its record numbers and its drop counts start from zero as for any enable,
+and the completed record advances none of them. The history does not start
+the channel's clear until the averager has walked the rest of the record,
+so the averages of the new enable still start from zero. The clear can
+therefore end up to one record walk, about 170 cycles, later.
 
 Records
 ~~~~~~~
@@ -635,12 +677,11 @@ The register domain is gated by register group: the host request capture
 opens on the edge that first sees ``reg_req``, the decode on the access, the
 configuration registers on a write, the configuration snapshot on its load,
 the status registers on their load and the read data on a read. The
-interrupt flags, which a status load or (after the address error ECO) a
+interrupt flags, which a status load or (with the address error interrupt) a
 write to an unused address can set and a host write clears, keep their
-enable on the free clock, and so do the enable bits that the ECO adds on
-spare flops. Only these, the request samplers, the handshake levels, the
-acknowledge synchroniser, ``reg_ack`` and the three spare flops on
-``clk_reg`` run between accesses.
+enable on the free clock. Only these, the request samplers, the handshake
+levels, the acknowledge synchroniser, ``reg_ack`` and the three spare flops
+on ``clk_reg`` run between accesses.
 
 At idle (clocks running, no channel enabled) only the register handshake
 with its configuration shadow, the period counter and the
@@ -740,11 +781,12 @@ Band sums (band units to averager)
 
 History port (decimator and averager to history)
    A client holds ``req`` with ``we``, ``addr``, ``wdata`` and ``wmask`` until
-   ``gnt``, which is decided in the same cycle. A client withdraws a request
+   ``gnt``, which is decided in the same cycle. A client withdraws a write
    that has not been granted when its channel's enable changes (the
    decimator in the next cycle, the averager for a frame whose channel is
    disabled or enabled again), so that no stale write lands after the
-   channel's clear. A granted read returns
+   channel's clear. The reads of a record that has begun go on (Averages).
+   A granted read returns
    ``rvalid`` and ``rdata`` exactly three cycles later. The history's own
    clears come first, then the decimator, then the averager. While
    ``avg_walk`` is high the averager is walking a record of channel
@@ -761,8 +803,14 @@ Events and status
    high from the cycle after channel c's enable rises until its clears end. ``chan_epoch`` bit c toggles
    when channel c's enable rises. ``period`` is the counter P.
 
-Each unit sees the rise of a channel enable in ``cfg_chan_en`` itself and
-resets its own state for that channel.
+The channel enables reach each unit that uses them (decimator, frame
+buffers, scheduler, history and averager) through a register of its own,
+which is placed with that unit, so that the long wires from the
+configuration shadow end at a register. These registers all load in the same
+cycle, one cycle after the main domain's configuration shadow, so every unit
+sees a change in the same cycle. Each unit sees the rise of a channel enable
+in its copy of ``cfg_chan_en`` itself and resets its own state for that
+channel.
 
 Floorplan
 ---------
@@ -1176,22 +1224,19 @@ five rows of ``oldest``, which never happens but needed an x wildcard in the
 proof. Commit 46ce267 picks the age row in the same loop as the stage and
 gives the same value for every input.
 
-Release 1.3 adds an address error interrupt to the register block
-(Muroran-FOA interface, Register port), made in metal only on the spare cells
-of the routed base layout (Metal-only ECO, below). The committed RTL stays as
-frozen, so that make can rebuild the base database, and the RTL and
-testbench changes are kept as patches that the ECO's build applies to a
-copy.
+The address error interrupt of the register block is kept as patches that
+the builds of the 110.592 MHz block and of the 122.88 MHz grade apply to
+copies of the committed RTL (Address error interrupt, below).
 
-Metal-only ECO
---------------
+Address error interrupt
+-----------------------
 
-The address error interrupt is the first change made as a metal-only ECO.
-The base is the committed RTL taken through the whole flow, and make can
-always rebuild its routed database (``build/foa/7_eco.odb``). The ECO is a
-script on that database that reconnects spare cells and routes the nets
-that it touches. The block that is signed off last and handed over is
-the ECO'd one.
+The 110.592 MHz block that is signed off and handed over has an address
+error interrupt in its register block (Muroran-FOA interface, Register
+port). It is the committed RTL with three patches, laid out with the base's
+settings in the base's place, so that the chip sees the base's outline,
+pins and pin order. The base is the committed RTL alone, taken through the
+whole flow into ``build/foa``, and make can always rebuild it.
 
 Patched sources
 ~~~~~~~~~~~~~~~
@@ -1201,137 +1246,92 @@ The change is kept as three patches in ``eco/address_error/``:
 testbench and ``status_reset.patch`` on the bench of ``make status-reset``,
 which reads the ID. ``make eco-sources`` copies ``rtl/`` and ``tb/`` to
 ``build/eco`` and applies the patches there, and it stops when a patch
-needs an offset or fuzz. ``make eco-synth`` synthesizes the patched copy
-with the base's script and settings into ``build/eco/1_synth.v``, the
-netlist that the ECO's layout must be equal to.
+needs an offset or fuzz.
 
 The patch adds two ``clk_reg`` registers, ``irq_en[5]`` and
 ``irq_status[5]``. The flag is set straight from the registered access
 (``access``, ``host_we`` and a decode of ``host_word``) rather than from a
 decode flop, and the change needs no register beyond the flag and its
-enable. The set also joins the update term of ``reg_irq``. The bench patch
-adds the run ``address_error``, whose case file lies in
-``tests/cases/eco/``. ``make eco-bench`` runs it on the patched RTL, and
-``make eco-bench-fault`` runs it on the frozen RTL and passes only when the
-run fails on the missing interrupt.
+enable. The set also joins the update term of ``reg_irq``, and the ID's
+version goes from 1 to 2. The bench patch adds the run ``address_error``,
+whose case file lies in ``tests/cases/eco/``. ``make eco-bench`` runs it on
+the patched RTL, and ``make eco-bench-fault`` runs it on the committed RTL
+and passes only when the run fails on the missing interrupt.
 
-Mapping onto spare cells
-~~~~~~~~~~~~~~~~~~~~~~~~
+Layout
+~~~~~~
 
-``flow/eco_address_error.tcl`` (``make eco-layout``) reads the base's
-routed database and parasitics and writes the ECO'd layout to
-``build/foa_eco``. It finds every point that the change joins by query.
-Registers keep their RTL names through the flow, so it starts from the
-flops of ``host_word``, ``access``, ``host_we``, ``host_wdata[5]``,
-``write_select``, ``read_select`` and ``reg_rdata``. From the D pin of
-``reg_irq`` it walks back through the two o21ai gates that synthesis built
-for its enable, and from ``reg_rdata[8]`` back to the term that gives the
-ID's version bit. Where the base is not built as the script expects, it
-stops with an error.
+The block is laid out into ``build/foa_eco`` by the base's scripts with the
+base's settings (``flow/eco_layout.mk``). ``make eco-place`` synthesizes the
+patched copy and takes it through detailed placement, ``make eco-route`` on
+through detailed routing and ``make eco-layout`` to the filled GDS. As for
+the 122.88 MHz grade, the floorplan sizes the SRAM rows and the unit areas
+from the cell areas that the base's floorplan wrote
+(``build/foa/unit_areas.json``) and places the pins as the base's floorplan
+placed them (``build/foa/2_1_floorplan.def``), so the block's SRAMs, pins
+and unit boxes stand exactly where the base's do. The patch changes only the
+register clock side, which takes its new cells in its own box. The spare
+modules are placed as in every layout (Spare cells), and the clock tree,
+scan chains and routing are the block's own.
 
-The unused words (15, 21 and 24 to 63) reduce to
-``w5 | w4 w3 | w2 w0 (w1 ? w3 : w4)`` of ``host_word``. The script holds the
-patch as a table of 21 gates, one a row with its kind and its inputs, and
-takes each from the nearest free spare of that kind, measured from the
-cells that drive its inputs, in any unit's modules. An inverter may also be
-a spare NAND2 with one input tied high, whichever is nearer. A spare gate
-is free while its output is unconnected and no other net's Metal2 runs
-over one of its pins. Such a wire shuts the pin in once every other net is
-held (Routing, below), and about 500 of the 1,345 free spares are passed
-over for it. A constant input goes to the nearest spare tie cell, and one
-with room under the fanout limit of 8 comes first. ``write_select[2]`` and
-``write_select[3]`` already drive eight pins, so the enable's mux takes the
-existing inverter of ``write_select[2]``, and an inverter pair takes one
-load off ``write_select[3]``. An input may come from the signal's own net
-or from a buffered copy of it with a load to spare. A net whose base wire
-stays on the ECO's layers comes first, then the nearest.
-
-The two registers take the spare flops on ``clk_reg`` nearest to
-``irq_status[4]`` and ``irq_en[4]``, from the register clock side. These
-flops already hang on the ``clk_reg`` tree and sit in scan chain 7, so only
-D moves, from its tie net to the patch, and RESET_B moves to the nearest
-branch of the register reset with a load to spare, again one that stays on
-the ECO's layers first.
-
-The ID's version goes from 1 to 2. Bit 9 of the read data gets a MUX2 in
-front of its flop that gives 1 when ``read_select[0]`` is high. Bit 8 loses
-the term of ``read_select[0]`` through a bypass MUX2 on the AOI's output,
-which with ``read_select[0]`` high gives what the AOI gives with that input
-at 0 (the NAND of the other pair, or the inverse of the single input).
-
-Routing
-~~~~~~~
-
-Only the nets whose pins change are routed again, each one whole, and
-every other net keeps its wires exactly. The router rips up and redraws
-regular nets beside its new wires, and wire types or dont_touch do not stop
-it, so the routing runs in a scratch session of its own:
-
-1. ``flow/eco_address_error.tcl`` makes the change on the base's routed
-   database, removes the wires of the touched nets and writes
-   ``7_1_eco_patched.def``.
-2. ``flow/eco_route.tcl`` reads that DEF, turns every other routed net
-   into a special net whose special wiring has the same shapes, and routes
-   the touched nets globally and in detail on Metal2 and Metal3
-   (``ECO_LAYERS``). The router never moves special wiring.
-3. ``scripts/def_splice.py`` puts the touched nets' new wiring into the
-   patched DEF (``7_2_eco_routed.def``), so every other net's wiring is
-   the base's own text.
-4. ``flow/eco_finish.tcl`` reads the spliced DEF, runs the router's DRC
-   and the antenna check, and writes the same final files as the base's
-   last stage.
-
-A touched net that ran above Metal3 in the base loses those shapes, so the
-layers above Metal3 change only where such a net is removed. Spare gates
-are dont_touch, so the first script releases each one for its
-reconnection and sets it again afterwards. No cell is added, removed,
-moved or resized: the first script compares every cell's name, master,
-location and orientation with the base and stops if any differ. The
-mapping is in ``reports/eco_address_error_cells.txt``, the routed nets in
-``reports/eco_address_error_nets.txt`` and the slack of the base and the
-ECO at every corner in ``reports/eco_address_error_slack.rpt``.
-
-Sign-off of the ECO
+Sign-off and checks
 ~~~~~~~~~~~~~~~~~~~
 
-The ECO has its own sign-off configuration, ``signoff/foa_eco.toml``. It
-includes the same locked limits and power settings as the base, and its
-design and bench are the patched copy (``design_eco.json``, whose bench
-also reads ``tests/cases/eco/``). Its ``[frozen]`` table starts from the
-base's ``final.def`` and keeps ``base_layers`` (every cell, fill included),
-``pins``, ``pin_order``, ``outline`` and ``clock_tree``, with the layers
-TopVia1 and above unchanged. Its goals hold the cells added, removed, moved
-and resized at 0. The committed views are compared with those of the
-ECO'd block.
+The block's sign-off configuration is ``signoff/foa_eco.toml``. It includes
+the same locked limits and power settings as the base, and its design and
+bench are the patched copy (``design_eco.json``, whose bench also reads
+``tests/cases/eco/``). Its ``[frozen]`` table starts from the base's
+``final.def`` and keeps ``pins``, ``pin_order`` and ``outline``, with the
+layers TopVia2 and TopMetal2 unchanged, like that of the 122.88 MHz grade.
 
-``make signoff`` builds and signs off the base as before and then runs
-``make signoff-eco``. That builds the ECO and its hand-off set, runs the
-sign-off command with the ECO's configuration, and then runs the project's
-checks on it (``make eco-checks``): the clock report, the gated share, the
-scan shift through every chain in the base's chain order, the feed points,
-the SRAM read nets, the views, TopMetal2, the keep-out, the density rules
-and a four-state run of the netlist, ``make status-reset`` on the patched
-RTL and bench, the address error run and its planted fault, the proof that
-the patched RTL equals its synthesis and that synthesis the ECO's netlist,
-and the power ratios and targets. Placement, the unit areas and the spares
-are those of the base, which the frozen check holds. In CI, ``make eco-ci``
-builds the ECO on the base that CI has just routed and runs the address
-error run with its fault, the equivalence proof, and the sign-off
-command's frozen, slack and electrical checks.
+CI runs ``make eco-ci`` once the base is routed. It takes the block through
+detailed routing and then runs, each in turn: the same-place check of its
+outline, pins, SRAMs and unit areas against the base's floorplan
+(``eco-same-place``), the floorplan and scan targets
+(``eco-check-floorplan``), the early sign-off on its detailed placement
+(``eco-signoff-early``), lock, design and bench on the patched RTL
+(``eco-function``), the address error run and its planted fault
+(``eco-bench``, ``eco-bench-fault``), the layout sign-off
+(``eco-signoff-layout``), the frozen check (``eco-frozen``), the proof that
+its final netlist equals the patched RTL (``eco-equiv``) and the SRAM read
+nets (``eco-sram-reads``). Its clock report runs with the other checks below.
+
+``make signoff`` builds and signs off the base, runs the sign-off command
+with the block's configuration (``signoff-eco-run``), and then runs the
+project's checks on the block (``make eco-checks``): the unit placement,
+the spare coverage, the clock report, the gated share, the scan shift
+through every chain, the feed points, the SRAM read nets, the views,
+TopMetal2, the keep-out, the density rules, four-state runs of the patched
+RTL and of the netlist, the same-place and floorplan checks, ``make
+status-reset`` on the patched RTL and bench (``eco-status-reset``), the
+address error run and its planted fault, the equivalence proof, and the
+power ratios and targets.
+
+Metal-only scripts of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 made the same change as a metal-only ECO on the spare cells of
+the routed base. Its scripts (``flow/eco_address_error.tcl``,
+``flow/eco_route.tcl``, ``flow/eco_finish.tcl``, ``flow/eco_picture.tcl``,
+``scripts/def_splice.py`` and ``tools/equiv_eco_layout.yaml``) stay in the
+tree, outside the build and CI, and run at commit 6aefa2f (release 1.4's
+tree), where the ECO was last built. Runs r23, r27 and r28 record it.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the set that chip integration receives, that of the
-ECO'd block, from its final database (``build/foa_eco/7_eco.odb``) alone:
-the merged GDS, the abstract LEF, Liberty models of the functional mode at
-the slow, typical and fast corners, the netlist with and without supply
-pins, SPEF at the maximum and minimum RC corners, the SDC of both modes and
-a manifest. The LEF, the Liberty files and the SDC files are also committed
-under ``views/``, and the ECO's sign-off holds them equal to the ones just
-built. ``make handoff-set`` writes the same set for the layout in the build
-folder, by default the base (``build/foa/handoff``), and the base's own
-checks run on that set.
+``make handoff`` writes the set that chip integration receives at
+110.592 MHz, that of the block with the address error interrupt, from its
+final database (``build/foa_eco/7_eco.odb``) alone: the merged GDS, the
+abstract LEF, Liberty models of the functional mode at the slow, typical
+and fast corners, the netlist with and without supply pins, SPEF at the
+maximum and minimum RC corners, the SDC of both modes and a manifest. It
+writes the 122.88 MHz grade's set beside it. The LEF, the Liberty files and
+the SDC files are also committed under ``views/110m592/`` (and
+``views/122m88/`` for the grade), and each block's sign-off holds them
+equal to the ones just built. ``make handoff-set`` writes the same set for
+the layout in the build folder, by default the base (``build/foa/handoff``),
+and the base's own checks run on that set.
 
 Each Liberty model is written with only its own corner loaded and from the
 final constraints without the driving cells, since a driving cell in the
@@ -1399,7 +1399,7 @@ functional period of ``clk`` at 8.138 ns, and its sign-off configuration is
 so the functional budgets of those on ``clk`` are shorter than in the
 110.592 MHz grade.
 
-The grade has the function of the 110.592 MHz block as last released, with
+The grade has the function of the 110.592 MHz block that is handed over, with
 the address error interrupt and ID version 2, so software sees one register
 map whichever grade is fitted. Only the sample period in cycles differs
 (see Sample period).
@@ -1407,19 +1407,16 @@ map whichever grade is fitted. Only the sample period in cycles differs
 Sources and builds
 ~~~~~~~~~~~~~~~~~~
 
-The 110.592 MHz base is a frozen layout that the chip holds and the
-metal-only ECO edits, so its RTL, scripts and result stay as released.
-``make base-def-check`` compares its final DEF with that of the release 1.3
-record (run r28), byte for byte by its SHA-256, in CI and in ``make
-signoff``, and ``make base-def-check-fault`` shows it failing on a copy with
-one added space.
-
-The grade is therefore built from a copy. ``make fast-sources`` copies
-``rtl/`` and ``tb/`` to ``build/fast``, applies the ECO's three patches and
-then the grade's own two in ``fast/``: ``rtl.patch`` sets the scheduler's
-``PERIOD_CYCLES`` to 2,400, and ``bench.patch`` changes the bench's sample
-cadence to 2,400 cycles and its clock to 8.138 ns. A patch that needs an
-offset or fuzz stops the build. No second copy of the RTL is committed.
+The grade, like the 110.592 MHz block with the address error interrupt, is
+laid out from a patched copy of the committed sources in the base's place.
+``make fast-sources`` copies ``rtl/`` and ``tb/`` to ``build/fast``,
+applies the address error's three patches (Address error interrupt) and
+then the grade's own in ``fast/``: ``rtl.patch`` sets the scheduler's
+``PERIOD_CYCLES`` to 2,400, ``bench.patch`` changes the bench's sample
+cadence to 2,400 cycles and its clock to 8.138 ns, and ``status_reset.patch``
+sets the clock of the status bench (Sign-off of the grade). A patch that
+needs an offset or fuzz stops the build. No second copy of the RTL is
+committed.
 
 The grade's layout (``make fast-layout``, into ``build/foa_fast``) runs the
 base's scripts with the grade's settings, which ``flow/fast_layout.mk``
@@ -1435,34 +1432,34 @@ are 1.8% larger, because synthesis meets the shorter period with larger
 cells, and each unit takes that in its own box.
 
 Each shared script change that the grade needs is a setting whose default
-leaves the base as it was, and the base's DEF comparison shows that it does.
+leaves the base and the 110.592 MHz block as they were.
 
 Sample period
 ~~~~~~~~~~~~~
 
 The period counter P counts sample periods of ``PERIOD_CYCLES`` cycles, and
-a channel's frame counts are loaded from P when the channel is enabled
-(see Frame counts). At 122.88 MHz a sample comes every 2,400 cycles. With P
-left at 2,160 cycles it gains a period on the samples every nine periods,
-so channels enabled at different times lose their relative hop phases. For
-example, with channels 0 and 1 enabled at cycle 0, 2 and 3 at 21,600, 4 and 5
-at 43,200 and 6 and 7 at 64,800, each pair runs one period further ahead, and
-at a hop of 4 all eight stage 0 requests fall into one sample period every
-fourth period. Two engines start six frames in 2,400 cycles, and two are
-dropped. This needs the channels' samples to arrive back to back in each
-period, as from a converter that delivers all eight channels together. With
-the samples spread evenly over the period the requests spread too, and the
-model's event run drops only 4 of 2,048 frames (``model/sched_model.py``).
-The grade therefore counts 2,400 cycles a period, and the staggered-enable
-run of its bench (``make fast-stagger``) feeds the eight channels back to
-back, enables the pairs at exactly those times at the rated load and must
-drop no frame. ``make
-fast-stagger-fault`` runs it on the grade's RTL with ``PERIOD_CYCLES`` left
-at 2,160 and must see the drops (41 in stage 0 on the first run). The
-reference model counts P in sample periods rather than cycles, and the
-grade's cases are made by the case generator at 2,400 cycles a sample
-(``model/gen_cases.py --cadence 2400`` into ``tests/cases/fast/``), so the
-records that the bench expects follow the grade.
+a channel's frame counts are loaded from the period of its first sample
+after the enable (see Frame counts). At 122.88 MHz a sample comes every
+2,400 cycles. With P left at 2,160 cycles it gains a period on the samples
+every nine periods, so channels enabled at different times lose their
+relative hop phases. For example, with channels 0 and 1 enabled at cycle 0,
+2 and 3 at 21,600, 4 and 5 at 43,200 and 6 and 7 at 64,800, each pair runs
+one period further ahead, and at a hop of 4 all eight stage 0 requests fall
+into one sample period every fourth period. Two engines start six frames in
+2,400 cycles, and two are dropped. This needs the channels' samples to
+arrive back to back in each period, as from a converter that delivers all
+eight channels together. With the samples spread evenly over the period the
+requests spread too, and the model's event run drops only 4 of 2,048 frames
+(``model/sched_model.py``). The grade therefore counts 2,400 cycles a
+period, and the staggered-enable run of its bench (``make fast-stagger``)
+feeds the eight channels back to back, enables the pairs at exactly those
+times at the rated load and must drop no frame. ``make fast-stagger-fault``
+runs it on the grade's RTL with ``PERIOD_CYCLES`` left at 2,160 and must see
+the drops (41 in stage 0 on the first run). The reference model counts P in
+sample periods rather than cycles, and the grade's cases are made by the
+case generator at 2,400 cycles a sample (``model/gen_cases.py --cadence
+2400`` into ``tests/cases/fast/``), so the records that the bench expects
+follow the grade.
 
 The engine's cycle counts do not change, so ``frame_cycles`` keeps its limit
 of 1,150 cycles, and two engines are 136,400 x 1,090 / (2 x 122.88 M) = 61%
@@ -1682,4 +1679,5 @@ base, the clock report with its early SRAMs, the spare access check and the
 hand-off views. CI routes
 the grade at full size beside the base and runs its early sign-off, its
 bench, its equivalence proof and its floorplan and spare checks. ``make
-signoff`` builds and signs off the base, its ECO'd block and the grade.
+signoff`` builds and signs off the base, the 110.592 MHz block with the
+address error interrupt and the grade.
