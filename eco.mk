@@ -1,4 +1,4 @@
-# Address error ECO: patched copies of the RTL and testbench, their synthesis and bench runs,
+# Address error interrupt: patched copies of the RTL and testbench, and their bench runs,
 # included after verify.mk and tests/checks.mk
 
 ECO_DIR ?= build/eco
@@ -8,7 +8,7 @@ ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(wildcard rtl/*_pkg.sv) $(fil
 ECO_BENCH_FILES := $(ECO_DIR)/tb/foa_tb_source.sv $(ECO_DIR)/tb/foa_tb_checker.sv $(ECO_DIR)/tb/foa_tb.sv
 ECO_BENCH_TIMEOUT ?= 900
 
-.PHONY: eco-sources eco-synth eco-bench eco-bench-fault
+.PHONY: eco-sources eco-bench eco-bench-fault
 
 eco-sources: $(ECO_DIR)/patched
 
@@ -26,10 +26,6 @@ $(ECO_DIR)/patched: $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(ECO_PATCHES)
 	  fi; \
 	done
 	touch $@
-
-# same synthesis script and settings as the base, on the patched copy, into $(ECO_DIR)/1_synth.v
-eco-synth: $(ECO_DIR)/patched
-	$(MAKE) synth BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)"
 
 # the address error run alone, four-state, on the patched RTL
 eco-bench: $(ECO_DIR)/patched $(ECO_CASES)

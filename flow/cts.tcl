@@ -105,6 +105,7 @@ if {[info exists ::env(EARLY_MACRO_OFFSET)] && $::env(EARLY_MACRO_OFFSET) ne ""}
   set offset $::env(EARLY_MACRO_OFFSET)
   set max_fanout $::env(CTS_CLUSTER_SIZE)
   set trim_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1}
+  set branch_masters {{sg13g2_buf_8 sg13g2_buf_2} {sg13g2_buf_8 sg13g2_buf_4} {sg13g2_buf_16 sg13g2_buf_2} {sg13g2_buf_16 sg13g2_buf_4}}
   set early_gates {}
   set early_report [open $reports/cts_early_sinks.tsv w]
   puts $early_report "pin\ttarget\tnet\ttrim\tlead_slow\tlead_fast"
@@ -135,6 +136,13 @@ if {[info exists ::env(EARLY_MACRO_OFFSET)] && $::env(EARLY_MACRO_OFFSET) ne ""}
         set trim_net [[$driver findITerm X] getNet]
         odb::dbInst_destroy $driver
         odb::dbNet_destroy $trim_net
+        set tap [[$own_net getFirstOutput] getInst]
+        if {[string match early_clock_trim_*_tap [$tap getName]]} {
+          set branch_net $own_net
+          set own_net [[$tap findITerm A] getNet]
+          odb::dbInst_destroy $tap
+          odb::dbNet_destroy $branch_net
+        }
         $gate_clock connect $own_net
       }
 
@@ -150,6 +158,7 @@ if {[info exists ::env(EARLY_MACRO_OFFSET)] && $::env(EARLY_MACRO_OFFSET) ne ""}
         set fits [expr {$net eq $own_net || ($loads + 1 - $chain) <= $max_fanout}]
         set chain [expr {$chain && $loads == 1}]
         if {!$fits} {
+          puts [format "early SRAM clocks: pass %d, %s cannot hang on %s, which has %d loads" $pass [$gate getName] [$net getName] $loads]
           continue
         }
         set before [lindex [net_loads_timing $net $gate] 0]
@@ -157,8 +166,13 @@ if {[info exists ::env(EARLY_MACRO_OFFSET)] && $::env(EARLY_MACRO_OFFSET) ne ""}
         $gate_clock connect $net
         estimate_parasitics -placement
         lassign [net_loads_timing $net $gate] after slew
+        set lead [sram_lead $inst slow]
         if {$net eq $own_net || ($after - $before <= $::env(EARLY_MACRO_LOAD_DELAY) && $slew <= $::env(CTS_MAX_SLEW))} {
-          lappend timed [list [sram_lead $inst slow] $net $before]
+          lappend timed [list $lead $net $before 0]
+        } else {
+          puts [format "early SRAM clocks: pass %d, %s on %s would lead by %.3f ns, but its other loads would arrive %.3f ns later with a slew of %.3f ns, so only through a branch of its own" \
+            $pass [$gate getName] [$net getName] $lead [expr {$after - $before}] $slew]
+          lappend timed [list $lead $net $before 1]
         }
       }
       $gate_clock disconnect
@@ -166,7 +180,10 @@ if {[info exists ::env(EARLY_MACRO_OFFSET)] && $::env(EARLY_MACRO_OFFSET) ne ""}
 
       # Of the nets that lead by EARLY_MACRO_MIN or more, the three nearest d
       # are tried again with a buffer in front of the gate, which takes some
-      # of the lead back. The nearest of all is kept that holds the clock slew limit at
+      # of the lead back. Where the gate's own wire would load a net too
+      # much, the gate gets a branch of its own instead: a strong buffer at
+      # the net's driver takes the wire, and a buffer at the gate sharpens
+      # the edge again. The nearest of all is kept that holds the clock slew limit at
       # the gate and at the net's other loads, delays those loads by no more
       # than EARLY_MACRO_LOAD_DELAY and still leads at the fast corner.
       set early_enough [lsort -real -index 0 [lmap entry $timed {
@@ -179,13 +196,22 @@ if {[info exists ::env(EARLY_MACRO_OFFSET)] && $::env(EARLY_MACRO_OFFSET) ne ""}
       }
       set trim_name early_clock_trim_$index
       set trim_net [odb::dbNet_create $block ${trim_name}_net]
+      set branch_net [odb::dbNet_create $block ${trim_name}_branch]
       set best ""
       foreach entry [lrange $early_enough 0 2] {
-        lassign $entry - net before
-        foreach master [concat none $trim_masters] {
+        lassign $entry - net before branch
+        lassign [[[$net getFirstOutput] getInst] getLocation] tap_x tap_y
+        set choices [expr {$branch ? $branch_masters : [concat none $trim_masters]}]
+        foreach master $choices {
           $gate_clock disconnect
+          set tap ""
           if {$master eq "none"} {
             $gate_clock connect $net
+          } elseif {$branch} {
+            lassign $master tap_master master
+            set tap [early_trim $block $tap_master ${trim_name}_tap $net $branch_net $tap_x $tap_y]
+            set trim [early_trim $block $master $trim_name $branch_net $trim_net $gate_x $gate_y]
+            $gate_clock connect $trim_net
           } else {
             set trim [early_trim $block $master $trim_name $net $trim_net $gate_x $gate_y]
             $gate_clock connect $trim_net
@@ -195,17 +221,21 @@ if {[info exists ::env(EARLY_MACRO_OFFSET)] && $::env(EARLY_MACRO_OFFSET) ne ""}
           with_output_to_variable text [list report_slews -scene slow -digits 4 [get_pins [$gate getName]/CLK]]
           regexp {\^ [-0-9.]+:([-0-9.]+)} $text -> slew
           set error [expr {abs($lead - $offset)}]
-          lassign [net_loads_timing $net [expr {$master eq "none" ? $gate : $trim}]] after load_slew
+          set skip [expr {$master eq "none" ? $gate : ($tap ne "" ? $tap : $trim)}]
+          lassign [net_loads_timing $net $skip] after load_slew
           set others [expr {$net eq $own_net || ($after - $before <= $::env(EARLY_MACRO_LOAD_DELAY)
                                                  && $load_slew <= $::env(CTS_MAX_SLEW))}]
           if {$slew <= $::env(CTS_MAX_SLEW) && $others && $lead >= $::env(EARLY_MACRO_MIN)
               && [sram_lead $inst fast] > 0.0 && ($best eq "" || $error < $best_error)} {
-            set best [list $net $master]
+            set best [list $net $master [expr {$tap ne "" ? [[$tap getMaster] getName] : ""}]]
             set best_error $error
           }
           if {$master ne "none"} {
             $gate_clock disconnect
             odb::dbInst_destroy $trim
+            if {$tap ne ""} {
+              odb::dbInst_destroy $tap
+            }
             $gate_clock connect $own_net
           }
         }
@@ -214,11 +244,19 @@ if {[info exists ::env(EARLY_MACRO_OFFSET)] && $::env(EARLY_MACRO_OFFSET) ne ""}
       if {$best eq ""} {
         error "early SRAM clocks: no net and buffer put [$inst getName] early within the slew limit"
       }
-      lassign $best net master
+      lassign $best net master tap_master
       if {$master eq "none"} {
         odb::dbNet_destroy $trim_net
+        odb::dbNet_destroy $branch_net
         $gate_clock connect $net
+      } elseif {$tap_master ne ""} {
+        lassign [[[$net getFirstOutput] getInst] getLocation] tap_x tap_y
+        early_trim $block $tap_master ${trim_name}_tap $net $branch_net $tap_x $tap_y
+        early_trim $block $master $trim_name $branch_net $trim_net $gate_x $gate_y
+        $gate_clock connect $trim_net
+        incr index
       } else {
+        odb::dbNet_destroy $branch_net
         early_trim $block $master $trim_name $net $trim_net $gate_x $gate_y
         $gate_clock connect $trim_net
         incr index

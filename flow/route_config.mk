@@ -32,8 +32,11 @@ GRT_ADJUST_UPPER     := 0.15
 ANTENNA_DIODE        := sg13g2_antennanp
 ANTENNA_MARGIN       := 30
 
-# detailed route, started only above this setup slack at global route (ns)
-ROUTE_SLACK_FLOOR    := -0.3
+# Detailed route starts only above this setup slack at global route (ns).
+# The estimates of global route read long repaired nets pessimistically:
+# the base at -0.453 ns there came out at +0.320 ns once routed and repaired
+# on extracted wires.
+ROUTE_SLACK_FLOOR    := -0.6
 ROUTE_SEED           := 0
 
 # finish

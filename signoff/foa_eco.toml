@@ -1,4 +1,4 @@
-# Muroran-FOA hard macro with the address error ECO
+# Muroran-FOA hard macro at 110.592 MHz with the address error interrupt
 include = ["signoff/foa.limits.toml", "signoff/foa_power.toml"]
 design = "design_eco.json"
 patience = 3
@@ -67,8 +67,8 @@ from = ["u_regs.u_main.status_new_drops", "u_regs.u_main.status_frames", "u_regs
 to = ["u_regs.new_drops", "u_regs.frames", "u_regs.engine_frames", "u_regs.engine_cycles", "u_regs.drops", "u_regs.channels_clearing", "u_regs.status_copy"]
 reason = "status snapshot, steady while the acknowledge is high; the register side compares it with its registers on the edge that raises the status load and loads it on the next, both after the synchronised acknowledge"
 
-# The ECO's layout, from the base's routed database (make eco-layout). The
-# bench run whose activity gives power; the power ratios set it to idle and
+# The block's layout, from its patched sources (make eco-layout). The bench
+# run whose activity gives power; the power ratios set it to idle and
 # two_channels in runs of their own.
 [vars]
 eco_base = "build/foa"
@@ -94,50 +94,20 @@ files = ["build/eco/tb/foa_tb_source.sv", "build/eco/tb/foa_tb_checker.sv", "tb/
 plusargs = ["+test=enable_phase_spread", "+test=enable_phase_bunched", "+test=enable_phase_directed", "+test=reenable_in_record", "+test=disable_in_record", "+test=stall_order"]
 
 [files]
-synth = "build/eco/1_synth.v"
+synth = "$eco_layout/1_synth.v"
 def = "$eco_layout/final.def"
 gds = "$eco_layout/final.gds"
 
-# base_layers: every cell, fill included, stays where the base has it,
-# because the change is made in metal on spare cells.
-# pins, pin_order, outline: the block's abstract and its place in the chip
-# stay as the chip was built with them.
-# clock_tree: the spare flops that take the new registers were placed and
-# clocked with the tree of the base, so the tree gains no sink.
-# layers: the ECO's wiring is on Metal2 and Metal3, and every net that it
-# does not touch keeps its wires. A touched net is routed anew whole, and
-# the few that ran on Via3 to Metal5 in the base (read_select[0] up to
-# Metal5) lose those shapes. TopMetal1 and above, the supply straps and the
-# chip's layer, stay exactly as the base has them.
+# pins, pin_order, outline: the block takes the base's place in the chip,
+# with the same abstract. layers: TopMetal2 is the chip's.
 [frozen]
 start = "$eco_base/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only change on spare cells: cells, fill, pins, outline and the clock tree stay as in the base, whose spare flops were already on the register clock's tree; the change's own wiring is on Metal2 and Metal3, only the nets whose pins change are routed again, and the supply layers stay as the base has them"
+keep = ["pins", "pin_order", "outline"]
+layers = ["TopVia2", "TopMetal2"]
+reason = "the block with the address error takes the place of the base in the chip: the same outline, pins and pin order, and nothing on the chip's TopMetal2"
 
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# only the nets whose pins change are routed again (reports/eco_address_error_nets.txt)
-[[goal]]
-figure = "nets_rerouted"
-max = 68
-
-# The hand-off views are the ECO'd block's, written by make handoff and
-# copied to views/110m592/ by make views-commit.
+# The hand-off views of the 110.592 MHz grade are this block's, written by
+# make handoff and copied to views/110m592/ by make views-commit.
 [[rebuilt]]
 committed = "views/110m592/foa.lef"
 built = "$eco_layout/handoff/foa.lef"
