@@ -26,7 +26,7 @@ export FINAL_ODB HANDOFF_DIR HANDOFF_RCX_RULES
 .PHONY: handoff-set views-commit-set check-views check-lef check-liberty check-sdc check-liberty-repeat \
         check-views-faults liberty-points
 
-# the set of one layout; make handoff builds the ECO'd block's
+# the set of one layout; make handoff builds those of both grades
 handoff-set: $(HANDOFF_DIR)/MANIFEST
 
 $(HANDOFF_DIR)/foa.gds: $(BUILD_DIR)/final.gds
