@@ -1,8 +1,6 @@
 `timescale 1ns/1ps
 // Muroran-FOA sequence testbench: enables, disables and stalls at chosen moments, one run per +test=NAME
-module foa_sequence_tb #(
-  parameter int ENGINES = 2
-);
+module foa_sequence_tb;
 
   localparam int CASE_WORDS = 1 << 17;
   localparam int PARAM_BASE = 8;
@@ -90,9 +88,7 @@ module foa_sequence_tb #(
   logic        reg_irq;
   logic [7:0]  scan_out;
 
-  foa #(
-    .ENGINES (ENGINES)
-  ) dut (
+  foa dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .clk_reg   (clk_reg),
