@@ -77,6 +77,6 @@ beside this file.
    r37    staggered run, spare access   bench, DEF       --       --       --      --               --    --
    r38    grade, sign-off --record      sign-off         +0.140   0.000    +0.066  --               0     3,853,200 (67%)
    r39    4400494 base                  finish           +0.320   0.000    +0.048  --               0     --
-   r39    4400494 address error block   layout sign-off  +0.293   0.000    +0.036  --               0     6,033,569 die
+   r39    38635b6 address error block   sign-off         +0.293   0.000    +0.036  --               0     2,074,603 cells
    r39    4400494 122.88 MHz grade      clock tree       --       --       --      --               --    --
    ====== ============================= ================ ======== ======== ======= ================ ===== ====================

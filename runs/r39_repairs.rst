@@ -141,9 +141,42 @@ The grade therefore has no routed layout on this tree, and its views in
 CI runs the grade's benches and placement checks and fails on any other
 stop.
 
+Sign-off of the address error block
+-----------------------------------
+
+``make signoff-eco-run SIGNOFF_JOBS=4`` on the main build of commit 38635b6
+(the layout of the table above, its hand-off set remade and equal to the
+committed ``views/110m592``), beside CI, in 79 min::
+
+   PASS  rebuilt      6 of 6 items passed
+   PASS  frozen       5 of 5 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  rtl          7 of 7 items passed
+   FAIL  record       21 of 23 items passed
+           fail excepted_endpoints: 50900, recorded as 50664 (within 0.02)
+           fail setup_slack_ns: 0.29264, recorded as 0.72788 (within 0.181)
+   SIGNOFF FAIL foa_eco (not signed off): 31 passed; failed: record
+
+Every check but the record passed: DRC with 590 rules and LVS clean, IR drop
+0.022% (VDD) and 0.025% (VSS), 27.36 mW at full load in sign-off's own
+workload run (6.24 mW of it in SRAMs), 97,327 synthesized cells, setup
++0.293 ns (shift mode, slow corner) and hold +0.036 ns. The record check
+compares with the figures that release 1.3's record run wrote, and this
+layout differs from that one; only a ``--record`` run writes new ones, and
+none was made. The shift mode's setup, +5.9 ns in release 1.3, was not
+looked into.
+
 Not run
 -------
 
-No sign-off run of any configuration as a whole (``make signoff``), so no
-power, IR drop, DRC or LVS on this tree, and no ``--release``. The grade's
-layout, sign-off and views wait for its clock tree.
+No ``make signoff`` of the present tree and no ``--release``. The base has
+had no whole sign-off run, and the project's power runs (the ratios, idle
+and two channels) have not run on this tree. The grade's layout, sign-off
+and views wait for its clock tree.
