@@ -15,6 +15,10 @@ RUN_SYNTH = $(SYNTH) tools/synth.tcl
 CTS_LIMIT_ARGS = -max_slew $(CTS_MAX_SLEW) -max_skew $(CTS_MAX_SKEW)
 export CTS_LIMIT_ARGS
 
+# early SRAM clocks: the latency set on their clock pins becomes designed skew
+CTS_EARLY_ARGS = -latency_as_skew
+export CTS_EARLY_ARGS
+
 # the hand-off views are written without the sign-off aim's factors
 PNR_VIEWS_TCL := tools/views_setup.tcl
 export PNR_VIEWS_TCL
