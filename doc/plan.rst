@@ -1510,8 +1510,8 @@ The lead is measured from the SRAM's clock pin to the earliest clock pin of
 its own capture flops, each arrival taken as the mean of its early and late
 arrival at the slow corner. The read path's slack gains less than the lead
 where the setup check derates the SRAM's branch late and the capture branch
-early below the point where they part, so that point is kept low in the
-tree (below). The read needs a lead of at least 0.172 ns, and the paths
+early below the point where they part, so that point should lie low in
+the tree. The read needs a lead of at least 0.172 ns, and the paths
 into the SRAM allow up to 1.181 ns less 0.904 ns on the release 1.3 layout,
 or up to about 1.2 ns on the grade's own, whose repair no longer pads them
 for hold. We take d = 0.40 ns at the slow corner and accept leads from
@@ -1521,28 +1521,17 @@ routed grade (run r36) the leads are 0.368 to 0.504 ns, the read class has
 5.2 ns and stay balanced.
 
 The clock tree script finds each SRAM of the master
-``RM_IHPSG13_1P_1024x64_c2_bm_bist`` by query, and the clock gate that
-drives its clock pin. The tree builder treats that gate as a sink beside
-the capture gate and balances it against the capture gate's flops, so it
-hangs the gate below a chain of buffers that stands for the capture gate's
-own subtree. After the tree the script times the gate on each net up that
-chain and on up the unit's tree, where the net can take one more load under
-the fanout limit of eight, the net's other loads keep the clock slew limit
-(0.15 ns), and they arrive no more than 20 ps later for the gate's wire.
-Of the nets that give a lead of 0.35 ns or more, it takes the three nearest
-d and times each again with a buffer (sg13g2_buf_1, _2 or _4) or a delay
-cell (sg13g2_dlygate4sd1_1) in front of the gate, which gives some of the
-lead back, and keeps the combination nearest d that keeps the slew limit at
-the gate and still leads at the fast corner. Chain buffers left without a
-load are removed. A second pass takes out the first pass's buffer and
-chooses again for every SRAM with the others in place, because each choice
-loads nets that the others share. Moving the gate up its own chain keeps
-the point where its clock parts from the capture flops' close to the
-capture gate, so the derates on the two branches cost little: on the
-routed grade FB0 leads by 0.389 ns and its read has +0.143 ns. Each
-SRAM's pin, net, buffer and lead at both corners are written to
-``reports/cts_early_sinks.tsv``. The 110.592 MHz base has no such setting,
-and its tree is built as before.
+``RM_IHPSG13_1P_1024x64_c2_bm_bist`` by query and sets a clock latency of
+-d on its clock pin before the tree is built. The tree builder is told to
+build that latency into the tree as a designed skew and then remove it, so
+that the pin is timed by the tree like every other (``tools/README.rst``
+names the option). The leads it builds come out somewhat above d: 0.40 to
+0.52 ns at the clock tree stage of run r40 for d = 0.40 ns, and 0.43 to
+0.58 ns on the routed grade. The script reads each lead at both corners
+right after the tree, writes them to ``reports/cts_early_sinks.tsv``, and
+stops the flow if one is under 0.35 ns at the slow corner or not positive
+at the fast one. The 110.592 MHz base sets no latency, and its tree is
+built as before.
 
 .. figure:: clock_tree_fast.png
 

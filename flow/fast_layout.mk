@@ -5,8 +5,8 @@ FAST_BASE_DIR ?= build/foa
 FAST_RTL_FILES = $(patsubst rtl/%,$(FAST_DIR)/rtl/%,$(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 FAST_SDC := constraints/foa_fast_func.sdc
 
-# The 1024x64 SRAMs lead the earliest of their capture flops by this much at
-# the slow corner (ns), and the clock report accepts leads between the least
+# The tree builder is asked for this lead of the 1024x64 SRAMs over their
+# capture flops (ns), and the clock report accepts leads between the least
 # that the SRAM read needs and the most that the SRAM inputs allow, as the
 # specification derives under Early SRAM clocks.
 FAST_EARLY_OFFSET := 0.40
@@ -118,36 +118,21 @@ fast-sram-reads: fast-route
 	python3 scripts/check_sram_reads.py $(FAST_LAYOUT_DIR)/final.v
 
 # Landing checks of the grade, which CI runs beside the base's: its bench
-# runs, its flow as far as it goes, its place in the chip and early
-# sign-off on its placement, and, once it routes, layout sign-off,
-# equivalence, clocks and spare pins. On the present netlist the flow stops
-# at the early SRAM clocks (signoff/pending, fast_early_sram_clocks), and
-# any other stop fails.
+# runs, its flow, its place in the chip, early sign-off on its placement,
+# and layout sign-off, equivalence, clocks and spare pins on its routed
+# layout.
 FAST_CI_STEPS := fast-function fast-stagger fast-stagger-fault sequence-bench-grade fast-place fast-same-place \
-  fast-same-place-fault fast-check-floorplan fast-signoff-early
-FAST_CI_ROUTED_STEPS := fast-signoff-layout fast-equiv fast-clock-report fast-spare-access fast-spare-access-fault \
-  fast-sram-reads
-FAST_ROUTE_STOP := early SRAM clocks: no net
+  fast-same-place-fault fast-check-floorplan fast-signoff-early fast-route fast-signoff-layout fast-equiv \
+  fast-clock-report fast-spare-access fast-spare-access-fault fast-sram-reads
 
 .PHONY: fast-ci fast-status-reset fast-sram-reads
 fast-ci:
 	@passed=0; \
 	for step in $(FAST_CI_STEPS); do \
-	  $(MAKE) $$step || { echo "fast-ci: $$step failed, $$passed steps passed"; exit 1; }; \
+	  $(MAKE) $$step || { echo "fast-ci: $$step failed, $$passed of $(words $(FAST_CI_STEPS)) steps passed"; exit 1; }; \
 	  passed=$$((passed + 1)); \
 	done; \
-	if $(MAKE) fast-route; then \
-	  passed=$$((passed + 1)); \
-	  for step in $(FAST_CI_ROUTED_STEPS); do \
-	    $(MAKE) $$step || { echo "fast-ci: $$step failed, $$passed steps passed"; exit 1; }; \
-	    passed=$$((passed + 1)); \
-	  done; \
-	  echo "fast-ci: $$passed of $$(( $(words $(FAST_CI_STEPS) $(FAST_CI_ROUTED_STEPS)) + 1 )) steps passed"; \
-	elif grep -q "$(FAST_ROUTE_STOP)" $(FAST_LAYOUT_DIR)/logs/4_1_cts.log && grep -q '^fast_early_sram_clocks ' signoff/pending; then \
-	  echo "fast-ci: $$passed of $(words $(FAST_CI_STEPS)) steps before routing passed; the flow stops at its early SRAM clocks, listed in signoff/pending, and the $(words $(FAST_CI_ROUTED_STEPS)) steps on the routed grade wait for it"; \
-	else \
-	  echo "fast-ci: fast-route failed, $$passed steps passed"; exit 1; \
-	fi
+	echo "fast-ci: $$passed of $(words $(FAST_CI_STEPS)) steps passed"
 
 # Sign-off of the grade and its project checks, which make signoff runs
 # after the base's and the ECO's
