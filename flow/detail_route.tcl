@@ -27,5 +27,6 @@ write_db $build/5_2_detail_route.odb
 
 # Parasitics for the repair that follows routing. Extraction drops the
 # router's patches from the database, so it runs only after the write.
+lef_cut_resistance
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/5_2_detail_route.spef

@@ -100,6 +100,7 @@ write_def $build/final.def
 write_verilog -remove_cells $::env(FILL_CELLS) $build/final.v
 write_sdc -digits 4 $build/final.sdc
 
+lef_cut_resistance
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/final.spef
 read_spef $build/final.spef

@@ -87,6 +87,7 @@ check_antennas -report_file $reports/final_antennas.rpt
 # Extraction drops the router's patches from the database, so the database
 # is written before it. The ECO stage reads both and writes the hand-off files.
 write_db $build/6_final.odb
+lef_cut_resistance
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/6_final.spef
 read_spef $build/6_final.spef

@@ -34,7 +34,7 @@ $(HANDOFF_DIR)/foa.gds: $(BUILD_DIR)/final.gds
 	cp $< $@
 
 $(HANDOFF_DIR)/foa.lef $(HANDOFF_DIR)/foa.v $(HANDOFF_DIR)/foa_pg.v $(HANDOFF_WORK)/foa_nominal.spef &: \
-    $(FINAL_ODB) flow/views.tcl
+    $(FINAL_ODB) flow/views.tcl flow/extraction.tcl
 	mkdir -p $(HANDOFF_WORK) $(LOGS)
 	VIEW_STEP=layout $(PNR) flow/views.tcl 2>&1 | tee $(LOGS)/handoff_layout.log
 

@@ -26,6 +26,7 @@ if {[file extension $design_in] in {.v .def}} {
 
 read_sdc $::env(SDC_FILE)
 source $::env(RC_TCL)
+source [file join [file dirname [info script]] extraction.tcl]
 set_dont_use $::env(DONT_USE)
 if {[file extension $design_in] ne ".v"} {
   set_routing_layers -signal $::env(SIGNAL_LAYERS)

@@ -4,29 +4,11 @@ set step $::env(PATH_STEP)
 set folder $::env(PATHS_DIR)
 file mkdir $folder
 
-# extraction
-# The database keeps the flow's small via resistances, which suit the
-# placement estimates. Extraction takes each cut layer's resistance from the
-# technology LEF instead, as sign-off does.
+# extraction, with the technology LEF's cut resistances as sign-off takes them
+source [file join [file dirname [info script]] extraction.tcl]
 if {$step eq "extract"} {
   read_db $::env(PATHS_ODB)
-  set tech [ord::get_db_tech]
-  set file [open $::env(TECH_LEF)]
-  set layer ""
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-      set layer $name
-      set cut 0
-    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-      set cut 1
-    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-      [$tech findLayer $layer] setResistance $ohms
-      puts "cut layer $layer: $ohms ohm"
-    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
-      set layer ""
-    }
-  }
-  close $file
+  lef_cut_resistance
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $folder/extracted.spef
   exit

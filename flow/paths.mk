@@ -30,7 +30,7 @@ export PATHS_ODB PATHS_DIR
 
 path-classes: $(PATHS_DIR)/path_classes.rpt
 
-$(PATHS_DIR)/extracted.spef: $(PATHS_ODB) $(PATHS_SCRIPT)
+$(PATHS_DIR)/extracted.spef: $(PATHS_ODB) $(PATHS_SCRIPT) flow/extraction.tcl
 	mkdir -p $(PATHS_DIR)
 	PATH_STEP=extract $(PNR) $(PATHS_SCRIPT) 2>&1 | tee $(PATHS_DIR)/extract.log
 

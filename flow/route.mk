@@ -2,7 +2,7 @@
 
 include flow/route_config.mk
 
-ROUTE_COMMON := flow/load.tcl flow/config.mk flow/route_config.mk $(SDC_FILE) $(SDC_EXTRA) constraints/foa_common.sdc
+ROUTE_COMMON := flow/load.tcl flow/extraction.tcl flow/config.mk flow/route_config.mk $(SDC_FILE) $(SDC_EXTRA) constraints/foa_common.sdc
 REPORTS := $(BUILD_DIR)/reports
 ECO_SCRIPTS ?= $(sort $(wildcard eco/*.tcl))
 

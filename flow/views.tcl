@@ -4,6 +4,7 @@ set final $::env(FINAL_ODB)
 set handoff $::env(HANDOFF_DIR)
 set work $handoff/work
 set step $::env(VIEW_STEP)
+source [file join [file dirname [info script]] extraction.tcl]
 file mkdir $work
 
 # Copies a written view without the writer's stamp, so that a view built
@@ -53,6 +54,7 @@ if {$step eq "layout"} {
 
   # Extraction is last, because it drops the router's patches from the
   # database. The corner files scale this nominal one.
+  lef_cut_resistance
   extract_parasitics -ext_model_file $::env(HANDOFF_RCX_RULES)
   write_spef $work/foa_nominal.spef
   exit
