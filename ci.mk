@@ -26,12 +26,8 @@ ci:
 	echo "CI: $$passed of $(words $(CI_STEPS)) steps of the base passed"; \
 	if ! wait $$fast_ci; then tail -40 $(FAST_CI_LOG); echo "CI: the grade's steps failed (log $(FAST_CI_LOG))"; exit 1; fi; \
 	grep '^fast-ci:' $(FAST_CI_LOG); \
-	if [ -f $(FAST_LAYOUT_DIR)/final.def ]; then \
-	  $(MAKE) fast-frozen || { echo "CI: fast-frozen failed"; exit 1; }; \
-	  echo "CI: every step of both grades passed"; \
-	else \
-	  echo "CI: every step passed but the grade's routed steps and fast-frozen, which wait for its layout (signoff/pending, fast_early_sram_clocks)"; \
-	fi
+	$(MAKE) fast-frozen || { echo "CI: fast-frozen failed"; exit 1; }; \
+	echo "CI: every step of both grades passed"
 
 # The scheduler's event model must also fail when the counts come from P at
 # the enable (more than two stage 0 requests in a period), or when a higher
