@@ -1218,11 +1218,21 @@ die derived under Floorplan (2800.32 x 2154.60 um), which the flow settings
 hold as the frozen outline. Coverage of lines and branches runs in every
 landing check with the testbench and mutants.
 
-One change has been made since. The equivalence job's reference held an x
-for ``oldest[pick_stage]`` in the scheduler with ``pick_stage`` past the
-five rows of ``oldest``, which never happens but needed an x wildcard in the
-proof. Commit 46ce267 picks the age row in the same loop as the stage and
-gives the same value for every input.
+Changes since then, each with its reason:
+
+* Commit 46ce267 picks the scheduler's age row in the same loop as the stage.
+  The equivalence job's reference held an x for ``oldest[pick_stage]`` with
+  ``pick_stage`` past the five rows of ``oldest``, which never happens but
+  needed an x wildcard in the proof. Every input gives the same value.
+* The repairs of run r39 mend four faults of the function (Frame counts,
+  Dispatch and drops, Averages), each shown on the earlier RTL by a run of
+  the sequence testbench or by the scheduler's event model: the
+  first-sample period for a channel's counts and delay lines, the hold of
+  the engines while the lowest stage's frame buffer loads, the averager's
+  dispatch order and the completion of a record whose channel is disabled.
+  The channel enables also reach each unit through a register of its own,
+  because the path from the shadow to the SRAM addresses missed timing at
+  global route.
 
 The address error interrupt of the register block is kept as patches that
 the builds of the 110.592 MHz block and of the 122.88 MHz grade apply to
