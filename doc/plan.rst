@@ -1526,8 +1526,9 @@ into the SRAM allow up to 1.181 ns less 0.904 ns on the release 1.3 layout,
 or up to about 1.2 ns on the grade's own, whose repair no longer pads them
 for hold. We take d = 0.40 ns at the slow corner and accept leads from
 0.35 ns, which leaves the read class about +0.15 ns, to 0.60 ns. On the
-routed grade (run r36) the leads are 0.368 to 0.504 ns, the read class has
-+0.143 ns and the SRAM inputs +0.977 ns. The 64x64 engine banks read in
+routed grade (run r40) the leads are 0.433 to 0.579 ns, and the class table
+reads +0.227 ns for the read class (FB3, lead 0.433 ns) and +1.212 ns for
+the SRAM inputs. The 64x64 engine banks read in
 5.2 ns and stay balanced.
 
 The clock tree script finds each SRAM of the master
