@@ -9,6 +9,7 @@ module m001_store_ready (
   input wire           drop_valid,
   input wire [2:0]     drop_stage,
   input wire [2:0]     drop_channel,
+  input wire [1:0]     dispatch_valid,
   input wire [1:0]     hold_valid,
   input wire [767:0]   hold_sums,
   input wire [7:0]     hold_exponent,
@@ -38,6 +39,7 @@ module m001_store_ready (
     .drop_valid    (drop_valid),
     .drop_stage    (drop_stage),
     .drop_channel  (drop_channel),
+    .dispatch_valid (dispatch_valid),
     .hold_valid    (hold_valid),
     .hold_ready    (),
     .hold_sums     (hold_sums),
@@ -59,7 +61,9 @@ module m001_store_ready (
     .rec_data      (rec_data),
     .rec_room      (rec_room),
     .frame_valid   (),
-    .frame_stage   ()
+    .frame_stage   (),
+    .record_walk   (),
+    .record_channel ()
   );
 
 `ifdef FREE_OUTPUT
