@@ -98,14 +98,27 @@ module foa #(
   // clear and drop logic of each unit starts from the enables. Each unit
   // takes a copy of its own, placed with it, so that the wires across the
   // die end at a register. The copies load in the same cycle, so the units
-  // still see a change together, one cycle after the shadow.
+  // still see a change together, one cycle after the shadow. Their clock
+  // runs only while the shadow differs from them, because forty flops on
+  // the free clock cost 0.19 mW at idle.
   logic [7:0] chan_en_decimator;
   logic [7:0] chan_en_framebuf;
   logic [7:0] chan_en_scheduler;
   logic [7:0] chan_en_history;
   logic [7:0] chan_en_averager;
+  logic       chan_en_change;
+  logic       chan_en_clk;
 
-  always_ff @(posedge clk or negedge main_rst_n) begin
+  assign chan_en_change = cfg_chan_en != chan_en_scheduler;
+
+  foa_clock_gate u_chan_en_gate (
+    .clk         (clk),
+    .enable      (chan_en_change),
+    .test_enable (scan_en),
+    .gated_clk   (chan_en_clk)
+  );
+
+  always_ff @(posedge chan_en_clk or negedge main_rst_n) begin
     if (!main_rst_n) begin
       chan_en_decimator <= '0;
       chan_en_framebuf <= '0;
