@@ -10,7 +10,8 @@ ECO_LAYOUT_DIR ?= build/foa_eco
 # here, or the sub-make would take the base's from its environment.
 ECO_SETTINGS = BUILD_DIR=$(ECO_LAYOUT_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
   UNIT_AREAS_REFERENCE=$(ECO_BASE_DIR)/unit_areas.json PIN_PLACEMENT_REFERENCE=$(ECO_BASE_DIR)/2_1_floorplan.def \
-  PATHS_DIR=$(ECO_LAYOUT_DIR)/paths PATHS_ODB=$(ECO_LAYOUT_DIR)/7_eco.odb HANDOFF_DIR=$(ECO_LAYOUT_DIR)/handoff
+  PATHS_DIR=$(ECO_LAYOUT_DIR)/paths PATHS_ODB=$(ECO_LAYOUT_DIR)/7_eco.odb HANDOFF_DIR=$(ECO_LAYOUT_DIR)/handoff \
+  CLOCK_PENDING_KEY=clock_spread_eco
 ECO_MAKE = $(MAKE) --no-print-directory $(ECO_SETTINGS)
 ECO_SIGNOFF_OUT ?= $(SIGNOFF_OUT)/eco
 ECO_CHECKS_DIR ?= build/checks_eco
@@ -83,9 +84,9 @@ eco-status-reset: eco-sources
 # Landing checks of the block, which CI runs after the base is routed: its
 # flow through detailed routing, its place in the chip, early sign-off,
 # the patched bench and its address error run with the planted fault,
-# layout sign-off and equivalence. Its clock report runs in eco-checks.
+# layout sign-off, equivalence, SRAM reads and its clock report.
 ECO_CI_STEPS := eco-route eco-same-place eco-check-floorplan eco-signoff-early eco-function eco-bench eco-bench-fault \
-  eco-signoff-layout eco-frozen eco-equiv eco-sram-reads
+  eco-signoff-layout eco-frozen eco-equiv eco-sram-reads eco-clock-report
 
 .PHONY: eco-ci
 eco-ci:

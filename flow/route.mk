@@ -49,10 +49,14 @@ $(BUILD_DIR)/merged.gds: $(BUILD_DIR)/final.def flow/gds.py
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/merged.gds flow/fill.py
 	$(PYTHON_EXE) flow/fill.py --gds $< --out $@ --keepout $(KEEPOUT_SIZE) --threads $(THREADS) 2>&1 | tee $(LOGS)/6_fill.log
 
+# A layout whose spread is listed in signoff/pending names its row in
+# CLOCK_PENDING_KEY.
+CLOCK_PENDING_ARGS = $(if $(CLOCK_PENDING_KEY),--pending signoff/pending --pending-key $(CLOCK_PENDING_KEY))
+
 clock-report: $(FINAL_ODB)
 	python3 scripts/clock_report.py $(REPORTS)/final_clock_sinks.tsv \
 	  --skew $(CLOCK_SKEW_LIMIT) --macro $(CLOCK_MACRO_LIMIT) \
-	  --latency $(CLOCK_LATENCY_LIMIT) --slew $(CLOCK_SLEW_LIMIT) $(CLOCK_EARLY_ARGS)
+	  --latency $(CLOCK_LATENCY_LIMIT) --slew $(CLOCK_SLEW_LIMIT) $(CLOCK_EARLY_ARGS) $(CLOCK_PENDING_ARGS)
 
 # the same report at the typical corner, on the router's extraction
 clock-typical: $(FINAL_ODB) flow/clock_typical.tcl

@@ -33,7 +33,26 @@ def main():
                         help="least lead at the slow corner that the SRAM read needs (ns)")
     parser.add_argument("--early-max", type=float,
                         help="largest lead at the slow corner that the SRAM inputs allow (ns)")
+    parser.add_argument("--pending", metavar="FILE",
+                        help="open items (signoff/pending); a row under --pending-key makes the spread open, not failed")
+    parser.add_argument("--pending-key",
+                        help="key of the row in --pending that lists this layout's clock spread")
     args = parser.parse_args()
+
+    # A spread listed as open is reported but does not fail; every other
+    # limit still does, and a listed spread that meets its limit fails.
+    spread_open = False
+    if args.pending_key:
+        if not args.pending:
+            print("FAIL --pending-key needs --pending")
+            return 1
+        try:
+            with open(args.pending) as handle:
+                spread_open = any(line.split(None, 1)[0] == args.pending_key
+                                  for line in handle if line.strip())
+        except OSError as error:
+            print(f"FAIL cannot read {args.pending}: {error}")
+            return 1
 
     early = []
     if args.early_sinks:
@@ -62,6 +81,7 @@ def main():
         return 1
 
     failures = []
+    open_items = []
     print(f"{'clock':8} {'corner':6} {'regs':>6} {'srams':>5} {'min':>7} {'mean':>7} {'max':>7} "
           f"{'skew':>7} {'sram':>7} {'slew':>7}")
     for (clock, corner), kinds in sorted(sinks.items()):
@@ -87,8 +107,9 @@ def main():
               f"{latest[0]:7.3f} {skew:7.3f} {macro_offset:7.3f} {slowest[1]:7.3f}")
 
         if skew > args.skew:
-            failures.append(f"{clock} at {corner}: skew {skew:.3f} ns over {args.skew} "
-                            f"({earliest[2]} to {latest[2]})")
+            spread = (f"{clock} at {corner}: skew {skew:.3f} ns over {args.skew} "
+                      f"({earliest[2]} to {latest[2]})")
+            (open_items if spread_open else failures).append(spread)
         if macro_offset > args.macro:
             failures.append(f"{clock} at {corner}: an SRAM clock lies {macro_offset:.3f} ns from the "
                             f"registers' mean, over {args.macro}")
@@ -112,10 +133,18 @@ def main():
                 failures.append(f"clk at {corner}: early SRAM clock {pin} does not lead its capture flops "
                                 f"({lead:.3f} ns)")
 
+    if spread_open and not open_items:
+        failures.append(f"{args.pending} lists the clock spread under {args.pending_key}, "
+                        "but every spread meets its limit: remove the row")
+    for item in open_items:
+        print(f"OPEN {item} (listed in {args.pending} as {args.pending_key})")
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
         return 1
+    if open_items:
+        print("PASS clock trees within their limits, but for the spread listed as open")
+        return 0
     print("PASS clock trees within their limits")
     return 0
 

@@ -16,7 +16,7 @@ fault_verdict = status=$$?; log=$(FAULTS_DIR)/$@/check.log; \
 fault_unplanted = { echo "$@: FAIL (the fault could not be planted, log $(FAULTS_DIR)/$@/check.log)"; exit 1; }
 
 FAULT_CASES := fault-floorplan-pin fault-floorplan-sram fault-floorplan-arrangement \
-  fault-clock-skew fault-clock-early fault-gated-share fault-gated-tied fault-scan-broken fault-scan-swapped \
+  fault-clock-skew fault-clock-early fault-clock-pending-stale fault-clock-pending-early fault-gated-share fault-gated-tied fault-scan-broken fault-scan-swapped \
   fault-power-ratios fault-power-sources fault-xstate fault-xstate-netlist fault-sram-reads \
   fault-status-reset
 
@@ -71,6 +71,26 @@ fault-clock-early: $(FAULT_INPUTS)/clock_early.tsv $(FAULT_INPUTS)/clock_early_s
 	  --skew $(CLOCK_SKEW_LIMIT) --macro $(CLOCK_MACRO_LIMIT) --latency $(CLOCK_LATENCY_LIMIT) --slew $(CLOCK_SLEW_LIMIT) \
 	  --early-sinks $(FAULT_INPUTS)/clock_early_sinks.tsv --early-min $(FAST_EARLY_MIN) --early-max $(FAST_EARLY_MAX) \
 	  > $(FAULTS_DIR)/$@/check.log 2>&1; \
+	  $(fault_verdict)
+
+# A spread listed as open in a pending list: the row must fail where the
+# spread meets its limit, and it must not cover an early SRAM's lead.
+fault-clock-pending-stale: FAULT_MESSAGE = lists the clock spread under clock_spread_planted, but every spread meets its limit
+fault-clock-pending-stale: $(FAULT_INPUTS)/clock_early.tsv $(FAULT_INPUTS)/clock_pending scripts/clock_report.py
+	@mkdir -p $(FAULTS_DIR)/$@
+	@python3 scripts/clock_report.py $(FAULT_INPUTS)/clock_early.tsv \
+	  --skew $(CLOCK_SKEW_LIMIT) --macro $(CLOCK_MACRO_LIMIT) --latency $(CLOCK_LATENCY_LIMIT) --slew $(CLOCK_SLEW_LIMIT) \
+	  --pending $(FAULT_INPUTS)/clock_pending --pending-key clock_spread_planted > $(FAULTS_DIR)/$@/check.log 2>&1; \
+	  $(fault_verdict)
+
+fault-clock-pending-early: FAULT_MESSAGE = FAIL clk at slow: early SRAM clock u_history.u_history_sram.u_macro/A_CLK leads its capture flops by 0.000 ns, outside
+fault-clock-pending-early: $(FAULT_INPUTS)/clock_skew.tsv $(FAULT_INPUTS)/clock_early_sinks.tsv $(FAULT_INPUTS)/clock_pending \
+    scripts/clock_report.py
+	@mkdir -p $(FAULTS_DIR)/$@
+	@python3 scripts/clock_report.py $(FAULT_INPUTS)/clock_skew.tsv \
+	  --skew $(CLOCK_SKEW_LIMIT) --macro $(CLOCK_MACRO_LIMIT) --latency $(CLOCK_LATENCY_LIMIT) --slew $(CLOCK_SLEW_LIMIT) \
+	  --early-sinks $(FAULT_INPUTS)/clock_early_sinks.tsv --early-min $(FAST_EARLY_MIN) --early-max $(FAST_EARLY_MAX) \
+	  --pending $(FAULT_INPUTS)/clock_pending --pending-key clock_spread_planted > $(FAULTS_DIR)/$@/check.log 2>&1; \
 	  $(fault_verdict)
 
 # clock gates, with the averager's flops taken off them, then with every gate tied on
