@@ -130,19 +130,17 @@ sram-reads: $(BUILD_DIR)/final.v scripts/check_sram_reads.py
 #
 # The whole sign-off, outside CI: the base layout to GDS through its ECO
 # stage and its hand-off set, the sign-off command on it and the project's
-# own checks on its final layout, netlist and views, then the same for the
+# own checks on its final layout, netlist and views, and the same for the
 # 110.592 MHz block with the address error (flow/eco_layout.mk) and for the
 # 122.88 MHz grade (flow/fast_layout.mk), both laid out from their patched
-# sources in the base's place.
+# sources in the base's place. Two or three of these run side by side.
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 
 signoff: $(BUILD_DIR)/final.gds handoff-set
-	$(MAKE) -j 2 signoff-run density-check
-	$(MAKE) -j 2 signoff-base-checks signoff-eco-run
+	$(MAKE) -j 3 signoff-run density-check fast-signoff-run
+	$(MAKE) -j 3 signoff-base-checks signoff-eco-run fast-checks
 	$(MAKE) -j 1 eco-checks
-	$(MAKE) fast-signoff-run
-	$(MAKE) -j 1 fast-checks
 
 # The project's checks on the base, beside the ECO's sign-off run. They run
 # one at a time, because power-targets reads the runs of power-ratios.
