@@ -575,19 +575,18 @@ Neither reader had a part in the plan.
      - The lead is measured per SRAM against its own earliest capture flop,
        in the tree step and in the clock report. Trial r33 showed the lost
        credit (leads of 0.27 to 0.36 ns gave +0.041 ns), so d went from
-       0.25 to 0.40 ns, and the gate is moved up the buffer chain that the
-       tree builder hangs it on, so that its clock parts from the capture
-       flops' close to the capture gate.
-     - the specification, Early SRAM clocks; run r36 (read class +0.143 ns
+       0.25 to 0.40 ns. The tree builder builds the lead as designed skew
+       from a latency of -d asked on each SRAM's clock pin (run r40).
+     - the specification, Early SRAM clocks; run r40 (read class +0.227 ns
        routed); ``make fast-clock-report``; sign-off's setup of the grade
    * - S7. A tolerance of 0.05 ns spanned the whole window between the read
        and input classes; nothing aimed at the fast corner; the planted
        fault edited a report, not the layout.
      - minor
      - The check's bounds now follow the two classes: a lead of 0.35 ns at
-       least (read about +0.15 ns) and 0.60 ns at most; the tree step keeps
-       only choices that still lead at the fast corner, and the report
-       requires a positive lead at every corner. The fault stays a written
+       least (read about +0.15 ns) and 0.60 ns at most; the tree step stops
+       the flow on a lead under 0.35 ns at the slow corner or none at the
+       fast one, and the report requires a positive lead at every corner. The fault stays a written
        report, which shows the check's verdicts but not that a wrongly hung
        gate in a layout is found.
      - ``make fast-clock-report``, ``fault-clock-early``

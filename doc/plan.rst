@@ -808,7 +808,9 @@ buffers, scheduler, history and averager) through a register of its own,
 which is placed with that unit, so that the long wires from the
 configuration shadow end at a register. These registers all load in the same
 cycle, one cycle after the main domain's configuration shadow, so every unit
-sees a change in the same cycle. Each unit sees the rise of a channel enable
+sees a change in the same cycle. They sit behind a clock gate that opens
+only while the shadow differs from them, because on the free-running clock
+their forty flops drew 0.19 mW at idle. Each unit sees the rise of a channel enable
 in its copy of ``cfg_chan_en`` itself and resets its own state for that
 channel.
 
@@ -1232,7 +1234,9 @@ Changes since then, each with its reason:
   dispatch order and the completion of a record whose channel is disabled.
   The channel enables also reach each unit through a register of its own,
   because the path from the shadow to the SRAM addresses missed timing at
-  global route.
+  global route, and those registers sit behind a clock gate of their own,
+  because on the free clock they took idle power over its target (run
+  r40).
 
 The address error interrupt of the register block is kept as patches that
 the builds of the 110.592 MHz block and of the 122.88 MHz grade apply to
