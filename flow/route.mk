@@ -38,8 +38,12 @@ $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef &: \
 
 # The ECO stage is the last link: every hand-off file comes from its
 # database, edits or none.
+$(REPORTS)/shift_hold.tsv: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/shift_hold.tcl $(SHIFT_SDC) $(ROUTE_COMMON)
+	$(PNR) flow/shift_hold.tcl 2>&1 | tee $(LOGS)/6_shift_hold.log
+
 $(FINAL_ODB) $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.sdc $(BUILD_DIR)/final.spef &: \
-    $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/eco.tcl flow/final_reports.tcl $(ECO_SCRIPTS) $(ROUTE_COMMON)
+    $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef $(REPORTS)/shift_hold.tsv flow/eco.tcl flow/final_reports.tcl \
+    $(ECO_SCRIPTS) $(ROUTE_COMMON)
 	flock $(BUILD_DIR)/detail_route.lock $(PNR) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
 
 $(BUILD_DIR)/merged.gds: $(BUILD_DIR)/final.def flow/gds.py

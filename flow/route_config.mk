@@ -52,6 +52,15 @@ ROUTED_CAP_MARGIN    := 12
 # outline, so the rows beside the keep-out must start this far east of it
 # (eco/keepout_wells.tcl).
 KEEPOUT_CELL_MARGIN  := 0.39
+
+# Hold in the scan shift mode is read on the finished layout and mended in
+# the ECO stage (flow/shift_hold.tcl, eco/shift_hold.tcl), with delay cells
+# given as master and slow-corner delay (ns), the longest first. The base of
+# run r40 had -7.8 ps from scan_en to a scan enable at sign-off's fast
+# corner, which the functional repair never sees.
+SHIFT_SDC            := constraints/foa_shift.sdc
+SHIFT_HOLD_MARGIN    := 0.05
+SHIFT_HOLD_CELLS     := sg13g2_dlygate4sd3_1 0.75 sg13g2_dlygate4sd1_1 0.35
 FILL_CELLS           := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 RCX_RULES            := $(KIT_VIEWS)/rcx_patterns.rules
 
@@ -84,4 +93,5 @@ export CTS_MAX_SLEW CTS_MAX_SKEW CTS_SMALL_BUFFER SETUP_SLACK_MARGIN HOLD_SLACK_
 export SLEW_MARGIN CAP_MARGIN ROUTED_CAP_MARGIN PORT_BUFFER
 export ROUTE_LAYERS GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 GRT_ADJUST_UPPER
 export ANTENNA_DIODE ANTENNA_MARGIN ROUTE_SLACK_FLOOR ROUTE_SEED KEEPOUT_CELL_MARGIN
+export SHIFT_SDC SHIFT_HOLD_MARGIN SHIFT_HOLD_CELLS
 export ROUTED_HOLD_MARGIN FILL_CELLS RCX_RULES TYP_LIBS KLAYOUT_TECH CELL_GDS
