@@ -577,7 +577,7 @@ Neither reader had a part in the plan.
        credit (leads of 0.27 to 0.36 ns gave +0.041 ns), so d went from
        0.25 to 0.40 ns. The tree builder builds the lead as designed skew
        from a latency of -d asked on each SRAM's clock pin (run r40).
-     - the specification, Early SRAM clocks; run r40 (read class +0.227 ns
+     - the specification, Early SRAM clocks; run r40 (read class +0.295 ns
        routed); ``make fast-clock-report``; sign-off's setup of the grade
    * - S7. A tolerance of 0.05 ns spanned the whole window between the read
        and input classes; nothing aimed at the fast corner; the planted

@@ -1530,9 +1530,9 @@ into the SRAM allow up to 1.181 ns less 0.904 ns on the release 1.3 layout,
 or up to about 1.2 ns on the grade's own, whose repair no longer pads them
 for hold. We take d = 0.40 ns at the slow corner and accept leads from
 0.35 ns, which leaves the read class about +0.15 ns, to 0.60 ns. On the
-routed grade (run r40) the leads are 0.433 to 0.579 ns, and the class table
-reads +0.227 ns for the read class (FB3, lead 0.433 ns) and +1.212 ns for
-the SRAM inputs. The 64x64 engine banks read in
+routed grade (run r40, commit bc0d1b1) the leads are 0.495 to 0.587 ns,
+and the class table reads +0.295 ns for the read class (the history SRAM)
+and +1.095 ns for the SRAM inputs. The 64x64 engine banks read in
 5.2 ns and stay balanced.
 
 The clock tree script finds each SRAM of the master
@@ -1540,9 +1540,9 @@ The clock tree script finds each SRAM of the master
 -d on its clock pin before the tree is built. The tree builder is told to
 build that latency into the tree as a designed skew and then remove it, so
 that the pin is timed by the tree like every other (``tools/README.rst``
-names the option). The leads it builds come out somewhat above d: 0.40 to
-0.52 ns at the clock tree stage of run r40 for d = 0.40 ns, and 0.43 to
-0.58 ns on the routed grade. The script reads each lead at both corners
+names the option). The leads it builds come out somewhat above d: 0.47 to
+0.55 ns at the clock tree stage of run r40 for d = 0.40 ns, and 0.49 to
+0.59 ns on the routed grade. The script reads each lead at both corners
 right after the tree, writes them to ``reports/cts_early_sinks.tsv``, and
 stops the flow if one is under 0.35 ns at the slow corner or not positive
 at the fast one. The 110.592 MHz base sets no latency, and its tree is

@@ -79,4 +79,10 @@ beside this file.
    r39    4400494 base                  finish           +0.320   0.000    +0.048  --               0     --
    r39    38635b6 address error block   sign-off         +0.293   0.000    +0.036  --               0     2,074,603 cells
    r39    4400494 122.88 MHz grade      clock tree       --       --       --      --               --    --
+   r40    3e334aa base                  final            +0.321   0.000    +0.046  --               0     --
+   r40    3e334aa address error block   final            +0.490   0.000    +0.066  --               0     --
+   r40    3e334aa 122.88 MHz grade      final            +0.113   0.000    +0.048  --               0     --
+   r40    bc0d1b1 base                  final            +0.137   0.000    +0.032  --               0     --
+   r40    bc0d1b1 address error block   final            +0.576   0.000    +0.073  --               0     --
+   r40    bc0d1b1 122.88 MHz grade      final            +0.185   0.000    +0.034  --               0     --
    ====== ============================= ================ ======== ======== ======= ================ ===== ====================
