@@ -133,13 +133,16 @@ sram-reads: $(BUILD_DIR)/final.v scripts/check_sram_reads.py
 # own checks on its final layout, netlist and views, and the same for the
 # 110.592 MHz block with the address error (flow/eco_layout.mk) and for the
 # 122.88 MHz grade (flow/fast_layout.mk), both laid out from their patched
-# sources in the base's place. Two or three of these run side by side.
+# sources in the base's place. One sign-off command runs at a time, with
+# the project's checks of another layout beside it: two at once took the
+# machine's 47 GB, and the grade's was stopped for memory (run r40).
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 
 signoff: $(BUILD_DIR)/final.gds handoff-set
-	$(MAKE) -j 3 signoff-run density-check fast-signoff-run
-	$(MAKE) -j 3 signoff-base-checks signoff-eco-run fast-checks
+	$(MAKE) -j 2 signoff-run density-check
+	$(MAKE) -j 2 signoff-base-checks fast-signoff-run
+	$(MAKE) -j 2 fast-checks signoff-eco-run
 	$(MAKE) -j 1 eco-checks
 
 # The project's checks on the base, beside the ECO's sign-off run. They run
