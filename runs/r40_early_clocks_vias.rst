@@ -166,7 +166,73 @@ over the project's guard of 0.35 ns and listed in ``signoff/pending``; the
 clock report now reports a listed spread as open, and fails on a listed
 spread that meets its limit.
 
+Hold in the shift mode, and the record run
+------------------------------------------
+
+A first record run on commit a4fb5f4 failed the base's sign-off on one
+endpoint::
+
+   fail hold/shift/fast_1p32V_m40C: -0.007801 ns (at least 0), scan_en to u_decimator.out_sample[39]$_DFFE_PP_/SCE
+
+The flow repairs under the functional constraints, where ``scan_en`` is
+held at 0, so no stage repairs hold on the scan enables and scan data pins.
+The ECO stage now reads the finished layout in the shift mode alone
+(``flow/shift_hold.tcl``) and puts a delay cell in front of every SCE and
+SCD pin under 0.05 ns of hold slack in that mode (``eco/shift_hold.tcl``):
+25 pins on the base, 29 on the block and 25 on the grade. That scan enable
+went from -0.088 to +0.131 ns in the flow's shift reading.
+
+``make signoff SIGNOFF_RECORD=--record`` then ran on a clean clone of
+commit f4e831a. Its first step ran the grade's sign-off beside the base's,
+and with a CI run beside them the machine's 47 GB ran out and the grade's
+sign-off was stopped::
+
+   Out of memory: Killed process 26514 (python3) total-vm:24200620kB, anon-rss:19328476kB
+
+The CI run was stopped too, and the later steps ran in the same clone one
+or two at a time, after the clone took commit 23f639d (``signoff/pending``
+and the order of ``make signoff``, which now runs one sign-off command at a
+time):
+
+.. table:: Record run of r40 (clean clone of f4e831a)
+
+   ============================= ================================================= ================================================
+   Step                          Verdict                                           Figures
+   ============================= ================================================= ================================================
+   base, sign-off                SIGNOFF PASS, 28 checks                           setup +0.718 (func), +0.108 (shift), hold +0.065
+   base, project checks          pass, gate group share open (81.89%)              idle 4.64%, two channels 7.02%
+   grade, sign-off               SIGNOFF PASS, 30 checks                           setup +0.295, hold +0.068
+   grade, project checks         pass, gate group (78.90%) and spread (0.377) open idle 7.03%, two channels 9.31%
+   address error block, sign-off SIGNOFF FAIL, 29 passed, slack failed             shift setup -3.831, func +0.700, hold +0.083
+   address error block, checks   pass to the power runs, which had not finished    --
+   ============================= ================================================= ================================================
+
+The base's power runs: 21.010 mW of standard cells at full load, 0.974 mW
+at idle and 1.475 mW with two channels, all within the release 1.1 targets
+(1.00, 1.75 and 22.37 mW); the gated copies took idle from 1.158 mW back
+under its target. The grade's idle power, 1.730 mW, is nearly twice release
+1.4's 0.922 mW (r36); its ratios are met, and the cause was not looked
+into.
+
+The address error block's sign-off failed setup in the scan shift mode at
+the slow corner::
+
+   fail setup/shift/slow_1p08V_125C: -3.8314 ns (at least 0), scan_en to u_framebuf.g_return[0].select_data[9]$_DFFE_PP_/SCE; 118 of 54078 endpoints miss, by 250 ns in all
+
+The path runs from ``scan_en`` through about 40 inverters and buffers of
+drive 1 or 2, many driving 0.2 to 0.45 pF with slews of 1 to 1.7 ns, which
+the functional repair built for load and slew alone, because ``scan_en`` is
+constant in that mode. With the 16 ns input delay the chain's 26 ns pass
+the 40 ns period. The base has +0.108 ns on the same kind of chain and the
+grade +3.206 ns, and in r39 the block had +0.293 ns, so the chain's delay
+moves by several nanoseconds from one layout to the next. ``signoff/pending``
+lists it; ``scan_en`` needs a buffer tree built for it.
+
 Not run
 -------
 
-The grade's extra DRC rules were not run.
+The grade's extra DRC rules were not run, and no ``--release`` run was made.
+A whole CI run of the final commit did not run beside the record run; its
+steps that the record run does not hold (the model checks, the three early
+sign-offs and the grade's sequence runs) passed one by one on the same
+layouts.
