@@ -204,13 +204,14 @@ time):
    grade, sign-off               SIGNOFF PASS, 30 checks                           setup +0.295, hold +0.068
    grade, project checks         pass, gate group (78.90%) and spread (0.377) open idle 7.03%, two channels 9.31%
    address error block, sign-off SIGNOFF FAIL, 29 passed, slack failed             shift setup -3.831, func +0.700, hold +0.083
-   address error block, checks   pass to the power runs, which had not finished    --
+   address error block, checks   pass, gate group (76.89%) and spread (0.359) open idle 4.60%, two channels 6.97%
    ============================= ================================================= ================================================
 
 The base's power runs: 21.010 mW of standard cells at full load, 0.974 mW
 at idle and 1.475 mW with two channels, all within the release 1.1 targets
 (1.00, 1.75 and 22.37 mW); the gated copies took idle from 1.158 mW back
-under its target. The grade's idle power, 1.730 mW, is nearly twice release
+under its target. The block's give 21.145, 0.972 and 1.475 mW, also within
+them. The grade's idle power, 1.730 mW, is nearly twice release
 1.4's 0.922 mW (r36); its ratios are met, and the cause was not looked
 into.
 
