@@ -56,6 +56,18 @@ global_route -end_incremental -congestion_report_file $reports/global_route_cong
 # the straight ways that the estimates of the repairs took.
 global_route -congestion_report_file $reports/global_route_congestion.rpt
 
+# A repair buffer that was placed across an SRAM from its driver can lose
+# its straight way in that route, because no layer runs north and south
+# over the SRAMs. On one netlist a decimator net to FB0's bit mask went
+# round the history SRAM (2 mm for 0.42 mm) and the worst slack fell from
+# met to -0.648 ns. A last setup pass on these wires mends such nets.
+estimate_parasitics -global_routing
+global_route -start_incremental
+protect_sram_reads $block
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/global_route_congestion.rpt
+
 # antennas
 repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
 global_connect
