@@ -842,12 +842,15 @@ CADENCE = 23
 NO_ENTRY = 0xFFFF
 
 # A CHAN_EN write lands in the main domain 15 to 40 cycles after the bench starts
-# it, and the bench takes its acknowledge 8 to 10 cycles after the start. The clear
-# then holds smp_ready low for CLEAR_WORDS cycles a channel, or up to CLEAR_CYCLES
-# a channel plus two frame loads where loads take the frame buffers' ports first.
+# it, and the bench takes its acknowledge 8 to 10 cycles after the start. Each
+# frame buffer then clears a newly enabled channel in CLEAR_WORDS cycles, or up
+# to CLEAR_CYCLES where loads and writes take its port first. smp_ready is low
+# while any channel is being cleared.
 # Samples queue behind a held one in the source. Frame loads no longer hold the
 # port, because the input queue takes the samples that wait for the stage 0
-# write. The record toggle runs keep every sample of the toggled channel
+# write. Only a backlog of more than eight samples after a long clear can fill
+# it, and its samples come in a run that the clear has already made doubtful.
+# The record toggle runs keep every sample of the toggled channel
 # ENABLE_GUARD cycles away from a write.
 ENABLE_GUARD = 300
 LANDING_CYCLES = (10, 50)
@@ -863,16 +866,59 @@ def sample_times(offsets, first, periods):
     return sorted((slot(p, offsets[c]), c) for p in range(first, first + periods) for c in offsets)
 
 
+def clear_holds(writes):
+    """(least, most) merged hold intervals of the clears that writes [(cycle, rising channels)] start.
+
+    least holds the cycles that every timing holds, most those that any can. A
+    rise starts a clear only where the channel has none waiting or running, and
+    the frame buffers clear one channel after another, so after a landing every
+    rising channel waits or is being cleared. At least all but one of them then
+    take a whole clear, or all of them where no clear can be running, and at
+    most every channel that can be waiting takes the longest clear, plus two
+    loads. The history's clears are shorter and run beside them.
+    """
+    least = []
+    most = []
+    busy_until = None
+    done_by = {}
+    for cycle, channels in writes:
+        if not channels:
+            continue
+        early = cycle + LANDING_CYCLES[0] + 1
+        late = cycle + LANDING_CYCLES[1] + 1
+        idle = busy_until is None or busy_until < early
+        whole = len(channels) if idle else len(channels) - 1
+        if late < early + CLEAR_WORDS * whole:
+            least.append((late, early + CLEAR_WORDS * whole))
+        waiting = set(channels) | {c for c, end in done_by.items() if end > early}
+        end = late + CLEAR_CYCLES * len(waiting) + LOAD_CYCLES
+        busy_until = end if idle else max(busy_until, end)
+        most.append((early, busy_until))
+        for c in channels:
+            done_by[c] = busy_until
+    return merged(least), merged(most)
+
+
+def merged(intervals):
+    result = []
+    for start, end in sorted(intervals):
+        if result and start <= result[-1][1]:
+            result[-1] = (result[-1][0], max(result[-1][1], end))
+        else:
+            result.append((start, end))
+    return result
+
+
 def port_runs(times, holds, gap):
-    """(presented, accepted, run start, cleared) of every sample of times, for one bound of the timing.
+    """(presented, taken, run start, last clear) of every sample of times, for one bound of the timing.
 
     A busy run is a stretch of cycles in which smp_valid is never low for two
     cycles in a row, so a sample due at most a cycle after the one ahead of it is
     taken joins that one's run. The input queue takes a sample in every cycle, so
-    only a clear holds the port. holds: (start, end) of each clear, sorted, in
+    only a clear holds the port. holds: merged (start, end) of the clears, in
     which the port takes nothing. gap: cycles between the acceptances of samples
-    that wait. cleared: a clear was under way in some cycle of the run up to the
-    sample's first presentation.
+    that wait. last clear: the last cycle of the run, up to the sample's first
+    presentation, in which a clear was under way, or None.
     """
     result = []
     accepted = None
@@ -886,8 +932,11 @@ def port_runs(times, holds, gap):
         for start, end in holds:
             if start <= accepted < end:
                 accepted = end + 1
-        cleared = any(start <= presented and end > run for start, end in holds)
-        result.append((presented, accepted, run, cleared))
+        last_clear = None
+        for start, end in holds:
+            if start <= presented and end > run:
+                last_clear = min(presented, end - 1)
+        result.append((presented, accepted, run, last_clear))
     return result
 
 
@@ -896,106 +945,177 @@ def inside_period(cycle):
     return EDGE_CYCLES <= cycle % PERIOD <= PERIOD - EDGE_CYCLES
 
 
-def first_sample(times, bounds, cycle, channel):
-    """(seen, start, index, dropped) of a channel that a write at cycle enables, or None where unsure.
+def sample_period(presented, taken, run, last_clear):
+    """(dropped, period) of a waiting channel's sample at one bound of the timing, or None near a period's end.
 
-    The channel's first sample after the enable counts from the period in which its
-    port run began. It is dropped, and the channel waits for its next, when that run
-    began in the period before and a clear was under way in it. A run that began two
-    or more periods earlier is faster input, and the sample counts from the period
-    of its presentation. bounds: the port's
-    timing with the shortest and with the longest holds, which every real timing
-    lies between. A sample's presentation can only come later and its run can only
-    begin earlier with longer holds, so where both bounds agree on every decision,
-    and no cycle that matters lies near a period's end, the outcome is sure.
+    The sample belongs to the period in which its port run began, unless the run
+    has crossed two period ends and three have passed with no clear under way,
+    where it belongs to the period of its first presentation. It is dropped
+    where the run has crossed one period end with the port held, or two with a
+    clear within the last three, or where it is taken three period ends after
+    its own. A dropped sample's period is its run's.
+    """
+    ends = min(2, presented // PERIOD - run // PERIOD)
+    if not inside_period(run) or ((ends or last_clear is not None) and not inside_period(presented)):
+        return None
+    quiet = min(3, presented // PERIOD - run // PERIOD)
+    if last_clear is not None:
+        quiet = min(3, presented // PERIOD - last_clear // PERIOD)
+        if ends == 2 and not inside_period(last_clear):
+            return None
+    if ends == 2 and quiet == 3:
+        start = presented // PERIOD
+    elif ends == 0 or (ends == 1 and last_clear is None):
+        start = run // PERIOD
+    else:
+        return True, run // PERIOD
+    waited = taken // PERIOD - start
+    if waited >= 2 and not inside_period(taken):
+        return None
+    if waited >= 3:
+        return True, run // PERIOD
+    return False, start
+
+
+def first_sample(times, bounds, cycle, channel, until=None):
+    """(seen, start, index, dropped, shift) of a channel that a write at cycle enables, or None where unsure.
+
+    bounds: the port's timing with the shortest and with the longest holds,
+    which every real timing lies between. Where both bounds agree on every
+    decision, on the periods that decide it, and no cycle that matters lies
+    near a period's end, the outcome is sure. shift: periods by which counting
+    the first sample dropped after a run over two period ends from its
+    presentation would put the channel off. until: a later write that disables
+    the channel again. No sample of it may then be presented while the bench
+    waits for one, every sample that can be taken in between must be dropped,
+    and seen, start and index are None.
     """
     seen = None
     dropped = 0
-    for index, (_, c) in enumerate(times):
+    shift = 0
+    for index, (due, c) in enumerate(times):
         if c != channel:
             continue
         least, most = bounds[0][index], bounds[1][index]
 
         # taken before the enable lands, and presented before the bench looks
+        if until is not None and not (most[0] < cycle + ACK_CYCLES[0] or least[0] > until + ACK_CYCLES[1]):
+            return None
         if most[1] < cycle + LANDING_CYCLES[0]:
             if most[0] >= cycle + ACK_CYCLES[0]:
                 return None
             continue
-        if least[0] <= cycle + LANDING_CYCLES[1]:
+        if until is not None and least[1] > until + LANDING_CYCLES[1]:
+            return None, None, None, dropped, shift
+        if until is None and least[0] <= cycle + LANDING_CYCLES[1]:
             return None
 
-        if seen is None:
+        if until is None and seen is None:
             if not (inside_period(least[0]) and inside_period(most[0]) and least[0] // PERIOD == most[0] // PERIOD):
                 return None
             seen = least[0] // PERIOD
-        decisions = set()
-        for presented, _, run, cleared in (least, most):
-            if not inside_period(run) or (cleared and not inside_period(presented)):
-                return None
-            ends = presented // PERIOD - run // PERIOD
-            if ends >= 2:
-                decisions.add((False, presented // PERIOD))
-            else:
-                decisions.add((cleared and ends == 1, run // PERIOD))
-        if len(decisions) > 1:
+        decisions = {sample_period(*least), sample_period(*most)}
+        if None in decisions or len(decisions) > 1:
             return None
         drop, start = decisions.pop()
+
+        # Where the run crossed two period ends, both bounds must put its presentation
+        # and its last clear in the same periods.
+        crossed = [bound for bound in (least, most) if bound[0] // PERIOD - bound[2] // PERIOD >= 2]
+        if crossed:
+            periods = {(b[0] // PERIOD, None if b[3] is None else b[3] // PERIOD) for b in crossed}
+            if len(crossed) < 2 or len(periods) > 1:
+                return None
+            if drop and not shift and least[3] is not None:
+                shift = least[0] // PERIOD - due // PERIOD
         if not drop:
-            return seen, start, index, dropped
+            if until is not None:
+                return None
+            return seen, start, index, dropped, shift
         dropped += 1
     return None
 
 
-def enable_starts(times, writes):
-    """First samples of every channel that each write enables, or None where one is unsure.
+def write_starts(times, writes):
+    """First samples of every channel that each CHAN_EN write enables, or None where one is unsure.
 
-    writes: [(cycle, channels)]. Returns one dictionary a write, {channel: (seen,
-    start, index, dropped)}: seen is the period in which the bench sees the
-    channel's first sample after the write, start the period that its counts come
-    from, index its first sample used in times, and dropped the number of first
-    samples dropped before it.
+    writes: [(cycle, CHAN_EN value)], from all channels off. Returns one
+    dictionary a write, {channel: (seen, start, index, dropped, shift)} for the
+    channels that it enables: seen is the period in which the bench sees the
+    channel's first sample after the write, start the period that its counts
+    come from, index its first sample used in times, and dropped the number of
+    first samples dropped before it. Where a later write disables the channel
+    again, no sample of it may come in between.
     """
-    least_holds = sorted((cycle + LANDING_CYCLES[1] + 1, cycle + LANDING_CYCLES[0] + 1 + CLEAR_WORDS * len(channels))
-                         for cycle, channels in writes)
-    most_holds = sorted((cycle + LANDING_CYCLES[0] + 1,
-                         cycle + LANDING_CYCLES[1] + 1 + CLEAR_CYCLES * len(channels) + LOAD_CYCLES)
-                        for cycle, channels in writes)
-    bounds = (port_runs(times, least_holds, 1), port_runs(times, most_holds, 2))
+    rises = []
+    previous = 0
+    for _, value in writes:
+        rises.append({c for c in range(model.CHANNELS) if value >> c & 1 and not previous >> c & 1})
+        previous = value
+    holds = clear_holds([(cycle, channels) for (cycle, _), channels in zip(writes, rises)])
+    bounds = (port_runs(times, holds[0], 1), port_runs(times, holds[1], 2))
     found = []
-    for cycle, channels in writes:
+    for index, ((cycle, _), channels) in enumerate(zip(writes, rises)):
         starts = {}
         for c in channels:
-            starts[c] = first_sample(times, bounds, cycle, c)
+            until = next((later for later, value in writes[index + 1:] if not value >> c & 1), None)
+            starts[c] = first_sample(times, bounds, cycle, c, until)
             if starts[c] is None:
                 return None
         found.append(starts)
     return found
 
 
+def enable_starts(times, writes):
+    """write_starts for writes [(cycle, channels)], each of which enables its channels alone"""
+    values = []
+    mask = 0
+    for cycle, channels in writes:
+        mask |= sum(1 << c for c in channels)
+        values.append((cycle, mask))
+    return write_starts(times, values)
+
+
 def enable_phase_case(rng, name, description, cfg, offsets, periods, enables):
     """Every channel of offsets gives a sample each period from the first enable on.
 
-    enables: [(period, offset, channels)]. Samples of a channel before its enable
-    are taken and discarded, and so is a first sample that the rule drops. The
-    records follow from each channel's first used sample and its period.
+    enables: [(period, offset, channels)], each of which enables its channels
+    beside those already on.
+    """
+    writes = []
+    mask = 0
+    for period, offset, channels in enables:
+        mask |= sum(1 << c for c in channels)
+        writes.append((slot(period, offset), mask))
+    return write_sequence_case(rng, name, description, cfg, offsets, enables[0][0], periods, writes)
+
+
+def write_sequence_case(rng, name, description, cfg, offsets, first, periods, writes):
+    """Every channel of offsets gives a sample each period from period first on, under CHAN_EN writes.
+
+    writes: [(cycle, CHAN_EN value)]. Samples of a channel while it is off are
+    taken and discarded, and so is a first sample that the rule drops. The
+    records follow from each channel's first used sample after its last enable
+    and its period.
     """
     case = Case(name, description)
-    first = enables[0][0]
     times = sample_times(offsets, first, periods)
     signals = {c: signal(rng, periods) for c in offsets}
-    found = enable_starts(times, [(slot(period, offset), channels) for period, offset, channels in enables])
+    found = write_starts(times, writes)
     assert found is not None, "%s: an enable's first samples are unsure" % name
     starts = {}
     inputs = {}
     table = []
-    mask = 0
-    for (period, offset, channels), channel_starts in zip(enables, found):
-        for c in sorted(channels):
-            mask |= 1 << c
-            seen, starts[c], index, _ = channel_starts[c]
-            inputs[c] = signals[c][times[index][0] // PERIOD - first:]
-            table.append(c | seen << 8)
-        case.config(mask, cfg, period=period, offset=offset)
+    for (cycle, value), channel_starts in zip(writes, found):
+        for c in sorted(channel_starts):
+            seen, start, index, _, _ = channel_starts[c]
+            if seen is not None:
+                table.append(c | seen << 8)
+            if start is not None:
+                starts[c] = start
+                inputs[c] = signals[c][times[index][0] // PERIOD - first:]
+        period, offset = divmod(cycle, PERIOD)
+        case.config(value, cfg, period=period, offset=offset)
     samples = [(cycle - slot(first), c, signals[c][cycle // PERIOD - first]) for cycle, c in times]
     case.block(samples, period=first, offset=0)
     case.strict_set(inputs, cfg, starts)
@@ -1132,6 +1252,70 @@ def build_enable_phase_rated(rng):
                              "eight samples two cycles apart, every stage at hop 4 with averages, "
                              "%d of %d first samples dropped after a clear" % (dropped, total),
                              RATED_CFG, offsets, length, enables)
+
+
+# Chains of clears: CHAN_EN written 0xFF and 0x0F in turn, the last 0xFF, with
+# channels 0 to 3 on for CHAIN_LEAD periods before. Each 0xFF starts the clear
+# of every channel of 4 to 7 whose last clear has ended, so the clears follow
+# one another and hold the port for periods. After a 0xFF lands all four
+# channels wait or are being cleared, so the port stays held where the next
+# 0xFF comes within HELD_SPACING cycles.
+CHAIN_LEAD = 8
+CHAIN_CFG = [(2, 1, 3), (2, 0, 2), (2, 1, 1), (2, 0, 0), (2, 1, 0)]
+CHAIN_PERIOD = 40
+CHAIN_WRITE = 1005
+CHAIN_BURST = 1405
+RATED_CHAIN_PERIOD = 102
+RATED_CHAIN_WRITE = 434
+RATED_CHAIN_BURST = 834
+HELD_SPACING = 3 * CLEAR_WORDS + 1 - (LANDING_CYCLES[1] - LANDING_CYCLES[0])
+
+
+def chain_case(rng, name, description, cfg, offsets, period, offset, count, gaps, after, held_from=None):
+    """count writes from cycle offset of period, gaps cycles apart, and after periods more.
+
+    The whole chain is drawn again until every first sample is sure and counting
+    some channel's first sample from its presentation would put that channel
+    off. From cycle held_from of period on, each 0xFF comes within HELD_SPACING
+    of the one before, because a gap in the clears there could let a sample of
+    channels 4 to 7 in as a 0xFF lands, and the crossing's timing would decide
+    whether it starts its channel.
+    """
+    first = period - CHAIN_LEAD
+    while True:
+        cycle = slot(period, offset)
+        writes = [(slot(first, CONFIG_OFFSET), 0x0F), (cycle, 0xFF)]
+        while len(writes) < count + 1:
+            disable, enable = rng.randint(*gaps), rng.randint(*gaps)
+            if held_from is not None and cycle + disable + enable > slot(period, held_from) \
+                    and disable + enable > HELD_SPACING:
+                continue
+            writes += [(cycle + disable, 0x0F), (cycle + disable + enable, 0xFF)]
+            cycle += disable + enable
+        periods = writes[-1][0] // PERIOD + after - first
+        found = write_starts(sample_times(offsets, first, periods), writes)
+        if found is not None and any(start[4] for start in found[-1].values()):
+            break
+    dropped = sum(start[3] > 0 for start in found[-1].values())
+    description += ", %d of %d first samples dropped after the chain" % (dropped, len(found[-1]))
+    return write_sequence_case(rng, name, description, cfg, offsets, first, periods, writes)
+
+
+def build_enable_phase_chain(rng):
+    offsets = {c: scaled(CHAIN_BURST) for c in range(model.CHANNELS)}
+    return chain_case(rng, "enable_phase_chain", "channels 4 to 7 enabled and disabled by 25 CHAN_EN writes "
+                      "120 to 179 cycles apart from cycle 1,005 of period 40, eight samples back to back at "
+                      "cycle 1,405, every stage at hop 4", CHAIN_CFG, offsets, CHAIN_PERIOD,
+                      scaled(CHAIN_WRITE), 25, (120, 179), 64)
+
+
+def build_enable_phase_chain_rated(rng):
+    offsets = {c: scaled(RATED_CHAIN_BURST) + 2 * c for c in range(model.CHANNELS)}
+    return chain_case(rng, "enable_phase_chain_rated", "channels 4 to 7 enabled and disabled by 27 CHAN_EN "
+                      "writes 150 to 249 cycles apart from cycle 434 of period 102, each 0xFF within %d cycles "
+                      "of the one before once the burst waits, eight samples two cycles apart at cycle 834, every "
+                      "stage at hop 4 with averages" % HELD_SPACING, RATED_CFG, offsets, RATED_CHAIN_PERIOD,
+                      scaled(RATED_CHAIN_WRITE), 27, (150, 249), 48, scaled(RATED_CHAIN_BURST))
 
 
 # Two CHAN_EN writes closer than a configuration round trip (about 240 ns) can
@@ -1277,7 +1461,7 @@ def build_reenable_while_held(rng):
     start = slot(period, BLOCK_OFFSET)
     times = [(start + spacing * j, channel) for j in range(count)]
     found = enable_starts(times, [(slot(period, CONFIG_OFFSET), {channel})])
-    assert found is not None and found[0][channel][1:] == (period, 0, 0)
+    assert found is not None and found[0][channel][1:4] == (period, 0, 0)
     case.config(mask, cfg, period=period)
     case.block([(spacing * j, channel, v) for j, v in enumerate(values)], period=period)
     requests = [j for j in range(count) if (period + j + 1) % hop == phase]
@@ -1310,7 +1494,7 @@ def build_reenable_while_held(rng):
     start1 = slot(period1, BLOCK_OFFSET)
     times1 = [(start1 + spacing * j, channel) for j in range(count1)]
     first1 = enable_starts(times1, [(last_write, {channel})])
-    assert first1 is not None and first1[0][channel][1:] == (period1, 0, 0), first1
+    assert first1 is not None and first1[0][channel][1:4] == (period1, 0, 0), first1
     case.block([(spacing * j, channel, v) for j, v in enumerate(values1)], period=period1)
     case.strict_set({channel: values1}, cfg, {channel: period1})
 
@@ -1351,6 +1535,8 @@ SEQUENCE_BUILDERS = [
     ("reenable_while_held", build_reenable_while_held),
     ("enable_phase_clear_edge", build_enable_phase_clear_edge),
     ("enable_phase_rated", build_enable_phase_rated),
+    ("enable_phase_chain", build_enable_phase_chain),
+    ("enable_phase_chain_rated", build_enable_phase_chain_rated),
 ]
 SEQUENCE_SEED_BASE = 50
 

@@ -49,12 +49,13 @@ to_ns = "${power_run}_end_ns"
 [decks]
 extra_rules = false
 
-# The sequence runs: enables at chosen points of the period, a disable while
-# a record comes out, and a long result stall (make sequence-bench).
+# The sequence runs: enables at chosen points of the period and in chains of
+# clears, a disable while a record comes out, and a long result stall (make
+# sequence-bench).
 [[extra_bench]]
 top = "foa_sequence_tb"
 files = ["tb/foa_tb_source.sv", "tb/foa_tb_checker.sv", "tb/foa_sequence_tb.sv"]
-plusargs = ["+test=enable_phase_spread", "+test=enable_phase_bunched", "+test=enable_phase_directed", "+test=reenable_in_record", "+test=disable_in_record", "+test=stall_order", "+test=enable_phase_clear_edge", "+test=enable_phase_rated", "+test=reenable_while_held"]
+plusargs = ["+test=enable_phase_spread", "+test=enable_phase_bunched", "+test=enable_phase_directed", "+test=reenable_in_record", "+test=disable_in_record", "+test=stall_order", "+test=enable_phase_clear_edge", "+test=enable_phase_rated", "+test=reenable_while_held", "+test=enable_phase_chain", "+test=enable_phase_chain_rated"]
 
 # register port bits that no register field takes
 [[allow]]

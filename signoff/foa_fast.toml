@@ -98,12 +98,13 @@ top = "foa_tb"
 files = ["build/fast/tb/foa_tb_source.sv", "build/fast/tb/foa_tb_checker.sv", "build/fast/tb/foa_tb.sv"]
 plusargs = ["+test=staggered_rated"]
 
-# The sequence runs: enables at chosen points of the period, a disable while
-# a record comes out, and a long result stall (make sequence-bench).
+# The sequence runs: enables at chosen points of the period and in chains of
+# clears, a disable while a record comes out, and a long result stall (make
+# sequence-bench).
 [[extra_bench]]
 top = "foa_sequence_tb"
 files = ["build/fast/tb/foa_tb_source.sv", "build/fast/tb/foa_tb_checker.sv", "tb/foa_sequence_tb.sv"]
-plusargs = ["+test=enable_phase_spread +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=enable_phase_bunched +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=enable_phase_directed +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=reenable_in_record +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=disable_in_record +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=stall_order +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=enable_phase_clear_edge +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=enable_phase_rated +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=reenable_while_held +cases=tests/cases/fast/ +period=2400 +period_ns=8.138"]
+plusargs = ["+test=enable_phase_spread +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=enable_phase_bunched +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=enable_phase_directed +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=reenable_in_record +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=disable_in_record +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=stall_order +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=enable_phase_clear_edge +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=enable_phase_rated +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=reenable_while_held +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=enable_phase_chain +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=enable_phase_chain_rated +cases=tests/cases/fast/ +period=2400 +period_ns=8.138"]
 
 # pins, pin_order, outline: either grade takes the same place in the chip,
 # so the grade's abstract is the base's. layers: TopMetal2 is the chip's in

@@ -280,6 +280,13 @@ module foa_sequence_tb;
     end
     reads = 0;
     while (since_release() + ns_cycles(READ_NS) <= watch_end) begin
+      // the gap only goes before another read, so that a close deadline keeps its cycle
+      if (reads > 0) begin
+        repeat (READ_GAP) @(negedge clk_reg);
+        if (since_release() + ns_cycles(READ_NS) > watch_end) begin
+          break;
+        end
+      end
       issued = cycle;
       reg_read(STATUS, value);
       reads++;
@@ -291,7 +298,6 @@ module foa_sequence_tb;
           clear_allowed[c] = 1'b0;
         end
       end
-      repeat (READ_GAP) @(negedge clk_reg);
     end
     if (reads == 0) begin
       fail($sformatf("no time to read STATUS before cycle %0d", deadline));
@@ -425,6 +431,16 @@ module foa_sequence_tb;
     return index + 1 < int'(case_words[1]) ? config_due(index + 1) : NO_DEADLINE;
   endfunction
 
+  // channels that every configuration after index keeps enabled
+  function automatic logic [7:0] kept_after(input int index);
+    logic [7:0] kept;
+    kept = 8'hFF;
+    for (int later = index + 1; later < int'(case_words[1]); later++) begin
+      kept &= case_words[CONFIG_BASE + later * CONFIG_WORDS][7:0];
+    end
+    return kept;
+  endfunction
+
   // The cases keep the stage settings of their first configuration, which
   // power_up writes, so a configuration here is its CHAN_EN write alone.
   task automatic apply_config(input int index);
@@ -486,7 +502,9 @@ module foa_sequence_tb;
   // runs
 
   // Block 0 plays while every configuration enables its channels at its own cycle.
-  // Set 0 holds the records of all of them.
+  // Set 0 holds the records of all of them. A channel that a later configuration
+  // disables again is bound only at its last enable, because the checker takes a
+  // new binding as the end of the one before, and until then it must give no record.
   bit block_done = 1'b0;
 
   task automatic run_enables();
@@ -505,7 +523,7 @@ module foa_sequence_tb;
       logic [7:0] previous;
       previous = shadow_chan_en;
       apply_config(index);
-      bind_channels(shadow_chan_en & ~previous, 0);
+      bind_channels(shadow_chan_en & ~previous & kept_after(index), 0);
       watch_clears(next_config_due(index));
     end
     wait (block_done);
@@ -711,7 +729,7 @@ module foa_sequence_tb;
     power_up();
     case (test_name)
       "enable_phase_spread", "enable_phase_bunched", "enable_phase_directed", "enable_phase_clear_edge",
-        "enable_phase_rated", "stall_order": run_enables();
+        "enable_phase_rated", "enable_phase_chain", "enable_phase_chain_rated", "stall_order": run_enables();
       "reenable_in_record", "disable_in_record": run_episodes();
       "reenable_while_held": run_held_reenables();
       default: fail($sformatf("no run called %s", test_name));
