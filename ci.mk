@@ -30,9 +30,11 @@ ci:
 	echo "CI: every step of both grades passed"
 
 # The scheduler's event model must also fail when the counts come from P at
-# the enable (more than two stage 0 requests in a period), or when a higher
+# the enable (more than two stage 0 requests in a period), when a higher
 # stage takes an engine while the lowest stage's frame buffer loads (drops),
-# or its cases would test neither rule.
+# or when a run held over two period ends by a chain of clears counts from
+# its presentation period (channels off by periods), or its cases would test
+# none of these rules.
 model-checks:
 	python3 model/gen_tables.py --check
 	python3 model/test_model.py
@@ -43,6 +45,9 @@ model-checks:
 	@if python3 model/sched_model.py --busy-rule pass --only "engines 2 hop 4 together late even"; then \
 	  echo "model-checks: FAIL (passing over a loading frame buffer drops no frame in the late case)"; exit 1; fi
 	@echo "model-checks: passing over a loading frame buffer drops frames in the late case, as it must"
+	@if python3 model/sched_model.py --count-rule two_ends --only "chain at"; then \
+	  echo "model-checks: FAIL (the rule without the clear test passes the chain case)"; exit 1; fi
+	@echo "model-checks: the rule without the clear test fails the chain case, as it must"
 
 # bench, coverage and mutants on the RTL
 signoff-function:

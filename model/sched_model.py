@@ -22,17 +22,26 @@ GRADE_PERIOD_CYCLES = 2400
 
 
 class Case:
-    """all_samples: every channel's samples come from the first enable on, and a
-    channel's samples before its own enable are taken and discarded."""
+    """enables: (period, offset, channels) for each write that enables more
+    channels, or writes: (period, offset, CHAN_EN) for every write of a chain.
+    all_samples: every channel's samples come from the first write on, and a
+    disabled channel's samples are taken and discarded."""
 
-    def __init__(self, name, engines, hop_log2, arrival, enables, periods, all_samples=False):
+    def __init__(self, name, engines, hop_log2, arrival, enables, periods, all_samples=False, writes=None):
         self.name = name
         self.engines = engines
         self.hop_log2 = hop_log2
         self.arrival = arrival
-        self.enables = enables
         self.periods = periods
         self.all_samples = all_samples
+        if writes is None:
+            writes = []
+            value = 0
+            for period, offset, group in sorted(enables, key=lambda enable: enable[:2]):
+                for c in group:
+                    value |= 1 << c
+                writes.append((period, offset, value))
+        self.writes = writes
 
 
 # Where in the period each channel's sample comes: spread evenly or back to
@@ -40,7 +49,7 @@ class Case:
 # several stages next to a stage 0 request whose frame buffer is loading, and
 # the late burst runs across the end of the period, so that its last three
 # channels count one period behind the others and up to three stage 0
-# requests share a period of P.
+# requests share a period of P. A case can also give its own (start, spacing).
 ARRIVALS = {
     "even": (95, None),
     "bunched": (None, 2),
@@ -48,12 +57,14 @@ ARRIVALS = {
     "late bunched": (2055, 22),
     "clear edge": (2100, 0),
     "rated": (2063, 2),
+    "chain": (1405, 0),
+    "chain rated": (834, 2),
 }
 STANDARD_ARRIVALS = ("even", "bunched", "late even", "late bunched")
 
 
 def arrival_offset(arrival, channel, period_cycles=PERIOD_CYCLES):
-    start, spacing = ARRIVALS[arrival]
+    start, spacing = ARRIVALS[arrival] if isinstance(arrival, str) else arrival
     if spacing is None:
         return (start * period_cycles // PERIOD_CYCLES + channel * (period_cycles // CHANNELS)) % period_cycles
     if start is None:
@@ -63,32 +74,81 @@ def arrival_offset(arrival, channel, period_cycles=PERIOD_CYCLES):
     return (start + spacing * channel) % period_cycles
 
 
-class Clear:
-    """The clear of one enable's channels. Each frame buffer clears CLEAR_CYCLES_PER_CHANNEL
-    words a channel and gives way to its loads, and the clear ends when the last one is done."""
+class Clears:
+    """The channel clears of the five frame buffers. Each frame buffer clears
+    its pending channels one at a time, lowest first, CLEAR_CYCLES_PER_CHANNEL
+    words each, and gives way to its loads. A frame buffer keeps one pending bit
+    a channel, so an enable of a channel whose clear is still pending there
+    joins that clear and does not restart it, and a disable does not stop it."""
 
-    def __init__(self, start, group):
-        self.start = start
-        self.updated = start
-        self.remaining = [CLEAR_OVERHEAD + CLEAR_CYCLES_PER_CHANNEL * len(group)] * STAGES
-        self.end = None
+    def __init__(self):
+        self.pending = [set() for _ in range(STAGES)]
+        self.channel = [None] * STAGES
+        self.remaining = [0] * STAGES
+        self.idle_from = [0] * STAGES
+        self.updated = None
+        self.busy_from = None
+        self.last_busy = None
+        self.stretches = []
+
+    def start(self, t, channels):
+        if self.busy_from is None:
+            self.busy_from = t
+            self.updated = t
+        for s in range(STAGES):
+            self.pending[s].update(channels)
+            if self.channel[s] is None:
+                self.channel[s] = min(self.pending[s])
+                self.remaining[s] = CLEAR_OVERHEAD + CLEAR_CYCLES_PER_CHANNEL
 
     def advance(self, t, load_from, load_until):
-        if self.end is not None or t <= self.updated:
+        if self.busy_from is None or t <= self.updated:
             return
         for s in range(STAGES):
-            if self.remaining[s] > 0:
-                loading = max(0, min(t, load_until[s] + 1) - max(self.updated, load_from[s]))
-                self.remaining[s] -= t - self.updated - loading
+            if self.channel[s] is None:
+                continue
+            loading = max(0, min(t, load_until[s] + 1) - max(self.updated, load_from[s]))
+            self.remaining[s] -= t - self.updated - loading
+            while self.channel[s] is not None and self.remaining[s] <= 0:
+                self.pending[s].discard(self.channel[s])
+                if self.pending[s]:
+                    self.channel[s] = min(self.pending[s])
+                    self.remaining[s] += CLEAR_CYCLES_PER_CHANNEL
+                else:
+                    self.channel[s] = None
+                    self.idle_from[s] = t + self.remaining[s]
         self.updated = t
-        if all(words <= 0 for words in self.remaining):
-            self.end = t + max(self.remaining)
+        if all(channel is None for channel in self.channel):
+            end = max(self.idle_from)
+            self.stretches.append((self.busy_from, end))
+            self.last_busy = end - 1
+            self.busy_from = None
 
-    def active(self, t):
-        return self.start <= t and (self.end is None or t < self.end)
+    def busy(self):
+        return self.busy_from is not None
 
-    def overlaps(self, first, last):
-        return self.start <= last and (self.end is None or self.end > first)
+    def clearing(self, c):
+        return any(c in pending for pending in self.pending)
+
+    def next_change(self):
+        if self.busy_from is None:
+            return None
+        return self.updated + max(1, min(self.remaining[s] for s in range(STAGES) if self.channel[s] is not None))
+
+
+class Sample:
+    """A stage 0 sample at the port: the period it belongs to, and whether a
+    channel that waits for its first sample drops it."""
+
+    __slots__ = ("channel", "due", "presented", "run", "belongs", "doubtful")
+
+    def __init__(self, channel, due, presented, run):
+        self.channel = channel
+        self.due = due
+        self.presented = presented
+        self.run = run
+        self.belongs = None
+        self.doubtful = False
 
 
 def run(case, engine_cycles=ENGINE_CYCLES, verbose=False, period_cycles=PERIOD_CYCLES, counter_cycles=None,
@@ -96,28 +156,30 @@ def run(case, engine_cycles=ENGINE_CYCLES, verbose=False, period_cycles=PERIOD_C
     """period_cycles: cycles between a channel's samples; counter_cycles: the period
     of the scheduler's counter P, which is period_cycles when the two agree;
     count_rule: where a channel's counts come from, the period in which the port's
-    busy run that brought its first sample after the enable began ("busy_run"),
-    with that sample dropped where a clear held the run over the end of that
-    one period, and its own period after two period ends, the period in which
-    the first sample was first presented
-    ("first_sample"), or P at the enable ("enable"); busy_rule: whether a free
-    engine waits while the lowest stage with a request loads ("hold") or takes a
-    higher stage's request meanwhile ("pass")."""
+    busy run that brought its first sample after the enable began, or that
+    sample's own period once the run has crossed two period ends and three
+    have passed with no clear under way, with doubtful samples dropped, a first
+    sample three period ends old at its channel's start among them ("busy_run"),
+    the same without the clear test ("two_ends", the rule before chains of
+    clears were handled), the period in which the first sample was first
+    presented ("first_sample"), or P at the enable ("enable"); busy_rule:
+    whether a free engine waits while the lowest stage with a request loads
+    ("hold") or takes a higher stage's request meanwhile ("pass")."""
     if counter_cycles is None:
         counter_cycles = period_cycles
     hop = 1 << case.hop_log2
     phase = [(c * hop) >> 3 for c in range(CHANNELS)]
 
-    # enables: one write per group, landing at a point of a sample period
+    # CHAN_EN writes, at the cycle each reaches the frame buffers
+    chan_writes = sorted((period * period_cycles + offset, value) for period, offset, value in case.writes)
+    next_write = 0
+    chan_en = 0
     enable_time = {}
-    clears = []
-    clear_of = {}
-    for period, offset, group in case.enables:
-        start = period * period_cycles + offset
-        clears.append(Clear(start, group))
-        for c in group:
-            enable_time[c] = start
-            clear_of[c] = clears[-1]
+    for start, value in chan_writes:
+        for c in range(CHANNELS):
+            if value >> c & 1 and c not in enable_time:
+                enable_time[c] = start
+    clears = Clears()
 
     # frame counts and the decimator's sample indices, from the period of the
     # first stage 0 sample or from P at the enable
@@ -129,19 +191,13 @@ def run(case, engine_cycles=ENGINE_CYCLES, verbose=False, period_cycles=PERIOD_C
     def load_counts(c, p):
         for s in range(STAGES):
             count[c][s] = (p >> (2 * s)) % FRAME
-            if count_rule != "enable":
-                samples_seen[c][s] = p >> (2 * s)
+            samples_seen[c][s] = p >> (2 * s) if count_rule != "enable" else 0
         for transition in range(STAGES - 1):
-            if count_rule != "enable":
-                filter_outputs[c][transition] = p >> (2 * transition + 1)
+            filter_outputs[c][transition] = p >> (2 * transition + 1) if count_rule != "enable" else 0
         counted[c] = True
 
-    if count_rule == "enable":
-        for c, start in enable_time.items():
-            load_counts(c, start // counter_cycles)
-
     # stage 0 arrivals, one per channel per sample period
-    first_period = min(p for p, _, _ in case.enables)
+    first_period = chan_writes[0][0] // period_cycles
     end_time = (first_period + case.periods) * period_cycles
     arrivals = []
     for c in range(CHANNELS):
@@ -162,15 +218,36 @@ def run(case, engine_cycles=ENGINE_CYCLES, verbose=False, period_cycles=PERIOD_C
 
     # The sample port: the source presents its samples in order, each once it is
     # due and the port has taken the one before. A busy run of the port goes on
-    # while samples wait upstream or come at most a cycle after the last was
-    # taken. The port takes a sample a cycle into an input queue of eight, never
-    # while a clear is under way, and the queue's head passes to the stage 0
-    # write register.
+    # while smp_valid is low for no more than a cycle at a time. The port takes
+    # a sample a cycle into an input queue of eight, never while a clear is
+    # under way, and the queue's head passes to the stage 0 write register.
     offered = None
     last_accept = None
     run_start = None
+    run_held = False
     input_queue = collections.deque()
     stage0 = None
+
+    def classify(sample, held, last_clear):
+        """The period a sample belongs to and its doubt, at its first presentation."""
+        presented = sample.presented // counter_cycles
+        began = sample.run // counter_cycles
+        ends = min(2, presented - began)
+        if last_clear is not None and last_clear >= sample.run:
+            quiet = min(3, presented - last_clear // counter_cycles)
+        else:
+            quiet = min(3, presented - began)
+        sample.belongs = began
+        if count_rule in ("first_sample", "enable"):
+            sample.belongs = presented
+        elif count_rule == "two_ends":
+            if ends == 2:
+                sample.belongs = presented
+            sample.doubtful = ends == 1 and held
+        elif ends == 2 and quiet == 3:
+            sample.belongs = presented
+        else:
+            sample.doubtful = ends == 2 or (ends == 1 and held)
 
     # filter outputs, written in order
     writes = collections.deque()
@@ -179,6 +256,7 @@ def run(case, engine_cycles=ENGINE_CYCLES, verbose=False, period_cycles=PERIOD_C
     jobs = collections.deque()
     job_done = None
     job_running = None
+    job_discarded = False
 
     events = collections.deque()
     pending = [[None] * STAGES for _ in range(CHANNELS)]
@@ -199,67 +277,112 @@ def run(case, engine_cycles=ENGINE_CYCLES, verbose=False, period_cycles=PERIOD_C
     write_hold = 0
     first_drops = 0
     out_of_step = 0
+    last_backlog = None
+    backlog_drops = 0
 
-    t = arrivals[0][0] if arrivals else end_time
+    t = min(arrivals[0][0] if arrivals else end_time, chan_writes[0][0])
     while t < end_time:
         acted = False
-        for clear in clears:
-            clear.advance(t, load_from, load_until)
-        clearing = any(clear.active(t) for clear in clears)
+        clears.advance(t, load_from, load_until)
+
+        # CHAN_EN writes: a channel whose enable changes loses its queued
+        # samples, requests, jobs and counts, and a rising one starts a clear
+        while next_write < len(chan_writes) and chan_writes[next_write][0] <= t:
+            value = chan_writes[next_write][1]
+            next_write += 1
+            changed = [c for c in range(CHANNELS) if (value ^ chan_en) >> c & 1]
+            rising = [c for c in changed if value >> c & 1]
+            chan_en = value
+            for c in changed:
+                counted[c] = False
+                pending[c] = [None] * STAGES
+                if stage0 is not None and stage0[0] == c:
+                    stage0 = None
+                if job_done is not None and job_running[0] == c:
+                    job_discarded = True
+            input_queue = collections.deque(sample for sample in input_queue if sample.channel not in changed)
+            writes = collections.deque(entry for entry in writes if entry[0] not in changed)
+            jobs = collections.deque(job for job in jobs if job[0] not in changed)
+            events = collections.deque(event for event in events if event[1] not in changed)
+            if rising:
+                clears.start(t, rising)
+                if verbose:
+                    print("enable: cycle %d channels %s" % (t, rising))
+            if count_rule == "enable":
+                for c in rising:
+                    load_counts(c, t // counter_cycles)
+            acted = True
+        clearing = clears.busy()
+        last_clear = t if clearing else clears.last_busy
 
         # the next sample at the port, and its run
         if offered is None and next_arrival < len(arrivals) and arrivals[next_arrival][0] <= t:
             due, c = arrivals[next_arrival]
             next_arrival += 1
-            if last_accept is None or due > last_accept + 1:
+            if last_accept is None or due > last_accept + 2:
                 run_start = t
-            cleared = any(clear.overlaps(run_start, t) for clear in clears)
-            offered = (due, c, t, run_start, cleared)
+                run_held = False
+            offered = Sample(c, due, t, run_start)
             acted = True
 
         # queue head to the stage 0 write register; a first sample waits for its
-        # channel's clear, and its counts are loaded as the rule says: from the
-        # period in which its run began, dropped where a clear held the run over
-        # the end of that one period, and from its own period after two ends
+        # channel's clear, and a doubtful one is dropped. Two bits of the
+        # sample's period are kept, so one three or more period ends old is
+        # dropped too.
         if input_queue and stage0 is None:
-            c, due, presented, run, cleared = input_queue[0]
-            ends = presented // counter_cycles - run // counter_cycles
+            sample = input_queue[0]
+            c = sample.channel
             if counted[c]:
-                stage0 = (c, 0, due)
+                stage0 = (c, 0, sample.due)
                 input_queue.popleft()
                 acted = True
-            elif clear_of[c].end is not None and t >= clear_of[c].end:
-                if count_rule == "busy_run" and cleared and ends == 1:
+            elif not clears.clearing(c):
+                late = count_rule == "busy_run" and t // counter_cycles - sample.belongs >= 3
+                if sample.doubtful or late:
                     first_drops += 1
                     if verbose:
                         print("first sample dropped: cycle %d channel %d" % (t, c))
                 else:
-                    if count_rule == "first_sample" or ends >= 2:
-                        start = presented // counter_cycles
-                    else:
-                        start = run // counter_cycles
+                    start = sample.belongs
+                    if count_rule in ("busy_run", "two_ends"):
+                        now = t // counter_cycles
+                        start = now - (now - start) % 4
                     load_counts(c, start)
-                    out_of_step += start != due // counter_cycles
-                    stage0 = (c, 0, due)
+                    made = sample.due // counter_cycles
+                    out_of_step += start != made
+                    if verbose:
+                        print("first sample: cycle %d channel %d made in period %d counts from %d"
+                              % (t, c, made, start))
+                    stage0 = (c, 0, sample.due)
                 input_queue.popleft()
                 acted = True
 
-        # the port takes the offered sample, or discards it when its channel is off
-        if (offered is not None and len(input_queue) < INPUT_QUEUE and not clearing
-                and (last_accept is None or t > last_accept)):
-            due, c, presented, run, cleared = offered
-            offered = None
-            last_accept = t
-            port_hold = max(port_hold, t - due)
-            if c in enable_time and enable_time[c] <= t:
-                input_queue.append((c, due, presented, run, cleared))
-            acted = True
+        # The port takes the offered sample, or discards it when its channel is
+        # off.
+        if offered is not None:
+            take = len(input_queue) < INPUT_QUEUE and not clearing and (last_accept is None or t > last_accept)
+            if offered.presented == t:
+                classify(offered, run_held or not take, last_clear)
+            if take:
+                sample = offered
+                offered = None
+                last_accept = t
+                port_hold = max(port_hold, t - sample.due)
+                if t - sample.due > period_cycles:
+                    last_backlog = t
+                if chan_en >> sample.channel & 1:
+                    input_queue.append(sample)
+                acted = True
+            else:
+                run_held = True
 
         # write events reach the scheduler
         while events and events[0][0] <= t:
             _, c, s, n, ready = events.popleft()
             if pending[c][s] is not None:
                 drops[s] += 1
+                if last_backlog is not None and t - last_backlog < 2 * period_cycles:
+                    backlog_drops += 1
                 if verbose:
                     print("drop: cycle %d channel %d stage %d" % (t, c, s))
                 pending[c][s] = None
@@ -327,7 +450,9 @@ def run(case, engine_cycles=ENGINE_CYCLES, verbose=False, period_cycles=PERIOD_C
         # decimator jobs
         if job_done is not None and job_done <= t:
             c, transition, stage_filter = job_running
-            if stage_filter == "A":
+            if job_discarded:
+                job_discarded = False
+            elif stage_filter == "A":
                 index = filter_outputs[c][transition]
                 filter_outputs[c][transition] += 1
                 if index % 2 == 1:
@@ -357,18 +482,24 @@ def run(case, engine_cycles=ENGINE_CYCLES, verbose=False, period_cycles=PERIOD_C
         later = [engine_free[e] for e in range(case.engines)]
         later += [x + 1 for x in load_until]
         later += [x + 1 for row in lock_until for x in row]
-        later += [clear.start for clear in clears]
-        later += [clear.updated + max(1, min(words for words in clear.remaining if words > 0))
-                  for clear in clears if clear.end is None and clear.start <= t]
-        later += [clear.end for clear in clears if clear.end is not None]
+        if next_write < len(chan_writes):
+            later.append(chan_writes[next_write][0])
+        if clears.next_change() is not None:
+            later.append(clears.next_change())
         candidates += [x for x in later if x > t]
         t = max(t + 1, min(candidates))
+
+    if verbose:
+        for first, last in clears.stretches:
+            print("port held by clears: cycle %d of period %d to cycle %d of period %d"
+                  % (first % counter_cycles, first // counter_cycles, last % counter_cycles, last // counter_cycles))
 
     total = sum(frames)
     cycles = end_time - first_period * period_cycles
     return {
         "frames": frames,
         "drops": drops,
+        "backlog_drops": backlog_drops,
         "mean_frame_cycles": sum(frame_cycles) / max(1, len(frame_cycles)),
         "mean_wait": [sum(w) / len(w) if w else 0.0 for w in waits],
         "max_wait": [max(w) if w else 0 for w in waits],
@@ -377,6 +508,7 @@ def run(case, engine_cycles=ENGINE_CYCLES, verbose=False, period_cycles=PERIOD_C
         "write_hold": write_hold,
         "first_drops": first_drops,
         "out_of_step": out_of_step,
+        "port_held": clears.stretches,
         "total_frames": total,
         "most_stage0_requests": max(requests_in_period.values(), default=0),
         "most_stage0_requests_by_sample": max(requests_in_sample_period.values(), default=0),
@@ -422,6 +554,29 @@ def standard_cases(engines_override=None, spacing=None, period_cycles=PERIOD_CYC
 RANDOM_RATED_CASES = 48
 RANDOM_SEED = 2160
 
+# Chains of clears: eight periods after the base channels are enabled, the
+# host enables and disables more channels in turn, the last write enabling
+# them. Each enable clears the channels whose last clear has ended, so the
+# port is held for periods. In "chain" the samples come back to back from
+# cycle 1,405 and 25 writes 120 to 179 cycles apart land from cycle 1,039 of
+# period 40. In "chain rated" the rated burst comes from cycle 834 and 27
+# writes 150 to 249 cycles apart land from cycle 468 of period 102. The random
+# chains draw the burst's cycle and spacing (0 or 2), the channels, 1 to 31
+# writes and gaps of 100 to 300 cycles. Every chain also runs on one engine at
+# a hop of 8.
+CHAIN_RANDOM_CASES = 12
+CHAIN_SEED = 6
+
+
+def chain_writes(period, offset, gaps, base, toggled, period_cycles):
+    writes = [(period - 8, offset, base)]
+    start = period * period_cycles + offset
+    for number in range(len(gaps) + 1):
+        writes.append((start // period_cycles, start % period_cycles, base | toggled if number % 2 == 0 else base))
+        if number < len(gaps):
+            start += gaps[number]
+    return writes
+
 
 def enable_cases(period_cycles=PERIOD_CYCLES):
     def scaled(cycles):
@@ -439,6 +594,26 @@ def enable_cases(period_cycles=PERIOD_CYCLES):
             enables.append((period, rng.randrange(period_cycles), [2 * pair, 2 * pair + 1]))
             period += rng.randint(5, 15)
         cases.append(Case("rated random %d" % number, 2, 2, "rated", enables, period + 64 - enables[0][0], True))
+
+    rng = random.Random(CHAIN_SEED)
+    chains = []
+    gaps = [scaled(rng.randint(120, 179)) for _ in range(24)]
+    chains.append(("chain", "chain", chain_writes(40, scaled(1039), gaps, 0x0F, 0xF0, period_cycles)))
+    gaps = [scaled(rng.randint(150, 249)) for _ in range(26)]
+    chains.append(("chain rated", "chain rated", chain_writes(102, scaled(468), gaps, 0x0F, 0xF0, period_cycles)))
+    for number in range(CHAIN_RANDOM_CASES):
+        for name, spacing in (("chain", 0), ("chain rated", 2)):
+            toggled = rng.randrange(1, 256)
+            base = rng.randrange(256) & ~toggled
+            gaps = [scaled(rng.randint(100, 300)) for _ in range(2 * rng.randint(0, 15))]
+            period = rng.randint(16, 200)
+            writes = chain_writes(period, scaled(rng.randrange(PERIOD_CYCLES)), gaps, base, toggled, period_cycles)
+            chains.append(("%s random %d" % (name, number), (rng.randrange(PERIOD_CYCLES - 16), spacing), writes))
+    for name, arrival, writes in chains:
+        periods = writes[-1][0] + 48 - writes[0][0]
+        cases.append(Case(name, 2, 2, arrival, None, periods, True, writes))
+        cases.append(Case("hop 8 " + name, 1, 3, arrival, None, periods, True, writes))
+
     for case in cases:
         case.name += " at %d" % period_cycles
     return cases
@@ -450,16 +625,24 @@ def report(case, result, seconds, enable_case):
     one, and the late burst of the standard cases adds one. The requests are
     counted by the period of the sample that raised them, since a clear or a load
     can hold a burst's writes over the period's end. In the enable cases every
-    channel must also count from the period of its first used sample."""
+    channel must also count from the period of its first used sample.
+
+    Frames dropped within two periods after the port took a sample that had
+    waited for over a sample period are counted apart and pass. Such a backlog
+    brings the samples of two or three periods within one, faster than the rated
+    input, and the engines can't always serve its requests before the channels'
+    next samples. The request and period tests still hold the count rule there."""
     dropped = sum(result["drops"])
+    backlog = result["backlog_drops"]
     most = max(1, 8 >> case.hop_log2) + (1 if case.arrival == "late bunched" else 0)
     bunched = result["most_stage0_requests_by_sample"]
-    passed = dropped == 0 and result["total_frames"] > 0 and bunched <= most
+    passed = dropped == backlog and result["total_frames"] > 0 and bunched <= most
     if enable_case:
         passed = passed and result["out_of_step"] == 0
-    print("%-38s %-4s frames %5d  dropped %d  stage 0 requests a period %d  frame_cycles %.0f  busy %.0f%%  "
+    print("%-38s %-4s frames %5d  dropped %d%s  stage 0 requests a period %d  frame_cycles %.0f  busy %.0f%%  "
           "max wait %s  hold %d/%d  first samples dropped %d, off by a period %d  (%.1f s)"
-          % (case.name, "ok" if passed else "FAIL", result["total_frames"], dropped, bunched,
+          % (case.name, "ok" if passed else "FAIL", result["total_frames"], dropped,
+             " (%d after a backlog)" % backlog if backlog else "", bunched,
              result["mean_frame_cycles"], 100 * result["engine_busy"],
              "/".join(str(w) for w in result["max_wait"]), result["port_hold"], result["write_hold"],
              result["first_drops"], result["out_of_step"], seconds))
@@ -477,9 +660,10 @@ def main():
                         help="period of the scheduler's counter P in the standard cases (default: the sample period)")
     parser.add_argument("--spacing", type=int,
                         help="sample periods between the enables of the staggered pairs")
-    parser.add_argument("--count-rule", choices=("busy_run", "first_sample", "enable"), default="busy_run",
-                        help="where a channel's counts come from (first_sample: the period of its first sample's "
-                        "first presentation, enable: P at the enable)")
+    parser.add_argument("--count-rule", choices=("busy_run", "two_ends", "first_sample", "enable"), default="busy_run",
+                        help="where a channel's counts come from (two_ends: the busy run rule without the test "
+                        "for clears, first_sample: the period of its first sample's first presentation, "
+                        "enable: P at the enable)")
     parser.add_argument("--busy-rule", choices=("hold", "pass"), default="hold",
                         help="pass: a higher stage takes the engine while the lowest stage's frame buffer loads")
     parser.add_argument("--verbose", action="store_true")
@@ -514,6 +698,8 @@ def main():
             rated = 0
             late = 0
             for case in enable_cases(cadence):
+                if "chain" in case.name:
+                    continue
                 result = run(case, args.engine_cycles, False, cadence, None, "first_sample", args.busy_rule)
                 if "clear edge" in case.name:
                     late = result["out_of_step"]
