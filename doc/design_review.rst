@@ -734,11 +734,9 @@ with a queue of 2 x ENGINES (no deadlock, and the run ``stall_order`` of
        channels one after another each add at least 128 cycles, so a held
        first sample can be more than one period old.
      - minor
-     - Stated: the period rule assumes that the first sample waits less
-       than one period, which holds while no more than about 14 clears of
-       128 cycles are started one after another during the wait. A longer
-       wait can shift that channel's counts by one period, and no sample is
-       lost.
+     - First stated as a limit. Mended later: a clear within the last three
+       period ends of a run makes a waiting channel's first sample doubtful
+       (section Count origin after chains of clears).
      - the specification, Frame counts
    * - F6. "Completed from the averages as they stood" is not an integer
        rule, and the interface does not give the outcome.
@@ -819,10 +817,10 @@ engines, the register reset alone and the 122.88 MHz grade.
    * - C3. A parity of the run's period cannot see a hold of more than a
        period, which 15 channel clears in a row give.
      - serious
-     - Two bits of the run's period and a count of up to two period ends. A
-       run that has crossed two ends counts as faster input, whose samples
-       keep their presentation period, and a clear chain that long is
-       stated as a limit (one channel can count a period off).
+     - Two bits of the run's period and a count of up to two period ends.
+       Faster input keeps the presentation period. The chain of clears was
+       first stated as a limit and mended later (section Count origin after
+       chains of clears).
      - the specification, Frame counts; runs ``fast_input`` and ``config``
    * - C4. With a burst in an order other than channel order, every period
        has a load that holds a waiting channel over the end of the period,
@@ -864,3 +862,68 @@ engines, the register reset alone and the 122.88 MHz grade.
        the channel's enable.
      - run ``reenable_while_held`` of ``make sequence-bench`` and
        ``sequence-bench-grade``; the engine, band and scheduler unit benches
+
+Count origin after chains of clears
+-----------------------------------
+
+A chain of CHAN_EN writes (0xFF and 0x0F in turn) holds ``smp_ready`` low for
+over a period, and the earlier rule took a run over two period ends as faster
+input, so the channels enabled in the chain counted from the period in which
+their first samples were presented, one or two periods after they were made.
+The new rule makes a waiting channel's first sample doubtful while fewer than
+three period ends of its run have passed since the last cycle with a clear
+under way, takes faster input only after three such ends, drops a first
+sample that is three period ends old when its channel starts, and clocks the
+port's control flops behind a gate of their own. It was reviewed from the
+requirements, the specification and the interface alone. Cases that showed no
+fault include chains ending just before, across and just after a period end,
+spread samples, bursts across a period end, a chain followed at once by a
+burst, faster input with the channel's own clear, a main reset during or after
+a chain, the two-bit period, and the 122.88 MHz grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1. "Chains of any length" cannot hold. A chain that holds the port
+       from period 40 to 42 leaves 16 samples waiting, and a source built to
+       hold eight loses a burst, so a running channel counts one period off.
+       A hold of 12 periods leaves about 104 samples, whose drain at one
+       sample in 22 cycles crosses two period ends with no clear, which the
+       first draft took as faster input.
+     - serious
+     - The interface asks the source to hold every sample held off, eight
+       for each period of the hold and one more burst. Faster input needs
+       three quiet period ends, so the drain is safe for holds of up to about
+       23 periods, which the specification states.
+     - the specification, Frame counts; the interface, Sample stream;
+       ``make model-checks`` (chain cases)
+   * - D2. The interface still gave the old rule (exactly one period end,
+       faster input after two).
+     - serious
+     - The interface states all three doubtful conditions and the hold the
+       source must absorb.
+     - the interface, Sample stream
+   * - D3. A channel enabled during faster input never starts while the
+       host restarts another channel's clear once a period.
+     - minor
+     - No change. Faster input is beyond the rated load, and the channel
+       starts once three period ends pass without a clear.
+     - the specification, Frame counts
+   * - D4. The three-end test covered only the wait at the port. A first
+       sample taken as its channel's enable rises waits in the input queue
+       for its clear, which repeated enables of a lower channel can delay
+       past four period ends, and the two-bit period then aliases.
+     - minor
+     - The test is made again when the decimator would align the channel,
+       from a count of period ends kept for each queued sample.
+     - the specification, Frame counts; no run delays a clear that long
+   * - D5. The review table still gave the earlier limits (F5, C3).
+     - minor
+     - Rows updated.
+     - this table
+

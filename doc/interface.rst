@@ -62,7 +62,9 @@ get 40% of the ``clk`` period, which is shorter in the 122.88 MHz grade
 Each channel delivers a sample every sample period on average (51.2 kS/s).
 No frame is dropped at the rated load while each channel's samples come one
 sample period apart, back to back or spread over the period, however the
-channels' enables were timed (Muroran-FOA specification, Throughput).
+channels' enables were timed (Muroran-FOA specification, Throughput). A
+chain of clears that holds ``smp_ready`` low for more than a period can
+drop a frame with one engine.
 A block run from a clock of the other grade's frequency loses the relative
 hop phases of channels enabled at different times and drops frames at the
 rated load. Each grade has its own hand-off views, which the integration
@@ -94,18 +96,26 @@ over a long run, which is twelve times the real-time rate at 110.592 MHz and
 A source keeps ``smp_valid`` high from one transfer to the next while it has
 samples waiting, and sends each channel's samples exactly one sample period
 (2,160 cycles of ``clk``, or 2,400 in the 122.88 MHz grade) apart, as a
-source clocked from ``clk`` does. The
-block takes each sample's period from the busy run of the port that brought
-it, a stretch in which ``smp_valid`` is never low for two cycles in a row
-(specification, Frame counts). A channel that waits for its first sample
-after an enable drops a sample, without writing or counting it, when at the
-sample's first presentation its run has crossed the end of exactly one
-period after a cycle in which ``smp_valid`` was high and ``smp_ready`` low.
-A run that goes on through the main reset counts as such a run. The channel
-then starts with a later sample. A sample that waits for its channel's
-clear is dropped only if that test held at its first presentation. In a run
-that has crossed two period ends, which only faster input gives, a sample
-belongs to the period in which it is first presented.
+source clocked from ``clk`` does. The block takes each sample's period from
+the busy run of the port that brought it, a stretch in which ``smp_valid``
+is never low for two cycles in a row (specification, Frame counts). A
+channel that waits for its first sample after an enable drops a sample,
+without writing or counting it, when at the sample's first presentation its
+run has crossed the end of exactly one period after a cycle in which
+``smp_valid`` was high and ``smp_ready`` low, or has crossed two or more
+period ends with fewer than three passed since the last cycle in which a
+clear was under way (any of STATUS bits 7:0 set). A run that goes on through
+the main reset counts as held over one period end. The channel then starts
+with a later sample. A first sample that waits for its channel's clear is
+dropped if that test held at its first presentation, or if three period ends
+have passed since its period when the clear ends. In a run that has crossed
+three period ends with no clear under way, which only faster input gives, a
+sample belongs to the period in which it is first presented.
+
+While the block holds ``smp_ready`` low, the source must hold every sample
+that it makes, up to eight for each period of the hold and one more burst.
+The periods of the samples are exact for holds by channel clears of up to
+about 23 periods (specification, Frame counts).
 
 Result stream
 -------------

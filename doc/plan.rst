@@ -77,7 +77,13 @@ on the mean time from a frame's dispatch to its last bin (the figure
 no frame may be dropped at that load (the figure ``dropped_frames`` is 0). That
 holds for samples that come one sample period apart in each channel, back to
 back or spread over the period, with the channels enabled together or at any
-times. Irregular arrival can drop frames, and each drop is counted.
+times. Irregular arrival can drop frames, and each drop is counted. A chain
+of channel clears can hold ``smp_ready`` low for more than a period, and
+the samples of two periods then come close together, so a request raised by
+the first sample of a channel can be dropped by its second when no engine is
+free in between. The scheduler's event model drops one frame so in each of
+its chain cases with one engine at a hop of 8, and none with two engines at
+a hop of 4.
 
 The parameter ``ENGINES`` (1 to 3, planned 2) sets the number of engines and
 band units. With one engine the smallest hop is 8 (96.9% overlap), and a write
@@ -89,14 +95,15 @@ Scheduler
 Frame counts
 ~~~~~~~~~~~~
 
-Each (channel c, stage s) has an 8-bit frame count n(c, s), which is also the
-slot that its next sample is written to. A block-wide period counter P (16
-bits) counts sample periods of ``PERIOD_CYCLES`` = 2,160 cycles from the
-release of the main reset. A channel's counts are loaded from P when its
-first sample after the enable arrives, so that every stage of a channel
-writes its samples in the same periods of P as a channel enabled together
-with it, whenever the channel was enabled and however long the block has
-held ``smp_ready`` low.
+Each (channel c, stage s) has an 8-bit frame count n(c, s), which is also
+the slot that its next sample is written to. A block-wide period counter P
+(16 bits) counts sample periods of ``PERIOD_CYCLES`` = 2,160 cycles from the
+release of the main reset. ``PERIOD_CYCLES`` must be a multiple of 8,
+because the cycle count runs in eighths. A channel's counts are loaded from
+P when its first sample after the enable arrives, so that every stage of a
+channel writes its samples in the same periods of P as a channel enabled
+together with it, whenever the channel was enabled and however long the
+block has held ``smp_ready`` low.
 
 The block cannot see a sample before it is presented, and while it holds
 ``smp_ready`` low the samples behind the one at the port wait upstream. It
@@ -117,14 +124,19 @@ decimator. The decimator numbers the channel's samples from the same origin.
 
 A hold can carry a run over the end of a period. Samples made after that end
 then queue behind the held one and join the run, so a sample that is first
-presented after the end may belong to either period. The block takes a
-sample as doubtful when, at its first presentation, its run has crossed the
-end of exactly one period and at some cycle of the run, up to and including
-that one, ``smp_valid`` was high while ``smp_ready`` was low. A channel that
-waits for its first sample drops a doubtful sample without writing or
-counting it and waits for its next. Samples of a channel that has started
-are never dropped, and a sample that waits in the input queue for its
-channel's clear keeps the outcome of the test at its first presentation.
+presented after the end may belong to a later period than its run. The block
+takes a sample as doubtful when, at its first presentation, its run has
+crossed the end of exactly one period and at some cycle of the run, up to
+and including that one, ``smp_valid`` was high while ``smp_ready`` was low.
+It also takes a sample as doubtful when its run has crossed two or more
+period ends and fewer than three period ends of the run have passed since
+the last cycle of the run in which a clear was under way, because a chain of
+clears can hold the port for several periods while samples queue upstream,
+and the backlog takes a while to drain. A channel that waits for its first
+sample drops a doubtful sample without writing or counting it and waits for
+its next. Samples of a channel that has started are never dropped, and a
+sample that waits in the input queue for its channel's clear keeps the
+outcome of the test at its first presentation.
 
 The decimator's input queue takes a sample in every cycle while it has room
 (Decimator), so frame loads never hold the port, and only a clear or a full
@@ -146,16 +158,41 @@ opened the run, so Q = 24. Channel 1's sample is first presented at cycle
 25. Without the clear both channels would start in period 24, and in either
 case they request in the same periods.
 
-A run of samples that come one sample period apart in each channel ends
-within a period, because the port takes a burst in a few cycles once no
-clear holds it. A run that has crossed two period ends is therefore faster
-input, which ``smp_ready`` paces, and a sample first presented in it belongs
-to the period in which it is presented, as no other period can be told. The
-same holds for a chain of more than about 14 channel clears one after
-another, which can hold the port for over a period, and such a chain can
-leave a channel enabled in it one period off. The block keeps two bits of a
-run's period, which covers a wait of up to three period ends in the input
-queue, and counts up to two period ends of a run.
+A run of samples that come one sample period apart in each channel ends soon
+after no clear holds the port, because the block then takes the waiting
+samples at up to twelve times the real-time rate. A run that has crossed two
+or more period ends, in which three period ends have passed since it began
+or since the last cycle with a clear under way, is therefore faster input,
+which ``smp_ready`` paces, and a sample first presented in it belongs to the
+period in which it is presented, as no other period can be told. After a
+chain of clears, every channel enabled in it drops the samples of the held
+runs and starts with the first run that no clear has held over the end of a
+period, so it counts from the period in which that sample was made.
+
+For example, with samples back to back in channel order from cycle 1,405 of
+each period and channels 0 to 3 running, a chain of 25 writes of CHAN_EN
+(0xFF and 0x0F in turn, the last 0xFF) holds the port from cycle 1,039 of
+period 40 to cycle 942 of period 42. The burst of period 40 is presented
+from cycle 1,405 of period 40, and channels 4 to 7's samples of it wait
+upstream. They are first presented from cycle 947 of period 42 in a run that
+has crossed two period ends with clears under way, so they are doubtful and
+dropped, as are their samples of period 41 in the same run. Channels 4 to 7
+start with their samples of period 42, in a run that opens at cycle 1,405,
+and request in the same periods as they would had all eight been enabled by
+one write.
+
+The block keeps two bits of a sample's period. A first sample that reaches
+the decimator, after its wait at the port and in the input queue for its
+channel's clear, when three period ends have passed since the period it
+belongs to is therefore doubtful as well. The block counts up to two period
+ends of a run and up to three since its last clear.
+
+The rule needs the source to hold every sample that the block holds off,
+eight for each period of the hold and one more burst (interface, Sample
+stream), and it gives the period exactly while the backlog drains within two
+periods after the last clear. At about one sample in 22 cycles that holds
+for a port held by clears for up to about 23 periods. A longer hold can
+leave a channel enabled in it one period off, and no sample is lost.
 
 A sample written to (c, s) goes into slot n(c, s), and n(c, s) then advances
 by one. A request for (c, s) becomes pending when the advanced count meets
@@ -688,20 +725,26 @@ their path is timed from the gated SRAM clock.
 
 The flops that stay on the free clock are those that must move with nothing
 else moving: the reset and crossing synchronisers, the handshake levels, the
-period counter, the sample input queue's pointers, live flags and
-``smp_ready``, and the output FIFO's ready and room flags. The input queue's
-storage has a gate of its own that opens in a cycle that takes a sample. The event strobes of the register main side run
-behind a gate of their own that opens while an event arrives or a strobe is
-still high, and in reset, so a closed gate only holds strobes that would
-load zero again. The tree builder balances the free-running flops with the
-gated registers, so one spread covers both (the clock report).
-The status snapshot of the main side has a gate of its own that is not held
-open in reset, because the register domain may be reading it while the main
-domain is in reset. It opens only on an exchange that finds the snapshot
-stale or the clearing flags different from the snapshot's. A stage's
-pending drop is a flag that a counted drop sets and an exchange clears, the
-set winning. The stale flag is set by the main reset and, on every edge,
-becomes
+low three bits of the period counter's cycle count, and the output FIFO's
+ready and room flags. The cycle count's high part has a gate that opens at
+the end of every eighth cycle. The decimator's port control (the input
+queue's pointers and live flags, ``smp_ready``, the busy-run tracker and the
+unit enable) runs behind a gate of its own that opens while ``smp_valid`` is
+high or a run is open, while the queue holds a sample, a clear is under way
+or ``smp_ready`` is low, when a channel's enable changes, while the unit
+works and in reset. An idle decimator therefore has no flop on the free
+clock. The input queue's storage has a gate of its own that opens in a cycle
+that queues a sample. The event strobes of the register main side run behind
+a gate of their own that opens while an event arrives or a strobe is still
+high, and in reset, so a closed gate only holds strobes that would load zero
+again. The tree builder balances the free-running flops with the gated
+registers, so one spread covers both (the clock report). The status snapshot
+of the main side has a gate of its own that is not held open in reset,
+because the register domain may be reading it while the main domain is in
+reset. It opens only on an exchange that finds the snapshot stale or the
+clearing flags different from the snapshot's. A stage's pending drop is a
+flag that a counted drop sets and an exchange clears, the set winning. The
+stale flag is set by the main reset and, on every edge, becomes
 
 .. code-block:: text
 
@@ -1172,8 +1215,8 @@ almost no idle power. The register main side's gate opens on every status
 exchange, about every 240 ns, idle included, and its three spare flops
 take a few microwatts there. A spare flop behind a unit's gate is clocked
 only while that unit's gate is open. Logic that must run while the unit
-sleeps (a free-running flop of the unit, such as the sample port's
-``smp_ready``, the period counter or the handshake levels) either adds its
+sleeps (a free-running flop of the unit, such as the period counter or
+the handshake levels) either adds its
 own load condition to that gate's enable through a spare OR, or takes one
 of the flops on the free clocks. The history port's strip belongs to the
 decimator, so its modules' flops run on the decimator's gate and not on
@@ -1306,6 +1349,20 @@ Changes since then, each with its reason:
   earlier RTL and pass now, at both cadences, and the scheduler's event
   model shows the old rule off by a period in its clear edge case and
   dropping frames in its rated cases.
+* A clear within the last three period ends of a run makes a waiting
+  channel's first sample doubtful, faster input needs three period ends
+  with no clear, and a first sample three period ends old is dropped when
+  its channel starts (Frame counts), because a chain of clears that held
+  the port over two period ends left the channels enabled in it one or two
+  periods off, with four or five stage 0 requests from one burst and drops
+  at the rated load. The sequence runs ``enable_phase_chain`` and
+  ``enable_phase_chain_rated`` fail on the earlier RTL and pass now, and
+  the event model's chain cases fail with the earlier rule.
+* The decimator's port control (input queue pointers, busy-run tracker,
+  ``smp_ready`` and the unit enable) runs behind a gate of its own, and the
+  high part of the period counter's cycle count behind another, because
+  the input queue and run tracker on the free clock took the standard-cell
+  power at idle over release 1.1's 1.00 mW (1.098 mW in run r43).
 
 The address error interrupt of the register block is kept as patches that
 the builds of the 110.592 MHz block and of the 122.88 MHz grade apply to

@@ -103,6 +103,10 @@ module foa_decimator (
   logic        offered;
   logic [1:0]  offered_phase;
   logic        offered_unsure;
+  logic [1:0]  offered_ends;
+  logic [1:0]  queue_age [QUEUE_DEPTH];
+  logic        in_late;
+  logic        port_clk;
 
   assign smp_ready = ready;
   assign accept = smp_valid & ready;
@@ -117,7 +121,7 @@ module foa_decimator (
   assign in_phase = queue_phase[queue_read];
   assign in_unsure = queue_unsure[queue_read];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       ready <= 1'b0;
       queue_read <= '0;
@@ -135,7 +139,7 @@ module foa_decimator (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_live <= '0;
     end else begin
@@ -155,7 +159,7 @@ module foa_decimator (
 
   foa_clock_gate u_queue_gate (
     .clk         (clk),
-    .enable      (accept | ~rst_n),
+    .enable      (queue_push | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (queue_clk)
   );
@@ -185,13 +189,15 @@ module foa_decimator (
   // so a sample in a run was made no earlier than the run began, and it
   // belongs to the period in which its run began. Once a hold has carried a
   // run over the end of a period, a sample presented after that end may have
-  // been made in either period. A channel waiting for its first sample drops
-  // such a sample and waits for its next. A run of real-time samples ends
-  // within a period, so one that has crossed two period ends is faster input,
-  // and its samples belong to the period in which they are presented. Two
-  // bits of the run's period are kept, which covers a wait of up to three
-  // period ends in the queue. A run that goes on through a reset counts as
-  // held over a period end, because samples may have queued upstream.
+  // been made in a later period than the run's. A channel waiting for its
+  // first sample drops such a sample and waits for its next, and it does the
+  // same while a clear has been under way in the run within the last three
+  // period ends, since a chain of clears can hold the port for periods and
+  // the backlog behind it takes a while to drain. A run that goes on over
+  // three period ends with no clear in them is faster input, and its samples
+  // belong to the period in which they are presented. A run that goes on
+  // through a reset counts as held over a period end, because samples may
+  // have queued upstream.
   logic [1:0] idle_cycles;
   logic       period_parity;
   logic       period_end;
@@ -199,8 +205,13 @@ module foa_decimator (
   logic [1:0] run_phase;
   logic [1:0] run_ends;
   logic       run_held;
+  logic [1:0] run_quiet;
   logic [1:0] ends_now;
   logic       held_now;
+  logic [1:0] quiet_now;
+  logic       faster;
+  logic [1:0] start_ends;
+  logic [1:0] offered_ends_now;
   logic       reset_seen;
   logic       valid_seen;
   logic       through_reset;
@@ -209,11 +220,34 @@ module foa_decimator (
   assign run_open = idle_cycles != 2'd2;
   assign ends_now = (run_ends == 2'd2 || !period_end) ? run_ends : run_ends + 2'd1;
   assign held_now = run_held | (smp_valid & ~ready);
-  assign start_phase = (run_open && ends_now != 2'd2) ? run_phase : period[1:0];
+  assign quiet_now = (|clearing) ? 2'd0 : (run_quiet == 2'd3 || !period_end) ? run_quiet : run_quiet + 2'd1;
+  assign faster = ends_now == 2'd2 && quiet_now == 2'd3;
+  assign start_phase = (run_open && !faster) ? run_phase : period[1:0];
+  assign start_ends = (run_open && !faster) ? ends_now : 2'd0;
   assign through_reset = reset_seen & valid_seen;
-  assign start_unsure = run_open ? (ends_now == 2'd1 && held_now) : through_reset;
+  assign start_unsure = run_open ? !faster && (ends_now == 2'd2 || (ends_now == 2'd1 && held_now)) : through_reset;
+  assign offered_ends_now = (offered_ends == 2'd3 || !period_end) ? offered_ends : offered_ends + 2'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // port control clock
+  // The queue's pointers, the run tracker and the unit enable are clocked only
+  // while a run is open, a sample waits, a clear is under way, an enable
+  // changes or the unit works, so that an idle decimator has no flop on the
+  // free clock. period_parity is stale when a run opens, but period_end is not
+  // used in that cycle.
+  logic port_enable;
+  logic activity;
+
+  assign port_enable = smp_valid | run_open | (queue_count != 4'd0) | (|change) | (|clearing) | ~ready
+                     | reset_seen | activity | unit_enable | ~rst_n;
+
+  foa_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_enable),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       idle_cycles <= 2'd2;
       period_parity <= 1'b0;
@@ -232,27 +266,50 @@ module foa_decimator (
   end
 
   // no reset, so that it shows whether the source presented during the reset
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     valid_seen <= smp_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (smp_valid && !run_open) begin
       run_phase <= period[1:0];
       run_ends <= through_reset ? 2'd1 : 2'd0;
       run_held <= through_reset;
+      run_quiet <= through_reset ? 2'd1 : 2'd0;
     end else if (run_open) begin
       run_ends <= ends_now;
       run_held <= held_now;
+      run_quiet <= quiet_now;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (smp_valid && !offered) begin
       offered_phase <= start_phase;
       offered_unsure <= start_unsure;
+      offered_ends <= start_ends;
+    end else if (offered) begin
+      offered_ends <= offered_ends_now;
     end
   end
+
+  // Period ends since each queued sample's period, so that a first sample
+  // that has waited three of them, at the port and in the queue, is dropped
+  // rather than aligned to a wrong period.
+  logic [1:0] head_age;
+
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_age
+    always_ff @(posedge port_clk) begin
+      if (queue_push && queue_write == 3'(entry)) begin
+        queue_age[entry] <= offered ? offered_ends_now : start_ends;
+      end else if (period_end && queue_age[entry] != 2'd3) begin
+        queue_age[entry] <= queue_age[entry] + 2'd1;
+      end
+    end
+  end
+
+  assign head_age = queue_age[queue_read];
+  assign in_late = head_age == 2'd3 || (head_age == 2'd2 && period_end);
 
   // unit clock gate
   // The gate is held open during reset. In simulation a reset that is low from
@@ -295,8 +352,8 @@ module foa_decimator (
   assign in_period = period - {14'd0, period[1:0] - in_phase};
   assign first_sample = in_valid && unit_enable && !kill[in_channel] && !change[in_channel] && !clearing[in_channel]
                       && !aligned[in_channel];
-  assign align = first_sample & ~in_unsure;
-  assign first_drop = first_sample & in_unsure;
+  assign align = first_sample & ~in_unsure & ~in_late;
+  assign first_drop = first_sample & (in_unsure | in_late);
   assign align_valid = align;
   assign align_channel = in_channel;
   assign align_period = in_period;
@@ -602,12 +659,10 @@ module foa_decimator (
   end
 
   // unit clock enable, a cycle ahead of the work
-  logic activity;
-
   assign activity = accept | in_valid | (|change) | (|kill) | (|pending) | pick_valid | job_state != JOB_IDLE
                   | (|outstanding) | mac_busy | (|out_valid) | req_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       unit_enable <= 1'b0;
     end else begin

@@ -37,21 +37,45 @@ module foa_scheduler #(
 );
 
   localparam int STAGES = foa_pkg::STAGES;
-  localparam int PERIOD_LAST = foa_pkg::PERIOD_CYCLES - 1;
 
   // period counter
-  logic [11:0] period_cycle;
-  logic        period_end;
+  // The cycle count runs in eighths, and its high part is clocked only at
+  // the end of an eighth, because these flops would otherwise be the largest
+  // group on the free clock at idle. PERIOD_CYCLES is a multiple of 8 in
+  // both grades (2,160 and 2,400).
+  localparam int EIGHTHS_LAST = foa_pkg::PERIOD_CYCLES / 8 - 1;
 
-  assign period_end = period_cycle == 12'(PERIOD_LAST);
+  logic [2:0] cycle_low;
+  logic [8:0] cycle_high;
+  logic       eighth_end;
+  logic       period_end;
+  logic       high_clk;
+
+  assign eighth_end = &cycle_low;
+  assign period_end = eighth_end && cycle_high == 9'(EIGHTHS_LAST);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      period_cycle <= 12'd0;
-    end else if (period_end) begin
-      period_cycle <= 12'd0;
+      cycle_low <= 3'd0;
     end else begin
-      period_cycle <= period_cycle + 12'd1;
+      cycle_low <= cycle_low + 3'd1;
+    end
+  end
+
+  foa_clock_gate u_period_gate (
+    .clk         (clk),
+    .enable      (eighth_end | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (high_clk)
+  );
+
+  always_ff @(posedge high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_high <= 9'd0;
+    end else if (period_end) begin
+      cycle_high <= 9'd0;
+    end else begin
+      cycle_high <= cycle_high + 9'd1;
     end
   end
 
