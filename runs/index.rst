@@ -91,4 +91,8 @@ beside this file.
    r42    8e93515 base                  final            +0.374   0.000    +0.032  --               0     --
    r42    8e93515 address error block   final            +0.538   0.000    +0.061  --               0     --
    r42    8e93515 122.88 MHz grade      final            +0.034   0.000    +0.065  --               0     --
+   r44a   first port gate, base         global route     -0.648   -30.15   +0.041  0 (141)          --    --
+   r44    e90575c base, THREADS=8       final            +0.424   0.000    +0.066  0 (3,469)        0     3,904,359 (68%)
+   r44    same, address error block     final            +0.305   0.000    +0.043  0 (85)           0     3,880,997 (68%)
+   r44    same, 122.88 MHz grade        final            +0.079   0.000    +0.037  0 (34)           0     3,962,550 (69%)
    ====== ============================= ================ ======== ======== ======= ================ ===== ====================
