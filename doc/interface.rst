@@ -62,9 +62,8 @@ get 40% of the ``clk`` period, which is shorter in the 122.88 MHz grade
 Each channel delivers a sample every sample period on average (51.2 kS/s).
 No frame is dropped at the rated load while each channel's samples come one
 sample period apart, back to back or spread over the period, however the
-channels' enables were timed (Muroran-FOA specification, Throughput). A
-chain of clears that holds ``smp_ready`` low for more than a period can
-drop a frame with one engine.
+channels' enables were timed, and however long clears held ``smp_ready``
+low (Muroran-FOA specification, Throughput).
 A block run from a clock of the other grade's frequency loses the relative
 hop phases of channels enabled at different times and drops frames at the
 rated load. Each grade has its own hand-off views, which the integration
@@ -104,18 +103,24 @@ without writing or counting it, when at the sample's first presentation its
 run has crossed the end of exactly one period after a cycle in which
 ``smp_valid`` was high and ``smp_ready`` low, or has crossed two or more
 period ends with fewer than three passed since the last cycle in which a
-clear was under way (any of STATUS bits 7:0 set). A run that goes on through
+clear was under way (any of STATUS bits 7:0 set) or a channel was catching
+up after a hold (specification, Dispatch and drops). A run that goes on through
 the main reset counts as held over one period end. The channel then starts
 with a later sample. A first sample that waits for its channel's clear is
 dropped if that test held at its first presentation, or if three period ends
 have passed since its period when the clear ends. In a run that has crossed
-three period ends with no clear under way, which only faster input gives, a
+three period ends with no clear under way and no channel catching up, which
+only faster input gives, a
 sample belongs to the period in which it is first presented.
 
 While the block holds ``smp_ready`` low, the source must hold every sample
 that it makes, up to eight for each period of the hold and one more burst.
-The periods of the samples are exact for holds by channel clears of up to
-about 23 periods (specification, Frame counts).
+After a hold the queue also waits, and ``smp_ready`` goes low again, while a
+held sample would overwrite a frame that is still waiting for an engine, so
+the held samples are taken at the rate at which the engines take their
+frames and no frame is dropped (specification, Dispatch and drops).
+The periods of the samples stay exact however long clears held the port
+(specification, Frame counts).
 
 Result stream
 -------------

@@ -77,13 +77,12 @@ on the mean time from a frame's dispatch to its last bin (the figure
 no frame may be dropped at that load (the figure ``dropped_frames`` is 0). That
 holds for samples that come one sample period apart in each channel, back to
 back or spread over the period, with the channels enabled together or at any
-times. Irregular arrival can drop frames, and each drop is counted. A chain
-of channel clears can hold ``smp_ready`` low for more than a period, and
-the samples of two periods then come close together, so a request raised by
-the first sample of a channel can be dropped by its second when no engine is
-free in between. The scheduler's event model drops one frame so in each of
-its chain cases with one engine at a hop of 8, and none with two engines at
-a hop of 4.
+times, and also while a chain of channel clears holds ``smp_ready`` low for
+one period or many. The samples held meanwhile come close together when the
+port opens, and a channel's writes then wait for its pending requests
+instead of dropping them until the channel is on time again (Dispatch and
+drops). Irregular arrival of samples that no clear has held can drop
+frames, and each drop is counted.
 
 The parameter ``ENGINES`` (1 to 3, planned 2) sets the number of engines and
 band units. With one engine the smallest hop is 8 (96.9% overlap), and a write
@@ -158,11 +157,12 @@ opened the run, so Q = 24. Channel 1's sample is first presented at cycle
 25. Without the clear both channels would start in period 24, and in either
 case they request in the same periods.
 
-A run of samples that come one sample period apart in each channel ends soon
-after no clear holds the port, because the block then takes the waiting
-samples at up to twelve times the real-time rate. A run that has crossed two
-or more period ends, in which three period ends have passed since it began
-or since the last cycle with a clear under way, is therefore faster input,
+A run of samples that come one sample period apart in each channel ends once
+the backlog that a hold left has drained, which the running channels'
+catch-up paces to the engines (Dispatch and drops). A run that has crossed
+two or more period ends, in which three period ends have passed since it
+began or since the last cycle with a clear under way or a channel catching
+up, is therefore faster input,
 which ``smp_ready`` paces, and a sample first presented in it belongs to the
 period in which it is presented, as no other period can be told. After a
 chain of clears, every channel enabled in it drops the samples of the held
@@ -189,10 +189,10 @@ ends of a run and up to three since its last clear.
 
 The rule needs the source to hold every sample that the block holds off,
 eight for each period of the hold and one more burst (interface, Sample
-stream), and it gives the period exactly while the backlog drains within two
-periods after the last clear. At about one sample in 22 cycles that holds
-for a port held by clears for up to about 23 periods. A longer hold can
-leave a channel enabled in it one period off, and no sample is lost.
+stream). The running channels catch up until the backlog has drained, so a
+channel enabled during the hold starts only with a run that no hold has
+carried over a period end, and its period is exact however long the hold
+was.
 
 A sample written to (c, s) goes into slot n(c, s), and n(c, s) then advances
 by one. A request for (c, s) becomes pending when the advanced count meets
@@ -227,6 +227,38 @@ The drop is counted for the stage, raises the stage's sticky drop flag, and
 is reported in the next record of (c, s). The same write may then raise a new
 request. Writes to (c, s) are held from the dispatch of its frame until the
 last read of its load, so a started frame is always exactly its 256 samples.
+
+A hold of the port by clears does not drop frames. A sample is a backlog
+sample when it is accepted in a busy run that a clear has held (a cycle with
+``smp_valid`` high, ``smp_ready`` low and a channel being cleared) and that
+has crossed a period end, or in a run that went on through the main reset.
+The take of a backlog sample from the input queue sets its channel's
+catch-up flag. The take of any other sample of the channel clears it, but
+only if none of the channel's decimator jobs, decimator outputs or frame
+requests is left, because those still come closer together than one a
+period. An enable change of the channel clears it too. A request raised
+while its channel catches up is guarded, and so is every pending request of
+a catching-up channel. A write to (c, s) whose request is guarded waits
+until the request is dispatched, and it does not drop it. A waiting stage 0
+write holds the input queue, which fills and takes ``smp_ready`` low, so the
+held samples drain at the rate at which the engines take their frames. A
+waiting write of a higher stage holds that stage's decimator output
+register.
+
+Guards are lifted while the engines are held, which the scheduler takes to
+be so when a period ends with a request pending and no dispatch in it
+(results not taken for that long), until the next dispatch. Writes then drop
+their requests as at any overload, and the input keeps moving. Samples that
+no clear held, faster input among them, drop requests as before.
+
+For example, with two engines at a hop of 4 and channels 0 to 3 running, a
+chain of clears that holds the port from cycle 1,459 of period 39 to cycle
+1,746 of period 41 releases channels 0 to 3's samples of periods 39 and 40
+within 12 cycles. Channels 0 and 1 raise requests with their period 39
+samples and take both engines until about cycle 670 of period 42, channels
+2 and 3 raise theirs with the period 40 samples, and their samples of
+period 41, presented at cycle 2,017, wait in the queue until those requests
+are dispatched, instead of dropping them.
 
 Dispatch takes two cycles so that no write can slip past it. In the first
 the scheduler chooses a request from its registered state. In the second it
@@ -1363,6 +1395,15 @@ Changes since then, each with its reason:
   high part of the period counter's cycle count behind another, because
   the input queue and run tracker on the free clock took the standard-cell
   power at idle over release 1.1's 1.00 mW (1.098 mW in run r43).
+* Samples that a clear held over a period end, and the samples of their
+  channels behind them, no longer drop pending requests: the frame buffer
+  holds such writes until the request is dispatched (Dispatch and drops),
+  and the port counts a channel's catch-up like a clear when it decides
+  faster input (Frame counts). A chain of clears that held the port over a
+  period dropped frames of the channels that kept running at the rated
+  load. The sequence runs ``chain_hold``, ``chain_hold_one_engine`` and
+  ``chain_hold_long`` fail on the earlier RTL and pass now, at both
+  cadences.
 
 The address error interrupt of the register block is kept as patches that
 the builds of the 110.592 MHz block and of the 122.88 MHz grade apply to

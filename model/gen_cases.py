@@ -211,6 +211,7 @@ class Case:
         self.params = [0] * PARAM_COUNT
         self.tables = []
         self.watchdog = 0
+        self.engines = ENGINES
 
     def config(self, chan_en, cfg, period=ANY_PERIOD, offset=CONFIG_OFFSET):
         self.configs.append((chan_en, [stage_register(*c) for c in cfg], period, offset))
@@ -240,8 +241,8 @@ class Case:
         return self.add_set(mode, mask, cfg, entries)
 
     def strict_set(self, signals, cfg, start_period, mode=STRICT):
-        records = model.model_records(signals, cfg, start_period, ENGINES)
-        frames = model.model_frames(signals, cfg, start_period, ENGINES)
+        records = model.model_records(signals, cfg, start_period, self.engines)
+        frames = model.model_frames(signals, cfg, start_period, self.engines)
         counts = {key: len(found) for key, found in frames.items()}
         mask = sum(1 << c for c in signals)
         return self.record_set(mode, records, counts, cfg, mask), frames_by_stage(frames)
@@ -249,7 +250,7 @@ class Case:
     def tolerant_set(self, signals, cfg, start_period, order=()):
         """Aligned band sums of every frame, for runs where frames may be dropped (m = 0)."""
         assert all(c[1] == 0 for c in cfg)
-        frames = model.model_frames(signals, cfg, start_period, ENGINES)
+        frames = model.model_frames(signals, cfg, start_period, self.engines)
         entries = {}
         for key, found in frames.items():
             assert len(found) <= TRACKED_FRAMES, "%s: %d frames of %s, the checker tracks %d" % (
@@ -314,7 +315,7 @@ class Case:
         assert address <= CASE_WORDS, "%s needs %d words" % (self.name, address)
 
         header = [MAGIC, len(self.configs), len(self.blocks), len(self.sets),
-                  self.watchdog, ENGINES, 0, 0] + self.params
+                  self.watchdog, self.engines, 0, 0] + self.params
         sections.insert(0, (0, header))
 
         path = os.path.join(directory, self.name + ".hex")
@@ -839,6 +840,8 @@ FIRST_SAMPLES = 20
 EPISODES = 21
 EPISODE_COUNT = 22
 CADENCE = 23
+CHAIN_WRITES = 7
+CHAIN_WRITE_COUNT = 8
 NO_ENTRY = 0xFFFF
 
 # A CHAN_EN write lands in the main domain 15 to 40 cycles after the bench starts
@@ -1036,7 +1039,7 @@ def first_sample(times, bounds, cycle, channel, until=None):
     return None
 
 
-def write_starts(times, writes):
+def write_starts(times, writes, open_last=False):
     """First samples of every channel that each CHAN_EN write enables, or None where one is unsure.
 
     writes: [(cycle, CHAN_EN value)], from all channels off. Returns one
@@ -1045,7 +1048,8 @@ def write_starts(times, writes):
     channel's first sample after the write, start the period that its counts
     come from, index its first sample used in times, and dropped the number of
     first samples dropped before it. Where a later write disables the channel
-    again, no sample of it may come in between.
+    again, no sample of it may come in between. open_last: the channels of the
+    last write are left open, each with None.
     """
     rises = []
     previous = 0
@@ -1058,6 +1062,9 @@ def write_starts(times, writes):
     for index, ((cycle, _), channels) in enumerate(zip(writes, rises)):
         starts = {}
         for c in channels:
+            if open_last and index == len(writes) - 1:
+                starts[c] = None
+                continue
             until = next((later for later, value in writes[index + 1:] if not value >> c & 1), None)
             starts[c] = first_sample(times, bounds, cycle, c, until)
             if starts[c] is None:
@@ -1318,6 +1325,82 @@ def build_enable_phase_chain_rated(rng):
                       scaled(RATED_CHAIN_WRITE), 27, (150, 249), 48, scaled(RATED_CHAIN_BURST))
 
 
+# Chains that hold the port for more than a sample period while channels 0 to 3
+# run, CHAN_EN written 0xFF and 0x0F in turn from a table of the case. When the
+# port opens, the held bursts come in within a few cycles, and requests of two
+# periods meet. Channels 4 to 7 start wherever the drain of the backlog lets
+# them, so their first samples and records are left open. Every stage has
+# m = 0, so that FRAMES can be held to the frames that the records carried.
+HOLD_CFG = [(2, 0, 3), (2, 0, 2), (2, 0, 1), (2, 0, 0), (2, 0, 0)]
+HOLD_ONE_ENGINE_CFG = [(3, 0, 3), (3, 0, 2), (3, 0, 1), (3, 0, 0), (3, 0, 0)]
+HOLD_GAPS = (120, 179)
+
+
+def hold_case(rng, name, description, cfg, engines, burst, period, offset, count, after):
+    """count writes from cycle offset of period, HOLD_GAPS apart, and after periods more.
+
+    The chain is drawn again until the first samples of channels 0 to 3 and
+    of every enable that a later write takes back are sure.
+    """
+    first = period - CHAIN_LEAD
+    offsets = {c: scaled(burst) for c in range(model.CHANNELS)}
+    lead = (slot(first, CONFIG_OFFSET), 0x0F)
+    while True:
+        cycle = slot(period, scaled(offset))
+        writes = [(cycle, 0xFF)]
+        while len(writes) < count:
+            disable, enable = rng.randint(*HOLD_GAPS), rng.randint(*HOLD_GAPS)
+            writes += [(cycle + disable, 0x0F), (cycle + disable + enable, 0xFF)]
+            cycle += disable + enable
+        periods = writes[-1][0] // PERIOD + after - first
+        times = sample_times(offsets, first, periods)
+        found = write_starts(times, [lead] + writes, open_last=True)
+        if found is not None:
+            break
+
+    case = Case(name, description)
+    case.engines = engines
+    signals = {c: signal(rng, periods) for c in offsets}
+    starts = {}
+    inputs = {}
+    table = []
+    for c in sorted(found[0]):
+        seen, start, index, dropped, _ = found[0][c]
+        assert (seen, start, index, dropped) == (first, first, c, 0), "%s: channel %d starts late" % (name, c)
+        table.append(c | seen << 8)
+        starts[c] = start
+        inputs[c] = signals[c][times[index][0] // PERIOD - first:]
+    table += [c | ANY_PERIOD << 8 for c in sorted(found[-1])]
+    case.config(lead[1], cfg, period=first, offset=CONFIG_OFFSET)
+    samples = [(cycle - slot(first), c, signals[c][cycle // PERIOD - first]) for cycle, c in times]
+    case.block(samples, period=first, offset=0)
+    case.strict_set(inputs, cfg, starts)
+    case.table_param(FIRST_SAMPLES, table + [NO_ENTRY])
+    case.table_param(CHAIN_WRITES, [cycle << 8 | value for cycle, value in writes])
+    case.params[CHAIN_WRITE_COUNT] = len(writes)
+    case.params[CADENCE] = PERIOD
+    case.watchdog = watchdog_for(slot(first + periods) + 40000)
+    return case
+
+
+def build_chain_hold(rng):
+    return hold_case(rng, "chain_hold", "channels 4 to 7 enabled and disabled by 27 CHAN_EN writes 120 to 179 "
+                     "cycles apart from cycle 1,427 of period 39, eight samples back to back at cycle 1,827, "
+                     "every stage at hop 4, two engines", HOLD_CFG, 2, 1827, 39, 1427, 27, 24)
+
+
+def build_chain_hold_one_engine(rng):
+    return hold_case(rng, "chain_hold_one_engine", "channels 4 to 7 enabled and disabled by 29 CHAN_EN writes "
+                     "120 to 179 cycles apart from cycle 1,005 of period 40, eight samples back to back at cycle "
+                     "1,405, every stage at hop 8, one engine", HOLD_ONE_ENGINE_CFG, 1, 1405, 40, 1005, 29, 24)
+
+
+def build_chain_hold_long(rng):
+    return hold_case(rng, "chain_hold_long", "channels 4 to 7 enabled and disabled by 561 CHAN_EN writes 120 to "
+                     "179 cycles apart from cycle 673 of period 40, eight samples back to back at cycle 1,073, "
+                     "every stage at hop 4, two engines", HOLD_CFG, 2, 1073, 40, 673, 561, 64)
+
+
 # Two CHAN_EN writes closer than a configuration round trip (about 240 ns) can
 # reach the main domain as the second alone, so the enable after a disable waits
 # WRITE_GAP clk_reg cycles.
@@ -1537,6 +1620,9 @@ SEQUENCE_BUILDERS = [
     ("enable_phase_rated", build_enable_phase_rated),
     ("enable_phase_chain", build_enable_phase_chain),
     ("enable_phase_chain_rated", build_enable_phase_chain_rated),
+    ("chain_hold", build_chain_hold),
+    ("chain_hold_one_engine", build_chain_hold_one_engine),
+    ("chain_hold_long", build_chain_hold_long),
 ]
 SEQUENCE_SEED_BASE = 50
 

@@ -143,6 +143,8 @@ module foa #(
   logic        align_valid;
   logic [2:0]  align_channel;
   logic [15:0] align_period;
+  logic [7:0]  catching_up;
+  logic [7:0]  requests_waiting;
   logic [15:0] period;
 
   logic        hd_req;
@@ -172,6 +174,8 @@ module foa #(
     .align_valid      (align_valid),
     .align_channel    (align_channel),
     .align_period     (align_period),
+    .catching_up      (catching_up),
+    .requests_waiting (requests_waiting),
     .hist_req         (hd_req),
     .hist_gnt         (hd_gnt),
     .hist_we          (hd_we),
@@ -188,6 +192,7 @@ module foa #(
   logic [2:0]  fb_event_channel;
   logic [7:0]  fb_event_count;
   logic [39:0] fb_lock;
+  logic [39:0] fb_guard;
   logic [7:0]  fb_clearing;
   logic [7:0]  hist_clearing;
 
@@ -221,6 +226,7 @@ module foa #(
     .event_channel    (fb_event_channel),
     .event_count      (fb_event_count),
     .lock             (fb_lock),
+    .guard            (fb_guard),
     .clearing         (fb_clearing),
     .load_req         (load_req),
     .load_stage       (load_stage),
@@ -251,6 +257,7 @@ module foa #(
     .event_stage      (fb_event_stage),
     .event_channel    (fb_event_channel),
     .event_count      (fb_event_count),
+    .catching_up      (catching_up),
     .engine_free      (engine_free),
     .load_done        (load_done),
     .dispatch_valid   (dispatch_valid),
@@ -259,6 +266,8 @@ module foa #(
     .dispatch_count   (dispatch_count),
     .dispatch_live    (dispatch_live),
     .lock             (fb_lock),
+    .guard            (fb_guard),
+    .requests_waiting (requests_waiting),
     .chan_change      (chan_change),
     .drop_valid       (drop_valid),
     .drop_stage       (drop_stage),

@@ -28,6 +28,8 @@ module foa_decimator (
   output logic        align_valid,
   output logic [2:0]  align_channel,
   output logic [15:0] align_period,
+  output logic [7:0]  catching_up,
+  input  logic [7:0]  requests_waiting,
 
   output logic        hist_req,
   input  logic        hist_gnt,
@@ -91,11 +93,14 @@ module foa_decimator (
   logic [23:0] queue_sample [QUEUE_DEPTH];
   logic [1:0]  queue_phase [QUEUE_DEPTH];
   logic        queue_unsure [QUEUE_DEPTH];
+  logic        queue_backlog [QUEUE_DEPTH];
   logic        in_valid;
   logic [2:0]  in_channel;
   logic [23:0] in_sample;
   logic [1:0]  in_phase;
   logic        in_unsure;
+  logic        in_backlog;
+  logic        backlog_now;
   logic        take;
   logic        first_drop;
   logic [1:0]  start_phase;
@@ -120,6 +125,7 @@ module foa_decimator (
   assign in_sample = queue_sample[queue_read];
   assign in_phase = queue_phase[queue_read];
   assign in_unsure = queue_unsure[queue_read];
+  assign in_backlog = queue_backlog[queue_read];
 
   always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -178,6 +184,7 @@ module foa_decimator (
         queue_sample[entry] <= smp_data[23:0];
         queue_phase[entry] <= offered ? offered_phase : start_phase;
         queue_unsure[entry] <= offered ? offered_unsure : start_unsure;
+        queue_backlog[entry] <= backlog_now;
       end
     end
   end
@@ -191,10 +198,11 @@ module foa_decimator (
   // run over the end of a period, a sample presented after that end may have
   // been made in a later period than the run's. A channel waiting for its
   // first sample drops such a sample and waits for its next, and it does the
-  // same while a clear has been under way in the run within the last three
-  // period ends, since a chain of clears can hold the port for periods and
-  // the backlog behind it takes a while to drain. A run that goes on over
-  // three period ends with no clear in them is faster input, and its samples
+  // same while a clear has been under way in the run, or a channel has been
+  // catching up, within the last three period ends, since a chain of clears
+  // can hold the port for periods and the backlog behind it drains only as
+  // fast as the engines take its frames. A run that goes on over three
+  // period ends with neither in them is faster input, and its samples
   // belong to the period in which they are presented. A run that goes on
   // through a reset counts as held over a period end, because samples may
   // have queued upstream.
@@ -205,6 +213,8 @@ module foa_decimator (
   logic [1:0] run_phase;
   logic [1:0] run_ends;
   logic       run_held;
+  logic       run_cleared;
+  logic       cleared_now;
   logic [1:0] run_quiet;
   logic [1:0] ends_now;
   logic       held_now;
@@ -220,12 +230,14 @@ module foa_decimator (
   assign run_open = idle_cycles != 2'd2;
   assign ends_now = (run_ends == 2'd2 || !period_end) ? run_ends : run_ends + 2'd1;
   assign held_now = run_held | (smp_valid & ~ready);
-  assign quiet_now = (|clearing) ? 2'd0 : (run_quiet == 2'd3 || !period_end) ? run_quiet : run_quiet + 2'd1;
+  assign cleared_now = run_cleared | (smp_valid & ~ready & (|clearing));
+  assign quiet_now = ((|clearing) || (|catching_up)) ? 2'd0 : (run_quiet == 2'd3 || !period_end) ? run_quiet : run_quiet + 2'd1;
   assign faster = ends_now == 2'd2 && quiet_now == 2'd3;
   assign start_phase = (run_open && !faster) ? run_phase : period[1:0];
   assign start_ends = (run_open && !faster) ? ends_now : 2'd0;
   assign through_reset = reset_seen & valid_seen;
   assign start_unsure = run_open ? !faster && (ends_now == 2'd2 || (ends_now == 2'd1 && held_now)) : through_reset;
+  assign backlog_now = run_open ? cleared_now && ends_now != 2'd0 : through_reset;
   assign offered_ends_now = (offered_ends == 2'd3 || !period_end) ? offered_ends : offered_ends + 2'd1;
 
   // port control clock
@@ -275,10 +287,12 @@ module foa_decimator (
       run_phase <= period[1:0];
       run_ends <= through_reset ? 2'd1 : 2'd0;
       run_held <= through_reset;
+      run_cleared <= through_reset;
       run_quiet <= through_reset ? 2'd1 : 2'd0;
     end else if (run_open) begin
       run_ends <= ends_now;
       run_held <= held_now;
+      run_cleared <= cleared_now;
       run_quiet <= quiet_now;
     end
   end
@@ -655,6 +669,43 @@ module foa_decimator (
       out_select <= '0;
     end else if (|out_valid) begin
       out_select <= out_select_next;
+    end
+  end
+
+  // catch-up after a hold
+  // A sample accepted in a busy run that a clear has held and that has
+  // crossed a period end comes from a backlog upstream, and the samples of
+  // its channel come faster than one a period until a sample of a new run is
+  // taken. Meanwhile the channel's frame buffer writes wait for its pending
+  // requests instead of dropping them, so that the backlog drains at the
+  // engines' speed. The channel is on time again only once a new run's
+  // sample finds none of its jobs, outputs or requests left from the
+  // backlog, because those still come closer together than one a period.
+  logic [7:0] channel_work;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      channel_work[c] = (|pending[8 * c +: 8]) | requests_waiting[c]
+                      | (job_state != JOB_IDLE && job_channel == 3'(c));
+      for (int stage = 0; stage < 5; stage++) begin
+        if (out_valid[stage] && out_channel[stage] == 3'(c)) begin
+          channel_work[c] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      catching_up <= '0;
+    end else if ((|kill) || take) begin
+      for (int c = 0; c < 8; c++) begin
+        if (kill[c]) begin
+          catching_up[c] <= 1'b0;
+        end else if (take && in_channel == 3'(c)) begin
+          catching_up[c] <= in_backlog | (catching_up[c] & channel_work[c]);
+        end
+      end
     end
   end
 

@@ -31,6 +31,7 @@ module foa_framebuf #(
   output logic [7:0]               event_count,
 
   input  logic [39:0]              lock,
+  input  logic [39:0]              guard,
   output logic [7:0]               clearing,
 
   input  logic [ENGINES-1:0]       load_req,
@@ -94,22 +95,26 @@ module foa_framebuf #(
   // that stages 5 to 7 read as defined values.
   logic [7:0]  count [8][CHANNELS];
   logic [63:0] lock_padded;
+  logic [63:0] guard_padded;
   logic [7:0]  read_padded;
   logic [7:0]  write_count;
   logic [7:0]  write_count_next;
   logic        write_stage_ok;
   logic        write_locked;
+  logic        write_guarded;
   logic        write_port_busy;
   logic        write_blocked;
   logic        write_fire;
 
   assign lock_padded = {24'd0, lock};
+  assign guard_padded = {24'd0, guard};
   assign read_padded = {3'd0, read_valid};
   assign write_stage_ok = write_stage < 3'(STAGES);
   assign write_locked = lock_padded[{write_stage, write_channel}];
+  assign write_guarded = guard_padded[{write_stage, write_channel}];
   assign write_port_busy = read_padded[write_stage];
   assign write_blocked = clearing[write_channel] | enable_rise[write_channel];
-  assign write_ready = write_stage_ok & ~write_locked & ~write_port_busy & ~write_blocked;
+  assign write_ready = write_stage_ok & ~write_locked & ~write_guarded & ~write_port_busy & ~write_blocked;
   assign write_fire = write_valid & write_ready;
   assign write_count = count[write_stage][write_channel];
   assign write_count_next = write_count + 8'd1;
@@ -172,7 +177,7 @@ module foa_framebuf #(
 
   assign write_data = {{8{write_sample[23]}}, write_sample};
   assign write_addr = {write_channel, write_count[7:1]};
-  assign write_claim = write_valid & ~write_blocked;
+  assign write_claim = write_valid & ~write_blocked & ~write_guarded;
   assign capture[7:STAGES] = '0;
 
   for (genvar s = 0; s < STAGES; s++) begin : g_port

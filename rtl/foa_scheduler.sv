@@ -1,6 +1,7 @@
 // Scheduler: frame requests from the write counts, dispatch to free engines, drops.
 // Each write event is checked against its channel's phase within the stage's
-// hop and raises a pending request, and a write to a pending request drops it.
+// hop and raises a pending request, and a write to a pending request drops it
+// unless the request is guarded, in which case the frame buffer holds the write.
 // A request is picked a cycle ahead (lowest stage, then oldest), which locks its
 // frame buffer slots, and it is dispatched only if no write reached it meanwhile.
 // Only the period counter runs while no request, load or enable change is in hand.
@@ -18,6 +19,7 @@ module foa_scheduler #(
   input  logic [2:0]              event_stage,
   input  logic [2:0]              event_channel,
   input  logic [7:0]              event_count,
+  input  logic [7:0]              catching_up,
 
   input  logic [ENGINES-1:0]      engine_free,
   input  logic [ENGINES-1:0]      load_done,
@@ -29,6 +31,8 @@ module foa_scheduler #(
   output logic [ENGINES-1:0]      dispatch_live,
 
   output logic [39:0]             lock,
+  output logic [39:0]             guard,
+  output logic [7:0]              requests_waiting,
   output logic [7:0]              chan_change,
 
   output logic                    drop_valid,
@@ -95,11 +99,12 @@ module foa_scheduler #(
   logic               candidate_valid;
   logic [ENGINES-1:0] loading;
   logic [ENGINES-1:0] load_done_q;
+  logic               stalled;
   logic               unit_enable;
   logic               unit_clk;
 
   assign unit_enable = event_valid | (|pending) | candidate_valid | (|loading) | (|load_done)
-                     | (|load_done_q) | drop_valid | (cfg_chan_en != enable_q) | ~rst_n;
+                     | (|load_done_q) | drop_valid | stalled | (cfg_chan_en != enable_q) | ~rst_n;
 
   foa_clock_gate u_unit_gate (
     .clk         (clk),
@@ -210,6 +215,53 @@ module foa_scheduler #(
       .count         (request_count[s])
     );
   end
+
+  // engine stall
+  // A period that ends with a request pending and saw no dispatch means that
+  // the engines are held, by results that are not taken. Guards are then
+  // lifted until the next dispatch, so that writes drop their requests as at
+  // any overload and the input keeps moving.
+  logic dispatched;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dispatched <= 1'b0;
+      stalled <= 1'b0;
+    end else if (|dispatch_valid) begin
+      dispatched <= 1'b1;
+      stalled <= 1'b0;
+    end else if (period_end) begin
+      dispatched <= 1'b0;
+      stalled <= (|pending) & ~dispatched;
+    end
+  end
+
+  // guarded requests
+  // A request raised while its channel catches up after a hold is guarded,
+  // and so is every pending request of a channel that catches up. A write to
+  // a guarded request waits for its load instead of dropping it.
+  logic [STAGES-1:0][7:0] guarded;
+
+  for (genvar s = 0; s < STAGES; s++) begin : g_guard
+    logic [7:0] raise_guarded;
+
+    always_comb begin
+      raise_guarded = 8'd0;
+      raise_guarded[event_channel] = raise[s] & catching_up[event_channel];
+    end
+
+    always_ff @(posedge unit_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        guarded[s] <= 8'd0;
+      end else if (raise[s] || (|(guarded[s] & remove[s]))) begin
+        guarded[s] <= (guarded[s] & ~remove[s]) | raise_guarded;
+      end
+    end
+
+    assign guard[8 * s +: 8] = pending[s] & (guarded[s] | catching_up) & {8{~stalled}};
+  end
+
+  assign requests_waiting = pending[0] | pending[1] | pending[2] | pending[3] | pending[4];
 
   // loads in progress
   logic [ENGINES-1:0][2:0] loading_stage;

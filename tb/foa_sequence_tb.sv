@@ -2,6 +2,12 @@
 // Muroran-FOA sequence testbench: enables, disables and stalls at chosen moments, one run per +test=NAME
 module foa_sequence_tb;
 
+  // engines of the block, 2 unless a run defines another count
+`ifndef SEQUENCE_ENGINES
+`define SEQUENCE_ENGINES 2
+`endif
+  localparam int ENGINES = `SEQUENCE_ENGINES;
+
   localparam int CASE_WORDS = 1 << 17;
   localparam int PARAM_BASE = 8;
   localparam int CONFIG_BASE = 'h20;
@@ -12,6 +18,10 @@ module foa_sequence_tb;
   localparam int SET_WORDS = 48;
   localparam logic [63:0] MAGIC = 64'h464F4142454E4348;
   localparam longint NO_ENTRY = 'hFFFF;
+  // a first sample that may come in any period
+  localparam longint ANY_PERIOD = 'hFFFF;
+  // The checker takes channel set 255 as records that it lets pass unchecked.
+  localparam int IGNORED_SET = 254;
 
   // case parameters
   localparam int STALL_START = 5;
@@ -21,6 +31,8 @@ module foa_sequence_tb;
   localparam int EPISODES = 21;
   localparam int EPISODE_COUNT = 22;
   localparam int CADENCE = 23;
+  localparam int CHAIN_WRITES = 7;
+  localparam int CHAIN_WRITE_COUNT = 8;
 
   localparam real REG_PERIOD_NS = 20.833;
   localparam real RESET_NS = 100.0;
@@ -100,7 +112,9 @@ module foa_sequence_tb;
   logic        reg_irq;
   logic [7:0]  scan_out;
 
-  foa dut (
+  foa #(
+    .ENGINES (ENGINES)
+  ) dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .clk_reg   (clk_reg),
@@ -353,6 +367,8 @@ module foa_sequence_tb;
     if (expected < 0) begin
       fail($sformatf("channel %0d: the case names no first sample for its enable number %0d", channel,
                      enables_seen[channel]));
+    end else if (expected == ANY_PERIOD) begin
+      return;
     end else if (offset < EDGE_MARGIN || offset > period - EDGE_MARGIN) begin
       fail($sformatf("channel %0d: first sample presented %0d cycles into period %0d, too near its edge",
                      channel, offset, number));
@@ -609,6 +625,64 @@ module foa_sequence_tb;
     await_records(set_mask(1));
   endtask
 
+  // Block 0 plays while configuration 0 enables the channels of set 0, and a
+  // chain of CHAN_EN writes from the case's table toggles the others, a word
+  // {cycle, value} each. The channels that the chain leaves on start wherever
+  // the backlog after it lets them, so their records pass unchecked.
+  function automatic longint chain_due(input int index);
+    return index < int'(param(CHAIN_WRITE_COUNT)) ? longint'(case_words[param(CHAIN_WRITES) + index][63:8])
+                                                  : NO_DEADLINE;
+  endfunction
+
+  // longest stretch of smp_ready low after the release
+  longint low_from = -1;
+  longint held_from = 0;
+  longint held_to = 0;
+
+  always @(posedge clk) begin
+    if (checker_armed && !smp_ready && low_from < 0) begin
+      low_from <= since_release();
+    end else if (smp_ready && low_from >= 0) begin
+      low_from <= -1;
+      if (since_release() - low_from > held_to - held_from) begin
+        held_from <= low_from;
+        held_to <= since_release();
+      end
+    end
+  end
+
+  task automatic run_chain();
+    logic [7:0] previous;
+    longint due;
+    fork
+      begin
+        start_block(0);
+        finish_block();
+        block_done = 1'b1;
+      end
+    join_none
+    apply_config(0);
+    bind_channels(shadow_chan_en, 0);
+    watch_clears(chain_due(0));
+    for (int index = 0; index < int'(param(CHAIN_WRITE_COUNT)); index++) begin
+      due = chain_due(index);
+      if (since_release() > due) begin
+        fail($sformatf("chain write %0d is due at cycle %0d, the run is at %0d", index, due, since_release()));
+      end
+      wait_until(due);
+      previous = shadow_chan_en;
+      reg_write(CHAN_EN, 32'(case_words[param(CHAIN_WRITES) + index][7:0]));
+      if (index == int'(param(CHAIN_WRITE_COUNT)) - 1) begin
+        bind_channels(shadow_chan_en & ~previous, IGNORED_SET);
+      end
+      watch_clears(chain_due(index + 1));
+    end
+    wait (block_done);
+    await_records(set_mask(0));
+    $display("bench: smp_ready low from cycle %0d of period %0d to cycle %0d of period %0d", held_from % period,
+             held_from / period, held_to % period, held_to / period);
+  endtask
+
   // power-up, checks after the run and the verdict
   task automatic power_up();
     logic [31:0] value;
@@ -625,6 +699,10 @@ module foa_sequence_tb;
     reg_read(ID, value);
     if (value[31:16] !== 16'h464F || value[7:0] < case_words[5][7:0]) begin
       fail($sformatf("ID reads %08h, the case is made for %0d engines or more", value, case_words[5]));
+    end
+    if (case_words[5] != 64'(ENGINES) || value[7:0] != 8'(ENGINES)) begin
+      fail($sformatf("ID reads %08h and the case is made for %0d engines, the bench builds the block with %0d",
+                     value, case_words[5], ENGINES));
     end
     for (int s = 0; s < 5; s++) begin
       reg_write(STAGE_CFG + 8'(4 * s), case_words[CONFIG_BASE + 1 + s][31:0]);
@@ -732,6 +810,7 @@ module foa_sequence_tb;
         "enable_phase_rated", "enable_phase_chain", "enable_phase_chain_rated", "stall_order": run_enables();
       "reenable_in_record", "disable_in_record": run_episodes();
       "reenable_while_held": run_held_reenables();
+      "chain_hold", "chain_hold_one_engine", "chain_hold_long": run_chain();
       default: fail($sformatf("no run called %s", test_name));
     endcase
     check_counters();

@@ -55,6 +55,7 @@ module foa_decimator_tb;
     .fb_write_stage   (fb_write_stage),
     .fb_write_channel (fb_write_channel),
     .fb_write_sample  (fb_write_sample),
+    .requests_waiting (8'd0),
     .hist_req         (hist_req),
     .hist_gnt         (hist_gnt),
     .hist_we          (hist_we),

@@ -54,6 +54,7 @@ module foa_framebuf_tb;
     .event_channel (event_channel),
     .event_count   (event_count),
     .lock          (lock),
+    .guard         (40'd0),
     .clearing      (clearing),
     .load_req      (load_req),
     .load_stage    (load_stage),
