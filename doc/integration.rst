@@ -495,10 +495,10 @@ Not checked
   and routed anew from its patched sources in the same outline, pins, SRAM
   places and unit areas, and its own figures come from ``make
   signoff-eco``, which these notes do not yet give.
-* The Liberty models' clock-to-output tables are filled from the macro's
-  own arrivals, but the setup and hold arcs were not timed at their table
-  points and may carry some of the writer's offset (Muroran-FOA
-  specification, Hand-off views). The models cannot hold the effect of
+* The Liberty models' clock-to-output, setup and hold tables are filled
+  from the macro's own timing at their points, but for the setup arcs of
+  the two resets, which are bounded by a maximum delay and stay as written
+  (Muroran-FOA specification, Hand-off views). The models cannot hold the effect of
   the chip's driver on the clock pin, and their clock-to-output arcs can
   read up to 3.8 ps later than the macro on ``clk_reg``. That is
   pessimistic for the chip's setup and optimistic for its hold by as much.

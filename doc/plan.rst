@@ -1528,8 +1528,22 @@ the writer's options removes it. Each model step therefore times the block
 at every index point of the written clock-to-output tables, with a ramp of
 the point's slew on the clock port and the point's load on the output and
 without derate, and fills the tables with those arrivals
-(``flow/views.tcl`` with ``scripts/liberty_points.py``). The setup and hold
-arcs, the clock tree and the pin data stay as written.
+(``flow/views.tcl`` with ``scripts/liberty_points.py``).
+
+The writer's setup tables carry an offset of their own on inputs that share
+gates with their neighbours (up to 7 ps on ``smp_data[24]`` to
+``smp_data[26]`` of the address error block at the slow corner), as if it
+held the other inputs at a large slew while it swept one. Each model step
+therefore also times the block at every point of the setup and hold tables,
+with the derates, and fills those tables with the block's own figures. All
+inputs take each point's slews together, as the chip's drivers give them,
+and the clocks take the point's slew as a ramp. The required times at the
+ports give the tables, and the worst paths at the first and the last point
+tie them to the check's measure (data delay less the clock's, plus the
+library's setup or hold time). The setup arcs of ``rst_n`` and
+``rst_reg_n`` stay as written, because their paths are bounded by a maximum
+delay and not checked against a clock. The clock tree and the pin data stay
+as written too.
 
 ``make check-views`` compares each model with the block's own timing at the
 slow and fast corners, from the same database, parasitics and functional

@@ -125,6 +125,83 @@ proc time_points {from to} {
   close $measured
 }
 
+# Block arrivals and slacks at the inputs under the model's constraints, with
+# their derates, as the check reads setup and hold. Each line of the list
+# gives a round, an input, its clock, both slews, and whether the round also
+# times the input's worst paths. A round sets all of its slews first and then
+# reads each of its inputs, so that inputs which share gates stand at like
+# slews, as they do at the chip. The worst paths give setup (data delay less
+# the clock's, plus the library's setup time) and hold as the check counts
+# them, and so their offset from the required time at the port. The ports are
+# left without a ramp, as the constraints have them.
+proc time_required {from to} {
+  set points [open $from]
+  set rounds [dict create]
+  foreach line [split [string trim [read $points]] "\n"] {
+    dict lappend rounds [lindex $line 0] [lrange $line 1 end]
+  }
+  close $points
+  set measured [open $to w]
+  set ramps [dict create]
+  dict for {round members} $rounds {
+    foreach member $members {
+      lassign $member port clock clock_slew data_slew
+      if {![dict exists $ramps $clock] || [dict get $ramps $clock] != $clock_slew} {
+        set_input_transition $clock_slew [get_ports $clock]
+        dict set ramps $clock $clock_slew
+      }
+      set_input_transition $data_slew [get_ports $port]
+    }
+    foreach member $members {
+      lassign $member port clock clock_slew data_slew calibrate
+      set times {}
+      foreach side {max min} {
+        foreach edge {rise fall} {
+          lappend times [get_property [get_ports $port] arrival_${side}_$edge] \
+            [get_property [get_ports $port] slack_${side}_$edge]
+        }
+      }
+      puts $measured "$round {$port} $clock $clock_slew $data_slew $times"
+      if {!$calibrate} {
+        continue
+      }
+      foreach side {max min} {
+        foreach edge {rise fall} {
+          set worst {}
+          foreach path_end [find_timing_paths -${edge}_from [get_ports $port] -path_delay $side \
+                              -group_path_count 1 -endpoint_path_count 1] {
+            if {$worst eq {} || [get_property $path_end slack] < [get_property $worst slack]} {
+              set worst $path_end
+            }
+          }
+          if {$worst eq {} || ![$worst is_check] || [$worst is_path_delay]} {
+            puts $measured "calibrate $round {$port} $side $edge none none 0"
+            continue
+          }
+          set points [get_property $worst points]
+          set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+          set clock_delay [sta::time_sta_ui [$worst target_clk_delay]]
+          set library [sta::time_sta_ui [$worst margin]]
+          set pessimism [sta::time_sta_ui [$worst check_crpr]]
+          if {$side eq "max"} {
+            set value [expr {$data - $clock_delay - $pessimism + $library}]
+          } else {
+            set value [expr {$clock_delay - $pessimism + $library - $data}]
+          }
+          puts $measured "calibrate $round {$port} $side $edge check [get_name [$worst target_clk]] $value"
+        }
+      }
+    }
+  }
+  close $measured
+  foreach member [concat {*}[dict values $rounds]] {
+    set_input_transition 0 [get_ports [lindex $member 0]]
+  }
+  dict for {clock slew} $ramps {
+    set_input_transition 0 [get_ports $clock]
+  }
+}
+
 if {$step eq "model"} {
   # The functional constraints without their driving cells, which would be
   # counted into every arc of the model.
@@ -144,13 +221,21 @@ if {$step eq "model"} {
   write_timing_model -library_name foa_$corner -cell_name foa $work/foa_$corner.lib
 
   # The writer's late clock-to-output tables stand 0.2 to 3.9 ps above the
-  # block at their own points, while its early ones match it (run r19). Every
-  # clock-to-output table is therefore filled from the block's own arrivals
-  # at the writer's points, without the derates.
-  exec python3 scripts/liberty_points.py --liberty $work/foa_$corner.lib --plan $work/model_points_$corner.in
+  # block at their own points, while its early ones match it (run r19). Its
+  # setup tables of inputs that share gates stand up to 7 ps above the block
+  # at small slews, as if the other inputs kept a larger slew, which merges
+  # into the shared gates. Every clock-to-output table is therefore filled
+  # from the block's own arrivals at the writer's points, without the
+  # derates, and every setup and hold table from the block's own required
+  # times there, with them. The required times come first, since the
+  # arrivals take the derates off.
+  exec python3 scripts/liberty_points.py --liberty $work/foa_$corner.lib --plan $work/model_points_$corner.in \
+    --required-plan $work/model_required_$corner.in
+  time_required $work/model_required_$corner.in $work/model_required_$corner.out
   time_points $work/model_points_$corner.in $work/model_points_$corner.out
-  exec python3 scripts/liberty_points.py --liberty $work/foa_$corner.lib \
-    --measured $work/model_points_$corner.out --fill $work/foa_${corner}_filled.lib
+  puts [exec python3 scripts/liberty_points.py --liberty $work/foa_$corner.lib \
+    --measured $work/model_points_$corner.out --required $work/model_required_$corner.out \
+    --fill $work/foa_${corner}_filled.lib]
   set model_dir $handoff
   if {[info exists ::env(MODEL_DIR)]} {
     set model_dir $::env(MODEL_DIR)
