@@ -927,3 +927,66 @@ a chain, the two-bit period, and the 122.88 MHz grade.
      - Rows updated.
      - this table
 
+
+Catch-up after a hold by clears
+-------------------------------
+
+A chain of clears that holds the port over a period end leaves the running
+channels' samples of two or more periods upstream. When the port opened, the
+input queue took them within a few cycles, requests of two periods met, and
+the next sample dropped a request that no engine had taken. The new rule
+marks a sample taken from a run that a clear held over a period end as a
+backlog sample, lets its channel catch up until a sample of a later run finds
+none of its work left, and holds a write to a guarded request until the
+request is dispatched. Guards lift after a period with a request pending and
+no dispatch, and catch-up ends after 4k + 4 period ends of a run held for k.
+It was reviewed from the requirements, the specification and the interface
+alone. Cases that showed no fault include the specification's examples, an
+enable of all eight channels late in a period, a short clear across a period
+end with bursts and with spread samples, catch-up at the rated load after a
+hold of k periods with two engines at a hop of 4 and one at a hop of 8, a
+result stall, a disable while a write waits, and a held higher-stage write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1. An overload after a hold never drops. Eight channels at a hop of
+       4, a chain that toggles channel 7 holds the port into period 42, and
+       from then ``res_ready`` is high one cycle in 100. Every period still
+       has a dispatch, so the guards never lift, the source's run never
+       ends, DROPS stay 0, the backlog upstream grows without bound and
+       channel 7 never starts.
+     - serious
+     - Catch-up ends once the run goes on past 4k + 4 period ends after a
+       hold of k periods (the rated drain takes about 2k).
+     - the specification, Dispatch and drops; sequence run
+       ``chain_hold_overload``
+   * - E2. The specification's doubtful test counted three period ends from
+       the last clear only, while the faster-input paragraph and the
+       interface also counted catch-up, so a channel enabled in a 6-period
+       hold could start 7 periods off by one reading and correctly by the
+       other.
+     - serious
+     - One wording in the three places: a clear under way or a channel
+       catching up.
+     - the specification, Frame counts; the interface, Sample stream;
+       sequence run ``chain_hold_long``
+   * - E3. The specification's example had channels 0 and 1 free both
+       engines at cycle 670, but their two stage 0 frames load one after the
+       other from one frame buffer.
+     - minor
+     - Example corrected (about 670 and 800).
+     - the specification, Dispatch and drops
+   * - E4. From which cycle a request counts as guarded was not stated, so a
+       second write to the same (c, s) might seem to slip past.
+     - minor
+     - A guard holds writes from the second cycle after the write that
+       raised the request, and the next write to (c, s) comes no earlier.
+       Stated in the specification.
+     - the specification, Dispatch and drops; no run places two writes to
+       one (c, s) in adjacent cycles

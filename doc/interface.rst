@@ -118,7 +118,11 @@ that it makes, up to eight for each period of the hold and one more burst.
 After a hold the queue also waits, and ``smp_ready`` goes low again, while a
 held sample would overwrite a frame that is still waiting for an engine, so
 the held samples are taken at the rate at which the engines take their
-frames and no frame is dropped (specification, Dispatch and drops).
+frames and no frame is dropped (specification, Dispatch and drops). At an
+overload after a hold of k periods (results taken too slowly, or faster
+input), the held samples are taken at that rate for up to 4k + 4 period
+ends of the run before frames drop and are counted again, and the source
+must hold what it makes meanwhile.
 The periods of the samples stay exact however long clears held the port
 (specification, Frame counts).
 

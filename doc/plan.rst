@@ -129,9 +129,10 @@ crossed the end of exactly one period and at some cycle of the run, up to
 and including that one, ``smp_valid`` was high while ``smp_ready`` was low.
 It also takes a sample as doubtful when its run has crossed two or more
 period ends and fewer than three period ends of the run have passed since
-the last cycle of the run in which a clear was under way, because a chain of
-clears can hold the port for several periods while samples queue upstream,
-and the backlog takes a while to drain. A channel that waits for its first
+the last cycle of the run in which a clear was under way or a channel was
+catching up (Dispatch and drops), because a chain of clears can hold the
+port for many periods while samples queue upstream, and the backlog drains
+only as fast as the engines take its frames. A channel that waits for its first
 sample drops a doubtful sample without writing or counting it and waits for
 its next. Samples of a channel that has started are never dropped, and a
 sample that waits in the input queue for its channel's clear keeps the
@@ -236,7 +237,21 @@ The take of a backlog sample from the input queue sets its channel's
 catch-up flag. The take of any other sample of the channel clears it, but
 only if none of the channel's decimator jobs, decimator outputs or frame
 requests is left, because those still come closer together than one a
-period. An enable change of the channel clears it too. A request raised
+period. An enable change of the channel clears it too. A guard holds
+writes from the second cycle after the write that raised the request, and
+the next write to the same (c, s) comes no earlier, so none slips past.
+
+A backlog that a hold of k periods left drains at the rated load within
+about 2k period ends, because the engines have about half a period's frames
+to spare for each period of backlog (1.33 of 4 frames a period with two
+engines at a hop of 4, 0.67 of 2 with one at a hop of 8). Here k counts the
+period ends of the run up to its last cycle with a clear under way. A run
+that goes on past 4k + 4 period ends is overload, a slow result consumer or
+faster input, and its channels stop catching up and its samples are no
+longer backlog samples. Frames then drop and count again, and the input
+keeps pace with the source. The block counts up to 511 period ends of a
+run, so catch-up after a hold of 127 periods or more lasts until the run
+ends. A request raised
 while its channel catches up is guarded, and so is every pending request of
 a catching-up channel. A write to (c, s) whose request is guarded waits
 until the request is dispatched, and it does not drop it. A waiting stage 0
@@ -255,10 +270,11 @@ For example, with two engines at a hop of 4 and channels 0 to 3 running, a
 chain of clears that holds the port from cycle 1,459 of period 39 to cycle
 1,746 of period 41 releases channels 0 to 3's samples of periods 39 and 40
 within 12 cycles. Channels 0 and 1 raise requests with their period 39
-samples and take both engines until about cycle 670 of period 42, channels
-2 and 3 raise theirs with the period 40 samples, and their samples of
-period 41, presented at cycle 2,017, wait in the queue until those requests
-are dispatched, instead of dropping them.
+samples and take both engines, which free at about cycles 670 and 800 of
+period 42 because the two frames load one after the other from the stage 0
+frame buffer. Channels 2 and 3 raise theirs with the period 40 samples, and
+their samples of period 41, presented at cycle 2,017, wait in the queue
+until those requests are dispatched and loaded, instead of dropping them.
 
 Dispatch takes two cycles so that no write can slip past it. In the first
 the scheduler chooses a request from its registered state. In the second it

@@ -215,6 +215,13 @@ module foa_decimator (
   logic       run_held;
   logic       run_cleared;
   logic       cleared_now;
+  logic [8:0] run_length;
+  logic [8:0] length_now;
+  logic [8:0] run_hold_length;
+  logic [8:0] hold_length_now;
+  logic       run_expired;
+  logic       expired_now;
+  logic       catch_over;
   logic [1:0] run_quiet;
   logic [1:0] ends_now;
   logic       held_now;
@@ -237,7 +244,16 @@ module foa_decimator (
   assign start_ends = (run_open && !faster) ? ends_now : 2'd0;
   assign through_reset = reset_seen & valid_seen;
   assign start_unsure = run_open ? !faster && (ends_now == 2'd2 || (ends_now == 2'd1 && held_now)) : through_reset;
-  assign backlog_now = run_open ? cleared_now && ends_now != 2'd0 : through_reset;
+  assign backlog_now = run_open ? cleared_now && ends_now != 2'd0 && !expired_now : through_reset;
+
+  // A backlog that a hold of k periods left drains at the rated load within
+  // about 2k period ends. A run that goes on past 4k + 4 is overload, and
+  // its channels stop catching up, so that frames drop and count again and
+  // the input keeps pace with the source.
+  assign length_now = (run_length == 9'h1FF || !period_end) ? run_length : run_length + 9'd1;
+  assign hold_length_now = (|clearing) ? length_now : run_hold_length;
+  assign expired_now = run_expired | ({2'b00, length_now} > {hold_length_now, 2'b00} + 11'd4);
+  assign catch_over = run_open & run_expired;
   assign offered_ends_now = (offered_ends == 2'd3 || !period_end) ? offered_ends : offered_ends + 2'd1;
 
   // port control clock
@@ -288,11 +304,17 @@ module foa_decimator (
       run_ends <= through_reset ? 2'd1 : 2'd0;
       run_held <= through_reset;
       run_cleared <= through_reset;
+      run_length <= through_reset ? 9'd1 : 9'd0;
+      run_hold_length <= through_reset ? 9'd1 : 9'd0;
+      run_expired <= 1'b0;
       run_quiet <= through_reset ? 2'd1 : 2'd0;
     end else if (run_open) begin
       run_ends <= ends_now;
       run_held <= held_now;
       run_cleared <= cleared_now;
+      run_length <= length_now;
+      run_hold_length <= hold_length_now;
+      run_expired <= expired_now;
       run_quiet <= quiet_now;
     end
   end
@@ -695,19 +717,23 @@ module foa_decimator (
     end
   end
 
+  logic [7:0] catch_flag;
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      catching_up <= '0;
+      catch_flag <= '0;
     end else if ((|kill) || take) begin
       for (int c = 0; c < 8; c++) begin
         if (kill[c]) begin
-          catching_up[c] <= 1'b0;
+          catch_flag[c] <= 1'b0;
         end else if (take && in_channel == 3'(c)) begin
-          catching_up[c] <= in_backlog | (catching_up[c] & channel_work[c]);
+          catch_flag[c] <= in_backlog | (catch_flag[c] & channel_work[c] & ~catch_over);
         end
       end
     end
   end
+
+  assign catching_up = catch_flag & {8{~catch_over}};
 
   // unit clock enable, a cycle ahead of the work
   assign activity = accept | in_valid | (|change) | (|kill) | (|pending) | pick_valid | job_state != JOB_IDLE
