@@ -6,7 +6,7 @@ SEQUENCE_TIMEOUT ?= 900
 SEQUENCE_JOBS ?= 2
 SEQUENCE_RUNS := enable_phase_spread enable_phase_bunched enable_phase_directed enable_phase_clear_edge \
   enable_phase_rated enable_phase_chain enable_phase_chain_rated reenable_in_record disable_in_record stall_order \
-  reenable_while_held chain_hold chain_hold_one_engine chain_hold_long
+  reenable_while_held chain_hold chain_hold_one_engine chain_hold_long chain_hold_overload
 SEQUENCE_BENCH := tb/foa_tb_source.sv tb/foa_tb_checker.sv tb/foa_sequence_tb.sv
 FAST_CADENCE := 2400
 

@@ -842,6 +842,13 @@ EPISODE_COUNT = 22
 CADENCE = 23
 CHAIN_WRITES = 7
 CHAIN_WRITE_COUNT = 8
+SLOW_FROM = 9
+SLOW_TO = 10
+SLOW_EVERY_PARAM = 11
+DROP_BY = 12
+RUN_END_BY = 13
+RUN_FROM = 14
+HOLD_ENDS = 15
 NO_ENTRY = 0xFFFF
 
 # A CHAN_EN write lands in the main domain 15 to 40 cycles after the bench starts
@@ -1336,69 +1343,161 @@ HOLD_ONE_ENGINE_CFG = [(3, 0, 3), (3, 0, 2), (3, 0, 1), (3, 0, 0), (3, 0, 0)]
 HOLD_GAPS = (120, 179)
 
 
-def hold_case(rng, name, description, cfg, engines, burst, period, offset, count, after):
-    """count writes from cycle offset of period, HOLD_GAPS apart, and after periods more.
+def hold_chain(rng, name, burst, period, offset, count, after, running=0x0F, gaps=HOLD_GAPS):
+    """count writes from cycle offset of period, gaps apart, and after periods more.
 
-    The chain is drawn again until the first samples of channels 0 to 3 and
-    of every enable that a later write takes back are sure.
+    The channels of running stay on, and the chain toggles the others between
+    off and on. It is drawn again until the first samples of the running
+    channels and of every enable that a later write takes back are sure.
+    Returns the first period, the writes, the sample times and the starts.
     """
     first = period - CHAIN_LEAD
     offsets = {c: scaled(burst) for c in range(model.CHANNELS)}
-    lead = (slot(first, CONFIG_OFFSET), 0x0F)
+    lead = (slot(first, CONFIG_OFFSET), running)
     while True:
         cycle = slot(period, scaled(offset))
         writes = [(cycle, 0xFF)]
         while len(writes) < count:
-            disable, enable = rng.randint(*HOLD_GAPS), rng.randint(*HOLD_GAPS)
-            writes += [(cycle + disable, 0x0F), (cycle + disable + enable, 0xFF)]
+            disable, enable = rng.randint(*gaps), rng.randint(*gaps)
+            writes += [(cycle + disable, running), (cycle + disable + enable, 0xFF)]
             cycle += disable + enable
         periods = writes[-1][0] // PERIOD + after - first
         times = sample_times(offsets, first, periods)
         found = write_starts(times, [lead] + writes, open_last=True)
         if found is not None:
             break
+    for c in sorted(found[0]):
+        seen, start, index, dropped, _ = found[0][c]
+        assert (seen, start, index, dropped) == (first, first, c, 0), "%s: channel %d starts late" % (name, c)
+    return first, [lead] + writes, times, found
 
+
+def hold_case(rng, name, description, cfg, engines, burst, period, offset, count, after, running=0x0F,
+              gaps=HOLD_GAPS, tolerant=False):
+    """A chain case from hold_chain, with the records of the running channels strict or tolerant"""
+    first, writes, times, found = hold_chain(rng, name, burst, period, offset, count, after, running, gaps)
+    periods = len(times) // model.CHANNELS
     case = Case(name, description)
     case.engines = engines
-    signals = {c: signal(rng, periods) for c in offsets}
+    signals = {c: signal(rng, periods) for c in range(model.CHANNELS)}
     starts = {}
     inputs = {}
     table = []
     for c in sorted(found[0]):
-        seen, start, index, dropped, _ = found[0][c]
-        assert (seen, start, index, dropped) == (first, first, c, 0), "%s: channel %d starts late" % (name, c)
+        seen, start, index, _, _ = found[0][c]
         table.append(c | seen << 8)
         starts[c] = start
         inputs[c] = signals[c][times[index][0] // PERIOD - first:]
     table += [c | ANY_PERIOD << 8 for c in sorted(found[-1])]
-    case.config(lead[1], cfg, period=first, offset=CONFIG_OFFSET)
+    case.config(writes[0][1], cfg, period=first, offset=CONFIG_OFFSET)
     samples = [(cycle - slot(first), c, signals[c][cycle // PERIOD - first]) for cycle, c in times]
     case.block(samples, period=first, offset=0)
-    case.strict_set(inputs, cfg, starts)
+    if tolerant:
+        case.tolerant_set(inputs, cfg, starts)
+    else:
+        case.strict_set(inputs, cfg, starts)
     case.table_param(FIRST_SAMPLES, table + [NO_ENTRY])
-    case.table_param(CHAIN_WRITES, [cycle << 8 | value for cycle, value in writes])
-    case.params[CHAIN_WRITE_COUNT] = len(writes)
+    case.table_param(CHAIN_WRITES, [cycle << 8 | value for cycle, value in writes[1:]])
+    case.params[CHAIN_WRITE_COUNT] = len(writes) - 1
     case.params[CADENCE] = PERIOD
     case.watchdog = watchdog_for(slot(first + periods) + 40000)
-    return case
+    return case, writes, times
 
 
 def build_chain_hold(rng):
-    return hold_case(rng, "chain_hold", "channels 4 to 7 enabled and disabled by 27 CHAN_EN writes 120 to 179 "
-                     "cycles apart from cycle 1,427 of period 39, eight samples back to back at cycle 1,827, "
-                     "every stage at hop 4, two engines", HOLD_CFG, 2, 1827, 39, 1427, 27, 24)
+    case, _, _ = hold_case(rng, "chain_hold", "channels 4 to 7 enabled and disabled by 27 CHAN_EN writes 120 to "
+                           "179 cycles apart from cycle 1,427 of period 39, eight samples back to back at cycle "
+                           "1,827, every stage at hop 4, two engines", HOLD_CFG, 2, 1827, 39, 1427, 27, 24)
+    return case
 
 
 def build_chain_hold_one_engine(rng):
-    return hold_case(rng, "chain_hold_one_engine", "channels 4 to 7 enabled and disabled by 29 CHAN_EN writes "
-                     "120 to 179 cycles apart from cycle 1,005 of period 40, eight samples back to back at cycle "
-                     "1,405, every stage at hop 8, one engine", HOLD_ONE_ENGINE_CFG, 1, 1405, 40, 1005, 29, 24)
+    case, _, _ = hold_case(rng, "chain_hold_one_engine", "channels 4 to 7 enabled and disabled by 29 CHAN_EN "
+                           "writes 120 to 179 cycles apart from cycle 1,005 of period 40, eight samples back to "
+                           "back at cycle 1,405, every stage at hop 8, one engine", HOLD_ONE_ENGINE_CFG, 1, 1405,
+                           40, 1005, 29, 24)
+    return case
 
 
 def build_chain_hold_long(rng):
-    return hold_case(rng, "chain_hold_long", "channels 4 to 7 enabled and disabled by 561 CHAN_EN writes 120 to "
-                     "179 cycles apart from cycle 673 of period 40, eight samples back to back at cycle 1,073, "
-                     "every stage at hop 4, two engines", HOLD_CFG, 2, 1073, 40, 673, 561, 64)
+    case, _, _ = hold_case(rng, "chain_hold_long", "channels 4 to 7 enabled and disabled by 561 CHAN_EN writes "
+                           "120 to 179 cycles apart from cycle 673 of period 40, eight samples back to back at "
+                           "cycle 1,073, every stage at hop 4, two engines", HOLD_CFG, 2, 1073, 40, 673, 561, 64)
+    return case
+
+
+# Overload after a hold. Channels 0, 1, 2, 4 and 6 run, so that every stage 0
+# phase of a hop of 4 has a running channel, while a chain of 0x57 and 0xFF
+# writes holds the port over seven period ends. From the period in which the hold ends the consumer takes a
+# result word once in SLOW_EVERY cycles, fewer than the 27 words a period that
+# five channels give. A record still leaves within a period, so every period
+# has a dispatch and the scheduler never lifts the guards, and the queue drains
+# the backlog more slowly than the source adds to it. Only the bound on
+# catch-up lets frames drop again. Three toggled channels clear in 384 cycles,
+# so each 0xFF must land within about 2 x 128 cycles of the one before to keep
+# the port held.
+OVERLOAD_RUNNING = 0x57
+OVERLOAD_GAPS = (80, 108)
+SLOW_EVERY = 100
+OVERLOAD_BURST = 2017
+
+
+def held_run(times, writes, cycle):
+    """(run start, last clear) of the port run that takes the first sample due at cycle, at both bounds"""
+    rises = []
+    previous = 0
+    for _, value in writes:
+        rises.append({c for c in range(model.CHANNELS) if value >> c & 1 and not previous >> c & 1})
+        previous = value
+    holds = clear_holds([(at, channels) for (at, _), channels in zip(writes, rises)])
+    index = next(i for i, (due, _) in enumerate(times) if due >= cycle)
+    found = []
+    for bound, gap in zip(holds, (1, 2)):
+        runs = port_runs(times, bound, gap)
+        run = runs[index][2]
+        found.append((run, max(r[3] for r in runs if r[2] == run and r[3] is not None)))
+    return found
+
+
+def build_chain_hold_overload(rng):
+    # The gaps between writes are clk cycles at either cadence, so the grade
+    # takes more writes to hold the port into period 46.
+    count = 2 * scaled(78) + 1
+    case, writes, times = hold_case(rng, "chain_hold_overload", "channels 3, 5 and 7 enabled and disabled by %d "
+                                    "CHAN_EN writes 80 to 108 cycles apart from cycle 1,427 of period 39, eight "
+                                    "samples back to back at cycle 2,017, every stage at hop 4, two engines, "
+                                    "one result word in %d cycles from the period in which the hold ends"
+                                    % (count, scaled(SLOW_EVERY)), HOLD_CFG, 2, OVERLOAD_BURST, 39, 1427, count, 47,
+                                    running=OVERLOAD_RUNNING, gaps=OVERLOAD_GAPS, tolerant=True)
+    bounds = held_run(times, writes, slot(39, scaled(OVERLOAD_BURST)))
+
+    # Deadlines of the bound on catch-up. The hold k is the number of period ends
+    # of the run, which began in period Q, up to its last cycle with a clear under
+    # way. Past 4k + 4 period ends, at the end of period Q + 4k + 4, the run is
+    # overload. Requests raised before that keep their guard until dispatched, so
+    # the queue can wait for one stage 0 dispatch per running channel, five in
+    # all, and the slow consumer lets at least one through each period. The next
+    # write to a pending request then drops it, and a period more covers the
+    # drop and the status snapshot: DROPS0 is nonzero by the start of period
+    # Q + 4k + 11. From then on the queue takes the backlog at one sample in 22
+    # cycles or faster, and the backlog is at most the 8 (4k + 11) samples made
+    # since the run began, so the run is over four periods later. The consumer
+    # stays slow for four periods more, in which every sample must be taken
+    # within a period of its due time.
+    periods = {(run // PERIOD, last // PERIOD) for run, last in bounds}
+    assert len(periods) == 1, "%s: the hold's periods are unsure, %s" % (case.name, periods)
+    start, last = periods.pop()
+    hold = last - start
+    case.params[RUN_FROM] = start
+    case.params[HOLD_ENDS] = hold
+    case.params[DROP_BY] = slot(start + 4 * hold + 11)
+    case.params[RUN_END_BY] = slot(start + 4 * hold + 15)
+    case.params[SLOW_FROM] = slot(last)
+    case.params[SLOW_TO] = slot(start + 4 * hold + 19)
+    case.params[SLOW_EVERY_PARAM] = scaled(SLOW_EVERY)
+    assert 8 * (4 * hold + 11) * 22 <= 4 * PERIOD, "%s: the backlog may take longer than four periods" % case.name
+    assert times[-1][0] >= slot(start + 4 * hold + 25), "%s: the block ends before the records can drain" % case.name
+    return case
 
 
 # Two CHAN_EN writes closer than a configuration round trip (about 240 ns) can
@@ -1623,6 +1722,7 @@ SEQUENCE_BUILDERS = [
     ("chain_hold", build_chain_hold),
     ("chain_hold_one_engine", build_chain_hold_one_engine),
     ("chain_hold_long", build_chain_hold_long),
+    ("chain_hold_overload", build_chain_hold_overload),
 ]
 SEQUENCE_SEED_BASE = 50
 

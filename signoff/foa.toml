@@ -55,7 +55,7 @@ extra_rules = false
 [[extra_bench]]
 top = "foa_sequence_tb"
 files = ["tb/foa_tb_source.sv", "tb/foa_tb_checker.sv", "tb/foa_sequence_tb.sv"]
-plusargs = ["+test=enable_phase_spread", "+test=enable_phase_bunched", "+test=enable_phase_directed", "+test=reenable_in_record", "+test=disable_in_record", "+test=stall_order", "+test=enable_phase_clear_edge", "+test=enable_phase_rated", "+test=reenable_while_held", "+test=enable_phase_chain", "+test=enable_phase_chain_rated", "+test=chain_hold", "+test=chain_hold_long"]
+plusargs = ["+test=enable_phase_spread", "+test=enable_phase_bunched", "+test=enable_phase_directed", "+test=reenable_in_record", "+test=disable_in_record", "+test=stall_order", "+test=enable_phase_clear_edge", "+test=enable_phase_rated", "+test=reenable_while_held", "+test=enable_phase_chain", "+test=enable_phase_chain_rated", "+test=chain_hold", "+test=chain_hold_long", "+test=chain_hold_overload"]
 
 # register port bits that no register field takes
 [[allow]]

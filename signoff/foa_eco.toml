@@ -92,7 +92,7 @@ extra_rules = false
 [[extra_bench]]
 top = "foa_sequence_tb"
 files = ["build/eco/tb/foa_tb_source.sv", "build/eco/tb/foa_tb_checker.sv", "tb/foa_sequence_tb.sv"]
-plusargs = ["+test=enable_phase_spread", "+test=enable_phase_bunched", "+test=enable_phase_directed", "+test=reenable_in_record", "+test=disable_in_record", "+test=stall_order", "+test=enable_phase_clear_edge", "+test=enable_phase_rated", "+test=reenable_while_held", "+test=enable_phase_chain", "+test=enable_phase_chain_rated", "+test=chain_hold", "+test=chain_hold_long"]
+plusargs = ["+test=enable_phase_spread", "+test=enable_phase_bunched", "+test=enable_phase_directed", "+test=reenable_in_record", "+test=disable_in_record", "+test=stall_order", "+test=enable_phase_clear_edge", "+test=enable_phase_rated", "+test=reenable_while_held", "+test=enable_phase_chain", "+test=enable_phase_chain_rated", "+test=chain_hold", "+test=chain_hold_long", "+test=chain_hold_overload"]
 
 [files]
 synth = "$eco_layout/1_synth.v"

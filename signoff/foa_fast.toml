@@ -104,7 +104,7 @@ plusargs = ["+test=staggered_rated"]
 [[extra_bench]]
 top = "foa_sequence_tb"
 files = ["build/fast/tb/foa_tb_source.sv", "build/fast/tb/foa_tb_checker.sv", "tb/foa_sequence_tb.sv"]
-plusargs = ["+test=enable_phase_spread +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=enable_phase_bunched +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=enable_phase_directed +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=reenable_in_record +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=disable_in_record +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=stall_order +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=enable_phase_clear_edge +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=enable_phase_rated +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=reenable_while_held +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=enable_phase_chain +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=enable_phase_chain_rated +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=chain_hold +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=chain_hold_long +cases=tests/cases/fast/ +period=2400 +period_ns=8.138"]
+plusargs = ["+test=enable_phase_spread +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=enable_phase_bunched +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=enable_phase_directed +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=reenable_in_record +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=disable_in_record +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=stall_order +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=enable_phase_clear_edge +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=enable_phase_rated +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=reenable_while_held +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=enable_phase_chain +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=enable_phase_chain_rated +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=chain_hold +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=chain_hold_long +cases=tests/cases/fast/ +period=2400 +period_ns=8.138", "+test=chain_hold_overload +cases=tests/cases/fast/ +period=2400 +period_ns=8.138"]
 
 # pins, pin_order, outline: either grade takes the same place in the chip,
 # so the grade's abstract is the base's. layers: TopMetal2 is the chip's in

@@ -33,6 +33,13 @@ module foa_sequence_tb;
   localparam int CADENCE = 23;
   localparam int CHAIN_WRITES = 7;
   localparam int CHAIN_WRITE_COUNT = 8;
+  localparam int SLOW_FROM = 9;
+  localparam int SLOW_TO = 10;
+  localparam int SLOW_EVERY = 11;
+  localparam int DROP_BY = 12;
+  localparam int RUN_END_BY = 13;
+  localparam int RUN_FROM = 14;
+  localparam int HOLD_ENDS = 15;
 
   localparam real REG_PERIOD_NS = 20.833;
   localparam real RESET_NS = 100.0;
@@ -379,25 +386,61 @@ module foa_sequence_tb;
   endfunction
 
   longint samples_taken = 0;
+  longint block_started = 0;
+  longint late_from = NO_DEADLINE;
+  longint late_to = NO_DEADLINE;
+  longint latest = 0;
 
+  // Lateness is measured only in runs that play block 0 alone, from the sample's
+  // due time in it.
   always @(posedge clk) begin
+    longint lateness;
     if (smp_valid && !held && awaiting[smp_data[26:24]]) begin
       check_first_sample(int'(smp_data[26:24]));
     end
     held <= smp_valid && !smp_ready;
     if (smp_valid && smp_ready) begin
+      if (since_release() >= late_from && since_release() < late_to) begin
+        lateness = cycle - block_started - longint'(case_words[case_words[BLOCK_BASE][31:0] + samples_taken][63:32]);
+        if (lateness > latest) begin
+          latest = lateness;
+        end
+      end
       samples_taken++;
     end
   end
 
-  // frames that the records carried, and the header now on res_data
+  // busy runs of the port, stretches in which smp_valid is never low for two cycles
+  longint run_from = 0;
+  int run_idle = 2;
+
+  always @(posedge clk) begin
+    if (smp_valid) begin
+      if (run_idle == 2) begin
+        run_from <= since_release();
+      end
+      run_idle <= 0;
+    end else if (run_idle < 2) begin
+      run_idle <= run_idle + 1;
+      if (run_idle == 1 && since_release() - run_from > longint'(period)) begin
+        $display("bench: busy run from cycle %0d of period %0d to cycle %0d of period %0d", run_from % period,
+                 run_from / period, since_release() % period, since_release() / period);
+      end
+    end
+  end
+
+  // frames and drops that the records carried, records of each channel, and the header now on res_data
   longint carried [5] = '{default: 0};
+  longint reported [5] = '{default: 0};
+  longint channel_records [8] = '{default: 0};
   int word_index = 0;
 
   always @(posedge clk) begin
     if (res_valid && res_ready) begin
       if (word_index == 0 && res_data[6:4] < 3'd5) begin
         carried[res_data[6:4]] += longint'(res_data[39:24]);
+        reported[res_data[6:4]] += longint'(res_data[55:40]);
+        channel_records[res_data[2:0]]++;
       end
       word_index <= res_last ? 0 : word_index + 1;
     end
@@ -419,12 +462,16 @@ module foa_sequence_tb;
     end
   endtask
 
-  // result stall window, in cycles of the bench's count
+  // result stall window, and a slow window with ready in one cycle of slow_every, in cycles of the bench's count
   longint stall_from = 0;
   longint stall_to = 0;
+  longint slow_from = 0;
+  longint slow_to = 0;
+  longint slow_every = 1;
 
   always @(posedge clk) begin
-    stall <= cycle >= stall_from && cycle < stall_to;
+    stall <= (cycle >= stall_from && cycle < stall_to)
+          || (cycle >= slow_from && cycle < slow_to && cycle % slow_every != 0);
   end
 
   // configurations, blocks and checker bindings
@@ -492,6 +539,7 @@ module foa_sequence_tb;
     source_first = case_words[entry][31:0];
     source_count = case_words[entry + 1][31:0];
     source_start = 1'b1;
+    block_started = cycle;
     @(negedge clk);
     source_start = 1'b0;
   endtask
@@ -651,7 +699,10 @@ module foa_sequence_tb;
     end
   end
 
-  task automatic run_chain();
+  // channels that the chain's last write enabled
+  logic [7:0] chain_started = '0;
+
+  task automatic play_chain();
     logic [7:0] previous;
     longint due;
     fork
@@ -673,14 +724,115 @@ module foa_sequence_tb;
       previous = shadow_chan_en;
       reg_write(CHAN_EN, 32'(case_words[param(CHAIN_WRITES) + index][7:0]));
       if (index == int'(param(CHAIN_WRITE_COUNT)) - 1) begin
-        bind_channels(shadow_chan_en & ~previous, IGNORED_SET);
+        chain_started = shadow_chan_en & ~previous;
+        bind_channels(chain_started, IGNORED_SET);
       end
       watch_clears(chain_due(index + 1));
     end
+  endtask
+
+  task automatic run_chain();
+    play_chain();
     wait (block_done);
     await_records(set_mask(0));
     $display("bench: smp_ready low from cycle %0d of period %0d to cycle %0d of period %0d", held_from % period,
              held_from / period, held_to % period, held_to / period);
+  endtask
+
+  // records stop for quiet cycles
+  task automatic await_quiet(input longint quiet, input longint limit);
+    longint last_count;
+    longint last_change;
+    longint waited;
+    last_count = longint'(checker_records);
+    last_change = cycle;
+    waited = 0;
+    while (cycle - last_change < quiet && waited < limit) begin
+      @(posedge clk);
+      waited++;
+      if (longint'(checker_records) != last_count) begin
+        last_count = longint'(checker_records);
+        last_change = cycle;
+      end
+    end
+    if (waited >= limit) begin
+      fail($sformatf("records still coming %0d cycles after the input ended", limit));
+    end
+  endtask
+
+  // every channel that the chain left on has given a record
+  function automatic void check_started();
+    for (int c = 0; c < 8; c++) begin
+      if (chain_started[c] && channel_records[c] == 0) begin
+        fail($sformatf("no record of channel %0d came by period %0d, so it has not started since the chain", c,
+                       since_release() / period));
+      end
+    end
+  endfunction
+
+  // The chain of run_chain, and from the period in which its hold ends a
+  // consumer that takes one result word in SLOW_EVERY cycles, too few for the
+  // running channels. Frames may drop, so set 0 is tolerant. The case gives
+  // the period in which the held run began, the period ends of its hold and
+  // the deadlines of the bound on catch-up: DROPS0 nonzero by DROP_BY, the
+  // held run over by RUN_END_BY, and every sample after that taken within a
+  // period of its due time until the consumer speeds up at SLOW_TO. Where the
+  // run goes on, the source would never finish, so the bench ends the run at
+  // RUN_END_BY.
+  task automatic run_overload();
+    logic [31:0] value;
+    longint read_at;
+    longint start;
+    longint hold;
+    start = param(RUN_FROM);
+    hold = param(HOLD_ENDS);
+    slow_from = release_cycle + param(SLOW_FROM);
+    slow_to = release_cycle + param(SLOW_TO);
+    slow_every = param(SLOW_EVERY);
+    play_chain();
+
+    // first drop
+    value = 0;
+    read_at = 0;
+    while (value == 0 && since_release() < param(DROP_BY)) begin
+      read_at = since_release();
+      reg_read(DROPS, value);
+      if (value == 0) begin
+        wait_cycles(period / 8);
+      end
+    end
+    if (value == 0) begin
+      fail($sformatf("DROPS0 still reads 0 at cycle %0d of period %0d, the run from period %0d with a hold of %0d period ends is overload after %0d",
+                     read_at % period, read_at / period, start, hold, 4 * hold + 4));
+    end else begin
+      $display("bench: DROPS0 reads %0d at cycle %0d of period %0d", value, read_at % period, read_at / period);
+    end
+
+    // end of the held run, and the input's pace after it
+    late_from = param(RUN_END_BY);
+    late_to = param(SLOW_TO);
+    wait_until(param(RUN_END_BY));
+    if (run_idle != 2 && since_release() - run_from > longint'(period)) begin
+      fail($sformatf("the busy run from cycle %0d of period %0d still goes on at period %0d, %0d samples behind",
+                     run_from % period, run_from / period, since_release() / period,
+                     case_sample_count(since_release()) - samples_taken));
+    end
+    if (errors > 0) begin
+      check_started();
+      $display("bench: run %s ends at period %0d, where the source can no longer catch up", test_name,
+               since_release() / period);
+      finish_run();
+    end
+    wait_until(param(SLOW_TO));
+    if (latest >= longint'(period)) begin
+      fail($sformatf("a sample taken %0d cycles after it was due between periods %0d and %0d", latest,
+                     param(RUN_END_BY) / period, param(SLOW_TO) / period));
+    end
+    $display("bench: samples taken at most %0d cycles late from period %0d to %0d", latest,
+             param(RUN_END_BY) / period, param(SLOW_TO) / period);
+    wait (block_done);
+    await_quiet(6000, RECORD_WAIT);
+    check_started();
   endtask
 
   // power-up, checks after the run and the verdict
@@ -749,6 +901,44 @@ module foa_sequence_tb;
     $display("FIGURE dropped_frames %0d", dropped);
   endtask
 
+  // samples of block 0 due by a cycle after the release
+  function automatic longint case_sample_count(input longint at);
+    longint address;
+    longint count;
+    address = longint'(case_words[BLOCK_BASE][31:0]);
+    count = 0;
+    while (count < longint'(case_words[BLOCK_BASE + 1][31:0])
+           && block_started - release_cycle + longint'(case_words[address + count][63:32]) <= at) begin
+      count++;
+    end
+    return count;
+  endfunction
+
+  // With drops allowed, FRAMES counts the frames that the records carried, and
+  // DROPS at least the drops that they reported, as a drop after a (channel,
+  // stage)'s last record is in no header.
+  task automatic check_overload_counters();
+    logic [31:0] value;
+    longint dropped;
+    wait_cycles(3000);
+    dropped = 0;
+    for (int s = 0; s < 5; s++) begin
+      reg_read(DROPS + 8'(4 * s), value);
+      dropped += longint'(value);
+      if (longint'(value) < reported[s]) begin
+        fail($sformatf("DROPS%0d reads %0d, the records reported %0d drops", s, value, reported[s]));
+      end
+      if (s == 0 && value == 0) begin
+        fail("DROPS0 reads 0 after the overload");
+      end
+      reg_read(FRAMES + 8'(4 * s), value);
+      if (longint'(value) != carried[s]) begin
+        fail($sformatf("FRAMES%0d reads %0d, the records carried %0d frames of stage %0d", s, value, carried[s], s));
+      end
+    end
+    $display("FIGURE dropped_frames %0d", dropped);
+  endtask
+
   task automatic finish_run();
     if (finishing) begin
       return;
@@ -811,9 +1001,14 @@ module foa_sequence_tb;
       "reenable_in_record", "disable_in_record": run_episodes();
       "reenable_while_held": run_held_reenables();
       "chain_hold", "chain_hold_one_engine", "chain_hold_long": run_chain();
+      "chain_hold_overload": run_overload();
       default: fail($sformatf("no run called %s", test_name));
     endcase
-    check_counters();
+    if (test_name == "chain_hold_overload") begin
+      check_overload_counters();
+    end else begin
+      check_counters();
+    end
     finish_run();
   end
 
