@@ -3,8 +3,9 @@
 
 A cell belongs to the unit with the longest prefix of its name, a clock gate
 whose CLK pin is on a unit's clock net to that unit, a buffer on a port's
-net to the unit of that port, and any other cell to the unit of most of its
-loads, else of its drivers, counted in cells.
+net to the unit of that port, a repeater on the route of a clock gate's
+enable to the unit of the logic that drives the route, and any other cell to
+the unit of most of its loads, else of its drivers, counted in cells.
 """
 
 import argparse
@@ -23,6 +24,8 @@ LEFT_OUT_MASTERS = re.compile(r"^sg13g2_(fill|decap|antenna)")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_")
 # port buffers, which hold repair may have turned into delay cells
 PORT_BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
+# repeaters that timing repair strings along a long net
+REPEATER = re.compile(r"^sg13g2_(buf|inv)_")
 UNIT_KEYS = {"name", "prefixes", "clock_net", "ports", "boxes", "min_share", "cell_area"}
 MAX_NAMED = 20
 
@@ -422,6 +425,53 @@ class Assignment:
             votes = Counter(self.unit[other] for other in seen)
             return max(votes, key=lambda number: (votes[number], -number))
 
+        # Repeaters of a clock gate's enable route stand along the wire from
+        # the unit that computes the enable to the gate stack, so they count
+        # with that unit, not with the gates that they feed. A route from a
+        # port's buffer keeps to the loads rule, because the port's unit is
+        # only its row of buffers at the edge.
+        def repeater(cell):
+            return self.measured[cell] and self.unit[cell] is None and REPEATER.match(design.masters[cell].name)
+
+        enable_route = {}
+
+        def feeds_gates(cell, seen):
+            if cell in enable_route:
+                return enable_route[cell]
+            if cell in seen or not drives[cell]:
+                return False
+            seen.add(cell)
+            found = True
+            for net in drives[cell]:
+                pins = [(other, pin) for other, pin, output in design_pins[net] if not output]
+                for other, pin in pins:
+                    if CLOCK_GATE.match(design.masters[other].name) and pin == "GATE":
+                        continue
+                    if not (repeater(other) and feeds_gates(other, seen)):
+                        found = False
+            enable_route[cell] = found and any(design_pins[net] for net in drives[cell])
+            return enable_route[cell]
+
+        def route_source(cell):
+            seen = set()
+            while repeater(cell) and cell not in seen and len(reads[cell]) == 1:
+                seen.add(cell)
+                sources = drivers[reads[cell][0]]
+                if len(sources) != 1:
+                    return None
+                cell = sources[0]
+            if self.rule[cell] == "ports":
+                return None
+            return self.unit[cell]
+
+        design_pins = list(design.nets.values())
+        for cell in range(count):
+            if repeater(cell) and feeds_gates(cell, set()):
+                number = route_source(cell)
+                if number is not None:
+                    self.unit[cell] = number
+                    self.rule[cell] = "enable route"
+
         # Loads rule to a fixed point, then one round of the drivers rule,
         # and again until neither rule gives a cell a unit. Each round reads
         # only the units of the round before, so the DEF's order does not
@@ -566,7 +616,8 @@ def main():
     print(f"unit_placement: {args.def_file}, {measured} cells measured, {assignment.macros} macros "
           f"and {assignment.left_out} physical cells left out")
     print(f"unit_placement: units by prefix {rules['prefix']}, by clock net {rules['clock net']}, by ports {rules['ports']}, "
-          f"by loads {rules['loads']}, by drivers {rules['drivers']} ({assignment.rounds} rounds)")
+          f"by enable routes {rules['enable route']}, by loads {rules['loads']}, by drivers {rules['drivers']} "
+          f"({assignment.rounds} rounds)")
     print()
     print(plain_table(rows))
     print()
