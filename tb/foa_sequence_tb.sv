@@ -3,10 +3,11 @@
 module foa_sequence_tb;
 
   // engines of the block, 2 unless a run defines another count
-`ifndef SEQUENCE_ENGINES
-`define SEQUENCE_ENGINES 2
-`endif
+`ifdef SEQUENCE_ENGINES
   localparam int ENGINES = `SEQUENCE_ENGINES;
+`else
+  localparam int ENGINES = 2;
+`endif
 
   localparam int CASE_WORDS = 1 << 17;
   localparam int PARAM_BASE = 8;
@@ -119,9 +120,15 @@ module foa_sequence_tb;
   logic        reg_irq;
   logic [7:0]  scan_out;
 
+  // The engine count is given only when a run sets it, because the mutant
+  // builds of sign-off take the design without its parameter.
+`ifdef SEQUENCE_ENGINES
   foa #(
     .ENGINES (ENGINES)
   ) dut (
+`else
+  foa dut (
+`endif
     .clk       (clk),
     .rst_n     (rst_n),
     .clk_reg   (clk_reg),
