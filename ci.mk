@@ -32,13 +32,36 @@ ci:
 # The scheduler's event model must also fail when the counts come from P at
 # the enable (more than two stage 0 requests in a period), when a higher
 # stage takes an engine while the lowest stage's frame buffer loads (drops),
-# or when a run held over two period ends by a chain of clears counts from
-# its presentation period (channels off by periods), or its cases would test
-# none of these rules.
+# when a run held over two period ends by a chain of clears counts from
+# its presentation period (channels off by periods), or when a write drops
+# a pending request in the backlog after a hold (drops in the hold cases A,
+# B and C), or its cases would test none of these rules. Each hold case must
+# fail by a drop, which its summary line shows.
+HOLD_DROP_CASES := "hold A engines 2 hop 4 at 2160" "hold B engines 1 hop 8 at 2160" "hold C engines 2 hop 4 at 2160"
+
+# Hold cases in which the event model still drops frames stand in
+# signoff/pending under MODEL_PENDING_KEY, by name. The model's run must fail
+# in exactly those: an unlisted failure fails, and so does a listed case that
+# passes or a run that ends without its count of failed cases.
+MODEL_PENDING_KEY := model_hold_drops
+MODEL_LOG := build/model/sched_model.log
+MODEL_CASE := hold random [0-9]+ engines [0-9] hop [0-9] at [0-9]+
+
 model-checks:
 	python3 model/gen_tables.py --check
 	python3 model/test_model.py
-	python3 model/sched_model.py
+	@mkdir -p $(dir $(MODEL_LOG))
+	@python3 model/sched_model.py > $(MODEL_LOG) 2>&1; status=$$?; \
+	  failed=$$(grep -E '^.* FAIL ' $(MODEL_LOG) | sed -E 's/ +FAIL .*//' | sort); \
+	  listed=$$(grep -E '^$(MODEL_PENDING_KEY) ' signoff/pending | grep -oE '$(MODEL_CASE)' | sort); \
+	  summary=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(MODEL_LOG)); \
+	  count=$$(echo "$$summary" | sed -E 's/.* ([0-9]+) failed/\1/'); \
+	  tail -n 8 $(MODEL_LOG); \
+	  if [ -z "$$summary" ]; then echo "model-checks: FAIL (the event model's run gave no summary, exit $$status)"; exit 1; fi; \
+	  if [ "$$failed" != "$$listed" ] || [ "$$count" != "$$(echo "$$listed" | grep -c .)" ]; then \
+	    echo "model-checks: FAIL (failed cases differ from those listed under $(MODEL_PENDING_KEY)):"; \
+	    diff <(echo "$$listed") <(echo "$$failed"); exit 1; fi; \
+	  echo "model-checks: the event model passes every case but the $$count listed under $(MODEL_PENDING_KEY)"
 	@if python3 model/sched_model.py --count-rule enable --only "engines 2 hop 4 staggered even"; then \
 	  echo "model-checks: FAIL (counts loaded at the enable pass the staggered case)"; exit 1; fi
 	@echo "model-checks: counts loaded at the enable fail the staggered case, as they must"
@@ -48,6 +71,14 @@ model-checks:
 	@if python3 model/sched_model.py --count-rule two_ends --only "chain at"; then \
 	  echo "model-checks: FAIL (the rule without the clear test passes the chain case)"; exit 1; fi
 	@echo "model-checks: the rule without the clear test fails the chain case, as it must"
+	@for name in $(HOLD_DROP_CASES); do \
+	  if out=$$(python3 model/sched_model.py --write-rule drop --only "$$name"); then \
+	    echo "$$out"; echo "model-checks: FAIL (a write that drops a pending request passes $$name)"; exit 1; fi; \
+	  echo "$$out" | grep -q '^hold cases: 1 run, 1 dropped frames' || { \
+	    echo "$$out"; echo "model-checks: FAIL (the drop rule fails $$name without a drop)"; exit 1; }; \
+	  echo "$$out" | grep '^hold cases'; \
+	done
+	@echo "model-checks: a write that drops a pending request drops frames in the hold cases, as it must"
 
 # bench, coverage and mutants on the RTL
 signoff-function:

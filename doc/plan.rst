@@ -1419,7 +1419,11 @@ Changes since then, each with its reason:
   period dropped frames of the channels that kept running at the rated
   load. The sequence runs ``chain_hold``, ``chain_hold_one_engine`` and
   ``chain_hold_long`` fail on the earlier RTL and pass now, at both
-  cadences.
+  cadences. The scheduler's event model plays 162 holds of 0.2 to 39
+  periods. The earlier rule drops frames in 89 of them, the present one in
+  7 (10 stage 0 frames), where a sample that a clear held only within its
+  own period, or that the drain's full queue held, is no backlog sample.
+  Those stand open in ``signoff/pending``.
 
 The address error interrupt of the register block is kept as patches that
 the builds of the 110.592 MHz block and of the 122.88 MHz grade apply to
