@@ -95,4 +95,7 @@ beside this file.
    r44    e90575c base, THREADS=8       final            +0.424   0.000    +0.066  0 (3,469)        0     3,904,359 (68%)
    r44    same, address error block     final            +0.305   0.000    +0.043  0 (85)           0     3,880,997 (68%)
    r44    same, 122.88 MHz grade        final            +0.079   0.000    +0.037  0 (34)           0     3,962,550 (69%)
+   r46    232ecf9 base, THREADS=8       final            +0.393   0.000    +0.040  0 (916)          0     3,910,769 (68%)
+   r46    same, address error block     final            +0.343   0.000    +0.035  0 (3,782)        0     3,900,772 (68%)
+   r46    same, 122.88 MHz grade        final            +0.026   0.000    +0.050  0 (40)           0     3,976,890 (69%)
    ====== ============================= ================ ======== ======== ======= ================ ===== ====================
